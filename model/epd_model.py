@@ -181,7 +181,6 @@ def assign(frame, pulses, setup, window, claimed):
         accepted += 1
 
         clean = 0
-        total = 0
         for pulse, start in enumerate(pointers):
             if start is None:
                 continue
@@ -203,13 +202,14 @@ def assign(frame, pulses, setup, window, claimed):
                 if not claimed[index]:
                     claimed[index] = True
                     clean = min(clean + 1, COUNT_MAX)
-                    total = min(total + frame.intensities[index], SUM_MAX)
                 index += 1
             pointers[pulse] = index if index < peaks else None
 
         if clean == 0:
             continue
-        value = min(total * votes // clean, SUM_MAX)
+
+        # The bin's sum keeps the votes of claimed peaks: scale it to the clean share
+        value = sums[bin_index] * clean // votes
         records.append(species_word(window, bin_index, votes, clean, value))
 
     return WindowResult(window, records, accepted, stalls, cycles, counts, sums)

@@ -44,7 +44,7 @@ def test_zero_clean_count_sends_no_record():
     assert result.accepted == 4
     assert [fields(word)["bin"] for word in result.records] == [50, 150, 200]
     assert [fields(word)["clean"] for word in result.records] == [2, 2, 2]
-    assert [fields(word)["value"] for word in result.records] == [1100, 5100, 1875]
+    assert [fields(word)["value"] for word in result.records] == [1100, 3800 * 2 // 3, 1950 * 2 // 3]
 
 
 def test_earlier_flight_time_wins_shared_peak():
@@ -54,7 +54,7 @@ def test_earlier_flight_time_wins_shared_peak():
 
     records = [fields(word) for word in result.records]
     assert [(record["bin"], record["votes"], record["clean"]) for record in records] == [(100, 3, 3), (200, 3, 2)]
-    assert records[1]["value"] == (600 + 450) * 3 // 2
+    assert records[1]["value"] == (1000 + 600 + 450) * 2 // 3
 
 
 def test_claims_persist_across_windows():
@@ -93,7 +93,7 @@ def test_rescale_floors():
     frame = frame_of([(10, 7), (12, 8)])
     result = model.decode_frame(frame, pulses, model.Setup(threshold=3, windows=1, shift=2, w0=0))[0]
     record = fields(result.records[0])
-    assert (record["votes"], record["clean"], record["value"]) == (5, 2, 37)
+    assert (record["votes"], record["clean"], record["value"]) == (5, 2, 37 * 2 // 5)
     assert result.accepted == 1
 
 

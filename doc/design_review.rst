@@ -1,0 +1,200 @@
+..
+   ===========================================================================
+   design_review.rst
+   Failing cases found against the architecture
+   ===========================================================================
+
+===========================
+epd_decoder Design Review
+===========================
+
+1 Scope
+=======
+
+Before design work the architecture was checked against the requirements by
+working concrete cases through it. The checks covered area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the hazards of the design itself. Only faults that could
+be shown with a failing case were kept. Cases R1 to R11 come from that check.
+Cases S1 to S4 were found when the micro-architecture was worked out in detail,
+and were treated the same way. Every fix is part of the specification.
+
+Severity is high where the case gives wrong or lost results, a hang, or a
+missed target, and medium where a budget or figure was wrong in a way that the
+flow would have exposed late.
+
+
+2 Cases
+=======
+
+The cases are listed in the following table with the run that covers each.
+Runs named ``test=...`` are testbench runs selected by plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ro_ready is registered. With ro_ready high, the readout learns at
+       edge k only whether the record presented at edge k - 1 was taken.
+       It either holds a record that was taken, which sends it twice, or
+       moves past one that was not, which loses it.
+     - high
+     - ro_ready drives the load enables of the output register and the skid
+       buffer directly, with a 4.7 ns path (10 - 5.0 - 0.3).
+     - test=backpressure, with random ro_ready patterns and every record
+       checked once against the model
+   * - R2
+     - The ingest clock gate is closed while idle and pk_ready is high. A
+       word sent at edge k counts as taken at the source but is not
+       captured, because the gate opens at edge k + 1 at the earliest. The
+       first word after every idle period is lost.
+     - high
+     - The stream boundary of ingest (input register, skid buffer and
+       pk_ready) runs on the ungated clk_smp, and the clk_link tree has no
+       gate.
+     - test=idle, which sends a frame after the idle period with every gap
+       from 0 to 4 cycles between words
+   * - R3
+     - The window trailer counted the 512-cycle threshold scan as part of
+       the pass, so 8,192 + 512 = 8,704 cycles were over 8,700 before any
+       overhead. A fixed overhead of 508 cycles also fails the proportional
+       budget at D = 48, where 6,144 vote cycles leave 381 under 6,525.
+     - high
+     - The pass runs from its first frame read to its last bank write, is
+       counted by the sequencer and must stay within 8,700 x D/64 cycles,
+       with the overhead under 7.9 x D. Assignment has a budget of its own.
+     - test=workload, whose pass-cycle and depth figures are checked against
+       the testbench's own cycle count
+   * - R4
+     - After power-up the control store holds random words and fetch starts
+       at address 0 at once. A random fifo field can emit a record, and
+       every field is unknown in four-state simulation. Peaks sent before
+       configuration start a decode with threshold 0 that never ends, the
+       configuration behind them is refused, and the stream deadlocks. A
+       reload can be fetched half-written.
+     - high
+     - A configured flag, cleared by reset and by every CSTORE word and set
+       by START. While it is clear the sequencer fetches nothing, every field
+       acts as no operation, configuration owns the control-store port, and
+       PEAK and EOF words are discarded and counted.
+     - test=config, with peaks before configuration and a reload between
+       frames, and ``make xcheck``
+   * - R5
+     - The banks hold random counts after power-up or after a reset in the
+       middle of a pass. With a threshold of 32 about 1,790 of the 2,048
+       bins pass at once, which gives false species, many of them with no
+       clean peak at all.
+     - high
+     - Every bank is cleared through port B in 512 cycles after each clk_smp
+       reset release, and no frame is taken before the clear ends. A zero
+       clean count is defined (S3).
+     - test=reset_smp, with a reset while frames decode, followed by a frame
+       checked against the model
+   * - R6
+     - The other domain's copy of a reset was asserted asynchronously.
+       rst_link_n falling 0.1 ns before the clk_smp edge that writes result R
+       changes the write pointer and the full flag inside the setup window
+       of assignment, so R is counted but not written, or decode hangs.
+     - high
+     - Each domain sees the other reset through a two-flop synchronizer for
+       both edges and uses it as a synchronous clear that also holds its
+       FIFO enables off. The minimum reset length of 50 ns covers it.
+     - test=reset_smp, test=reset_link and test=reset_both, each at 50 ns in
+       every cycle of a FIFO transfer, with an access in the first cycle
+       after the release
+   * - R7
+     - Making the macro clocks 0.5 ns early by delaying every register leaf
+       adds 0.5 ns to branches that already need 2.1 to 2.4 ns at the slow
+       corner. Insertion delay becomes 2.6 to 3.0 ns with on-chip
+       variation, over the 2.7 ns limit.
+     - high
+     - An early pin takes its clock from a shorter branch above the register
+       leaves, and leaf buffers serve late offsets only. The insertion
+       budget is set per stage at about 2.3 ns.
+     - ``make skew-table``
+   * - R8
+     - Macro input hold was taken as 0.7 to 0.85 ns at slow and 0.34 ns at
+       fast, while the kit gives 0.85 to 1.06 ns and 0.34 to 0.45 ns. A
+       0.5 ns early offset built from cells is only about 0.25 ns at fast,
+       so slow hold still fails by about 0.24 ns on some 550 macro inputs.
+       The fast SRAM view is at -55 C and the fast cells at -40 C.
+     - medium
+     - The figures are corrected, and hold repair is planned at every macro
+       input (about 8,000 um2, 1.3% of the cell area). The corner pairing is
+       recorded in the specification.
+     - ``make hold-share``, and sign-off hold at the slow and fast corners
+       in both modes
+   * - R9
+     - Signals were allowed to cross the macros on Metal4. The LEFs obstruct
+       Metal4 over 95% of each footprint with no gap wide enough for a
+       wire, so about 200 north-south nets had no routing budget.
+     - medium
+     - Only Metal5 crosses a macro. The north-south nets are counted per
+       column channel (west about 80 um, east about 40 um), and each channel
+       uses at most 60% of its Metal2 and Metal4 tracks.
+     - ``make check-floorplan``, and the global-route overflow per channel
+       in the routing stage
+   * - R10
+     - A pass sequenced by one microcode branch per peak adds two squashed
+       fetches per peak, 1,024 cycles at D = 64, and misses the pass budget.
+     - high
+     - Hardware counters run the pass after a single microinstruction starts
+       it, and the microcode only waits for the pass to end.
+     - test=workload
+   * - R11
+     - With one peak count for both frame memories, a short frame is decoded
+       over the peaks that a longer earlier frame left in its memory.
+     - high
+     - Each frame memory keeps its own peak count and overflow count.
+     - test=random, with frame lengths that change from frame to frame, and
+       test=overflow, with an empty frame after a frame over 512 peaks
+   * - S1
+     - A clk_link reset arrives while no frame is in decode, so the FIFO
+       write-side gate is closed and the synchronous clear of the write
+       pointer gets no clock edge. With both pointers at 300 before the
+       reset, the read pointer returns to 0 and the write pointer stays at
+       300, and the readout then sends 300 stale records.
+     - high
+     - The write-side gate is forced open while the clear is active and for
+       one cycle after it.
+     - test=reset_link, with the reset applied while idle after a frame has
+       left the pointers nonzero
+   * - S2
+     - With the configured flag set, a SETUP word arrives after some peaks
+       of a frame and before its EOF. The word may not be applied while the
+       frame is open, and the EOF that would close the frame waits behind
+       it, so the stream hangs.
+     - high
+     - The open frame is closed as truncated with the peaks so far. The word
+       waits until that frame is decoded and is then applied, and PEAK and
+       EOF words are discarded and counted up to and including the next EOF.
+     - test=config, with a configuration word inside an open frame
+   * - S3
+     - Every peak of an accepted bin was already claimed by an earlier
+       flight time, so its clean count is 0. The bin would report a species
+       built only from peaks that belong to others, and its rescale would
+       have no clean share to work on.
+     - high
+     - The bin sends no record and starts no divide, and it still counts as
+       accepted in the window trailer. The threshold is not applied again to
+       the clean count.
+     - test=claim, in which one accepted bin holds only peaks claimed by
+       lower bins
+   * - S4
+     - A clk_smp reset alone also cleared the readout, so a record presented
+       while ro_ready was low was withdrawn, against the valid/ready rule of
+       the framer.
+     - high
+     - A presented record stays until ro_ready takes it. The skid buffer,
+       the reads in flight and the FIFO are cleared, so nothing else is sent.
+     - test=reset_smp, with the reset applied while a record is presented
+       and ro_ready is low
+
+Later changes to the architecture are checked the same way and added to this
+table.

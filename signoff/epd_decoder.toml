@@ -3,15 +3,18 @@
 # Sign-off configuration of the decoder block
 # ============================================================================
 
-include = "signoff/epd_decoder.limits.toml"
-design  = "design.json"
+include  = "signoff/epd_decoder.limits.toml"
+design   = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/epd_decoder.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
+# ----------------------------------------------------------------------------
 # Kit memories
+# ----------------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -20,3 +23,55 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the floorplan step replaces every flop by its scan twin and placement stitches eight chains, so the synthesized netlist has neither"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Test mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["rst_smp_n", "rst_link_n"]
+modes  = ["shift"]
+reason = "with test_mode at 1 the tester holds each reset directly against clk_scan, and both trees run on clk_scan"
+
+# Each reset as seen by the other domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_smp_n", "rst_link_n"]
+to     = ["u_clocks.u_smp_in_link.stage1", "u_clocks.u_link_in_smp.stage1"]
+modes  = ["func"]
+reason = "each reset reaches the other domain through a two-flop synchronizer for both edges, used there as a synchronous clear"
+
+# Asynchronous assertion, synchronized release
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n", "rst_link_n"]
+modes  = ["func"]
+reason = "asynchronous active-low resets, released through a two-flop synchronizer in their own domain"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Feed points are in the included sources file
+[power]
+workload = "test=workload"

@@ -1,0 +1,59 @@
+# ============================================================================
+# checks.mk
+# Sign-off, early timing, floorplan and CI targets
+# ============================================================================
+
+SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
+PYTHON         ?= python3
+OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
+
+.PHONY: ci ci-signoff early check-floorplan check-scan model-test
+
+# ----------------------------------------------------------------------------
+# Sign-off groups that need no layout
+# ----------------------------------------------------------------------------
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Constraints on the placed design
+# ----------------------------------------------------------------------------
+early: build/flow/4_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_gpl.odb
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+check-floorplan: build/flow/4_gpl.odb build/synth/epd_decoder.v
+	CHECK_ODB=build/flow/4_gpl.odb CHECK_SYNTH=build/synth/epd_decoder.v \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+check-scan: build/flow/4_place.odb
+	CHECK_ODB=build/flow/4_place.odb CHECK_SCAN=1 \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs even after a failure, and the tally is the last line
+CI_STEPS := ci-signoff ci-flow early check-floorplan model-test
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; \
+	  fi; \
+	  echo "ci step $$step $$verdict in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

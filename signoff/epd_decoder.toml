@@ -45,8 +45,22 @@ stage  = "layout"
 reason = "the floorplan step replaces every flop by its scan twin and placement stitches eight chains, so the synthesized netlist has neither"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["pk_data[48]", "pk_data[49]", "pk_data[5*]"]
+reason = "bits 59 to 48 of a stream word belong to no field of any input kind and are ignored"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# Result FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_result_fifo.write_gray*", "u_result_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the reading domain"
+
 # Test mode bypasses the reset synchronizers
 [[crossing]]
 scheme = "other"

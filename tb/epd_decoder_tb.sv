@@ -1,0 +1,1083 @@
+// ============================================================================
+// epd_decoder_tb.sv
+// Self-checking top-level testbench of the decoder
+// ============================================================================
+
+module epd_decoder_tb;
+
+  import epd_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real LINK_PERIOD  = 10.0;
+  localparam real LINK_START   = 3.1;
+  localparam real DRIVE_DELAY  = 1.0;
+  localparam real RESET_LENGTH = 50.0;
+
+  localparam int GROUP_COUNT   = PULSE_DEPTH / 4;
+  localparam int PASS_BUDGET   = 8700 * PULSE_DEPTH / 64;
+  localparam int PASS_OVERHEAD = PASS_BUDGET - FRAME_WORDS * GROUP_COUNT;
+  localparam int ERROR_LIMIT   = 8;
+
+  localparam logic [63:0] EXACT        = '1;
+  localparam logic [63:0] TRAILER_MASK = 64'hFFFF_FFFF_FFFF_0000;
+
+  // ro_ready patterns
+  localparam int READY_ALWAYS  = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_STOP    = 2;
+  localparam int READY_LOW     = 3;
+  localparam int READY_PATTERN = 4;
+
+  // pk_valid gaps
+  localparam int GAP_NONE   = 0;
+  localparam int GAP_RANDOM = 1;
+  localparam int GAP_SWEEP  = 2;
+
+  typedef logic [63:0] word_queue_t[$];
+
+  typedef struct {
+    logic [63:0] word;
+    logic [63:0] mask;
+    int          frame;
+    int          peaks;
+    bit          checked;
+  } expected_t;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        clk_smp    = 1'b0;
+  logic        clk_link   = 1'b0;
+  logic        clk_scan   = 1'b0;
+  logic        rst_smp_n  = 1'b0;
+  logic        rst_link_n = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [7:0]  scan_in    = 8'h00;
+  logic [7:0]  scan_out;
+  logic [63:0] pk_data    = 64'h0;
+  logic        pk_valid   = 1'b0;
+  logic        pk_ready;
+  logic [63:0] ro_data;
+  logic        ro_valid;
+  logic        ro_ready   = 1'b0;
+
+  epd_decoder dut (
+    .clk_smp    (clk_smp),
+    .clk_link   (clk_link),
+    .clk_scan   (clk_scan),
+    .rst_smp_n  (rst_smp_n),
+    .rst_link_n (rst_link_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .pk_data    (pk_data),
+    .pk_valid   (pk_valid),
+    .pk_ready   (pk_ready),
+    .ro_data    (ro_data),
+    .ro_valid   (ro_valid),
+    .ro_ready   (ro_ready)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real smp_period = 8.333;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", smp_period))
+      $display("clk_smp period %0.3f ns", smp_period);
+    forever begin
+      #(smp_period / 2.0);
+      clk_smp = ~clk_smp;
+    end
+  end
+
+  // clk_link starts off phase and drifts against clk_smp
+  initial begin
+    #(LINK_START);
+    forever begin
+      clk_link = ~clk_link;
+      #(LINK_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string       test_name     = "workload";
+  string       case_folder   = "tests/cases";
+  int          error_count   = 0;
+  bit          armed         = 1'b0;
+  longint      smp_cycle     = 0;
+  int          smp_resets    = 0;
+  int          link_resets   = 0;
+  int          release_edges = 2;
+
+  // Stimulus
+  logic [63:0] input_words[$];
+  int          input_next     = 0;
+  int          input_epoch    = 0;
+  int          gap_mode      = GAP_NONE;
+  int          gap_left      = 0;
+  int          accepted      = 0;
+  bit          offer_valid   = 1'b0;
+  bit          offer_taken   = 1'b0;
+  bit          offer_ready   = 1'b0;
+  int          offer_epoch   = 0;
+  int          offer_resets  = 0;
+  logic [63:0] offer_word    = 64'h0;
+
+  // Frame boundaries seen at the input
+  bit          track_configured = 1'b0;
+  bit          track_draining   = 1'b0;
+  bit          track_open       = 1'b0;
+  int          track_peaks      = 0;
+  longint      close_cycle[$];
+
+  // Expected records
+  expected_t   expected[$];
+  int          expect_next   = 0;
+  bit          checking      = 1'b0;
+  bit          gap_allowed   = 1'b0;
+  int          records_taken = 0;
+  longint      first_appear  = 0;
+  longint      last_appear   = 0;
+
+  // Readout sampling
+  int          ready_mode    = READY_ALWAYS;
+  int          ready_percent = 100;
+  int          ready_stop    = 0;
+  int          pattern_left  = 0;
+  int          pattern_kind  = 0;
+  bit          seen_valid    = 1'b0;
+  bit          seen_ready    = 1'b0;
+  logic [63:0] seen_data     = 64'h0;
+  int          seen_resets   = 0;
+  longint      seen_appear   = 0;
+
+  // Figures of the last window trailer
+  int          last_pass_cycles = 0;
+  longint      last_bench_cycles = 0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  bit finished = 1'b0;
+
+  // $finish ends the run only at the end of the time step, so the caller waits here
+  task automatic finish_bench();
+    if (!finished) begin
+      finished = 1'b1;
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", error_count);
+      $finish;
+    end
+    wait (1'b0);
+  endtask
+
+  task automatic fail(string message);
+    error_count++;
+    $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT)
+      finish_bench();
+  endtask
+
+  // ==========================================================================
+  // Word formats
+  // ==========================================================================
+
+  function automatic logic [3:0] kind_of(logic [63:0] word);
+    return word[63:60];
+  endfunction
+
+  function automatic logic [63:0] peak_word(int time_value, int intensity, int width);
+    return {KIND_PEAK, 12'h0, width[7:0], intensity[15:0], time_value[23:0]};
+  endfunction
+
+  function automatic logic [63:0] eof_word();
+    return {KIND_EOF, 60'h0};
+  endfunction
+
+  function automatic logic [63:0] pulse_word(int index, int time_value);
+    return {KIND_PULSE, 21'h0, index[6:0], 8'h0, time_value[23:0]};
+  endfunction
+
+  function automatic logic [63:0] setup_word(int threshold, int windows, int shift, int origin);
+    return {KIND_SETUP, 12'h0, origin[23:0], 4'h0, shift[3:0], windows[7:0], threshold[7:0]};
+  endfunction
+
+  function automatic logic [63:0] start_word();
+    return {KIND_START, 60'h0};
+  endfunction
+
+  function automatic logic [63:0] species_word(int window, int bin, int votes, int clean, int value);
+    return {KIND_SPECIES, 1'b0, window[7:0], bin[10:0], clean[7:0], votes[7:0], value[23:0]};
+  endfunction
+
+  function automatic logic [63:0] window_trailer(int window, int accepted_bins, int stalls);
+    return {KIND_WINDOW_TRAILER, 8'h0, window[7:0], accepted_bins[11:0], stalls[15:0], 16'h0};
+  endfunction
+
+  function automatic logic [63:0] frame_trailer(int serial, int stored);
+    return {KIND_FRAME_TRAILER, 4'h0, serial[11:0], 18'h0, 16'h0, stored[9:0]};
+  endfunction
+
+  function automatic logic [63:0] with_sequence(logic [63:0] word, int serial);
+    logic [63:0] result = word;
+    if (kind_of(word) == KIND_FRAME_TRAILER)
+      result[55:44] = serial[11:0];
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  task automatic read_case(string name, string file, output word_queue_t words);
+    string       path = {case_folder, "/", name, "/", file};
+    string       line;
+    logic [63:0] value;
+    int          handle;
+    int          count = -1;
+
+    words = {};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      finish_bench();
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", value) != 1)
+        continue;
+      if (count < 0)
+        count = int'(value);
+      else
+        words.push_back(value);
+    end
+    $fclose(handle);
+    if (count != words.size()) begin
+      fail($sformatf("%s holds %0d words, its header says %0d", path, words.size(), count));
+      finish_bench();
+    end
+  endtask
+
+  // Configuration words run up to the last start word before the first frame word
+  function automatic int configuration_length(word_queue_t words);
+    int length = 0;
+    foreach (words[index]) begin
+      if (kind_of(words[index]) == KIND_PEAK || kind_of(words[index]) == KIND_EOF)
+        break;
+      if (kind_of(words[index]) == KIND_START)
+        length = index + 1;
+    end
+    return length;
+  endfunction
+
+  function automatic word_queue_t slice(word_queue_t words, int first, int last);
+    word_queue_t result = {};
+    for (int index = first; index < last && index < words.size(); index++)
+      result.push_back(words[index]);
+    return result;
+  endfunction
+
+  function automatic word_queue_t sequenced(word_queue_t words, int first_serial);
+    word_queue_t result = {};
+    int          serial = first_serial;
+    foreach (words[index]) begin
+      result.push_back(with_sequence(words[index], serial));
+      if (kind_of(words[index]) == KIND_FRAME_TRAILER)
+        serial++;
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Stream control
+  // ==========================================================================
+
+  task automatic load_stimulus(word_queue_t words);
+    input_words = words;
+    input_next = 0;
+    gap_left = 0;
+    input_epoch++;
+  endtask
+
+  task automatic append_stimulus(word_queue_t words);
+    foreach (words[index])
+      input_words.push_back(words[index]);
+  endtask
+
+  // Window trailers take their frame's stored peak count from the next frame trailer
+  task automatic load_expected(word_queue_t words, int frame_base, bit first_unchecked = 1'b0);
+    int frame = frame_base;
+    expected = {};
+    expect_next = 0;
+    gap_allowed = 1'b0;
+    foreach (words[index]) begin
+      expected_t entry;
+      entry.word = words[index];
+      entry.mask = kind_of(words[index]) == KIND_WINDOW_TRAILER ? TRAILER_MASK : EXACT;
+      entry.frame = frame;
+      entry.peaks = -1;
+      entry.checked = !(first_unchecked && index == 0);
+      if (!entry.checked)
+        entry.mask = EXACT;
+      if (entry.checked && kind_of(entry.word) == KIND_WINDOW_TRAILER)
+        for (int later = index + 1; later < words.size(); later++)
+          if (kind_of(words[later]) == KIND_FRAME_TRAILER) begin
+            entry.peaks = int'(words[later][9:0]);
+            break;
+          end
+      if (entry.checked && kind_of(entry.word) == KIND_FRAME_TRAILER)
+        frame++;
+      expected.push_back(entry);
+    end
+    checking = 1'b1;
+  endtask
+
+  task automatic append_expected(word_queue_t words);
+    int frame = expected.size() == 0 ? close_cycle.size() : expected[$].frame;
+    if (expected.size() != 0 && kind_of(expected[$].word) == KIND_FRAME_TRAILER)
+      frame++;
+    foreach (words[index]) begin
+      expected_t entry;
+      entry.word = words[index];
+      entry.mask = kind_of(words[index]) == KIND_WINDOW_TRAILER ? TRAILER_MASK : EXACT;
+      entry.frame = frame;
+      entry.peaks = -1;
+      entry.checked = 1'b1;
+      if (kind_of(entry.word) == KIND_WINDOW_TRAILER)
+        for (int later = index + 1; later < words.size(); later++)
+          if (kind_of(words[later]) == KIND_FRAME_TRAILER) begin
+            entry.peaks = int'(words[later][9:0]);
+            break;
+          end
+      if (kind_of(entry.word) == KIND_FRAME_TRAILER)
+        frame++;
+      expected.push_back(entry);
+    end
+  endtask
+
+  task automatic clear_tracker();
+    track_configured = 1'b0;
+    track_draining = 1'b0;
+    track_open = 1'b0;
+    track_peaks = 0;
+    close_cycle = {};
+  endtask
+
+  // ==========================================================================
+  // Frame tracker
+  // ==========================================================================
+
+  // Marks the clk_smp cycle that closes each frame, for the pass-cycle bound
+  task automatic track_word(logic [63:0] word);
+    case (kind_of(word))
+      KIND_PEAK: begin
+        if (track_configured && !track_draining) begin
+          track_open = 1'b1;
+          track_peaks++;
+        end
+      end
+      KIND_EOF: begin
+        if (!track_configured || track_draining) begin
+          track_draining = 1'b0;
+        end
+        else begin
+          close_cycle.push_back(smp_cycle);
+          track_open = 1'b0;
+          track_peaks = 0;
+        end
+      end
+      KIND_PULSE, KIND_SETUP, KIND_CSTORE, KIND_START: begin
+        if (track_configured && track_open) begin
+          close_cycle.push_back(smp_cycle);
+          track_open = 1'b0;
+          track_peaks = 0;
+          track_draining = 1'b1;
+        end
+        if (kind_of(word) == KIND_CSTORE)
+          track_configured = 1'b0;
+        if (kind_of(word) == KIND_START)
+          track_configured = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Peak stream driver
+  // ==========================================================================
+
+  function automatic int draw_gap();
+    int draw;
+    case (gap_mode)
+      GAP_RANDOM: begin
+        draw = $urandom_range(0, 99);
+        if (draw < 55)
+          return 0;
+        if (draw < 97)
+          return $urandom_range(1, 4);
+        return $urandom_range(10, 60);
+      end
+      GAP_SWEEP:
+        return accepted % 5;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  // Inputs change DRIVE_DELAY after the rising edge, and pk_ready is read
+  // there too, because it comes from a register and holds until the next edge
+  initial begin : peak_driver
+    forever begin
+      @(posedge clk_smp);
+      smp_cycle++;
+      if (rst_smp_n && release_edges < 2)
+        release_edges++;
+      if (offer_valid && !offer_taken && offer_ready && offer_resets == smp_resets && rst_smp_n) begin
+        track_word(offer_word);
+        input_next++;
+        accepted++;
+        offer_taken = 1'b1;
+        gap_left = draw_gap();
+      end
+
+      #(DRIVE_DELAY);
+      if (!offer_valid || offer_taken || offer_epoch != input_epoch) begin
+        offer_valid = 1'b0;
+        offer_taken = 1'b0;
+        if (gap_left > 0) begin
+          gap_left--;
+        end
+        else if (input_next < input_words.size()) begin
+          offer_valid = 1'b1;
+          offer_word = input_words[input_next];
+          offer_epoch = input_epoch;
+        end
+      end
+      pk_valid = offer_valid;
+      if (offer_valid)
+        pk_data = offer_word;
+      offer_ready = pk_ready;
+      offer_resets = smp_resets;
+
+      if (armed && !rst_smp_n && pk_ready !== 1'b0)
+        fail("pk_ready is not 0 while rst_smp_n is asserted");
+      if (armed && rst_smp_n && release_edges < 2 && pk_ready !== 1'b0)
+        fail("pk_ready rose before the rst_smp_n release passed two clk_smp edges");
+      if (armed && rst_smp_n && $isunknown(pk_ready))
+        fail("pk_ready is unknown after reset");
+    end
+  end
+
+  // ==========================================================================
+  // Readout driver and checker
+  // ==========================================================================
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_RANDOM:
+        return $urandom_range(0, 99) < ready_percent;
+      READY_STOP:
+        return expect_next < ready_stop;
+      READY_LOW:
+        return 1'b0;
+      READY_PATTERN: begin
+        if (pattern_left == 0) begin
+          pattern_kind = $urandom_range(0, 3);
+          case (pattern_kind)
+            0: pattern_left = $urandom_range(20, 200);
+            1: pattern_left = $urandom_range(200, 1500);
+            2: pattern_left = $urandom_range(10, 100);
+            default: pattern_left = $urandom_range(20, 80);
+          endcase
+        end
+        pattern_left--;
+        case (pattern_kind)
+          0: return $urandom_range(0, 1) == 1;
+          1: return 1'b0;
+          2: return 1'b1;
+          default: return pattern_left[0];
+        endcase
+      end
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit same_record(expected_t entry, logic [63:0] word);
+    return ((entry.word ^ word) & entry.mask) == 64'h0;
+  endfunction
+
+  task automatic check_pass_cycles(expected_t entry, logic [63:0] word, longint appear);
+    int     cycles = int'(word[15:0]);
+    int     stalls = int'(word[31:16]);
+    int     lower;
+    longint bench_cycles;
+
+    if (entry.peaks < 0)
+      return;
+    last_pass_cycles = cycles;
+    if (entry.peaks == 0) begin
+      if (cycles != 0)
+        fail($sformatf("window trailer %h of an empty frame counts %0d pass cycles", word, cycles));
+      return;
+    end
+
+    lower = entry.peaks * GROUP_COUNT + stalls;
+    if (stalls < 16'hFFFF && (cycles < lower || cycles > lower + PASS_OVERHEAD))
+      fail($sformatf("window trailer %h counts %0d pass cycles, expected %0d to %0d for %0d peaks and %0d stalls",
+                     word, cycles, lower, lower + PASS_OVERHEAD, entry.peaks, stalls));
+
+    if (entry.frame >= close_cycle.size()) begin
+      fail($sformatf("window trailer %h appeared before its frame was closed at the input", word));
+      return;
+    end
+    bench_cycles = appear - close_cycle[entry.frame];
+    last_bench_cycles = bench_cycles;
+    if (longint'(cycles) > bench_cycles)
+      fail($sformatf("window trailer %h counts %0d pass cycles, but it appeared %0d clk_smp cycles after its frame closed",
+                     word, cycles, bench_cycles));
+  endtask
+
+  task automatic record_taken(logic [63:0] word, longint appear);
+    int found;
+
+    records_taken++;
+    if (!checking)
+      return;
+    if (expect_next == 0)
+      first_appear = appear;
+    last_appear = appear;
+    if (expect_next >= expected.size()) begin
+      fail($sformatf("unexpected record %h after the last expected one", word));
+      return;
+    end
+
+    // After a clk_link reset the records that follow are a suffix of the stream
+    if (gap_allowed) begin
+      found = -1;
+      for (int index = expect_next; index < expected.size(); index++)
+        if (same_record(expected[index], word)) begin
+          found = index;
+          break;
+        end
+      gap_allowed = 1'b0;
+      if (found < 0) begin
+        fail($sformatf("record %h after the clk_link reset is no later record of the expected stream", word));
+        return;
+      end
+      if (found > expect_next)
+        $display("clk_link reset dropped records %0d to %0d", expect_next, found - 1);
+      expect_next = found;
+    end
+
+    if (!same_record(expected[expect_next], word)) begin
+      fail($sformatf("record %0d: expected %h, seen %h", expect_next, expected[expect_next].word, word));
+    end
+    else if (expected[expect_next].checked && kind_of(word) == KIND_WINDOW_TRAILER) begin
+      check_pass_cycles(expected[expect_next], word, appear);
+    end
+    expect_next++;
+  endtask
+
+  // Outputs are read DRIVE_DELAY after the rising edge, where they hold until
+  // the next one. ro_ready changes there as well.
+  initial begin : readout_driver
+    bit hold;
+    forever begin
+      @(posedge clk_link);
+      hold = 1'b0;
+      if (seen_valid && seen_resets == link_resets && rst_link_n) begin
+        if (seen_ready)
+          record_taken(seen_data, seen_appear);
+        else
+          hold = 1'b1;
+      end
+
+      #(DRIVE_DELAY);
+      if (armed && hold && seen_resets == link_resets && rst_link_n && (ro_valid !== 1'b1 || ro_data !== seen_data))
+        fail($sformatf("ro_valid/ro_data changed from 1/%h to %b/%h while ro_ready was 0", seen_data, ro_valid, ro_data));
+      if (armed && !rst_link_n && ro_valid !== 1'b0)
+        fail("ro_valid is not 0 while rst_link_n is asserted");
+      if (armed && rst_link_n && $isunknown(ro_valid))
+        fail("ro_valid is unknown after reset");
+
+      if (ro_valid && !(hold && ro_data == seen_data))
+        seen_appear = smp_cycle;
+      ro_ready = next_ready();
+      seen_ready = ro_ready;
+      seen_valid = ro_valid === 1'b1;
+      seen_data = ro_data;
+      seen_resets = link_resets;
+    end
+  end
+
+  always @(negedge rst_smp_n)
+    smp_resets++;
+
+  always @(posedge rst_smp_n)
+    release_edges = 0;
+
+  always @(negedge rst_link_n)
+    link_resets++;
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_smp(int cycles);
+    repeat (cycles) @(posedge clk_smp);
+  endtask
+
+  task automatic wait_link(int cycles);
+    repeat (cycles) @(posedge clk_link);
+  endtask
+
+  task automatic wait_ns(real length);
+    #(length);
+  endtask
+
+  // Waits for a record on ro_data, read after the next clk_link edge
+  task automatic wait_presented(real limit_ns);
+    real deadline = $realtime + limit_ns;
+    do begin
+      @(posedge clk_link);
+      #(DRIVE_DELAY + 0.1);
+    end while (!seen_valid && $realtime < deadline);
+    if (!seen_valid) begin
+      fail($sformatf("no record presented within %0.0f ns", limit_ns));
+      finish_bench();
+    end
+  endtask
+
+  task automatic pulse_resets(bit smp, bit link, real length = RESET_LENGTH);
+    if (smp)
+      rst_smp_n = 1'b0;
+    if (link)
+      rst_link_n = 1'b0;
+    #(length);
+    if (smp)
+      rst_smp_n = 1'b1;
+    if (link)
+      rst_link_n = 1'b1;
+  endtask
+
+  // Waits until every stimulus word is taken and every expected record seen
+  task automatic wait_stream(string what, real limit_ns);
+    real deadline = $realtime + limit_ns;
+    while ((input_next < input_words.size() || expect_next < expected.size()) && $realtime < deadline)
+      wait_link(16);
+    if (input_next < input_words.size() || expect_next < expected.size()) begin
+      fail($sformatf("%s: %0d of %0d words taken, %0d of %0d records seen after %0.0f ns",
+                     what, input_next, input_words.size(), expect_next, expected.size(), limit_ns));
+      finish_bench();
+    end
+  endtask
+
+  task automatic run_case(string name, int gap, int ready, int percent = 100);
+    word_queue_t stimulus;
+    word_queue_t results;
+    read_case(name, "stimulus.hex", stimulus);
+    read_case(name, "expected.hex", results);
+    gap_mode = gap;
+    ready_mode = ready;
+    ready_percent = percent;
+    load_expected(results, 0);
+    load_stimulus(stimulus);
+  endtask
+
+  task automatic start_bench();
+    rst_smp_n = 1'b0;
+    rst_link_n = 1'b0;
+    #(20.0);
+    armed = 1'b1;
+    #(83.7);
+    rst_smp_n = 1'b1;
+    #(2.4);
+    rst_link_n = 1'b1;
+  endtask
+
+  // A quiet stretch at the end catches records beyond the expected stream
+  task automatic end_bench();
+    ready_mode = READY_ALWAYS;
+    wait_ns(2000.0);
+    finish_bench();
+  endtask
+
+  // ==========================================================================
+  // Generated frames
+  // ==========================================================================
+
+  // One vote per peak from pulse 0 into a distinct bin, so every peak becomes
+  // a record of its own with n = c = 1
+  task automatic single_vote_frame(int origin, int serial, output word_queue_t stimulus,
+                                   output word_queue_t results);
+    bit [2047:0] used = '0;
+    int          chosen[$];
+    int          bin;
+
+    while (chosen.size() < FRAME_WORDS) begin
+      bin = $urandom_range(0, 2047);
+      if (!used[bin]) begin
+        used[bin] = 1'b1;
+        chosen.push_back(bin);
+      end
+    end
+    chosen.sort();
+
+    stimulus = {};
+    results = {};
+    foreach (chosen[index]) begin
+      int intensity = $urandom_range(1, 65535);
+      stimulus.push_back(peak_word(origin + chosen[index], intensity, $urandom_range(1, 9)));
+      results.push_back(species_word(0, chosen[index], 1, 1, intensity));
+    end
+    stimulus.push_back(eof_word());
+    results.push_back(window_trailer(0, FRAME_WORDS, 0));
+    results.push_back(frame_trailer(serial, FRAME_WORDS));
+  endtask
+
+  // Pulse 0 at time 0, every other pulse after every peak of the frame
+  function automatic word_queue_t single_vote_configuration(word_queue_t control_store, int origin);
+    word_queue_t words = {};
+    foreach (control_store[index])
+      if (kind_of(control_store[index]) == KIND_CSTORE)
+        words.push_back(control_store[index]);
+    for (int index = 0; index < PULSE_DEPTH; index++)
+      words.push_back(pulse_word(index, index == 0 ? 0 : 24'h800000 + 16 * index));
+    words.push_back(setup_word(1, 1, 0, origin));
+    words.push_back(start_word());
+    return words;
+  endfunction
+
+  // Random kinds and fields after a valid configuration
+  function automatic word_queue_t random_traffic(int count);
+    word_queue_t words = {};
+    int          time_value = $urandom_range(0, 4000);
+    int          draw;
+    for (int index = 0; index < count; index++) begin
+      draw = $urandom_range(0, 999);
+      if (draw < 800) begin
+        time_value = (time_value + $urandom_range(0, 300)) % (1 << 24);
+        words.push_back(peak_word(time_value, $urandom_range(0, 65535), $urandom_range(0, 255)));
+      end
+      else if (draw < 880) begin
+        words.push_back(eof_word());
+      end
+      else if (draw < 920) begin
+        words.push_back(pulse_word($urandom_range(0, 127), $urandom_range(0, 20000)));
+      end
+      else if (draw < 950) begin
+        words.push_back(setup_word($urandom_range(0, 40), $urandom_range(0, 3), $urandom_range(0, 15),
+                                   $urandom_range(0, 5000)));
+      end
+      else if (draw < 965) begin
+        words.push_back(start_word());
+      end
+      else if (draw < 975) begin
+        words.push_back({KIND_CSTORE, 19'h0, 1'($urandom_range(0, 1)), 2'h0, 6'($urandom_range(0, 63)),
+                         32'($urandom)});
+      end
+      else begin
+        words.push_back({4'($urandom_range(7, 15)), 28'h0, 32'($urandom)});
+        words[$][63:60] = words[$][63:60] == 4'h7 ? 4'h0 : words[$][63:60];
+      end
+    end
+    return words;
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_workload();
+    run_case("workload", GAP_NONE, READY_ALWAYS);
+    wait_stream("workload", 400000.0);
+    if (last_pass_cycles > PASS_BUDGET)
+      fail($sformatf("pass of a full frame takes %0d cycles, over %0d", last_pass_cycles, PASS_BUDGET));
+    $display("FIGURE pass_cycles %0d", last_pass_cycles);
+    $display("FIGURE depth %0d", PULSE_DEPTH);
+    $display("FIGURE eof_to_trailer_cycles %0d", last_bench_cycles);
+  endtask
+
+  task automatic test_idle();
+    word_queue_t stimulus;
+    word_queue_t results;
+    real         idle_start;
+
+    read_case("small", "stimulus.hex", stimulus);
+    read_case("small", "expected.hex", results);
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    load_expected(results, 0);
+    load_stimulus(stimulus);
+    wait_stream("small", 100000.0);
+
+    wait_ns(1000.0);
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    wait_ns(8000.0);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    // The same frame again after the idle stretch, with every gap from 0 to 4
+    gap_mode = GAP_SWEEP;
+    append_expected(sequenced(results, 1));
+    append_stimulus(slice(stimulus, configuration_length(stimulus), stimulus.size()));
+    wait_stream("small after idle", 100000.0);
+  endtask
+
+  task automatic test_random();
+    run_case("random", GAP_RANDOM, READY_RANDOM, 60);
+    wait_stream("random", 800000.0);
+  endtask
+
+  task automatic test_config();
+    run_case("config", GAP_NONE, READY_ALWAYS);
+    wait_stream("config", 800000.0);
+  endtask
+
+  task automatic test_backpressure();
+    word_queue_t small_case;
+    word_queue_t stimulus;
+    word_queue_t results;
+    word_queue_t claim_stimulus;
+    word_queue_t claim_results;
+
+    read_case("small", "stimulus.hex", small_case);
+    read_case("claim", "stimulus.hex", claim_stimulus);
+    read_case("claim", "expected.hex", claim_results);
+    single_vote_frame(1000, 0, stimulus, results);
+    gap_mode = GAP_RANDOM;
+
+    // The first frame fills the result FIFO while ro_ready stays low
+    ready_mode = READY_LOW;
+    load_expected(results, 0);
+    load_stimulus(single_vote_configuration(small_case, 1000));
+    append_stimulus(stimulus);
+    append_stimulus(claim_stimulus);
+    append_expected(sequenced(claim_results, 1));
+    wait (input_next >= 64 + 2 * PULSE_DEPTH + FRAME_WORDS);
+    wait_ns(300000.0);
+    if (records_taken != 0)
+      fail("a record was taken while ro_ready was 0");
+
+    ready_mode = READY_PATTERN;
+    wait_stream("backpressure", 1500000.0);
+  endtask
+
+  task automatic test_reset_smp();
+    word_queue_t stimulus;
+    word_queue_t results;
+    word_queue_t small_case;
+    word_queue_t small_results;
+    word_queue_t carried;
+
+    read_case("random", "stimulus.hex", stimulus);
+    read_case("random", "expected.hex", results);
+    read_case("small", "stimulus.hex", small_case);
+    read_case("small", "expected.hex", small_results);
+
+    // The second record stays on ro_data while the rest of the first frame
+    // fills the FIFO, and the second frame decodes
+    gap_mode = GAP_RANDOM;
+    ready_mode = READY_STOP;
+    ready_stop = 1;
+    load_expected(results, 0);
+    load_stimulus(stimulus);
+    wait (close_cycle.size() >= 2 && track_peaks >= 10);
+    wait_presented(20000.0);
+    if (!same_record(expected[1], seen_data))
+      fail($sformatf("presented record %h, expected %h", seen_data, expected[1].word));
+    ready_mode = READY_LOW;
+    wait_smp($urandom_range(0, 12));
+    wait_ns($urandom_range(0, 8000) / 1000.0);
+    if (input_next >= stimulus.size())
+      fail("the peak stream ended before the clk_smp reset");
+
+    // The presented record survives the reset, and nothing older follows it
+    carried = {seen_data};
+    foreach (small_results[index])
+      carried.push_back(small_results[index]);
+    rst_smp_n = 1'b0;
+    clear_tracker();
+    load_expected(carried, 0, 1'b1);
+    load_stimulus(small_case);
+    wait_ns(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+
+    wait_link(40);
+    if (expect_next != 0)
+      fail("a record was taken while ro_ready was 0");
+    ready_mode = READY_ALWAYS;
+    wait_stream("small after the clk_smp reset", 100000.0);
+  endtask
+
+  task automatic test_reset_link();
+    word_queue_t stimulus;
+    word_queue_t results;
+    word_queue_t small_case;
+    word_queue_t small_results;
+    word_queue_t frame;
+    int          serial;
+    longint      first_delay;
+    longint      last_delay;
+    real         eof_time;
+
+    read_case("random", "stimulus.hex", stimulus);
+    read_case("random", "expected.hex", results);
+    read_case("small", "stimulus.hex", small_case);
+    read_case("small", "expected.hex", small_results);
+    frame = slice(small_case, configuration_length(small_case), small_case.size());
+
+    // Ten peaks of the third frame are in only after the first frame is
+    // released, so its records then wait in the FIFO behind ro_ready low
+    gap_mode = GAP_RANDOM;
+    ready_mode = READY_LOW;
+    load_expected(results, 0);
+    load_stimulus(stimulus);
+    wait (close_cycle.size() >= 2 && track_peaks >= 10);
+    wait_smp($urandom_range(0, 20));
+    wait_ns($urandom_range(0, 9000) / 1000.0);
+    if (input_next >= stimulus.size())
+      fail("the peak stream ended before the clk_link reset");
+    gap_allowed = 1'b1;
+    pulse_resets(1'b0, 1'b1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    wait_stream("random after the clk_link reset", 800000.0);
+
+    // Idle with both FIFO pointers away from 0, so a stale record would show
+    ready_mode = READY_ALWAYS;
+    wait_ns(1500.0);
+    wait_ns($urandom_range(0, 9000) / 1000.0);
+    pulse_resets(1'b0, 1'b1);
+    wait_ns(3000.0);
+
+    // Configuration of the small case, then its frame as the timing reference
+    serial = 3;
+    gap_mode = GAP_NONE;
+    load_expected(sequenced(small_results, serial), close_cycle.size());
+    load_stimulus(small_case);
+    wait_stream("small", 100000.0);
+    first_delay = first_appear - close_cycle[$];
+    last_delay = last_appear - close_cycle[$];
+    serial++;
+
+    // Reset start swept over ten clk_link cycles around the first record's crossing
+    for (int step = 0; step < 10; step++) begin
+      load_expected(sequenced(small_results, serial), close_cycle.size());
+      load_stimulus(frame);
+      wait (close_cycle.size() == expected[0].frame + 1);
+      eof_time = $realtime;
+      wait_ns(first_delay * smp_period - 7.0 * LINK_PERIOD + step * (LINK_PERIOD + 0.37));
+      gap_allowed = 1'b1;
+      pulse_resets(1'b0, 1'b1);
+      while (expect_next < expected.size() && $realtime < eof_time + last_delay * smp_period + 3000.0)
+        wait_link(8);
+      if (expect_next != expected.size())
+        $display("clk_link reset at step %0d dropped the last %0d records", step, expected.size() - expect_next);
+      serial++;
+    end
+
+    // Decode goes on exactly after the sweep
+    load_expected(sequenced(small_results, serial), close_cycle.size());
+    load_stimulus(frame);
+    wait_stream("small after the sweep", 100000.0);
+  endtask
+
+  task automatic test_reset_both();
+    word_queue_t random_case;
+    word_queue_t small_case;
+    word_queue_t small_results;
+    word_queue_t traffic;
+    word_queue_t extra;
+
+    read_case("random", "stimulus.hex", random_case);
+    read_case("small", "stimulus.hex", small_case);
+    read_case("small", "expected.hex", small_results);
+
+    // Random start state, whose records are not checked
+    traffic = slice(random_case, 0, configuration_length(random_case));
+    extra = random_traffic(800);
+    foreach (extra[index])
+      traffic.push_back(extra[index]);
+    checking = 1'b0;
+    gap_mode = GAP_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    load_stimulus(traffic);
+    wait_ns(8000.0 + $urandom_range(0, 12000));
+    wait_ns($urandom_range(0, 9000) / 1000.0);
+
+    rst_smp_n = 1'b0;
+    rst_link_n = 1'b0;
+    clear_tracker();
+    load_expected(small_results, 0);
+    load_stimulus(small_case);
+    ready_mode = READY_ALWAYS;
+    wait_ns(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+    rst_link_n = 1'b1;
+    wait_stream("small after both resets", 100000.0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : watchdog
+    real limit = 2000000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns (%0d of %0d words taken, %0d of %0d records seen)",
+                   limit, input_next, input_words.size(), expect_next, expected.size()));
+    finish_bench();
+  end
+
+  initial begin : main
+    int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, PULSE_DEPTH %0d", test_name, seed, PULSE_DEPTH);
+
+    start_bench();
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "random":       test_random();
+      "forward":      run_case("forward", GAP_NONE, READY_ALWAYS);
+      "conflict":     run_case("conflict", GAP_NONE, READY_ALWAYS);
+      "overflow":     run_case("overflow", GAP_RANDOM, READY_RANDOM, 80);
+      "claim":        run_case("claim", GAP_RANDOM, READY_RANDOM, 50);
+      "config":       test_config();
+      "backpressure": test_backpressure();
+      "reset_smp":    test_reset_smp();
+      "reset_link":   test_reset_link();
+      "reset_both":   test_reset_both();
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_bench();
+      end
+    endcase
+    wait_stream(test_name, 800000.0);
+    end_bench();
+  end
+
+endmodule

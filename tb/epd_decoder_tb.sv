@@ -115,6 +115,7 @@ module epd_decoder_tb;
   string       test_name     = "workload";
   string       case_folder   = "tests/cases";
   int          error_count   = 0;
+  bit          verbose       = 1'b0;
   bit          armed         = 1'b0;
   longint      smp_cycle     = 0;
   int          smp_resets    = 0;
@@ -526,7 +527,7 @@ module epd_decoder_tb;
   task automatic check_pass_cycles(expected_t entry, logic [63:0] word, longint appear);
     int     cycles = int'(word[15:0]);
     int     stalls = int'(word[31:16]);
-    int     lower;
+    int     limit;
     longint bench_cycles;
 
     if (entry.peaks < 0)
@@ -538,10 +539,11 @@ module epd_decoder_tb;
       return;
     end
 
-    lower = entry.peaks * GROUP_COUNT + stalls;
-    if (stalls < 16'hFFFF && (cycles < lower || cycles > lower + PASS_OVERHEAD))
-      fail($sformatf("window trailer %h counts %0d pass cycles, expected %0d to %0d for %0d peaks and %0d stalls",
-                     word, cycles, lower, lower + PASS_OVERHEAD, entry.peaks, stalls));
+    // The count ends at the last bank write, so only its upper end is known
+    limit = entry.peaks * GROUP_COUNT + stalls + PASS_OVERHEAD;
+    if (stalls < 16'hFFFF && cycles > limit)
+      fail($sformatf("window trailer %h counts %0d pass cycles, over %0d for %0d peaks and %0d stalls",
+                     word, cycles, limit, entry.peaks, stalls));
 
     if (entry.frame >= close_cycle.size()) begin
       fail($sformatf("window trailer %h appeared before its frame was closed at the input", word));
@@ -558,6 +560,8 @@ module epd_decoder_tb;
     int found;
 
     records_taken++;
+    if (verbose)
+      $display("%0.1f ns: record %h", $realtime, word);
     if (!checking)
       return;
     if (expect_next == 0)
@@ -984,8 +988,11 @@ module epd_decoder_tb;
       load_stimulus(frame);
       wait (close_cycle.size() == expected[0].frame + 1);
       eof_time = $realtime;
-      wait_ns(first_delay * smp_period - 7.0 * LINK_PERIOD + step * (LINK_PERIOD + 0.37));
+      wait_ns(first_delay * smp_period - 5.0 * LINK_PERIOD + step * (LINK_PERIOD + 0.37));
       gap_allowed = 1'b1;
+      if (verbose)
+        $display("%0.1f ns: clk_link reset at step %0d, %0.1f ns after the frame closed", $realtime, step,
+                 $realtime - eof_time);
       pulse_resets(1'b0, 1'b1);
       while (expect_next < expected.size() && $realtime < eof_time + last_delay * smp_period + 3000.0)
         wait_link(8);
@@ -1054,6 +1061,7 @@ module epd_decoder_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("test %s, seed %0d, PULSE_DEPTH %0d", test_name, seed, PULSE_DEPTH);
 

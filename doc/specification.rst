@@ -30,7 +30,7 @@ IR-drop limit belongs to this level.
 The schedule depth D is the package parameter ``PULSE_DEPTH``. It is 64 as
 built and may be set from 48 to 96 in steps of 4, with the pass time
 proportional to D. Ports, word formats, configuration and every outcome seen
-at the ports are given in the interface specification (``interface.rst``).
+at the ports are given in the interface specification.
 
 1.1 Frames
 ----------

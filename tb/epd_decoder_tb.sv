@@ -372,6 +372,14 @@ module epd_decoder_tb;
     end
   endtask
 
+  // Window trailers still due lose their frame's close time at a clk_smp reset
+  task automatic forget_frames();
+    foreach (expected[index])
+      if (index >= expect_next)
+        expected[index].peaks = -1;
+    clear_tracker();
+  endtask
+
   task automatic clear_tracker();
     track_configured = 1'b0;
     track_draining = 1'b0;
@@ -875,11 +883,14 @@ module epd_decoder_tb;
     append_stimulus(stimulus);
     append_stimulus(claim_stimulus);
     append_expected(sequenced(claim_results, 1));
-    wait (input_next >= 64 + 2 * PULSE_DEPTH + FRAME_WORDS);
-    wait_ns(300000.0);
+    wait (close_cycle.size() >= 1);
+    wait_ns(680000.0);
     if (records_taken != 0)
       fail("a record was taken while ro_ready was 0");
 
+    ready_mode = READY_ALWAYS;
+    wait_ns(12000.0);
+    $display("%0d records taken in the first 12 us after the stall", records_taken);
     ready_mode = READY_PATTERN;
     wait_stream("backpressure", 1500000.0);
   endtask
@@ -929,6 +940,56 @@ module epd_decoder_tb;
       fail("a record was taken while ro_ready was 0");
     ready_mode = READY_ALWAYS;
     wait_stream("small after the clk_smp reset", 100000.0);
+
+    sweep_resets(1'b0);
+  endtask
+
+  // Reset start swept over ten clk_link cycles around the crossing of the
+  // small case's first record, with the configuration sent before each frame
+  task automatic sweep_resets(bit link);
+    word_queue_t small_case;
+    word_queue_t small_results;
+    word_queue_t none;
+    longint      first_delay;
+    longint      last_delay;
+    real         eof_time;
+
+    read_case("small", "stimulus.hex", small_case);
+    read_case("small", "expected.hex", small_results);
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+
+    for (int step = -1; step <= 10; step++) begin
+      load_expected(sequenced(small_results, close_cycle.size()), close_cycle.size());
+      load_stimulus(small_case);
+      if (step < 0 || step == 10) begin
+        wait_stream("small around the reset sweep", 100000.0);
+        first_delay = first_appear - close_cycle[$];
+        last_delay = last_appear - close_cycle[$];
+        continue;
+      end
+
+      wait (close_cycle.size() == expected[0].frame + 1);
+      eof_time = $realtime;
+      wait_ns(first_delay * smp_period - 5.0 * LINK_PERIOD + step * (LINK_PERIOD + 0.37));
+      if (verbose)
+        $display("%0.1f ns: reset at step %0d, %0.1f ns after the frame closed", $realtime, step, $realtime - eof_time);
+
+      // Alone, clk_smp lets the old stream end early but never skip a record
+      rst_smp_n = 1'b0;
+      rst_link_n = !link;
+      forget_frames();
+      if (link)
+        load_expected(none, 0);
+      wait_ns(RESET_LENGTH);
+      rst_smp_n = 1'b1;
+      rst_link_n = 1'b1;
+      while (expect_next < expected.size() && $realtime < eof_time + last_delay * smp_period + 3000.0)
+        wait_link(8);
+      wait_ns(1000.0);
+      if (verbose && expect_next != expected.size())
+        $display("reset at step %0d cut the last %0d records", step, expected.size() - expect_next);
+    end
   endtask
 
   task automatic test_reset_link();
@@ -1041,6 +1102,8 @@ module epd_decoder_tb;
     rst_smp_n = 1'b1;
     rst_link_n = 1'b1;
     wait_stream("small after both resets", 100000.0);
+
+    sweep_resets(1'b1);
   endtask
 
   // ==========================================================================

@@ -466,6 +466,8 @@ module epd_decoder_tb;
       end
 
       #(DRIVE_DELAY);
+      offer_ready = pk_ready;
+      offer_resets = smp_resets;
       if (!offer_valid || offer_taken || offer_epoch != input_epoch) begin
         offer_valid = 1'b0;
         offer_taken = 1'b0;
@@ -481,8 +483,13 @@ module epd_decoder_tb;
       pk_valid = offer_valid;
       if (offer_valid)
         pk_data = offer_word;
-      offer_ready = pk_ready;
-      offer_resets = smp_resets;
+
+      // With random gaps the word may change or go away while pk_ready is 0,
+      // and data without pk_valid is junk
+      if (gap_mode == GAP_RANDOM && (!offer_valid || !offer_ready) && $urandom_range(0, 3) == 0) begin
+        pk_valid = offer_valid ? 1'($urandom_range(0, 1)) : 1'b0;
+        pk_data = {32'($urandom), 32'($urandom)};
+      end
 
       if (armed && !rst_smp_n && pk_ready !== 1'b0)
         fail("pk_ready is not 0 while rst_smp_n is asserted");

@@ -53,8 +53,8 @@ module epd_decoder_tb;
   logic        clk_smp    = 1'b0;
   logic        clk_link   = 1'b0;
   logic        clk_scan   = 1'b0;
-  logic        rst_smp_n  = 1'b0;
-  logic        rst_link_n = 1'b0;
+  logic        rst_smp_n  = 1'b1;
+  logic        rst_link_n = 1'b1;
   logic        test_mode  = 1'b0;
   logic        scan_en    = 1'b0;
   logic [7:0]  scan_in    = 8'h00;
@@ -720,10 +720,13 @@ module epd_decoder_tb;
     load_stimulus(stimulus);
   endtask
 
+  // The resets fall after time 0, because a flop behind a closed clock gate
+  // in simulation takes its asynchronous reset only from that edge
   task automatic start_bench();
+    #(1.0);
     rst_smp_n = 1'b0;
     rst_link_n = 1'b0;
-    #(20.0);
+    #(19.0);
     armed = 1'b1;
     #(83.7);
     rst_smp_n = 1'b1;

@@ -27,4 +27,183 @@ module epd_result_fifo
   output logic [63:0] read_data
 );
 
+  // --------------------------------------------------------------------------
+  // Write side, clk_fifo
+  // --------------------------------------------------------------------------
+  logic [9:0]  write_count;
+  logic [9:0]  write_count_next;
+  logic [9:0]  write_gray;
+  logic        write_enable;
+  logic [8:0]  write_address;
+  logic [63:0] write_word;
+  logic [9:0]  read_gray;
+  logic [9:0]  read_gray_smp;
+  logic [9:0]  read_count_smp;
+  logic [9:0]  used;
+  logic        accept;
+  logic        full;
+
+  // A write while the link side is in reset is dropped
+  assign accept           = write & ~link_reset_smp;
+  assign write_count_next = write_count + {9'd0, accept};
+  assign used             = write_count_next - read_count_smp;
+
+  // The Gray pointer advances at the edge at which the macro takes the write
+  always_ff @(posedge clk_fifo or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      write_count  <= '0;
+      write_gray   <= '0;
+      write_enable <= 1'b0;
+      full         <= 1'b0;
+    end else if (link_reset_smp) begin
+      write_count  <= '0;
+      write_gray   <= '0;
+      write_enable <= 1'b0;
+      full         <= 1'b0;
+    end else begin
+      write_count  <= write_count_next;
+      write_gray   <= write_count ^ (write_count >> 1);
+      write_enable <= accept;
+      full         <= used >= 10'(FIFO_ALMOST_FULL);
+    end
+  end
+
+  // Address and data follow every cycle and matter only with write_enable
+  always_ff @(posedge clk_fifo or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      write_address <= '0;
+      write_word    <= '0;
+    end else begin
+      write_address <= write_count[8:0];
+      write_word    <= write_data;
+    end
+  end
+
+  assign almost_full = full | link_reset_smp;
+
+  // Read pointer into the write side
+  epd_sync #(
+    .WIDTH (10)
+  ) u_read_pointer_sync (
+    .clk   (clk_smp_free),
+    .rst_n (smp_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_smp)
+  );
+
+  always_ff @(posedge clk_fifo or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      read_count_smp <= '0;
+    end else begin
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        read_count_smp[bit_index] <= ^(read_gray_smp >> bit_index);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write-side clock request
+  // --------------------------------------------------------------------------
+  // The gate stays open through a link-side clear and one cycle after it, so
+  // the write pointer is cleared even when no frame is in decode.
+  logic clear_after;
+
+  always_ff @(posedge clk_smp_free or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      clear_after <= 1'b0;
+    end else begin
+      clear_after <= link_reset_smp;
+    end
+  end
+
+  assign request_fifo = decode_active | write | link_reset_smp | clear_after;
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+  logic [9:0]  read_count;
+  logic [31:0] low_data;
+  logic [31:0] high_data;
+
+  epd_dual_ram u_fifo_lo (
+    .scan_hold    (scan_hold),
+    .read_clk     (clk_link),
+    .read_enable  (read),
+    .read_addr    (read_count[8:0]),
+    .read_data    (low_data),
+    .write_clk    (clk_fifo),
+    .write_enable (write_enable),
+    .write_addr   (write_address),
+    .write_data   (write_word[31:0])
+  );
+
+  epd_dual_ram u_fifo_hi (
+    .scan_hold    (scan_hold),
+    .read_clk     (clk_link),
+    .read_enable  (read),
+    .read_addr    (read_count[8:0]),
+    .read_data    (high_data),
+    .write_clk    (clk_fifo),
+    .write_enable (write_enable),
+    .write_addr   (write_address),
+    .write_data   (write_word[63:32])
+  );
+
+  // --------------------------------------------------------------------------
+  // Read side, clk_link
+  // --------------------------------------------------------------------------
+  logic [9:0] read_count_next;
+  logic [9:0] read_gray_next;
+  logic [9:0] write_gray_link;
+  logic       read_pending;
+
+  assign read_count_next = read_count + 10'd1;
+  assign read_gray_next  = read_count_next ^ (read_count_next >> 1);
+
+  // Write pointer into the read side
+  epd_sync #(
+    .WIDTH (10)
+  ) u_write_pointer_sync (
+    .clk   (clk_link),
+    .rst_n (link_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_link)
+  );
+
+  // empty already counts a read in this cycle, so a read may follow every cycle
+  assign empty = smp_reset_link
+               | (read ? read_gray_next == write_gray_link
+                       : read_gray == write_gray_link);
+
+  // read is a register in the readout and drives the macros directly
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      read_count   <= '0;
+      read_gray    <= '0;
+      read_pending <= 1'b0;
+      read_valid   <= 1'b0;
+    end else if (smp_reset_link) begin
+      read_count   <= '0;
+      read_gray    <= '0;
+      read_pending <= 1'b0;
+      read_valid   <= 1'b0;
+    end else begin
+      if (read) begin
+        read_count <= read_count_next;
+        read_gray  <= read_gray_next;
+      end
+      read_pending <= read;
+      read_valid   <= read_pending;
+    end
+  end
+
+  // Read data registered at once
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= {high_data, low_data};
+    end
+  end
+
 endmodule

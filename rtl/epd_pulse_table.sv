@@ -21,4 +21,36 @@ module epd_pulse_table
   output logic [3:0][TIME_BITS-1:0]  lane_time
 );
 
+  // --------------------------------------------------------------------------
+  // Schedule storage
+  // --------------------------------------------------------------------------
+  logic [TIME_BITS-1:0] pulse_times [PULSE_DEPTH];
+
+  for (genvar entry = 0; entry < PULSE_DEPTH; entry++) begin : g_entry
+    always_ff @(posedge clk_pulse or negedge rst_n) begin
+      if (!rst_n) begin
+        pulse_times[entry] <= '0;
+      end else if (write && write_index == PULSE_BITS'(entry)) begin
+        pulse_times[entry] <= write_time;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Group read ports
+  // --------------------------------------------------------------------------
+  logic [GROUP_BITS-1:0] group;
+
+  assign group = use_assign ? assign_group : pass_group;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    always_ff @(posedge clk_vote or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_time[lane] <= '0;
+      end else if (!stall) begin
+        lane_time[lane] <= pulse_times[{group, 2'(lane)}];
+      end
+    end
+  end
+
 endmodule

@@ -69,14 +69,20 @@ module epd_assign
   // Every bank word is cleared as it is read, so the results of reads still in
   // flight when a bin is accepted are caught in a four-entry queue. A read is
   // issued only while the queue stays empty, which bounds it to four entries.
+  // An entry is kept from its arrival until the last accepted bin in it starts.
   logic [9:0]                                 scan_next;
   logic [2:0]                                 scan_flight;
   logic                                       arrival;
   logic [3:0]                                 arrival_accept;
   logic [3:0][COUNT_BITS-1:0]                 arrival_votes;
+  logic [31:0]                                head_word;
   logic [2:0]                                 queue_count;
+  logic [1:0]                                 queue_head;
+  logic [1:0]                                 queue_tail;
+  logic [3:0]                                 head_mask;
+  logic [3:0][31:0]                           head_entry;
   logic [QUEUE_DEPTH-1:0][3:0]                queue_mask;
-  logic [QUEUE_DEPTH-1:0][3:0][COUNT_BITS-1:0] queue_votes;
+  logic [QUEUE_DEPTH-1:0][3:0][31:0]          queue_words;
   logic [9:0]                                 head_addr;
   logic                                       queue_empty;
   logic                                       push;
@@ -99,6 +105,9 @@ module epd_assign
   end
 
   assign queue_empty = (queue_count == 3'd0);
+  assign queue_tail  = queue_head + queue_count[1:0];
+  assign head_mask   = queue_mask[queue_head];
+  assign head_entry  = queue_words[queue_head];
   assign push        = arrival & (~queue_empty | (|arrival_accept));
   assign drop        = arrival & queue_empty & ~(|arrival_accept);
 
@@ -106,16 +115,17 @@ module epd_assign
   always_comb begin
     bank_select = 2'd0;
     for (int bank = 3; bank >= 0; bank--) begin
-      if (queue_mask[0][bank]) begin
+      if (head_mask[bank]) begin
         bank_select = 2'(bank);
       end
     end
   end
 
+  assign head_word  = head_entry[bank_select];
   assign bank_first = 4'b0001 << bank_select;
-  assign head_rest  = queue_mask[0] & ~bank_first;
-  assign bin_start  = busy & ~queue_empty & (|queue_mask[0]) & ~bin_active;
-  assign pop        = ~queue_empty & (~(|queue_mask[0]) | (bin_start & ~(|head_rest)));
+  assign head_rest  = head_mask & ~bank_first;
+  assign bin_start  = busy & ~queue_empty & (|head_mask) & ~bin_active;
+  assign pop        = ~queue_empty & (~(|head_mask) | (bin_start & ~(|head_rest)));
   assign count_kept = queue_count - {2'd0, pop};
   assign count_next = count_kept + {2'd0, push};
   assign scan_issue = busy & (scan_next != ADDR_END) & (count_next == 3'd0);
@@ -139,16 +149,17 @@ module epd_assign
     end
   end
 
-  // Result queue, head at entry 0
+  // Result queue
   always_ff @(posedge clk_assign or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_head  <= '0;
       queue_mask  <= '0;
-      queue_votes <= '0;
+      queue_words <= '0;
       head_addr   <= '0;
     end else if (start) begin
       queue_count <= '0;
-      queue_mask  <= '0;
+      queue_head  <= '0;
       head_addr   <= '0;
     end else begin
       queue_count <= count_next;
@@ -156,17 +167,14 @@ module epd_assign
         head_addr <= head_addr + 10'd1;
       end
       if (pop) begin
-        for (int entry = 0; entry < QUEUE_DEPTH - 1; entry++) begin
-          queue_mask[entry]  <= queue_mask[entry + 1];
-          queue_votes[entry] <= queue_votes[entry + 1];
-        end
-      end else if (bin_start) begin
-        queue_mask[0] <= head_rest;
+        queue_head <= queue_head + 2'd1;
       end
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (push && count_kept == 3'(entry)) begin
+        if (push && queue_tail == 2'(entry)) begin
           queue_mask[entry]  <= arrival_accept;
-          queue_votes[entry] <= arrival_votes;
+          queue_words[entry] <= scan_data;
+        end else if (bin_start && queue_head == 2'(entry)) begin
+          queue_mask[entry] <= head_rest;
         end
       end
     end
@@ -177,6 +185,7 @@ module epd_assign
   // ==========================================================================
   logic [BIN_BITS-1:0]    bin_index;
   logic [COUNT_BITS-1:0]  bin_votes;
+  logic [SUM_BITS-1:0]    bin_sum;
   logic [OFFSET_BITS-1:0] offset_low;
   logic [OFFSET_BITS-1:0] offset_high;
   logic [BASE_BITS-1:0]   base_low;
@@ -184,7 +193,6 @@ module epd_assign
   logic                   bin_finish;
   logic                   handoff;
   logic [COUNT_BITS-1:0]  clean;
-  logic [SUM_BITS-1:0]    total;
   logic                   divider_idle;
 
   // Peak time limits of the bin, less the pulse time
@@ -209,6 +217,7 @@ module epd_assign
       bin_active    <= 1'b0;
       bin_index     <= '0;
       bin_votes     <= '0;
+      bin_sum       <= '0;
       accepted_bins <= '0;
     end else if (start) begin
       bin_active    <= 1'b0;
@@ -216,7 +225,8 @@ module epd_assign
     end else if (bin_start) begin
       bin_active    <= 1'b1;
       bin_index     <= {head_addr[BANK_ADDR-1:0], bank_select};
-      bin_votes     <= queue_votes[0][bank_select];
+      bin_votes     <= head_word[COUNT_BITS-1:0];
+      bin_sum       <= head_word[31:COUNT_BITS];
       accepted_bins <= accepted_bins + 12'd1;
     end else if (handoff) begin
       bin_active <= 1'b0;
@@ -342,7 +352,6 @@ module epd_assign
   logic                      check_stop;
   logic                      check_claimed;
   logic                      check_last;
-  logic [AMP_BITS-1:0]       check_amp;
   logic [PEAK_BITS-1:0]      check_addr;
   logic                      check_take;
   logic                      claim_now;
@@ -427,7 +436,6 @@ module epd_assign
       check_stop    <= 1'b0;
       check_claimed <= 1'b0;
       check_last    <= 1'b0;
-      check_amp     <= '0;
       check_addr    <= '0;
     end else begin
       check_valid   <= tag_valid[2] & ~pulse_done;
@@ -435,7 +443,6 @@ module epd_assign
       check_stop    <= (peak_time >= limit_high);
       check_claimed <= frame_data[48];
       check_last    <= tag_last[2];
-      check_amp     <= frame_data[TIME_BITS +: AMP_BITS];
       check_addr    <= tag_addr[2];
     end
   end
@@ -457,36 +464,30 @@ module epd_assign
     end
   end
 
-  // Clean count and sum
-  logic [SUM_BITS:0] total_sum;
-
-  assign total_sum = {1'b0, total} + (SUM_BITS + 1)'(check_amp);
-
+  // Clean count
   always_ff @(posedge clk_assign or negedge rst_n) begin
     if (!rst_n) begin
       clean <= '0;
-      total <= '0;
     end else if (bin_start) begin
       clean <= '0;
-      total <= '0;
     end else if (claim_now) begin
       clean <= (clean == COUNT_MAX) ? COUNT_MAX : clean + COUNT_BITS'(1);
-      total <= total_sum[SUM_BITS] ? SUM_MAX : total_sum[SUM_BITS-1:0];
     end
   end
 
   // ==========================================================================
-  // Rescale: value = total * votes / clean, saturated
+  // Rescale: value = sum * clean / votes
   // ==========================================================================
   // Shift-and-add multiply, then restoring division one quotient bit per
-  // cycle. A quotient of 2^24 or more is caught before the division starts.
+  // cycle. The clean count never exceeds the votes, so the quotient fits its
+  // 24 bits. It is still saturated, caught before the division starts.
   logic [2:0]              divider_state;
   logic [4:0]              divider_step;
   logic [PRODUCT_BITS-1:0] product;
   logic [COUNT_BITS-1:0]   multiplier;
   logic [SUM_BITS-1:0]     divider_sum;
   logic [COUNT_BITS-1:0]   divisor;
-  logic [COUNT_BITS-1:0]   record_votes;
+  logic [COUNT_BITS-1:0]   record_clean;
   logic [BIN_BITS-1:0]     record_bin;
   logic [SUM_BITS-1:0]     addend;
   logic [COUNT_BITS+1:0]   trial;
@@ -505,7 +506,7 @@ module epd_assign
       multiplier    <= '0;
       divider_sum   <= '0;
       divisor       <= '0;
-      record_votes  <= '0;
+      record_clean  <= '0;
       record_bin    <= '0;
       record_write  <= 1'b0;
     end else begin
@@ -516,10 +517,10 @@ module epd_assign
             divider_state <= DIVIDER_MULTIPLY;
             divider_step  <= '0;
             product       <= '0;
-            multiplier    <= bin_votes;
-            divider_sum   <= total;
-            divisor       <= clean;
-            record_votes  <= bin_votes;
+            multiplier    <= clean;
+            divider_sum   <= bin_sum;
+            divisor       <= bin_votes;
+            record_clean  <= clean;
             record_bin    <= bin_index;
           end
         end
@@ -573,8 +574,8 @@ module epd_assign
                         1'b0,
                         window,
                         record_bin,
+                        record_clean,
                         divisor,
-                        record_votes,
                         product[SUM_BITS-1:0]};
 
   // ==========================================================================

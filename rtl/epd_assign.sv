@@ -195,7 +195,7 @@ module epd_assign
   logic [COUNT_BITS-1:0]  clean;
   logic                   divider_idle;
 
-  // Peak time limits of the bin, less the pulse time
+  // Bin bounds relative to the pulse time
   always_ff @(posedge clk_assign or negedge rst_n) begin
     if (!rst_n) begin
       offset_low  <= '0;

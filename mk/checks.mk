@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
 OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
 
-.PHONY: ci ci-signoff early check-floorplan check-scan model-test
+.PHONY: ci ci-signoff early check-floorplan check-scan power-sources model-test
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need no layout
@@ -31,6 +31,13 @@ check-floorplan: build/flow/4_gpl.odb build/synth/epd_decoder.v
 check-scan: build/flow/4_place.odb
 	CHECK_ODB=build/flow/4_place.odb CHECK_SCAN=1 \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Static IR feed points
+# ----------------------------------------------------------------------------
+power-sources: build/flow/3_pdn.odb
+	SOURCES_ODB=build/flow/3_pdn.odb SOURCES_TOML=signoff/epd_decoder.sources.toml \
+	  $(OPENROAD_CHECK) scripts/power_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Reference model

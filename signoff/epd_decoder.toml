@@ -58,8 +58,9 @@ reason = "bits 59 to 48 of a stream word belong to no field of any input kind an
 # Result FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_result_fifo.write_gray*", "u_result_fifo.read_gray*"]
-reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the reading domain"
+from   = ["u_result_fifo.*"]
+to     = ["u_result_fifo.u_write_pointer_sync.stage1*", "u_result_fifo.u_read_pointer_sync.stage1*"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the reading domain. Synthesis merges a pointer's top bit with the binary count's, so the sources are named by the FIFO instance"
 
 # Test mode bypasses the reset synchronizers
 [[crossing]]

@@ -5,13 +5,104 @@
 
 SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 OWN_DIR        ?= build/own_checks
-OPENROAD_OWN   ?= openroad -exit -no_init -threads 4
+REPORT_DIR     ?= build/reports
+OWN_TIMEOUT    ?= 3600
+OPENROAD_OWN   ?= timeout $(OWN_TIMEOUT) openroad -exit -no_init -threads 4
 
-.PHONY: signoff signoff-own xcheck
+# Layout under test
+FUNC_SDC       ?= constraints/func.sdc
+SYNTH_NETLIST  ?= build/synth/epd_decoder.v
+FLOORPLAN_ODB  ?= build/flow/2_floorplan.odb
+PLACED_ODB     ?= build/flow/4_place.odb
+FINAL_GDS      ?= build/flow/final.gds
+ROUTED_ODB     ?= $(firstword $(wildcard build/flow/final.odb) \
+                    $(shell ls -t build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
+                    build/flow/final.odb)
+
+# A database before routing has no wires to extract
+PARASITICS     ?= $(if $(filter %5_cts.odb,$(ROUTED_ODB)),placement,extract)
+
+CLOCK_SCHEDULE ?= flow/clock_schedule.tsv
+HOLD_LIMIT_PCT ?= 8
+
+OWN_CHECKS := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
+
+.PHONY: signoff signoff-own $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset
 # ----------------------------------------------------------------------------
 xcheck:
-	$(PYTHON) scripts/xcheck.py --out $(OWN_DIR)/xcheck
+	@$(PYTHON) scripts/xcheck.py --out $(OWN_DIR)/xcheck --timeout $(OWN_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Clock schedule, skew and insertion delay
+# ----------------------------------------------------------------------------
+# One openroad session for each corner
+skew-table:
+	@mkdir -p $(OWN_DIR)/skew_table
+	@for corner in slow fast; do \
+	  log=$(OWN_DIR)/skew_table/$$corner.log; \
+	  OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$$corner OWN_SDC=$(FUNC_SDC) OWN_PARASITICS=$(PARASITICS) \
+	  OWN_WORK=$(OWN_DIR)/skew_table OWN_SCHEDULE=$(CLOCK_SCHEDULE) \
+	    $(OPENROAD_OWN) scripts/skew_table.tcl > $$log 2>&1 \
+	  || { echo "skew_table: FAIL $$corner corner, $$(grep -m1 -h 'FAIL\|Error' $$log | sed 's/^skew_table: FAIL //' | grep . || tail -n 1 $$log), see $$log"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/skew_table.py --work $(OWN_DIR)/skew_table --schedule $(CLOCK_SCHEDULE) \
+	  --table $(REPORT_DIR)/skew_table.tsv --quote $(REPORT_DIR)/skew_table.rst
+
+# ----------------------------------------------------------------------------
+# Hold buffer share
+# ----------------------------------------------------------------------------
+hold-share:
+	@mkdir -p $(OWN_DIR)
+	@OWN_ODB=$(ROUTED_ODB) OWN_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	  $(OPENROAD_OWN) scripts/hold_share.tcl > $(OWN_DIR)/hold_share.log 2>&1; status=$$?; \
+	  grep -m1 '^hold_share: ' $(OWN_DIR)/hold_share.log \
+	  || echo "hold_share: FAIL no verdict (exit $$status), see $(OWN_DIR)/hold_share.log"; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
+# No TopMetal2 in the block
+# ----------------------------------------------------------------------------
+check-tm2:
+	@timeout $(OWN_TIMEOUT) $(PYTHON_KLAYOUT) scripts/check_tm2.py --gds $(FINAL_GDS) --straps $(REPORT_DIR)/tm1_straps.tsv
+
+# ----------------------------------------------------------------------------
+# Utilization at the floorplan
+# ----------------------------------------------------------------------------
+# The floorplan check already judges utilization; only its verdict on that
+# counts here, since its other items belong to check-floorplan.
+check-util:
+	@mkdir -p $(OWN_DIR)
+	@CHECK_ODB=$(FLOORPLAN_ODB) CHECK_SYNTH=$(SYNTH_NETLIST) \
+	  $(OPENROAD_OWN) scripts/check_floorplan.tcl > $(OWN_DIR)/check_util.log 2>&1; \
+	  line=$$(grep -m1 '^check_floorplan: [A-Z]* utilization:' $(OWN_DIR)/check_util.log); \
+	  if [ -z "$$line" ]; then \
+	    echo "check_util: FAIL no utilization verdict, see $(OWN_DIR)/check_util.log"; exit 1; \
+	  fi; \
+	  echo "check_util: $${line#check_floorplan: } ($(FLOORPLAN_ODB), $(SYNTH_NETLIST))"; \
+	  case "$$line" in *"PASS utilization"*) ;; *) exit 1 ;; esac
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every own check runs even after a failure
+signoff-own:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff-own: $$failed of $(words $(OWN_CHECKS)) checks failed"; \
+	test $$failed -eq 0
+
+# Only a SIGNOFF PASS verdict passes, and the own checks run after any verdict
+signoff: $(SIGNOFF_BUILD)
+	@mkdir -p $(OWN_DIR)
+	@signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(OWN_DIR)/signoff_run.log; \
+	verdict=$$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_run.log | tail -n 1); \
+	$(MAKE) --no-print-directory signoff-own; own=$$?; \
+	echo "signoff: full run '$$verdict', own checks $$([ $$own -eq 0 ] && echo passed || echo failed)"; \
+	case "$$verdict" in "SIGNOFF PASS"*) test $$own -eq 0 ;; *) exit 1 ;; esac

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# ============================================================================
+# skew_table.py
+# Skew table of both corners and its limits
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+SKEW_LIMIT_NS = 0.6
+OFFSET_LIMIT_NS = 0.15
+INSERTION_LIMIT_NS = 2.7
+INSERTION_CLOCKS = ("clk_smp", "clk_link")
+CORNERS = ("slow", "fast")
+
+
+def fail(reason):
+    print(f"skew_table: FAIL {reason}")
+    sys.exit(1)
+
+
+def read_corner(path):
+    if not path.is_file():
+        fail(f"{path} does not exist")
+    corner = {"mean": {}, "pin": {}, "skew": {}, "insertion": {}}
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("corner\t"):
+        fail(f"{path}: no corner line")
+    corner["source"] = lines[0].split("\t")[2:]
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if fields[0] == "mean" and len(fields) == 4:
+                corner["mean"][fields[1]] = float(fields[3])
+            elif fields[0] == "pin" and len(fields) == 7:
+                corner["pin"][fields[3]] = (fields[1], float(fields[2]), fields[4], float(fields[6]))
+            elif fields[0] == "skew" and len(fields) == 6:
+                corner["skew"][fields[1]] = (int(fields[2]), float(fields[3]), float(fields[4]), float(fields[5]))
+            elif fields[0] == "insertion" and len(fields) == 4:
+                corner["insertion"][fields[1]] = (float(fields[2]), fields[3])
+            else:
+                raise ValueError
+        except ValueError:
+            fail(f"{path}:{number}: unparsed line '{line}'")
+    return corner
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--work", required=True, help="folder of skew_slow.tsv and skew_fast.tsv")
+parser.add_argument("--schedule", required=True)
+parser.add_argument("--table", default="build/reports/skew_table.tsv")
+parser.add_argument("--quote", default="build/reports/skew_table.rst")
+args = parser.parse_args()
+
+measured = {corner: read_corner(Path(args.work) / f"skew_{corner}.tsv") for corner in CORNERS}
+slow, fast = measured["slow"], measured["fast"]
+if set(slow["pin"]) != set(fast["pin"]):
+    fail("the two corners measured different scheduled pins")
+reasons = {}
+for line in Path(args.schedule).read_text().splitlines()[1:]:
+    if line.strip():
+        pattern, target, reason = line.split("\t")
+        reasons[pattern] = reason
+
+# ----------------------------------------------------------------------------
+# Limits at the slow corner
+# ----------------------------------------------------------------------------
+misses = []
+rows = []
+worst_pin, worst_error = "", 0.0
+for pin in sorted(slow["pin"]):
+    pattern, target, clock, offset = slow["pin"][pin]
+    error = abs(offset - target)
+    verdict = "PASS" if error <= OFFSET_LIMIT_NS else "FAIL"
+    if error >= worst_error:
+        worst_pin, worst_error = pin, error
+    if verdict == "FAIL":
+        misses.append(pin)
+    rows.append([pin, clock, f"{target:.3f}", f"{offset:.3f}", f"{fast['pin'][pin][3]:.3f}",
+                 f"{error:.3f}", f"{OFFSET_LIMIT_NS}", verdict])
+
+skews = {}
+for clock, (count, low, high, average) in sorted(slow["skew"].items()):
+    skews[clock] = high - low
+    fast_count, fast_low, fast_high, fast_average = fast["skew"][clock]
+    verdict = "PASS" if high - low <= SKEW_LIMIT_NS else "FAIL"
+    if verdict == "FAIL":
+        misses.append(f"{clock} skew")
+    rows.append([f"skew of {count} registers outside the schedule", clock, "", f"{high - low:.3f}",
+                 f"{fast_high - fast_low:.3f}", "", f"{SKEW_LIMIT_NS}", verdict])
+    rows.append(["mean arrival of those registers", clock, "", f"{average:.3f}", f"{fast_average:.3f}",
+                 "", "", ""])
+
+insertions = {}
+for clock in INSERTION_CLOCKS:
+    if clock not in slow["insertion"] or clock not in fast["insertion"]:
+        fail(f"no insertion delay measured for {clock}")
+    insertions[clock] = slow["insertion"][clock][0]
+    verdict = "PASS" if insertions[clock] <= INSERTION_LIMIT_NS else "FAIL"
+    if verdict == "FAIL":
+        misses.append(f"{clock} insertion")
+    rows.append([f"insertion delay at {slow['insertion'][clock][1]}", clock, "", f"{insertions[clock]:.3f}",
+                 f"{fast['insertion'][clock][0]:.3f}", "", f"{INSERTION_LIMIT_NS}", verdict])
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+source = " ".join(slow["source"])
+table = Path(args.table)
+table.parent.mkdir(parents=True, exist_ok=True)
+header = ["item", "clock", "target_ns", "slow_ns", "fast_ns", "slow_error_ns", "limit_ns", "result"]
+table.write_text("\n".join("\t".join(row) for row in [header] + rows) + "\n")
+
+# One row per schedule entry, with the worst member of a pattern
+quote = [f".. generated by scripts/skew_table.py from {source}",
+         "",
+         "The achieved clock offsets are measured against the mean register arrival of each clock.",
+         ""]
+entries = []
+for pattern in reasons:
+    members = [(pin, values) for pin, values in slow["pin"].items() if values[0] == pattern]
+    if not members:
+        fail(f"schedule entry {pattern} was not measured")
+    pin, values = max(members, key=lambda member: abs(member[1][3] - member[1][1]))
+    entries.append([pattern, f"{values[1]:.2f}", f"{values[3]:.3f}", f"{fast['pin'][pin][3]:.3f}",
+                    str(len(members)), reasons[pattern]])
+for clock in sorted(skews):
+    entries.append([f"{clock} skew outside the schedule", "", f"{skews[clock]:.3f}",
+                    f"{fast['skew'][clock][2] - fast['skew'][clock][1]:.3f}", str(slow["skew"][clock][0]),
+                    f"at most {SKEW_LIMIT_NS} ns"])
+for clock in INSERTION_CLOCKS:
+    entries.append([f"{clock} insertion delay", "", f"{insertions[clock]:.3f}",
+                    f"{fast['insertion'][clock][0]:.3f}", "", f"at most {INSERTION_LIMIT_NS} ns"])
+titles = ["Pin", "Target (ns)", "Slow (ns)", "Fast (ns)", "Pins", "Reason"]
+widths = [max(len(row[column]) for row in entries + [titles]) for column in range(len(titles))]
+rule = "  ".join("=" * width for width in widths)
+quote.append(rule)
+quote.append("  ".join(title.ljust(width) for title, width in zip(titles, widths)).rstrip())
+quote.append(rule)
+for row in entries:
+    quote.append("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+quote.append(rule)
+Path(args.quote).write_text("\n".join(quote) + "\n")
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+detail = (f"skew outside the schedule {', '.join(f'{clock} {value:.3f}' for clock, value in skews.items())} ns "
+          f"(limit {SKEW_LIMIT_NS}), worst scheduled pin {worst_pin} {worst_error:.3f} ns off target "
+          f"(limit {OFFSET_LIMIT_NS}), insertion {', '.join(f'{clock} {value:.3f}' for clock, value in insertions.items())} ns "
+          f"(limit {INSERTION_LIMIT_NS}), slow corner, {source}; table in {table}")
+if misses:
+    fail(f"{len(misses)} misses: {detail}")
+print(f"skew_table: PASS {detail}")

@@ -165,14 +165,13 @@ module epd_decoder_tb;
   longint      seen_appear   = 0;
 
   // Figures of the last window trailer
-  int          last_pass_cycles = 0;
+  int          last_pass_cycles  = 0;
   longint      last_bench_cycles = 0;
+  bit          finished          = 1'b0;
 
   // ==========================================================================
   // Reporting
   // ==========================================================================
-
-  bit finished = 1'b0;
 
   // $finish ends the run only at the end of the time step, so the caller waits here
   task automatic finish_bench();
@@ -230,8 +229,8 @@ module epd_decoder_tb;
     return {KIND_WINDOW_TRAILER, 8'h0, window[7:0], accepted_bins[11:0], stalls[15:0], 16'h0};
   endfunction
 
-  function automatic logic [63:0] frame_trailer(int serial, int stored);
-    return {KIND_FRAME_TRAILER, 4'h0, serial[11:0], 18'h0, 16'h0, stored[9:0]};
+  function automatic logic [63:0] frame_trailer(int serial, int stored, int overflow = 0);
+    return {KIND_FRAME_TRAILER, 4'h0, serial[11:0], 1'b0, overflow != 0, 16'h0, overflow[15:0], stored[9:0]};
   endfunction
 
   function automatic logic [63:0] with_sequence(logic [63:0] word, int serial);
@@ -322,20 +321,15 @@ module epd_decoder_tb;
   endtask
 
   // Window trailers take their frame's stored peak count from the next frame trailer
-  task automatic load_expected(word_queue_t words, int frame_base, bit first_unchecked = 1'b0);
-    int frame = frame_base;
-    expected = {};
-    expect_next = 0;
-    gap_allowed = 1'b0;
+  task automatic add_expected(word_queue_t words, int first_frame, bit first_unchecked);
+    int frame = first_frame;
     foreach (words[index]) begin
       expected_t entry;
       entry.word = words[index];
-      entry.mask = kind_of(words[index]) == KIND_WINDOW_TRAILER ? TRAILER_MASK : EXACT;
+      entry.checked = !(first_unchecked && index == 0);
+      entry.mask = entry.checked && kind_of(entry.word) == KIND_WINDOW_TRAILER ? TRAILER_MASK : EXACT;
       entry.frame = frame;
       entry.peaks = -1;
-      entry.checked = !(first_unchecked && index == 0);
-      if (!entry.checked)
-        entry.mask = EXACT;
       if (entry.checked && kind_of(entry.word) == KIND_WINDOW_TRAILER)
         for (int later = index + 1; later < words.size(); later++)
           if (kind_of(words[later]) == KIND_FRAME_TRAILER) begin
@@ -346,6 +340,13 @@ module epd_decoder_tb;
         frame++;
       expected.push_back(entry);
     end
+  endtask
+
+  task automatic load_expected(word_queue_t words, int first_frame, bit first_unchecked = 1'b0);
+    expected = {};
+    expect_next = 0;
+    gap_allowed = 1'b0;
+    add_expected(words, first_frame, first_unchecked);
     checking = 1'b1;
   endtask
 
@@ -353,23 +354,7 @@ module epd_decoder_tb;
     int frame = expected.size() == 0 ? close_cycle.size() : expected[$].frame;
     if (expected.size() != 0 && kind_of(expected[$].word) == KIND_FRAME_TRAILER)
       frame++;
-    foreach (words[index]) begin
-      expected_t entry;
-      entry.word = words[index];
-      entry.mask = kind_of(words[index]) == KIND_WINDOW_TRAILER ? TRAILER_MASK : EXACT;
-      entry.frame = frame;
-      entry.peaks = -1;
-      entry.checked = 1'b1;
-      if (kind_of(entry.word) == KIND_WINDOW_TRAILER)
-        for (int later = index + 1; later < words.size(); later++)
-          if (kind_of(words[later]) == KIND_FRAME_TRAILER) begin
-            entry.peaks = int'(words[later][9:0]);
-            break;
-          end
-      if (kind_of(entry.word) == KIND_FRAME_TRAILER)
-        frame++;
-      expected.push_back(entry);
-    end
+    add_expected(words, frame, 1'b0);
   endtask
 
   // Window trailers still due lose their frame's close time at a clk_smp reset
@@ -746,14 +731,16 @@ module epd_decoder_tb;
   // ==========================================================================
 
   // One vote per peak from pulse 0 into a distinct bin, so every peak becomes
-  // a record of its own with n = c = 1
-  task automatic single_vote_frame(int origin, int serial, output word_queue_t stimulus,
-                                   output word_queue_t results);
+  // a record of its own with n = c = 1. Early peaks lie below the window and
+  // move the first in-window peak, and with it the pointer of pulse 0.
+  task automatic single_vote_frame(int origin, int count, int early, int serial,
+                                   output word_queue_t stimulus, output word_queue_t results);
     bit [2047:0] used = '0;
     int          chosen[$];
+    int          times[$];
     int          bin;
 
-    while (chosen.size() < FRAME_WORDS) begin
+    while (chosen.size() < count) begin
       bin = $urandom_range(0, 2047);
       if (!used[bin]) begin
         used[bin] = 1'b1;
@@ -761,27 +748,47 @@ module epd_decoder_tb;
       end
     end
     chosen.sort();
+    repeat (early)
+      times.push_back($urandom_range(0, origin - 1));
+    times.sort();
 
     stimulus = {};
     results = {};
+    foreach (times[index])
+      stimulus.push_back(peak_word(times[index], $urandom_range(1, 65535), 2));
     foreach (chosen[index]) begin
       int intensity = $urandom_range(1, 65535);
       stimulus.push_back(peak_word(origin + chosen[index], intensity, $urandom_range(1, 9)));
       results.push_back(species_word(0, chosen[index], 1, 1, intensity));
     end
     stimulus.push_back(eof_word());
-    results.push_back(window_trailer(0, FRAME_WORDS, 0));
-    results.push_back(frame_trailer(serial, FRAME_WORDS));
+    results.push_back(window_trailer(0, count, 0));
+    results.push_back(frame_trailer(serial, early + count));
   endtask
 
-  // Pulse 0 at time 0, every other pulse after every peak of the frame
-  function automatic word_queue_t single_vote_configuration(word_queue_t control_store, int origin);
+  function automatic word_queue_t control_store_words(word_queue_t words);
+    word_queue_t result = {};
+    foreach (words[index])
+      if (kind_of(words[index]) == KIND_CSTORE)
+        result.push_back(words[index]);
+    return result;
+  endfunction
+
+  // Pulses from 1 on lie after every peak of the frame and never vote
+  function automatic word_queue_t far_pulses();
     word_queue_t words = {};
-    foreach (control_store[index])
-      if (kind_of(control_store[index]) == KIND_CSTORE)
-        words.push_back(control_store[index]);
-    for (int index = 0; index < PULSE_DEPTH; index++)
-      words.push_back(pulse_word(index, index == 0 ? 0 : 24'h800000 + 16 * index));
+    for (int index = 1; index < PULSE_DEPTH; index++)
+      words.push_back(pulse_word(index, 24'h800000 + 16 * index));
+    return words;
+  endfunction
+
+  // Pulse 0 at time 0, one window at origin, threshold 1
+  function automatic word_queue_t single_vote_configuration(word_queue_t case_words, int origin);
+    word_queue_t words = control_store_words(case_words);
+    word_queue_t others = far_pulses();
+    words.push_back(pulse_word(0, 0));
+    foreach (others[index])
+      words.push_back(others[index]);
     words.push_back(setup_word(1, 1, 0, origin));
     words.push_back(start_word());
     return words;
@@ -868,6 +875,37 @@ module epd_decoder_tb;
     wait_stream("random", 800000.0);
   endtask
 
+  // A frame of 1023 peaks sets every bit of the overflow count below 512
+  task automatic test_overflow();
+    word_queue_t words = {setup_word(0, 0, 0, 0)};
+    word_queue_t results = {frame_trailer(2, FRAME_WORDS, 511)};
+
+    run_case("overflow", GAP_RANDOM, READY_RANDOM, 80);
+    for (int index = 0; index < 2 * FRAME_WORDS - 1; index++)
+      words.push_back(peak_word(index, 100, 1));
+    words.push_back(eof_word());
+    append_stimulus(words);
+    append_expected(results);
+  endtask
+
+  // A stale pointer from the first generated frame, whose in-window peaks
+  // start at index 100, would cut the re-read of the second
+  task automatic test_claim();
+    word_queue_t claim_case;
+    word_queue_t stimulus;
+    word_queue_t results;
+
+    read_case("claim", "stimulus.hex", claim_case);
+    run_case("claim", GAP_RANDOM, READY_RANDOM, 50);
+    append_stimulus(single_vote_configuration(claim_case, 1000));
+    single_vote_frame(1000, 10, 100, 2, stimulus, results);
+    append_stimulus(stimulus);
+    append_expected(results);
+    single_vote_frame(1000, 10, 0, 3, stimulus, results);
+    append_stimulus(stimulus);
+    append_expected(results);
+  endtask
+
   task automatic test_config();
     run_case("config", GAP_NONE, READY_ALWAYS);
     wait_stream("config", 800000.0);
@@ -883,7 +921,7 @@ module epd_decoder_tb;
     read_case("small", "stimulus.hex", small_case);
     read_case("claim", "stimulus.hex", claim_stimulus);
     read_case("claim", "expected.hex", claim_results);
-    single_vote_frame(1000, 0, stimulus, results);
+    single_vote_frame(1000, FRAME_WORDS, 0, 0, stimulus, results);
     gap_mode = GAP_RANDOM;
 
     // The first frame fills the result FIFO while ro_ready stays low
@@ -952,6 +990,59 @@ module epd_decoder_tb;
     wait_stream("small after the clk_smp reset", 100000.0);
 
     sweep_resets(1'b0);
+    reset_values();
+  endtask
+
+  // A reset in mid-pass of an overflowing frame, after a configuration with
+  // a nonzero pulse 0 and two windows. The next frames rely on the reset
+  // values of pulse 0 and of the window count, and on cleared banks.
+  task automatic reset_values();
+    word_queue_t random_case;
+    word_queue_t small_case;
+    word_queue_t none;
+    word_queue_t words;
+    word_queue_t stimulus;
+    word_queue_t results;
+    word_queue_t expected_words;
+    word_queue_t pulses = far_pulses();
+    int          time_value = 0;
+
+    read_case("random", "stimulus.hex", random_case);
+    read_case("small", "stimulus.hex", small_case);
+    words = slice(random_case, 0, configuration_length(random_case));
+    words.push_back(pulse_word(0, 12345));
+    for (int index = 0; index < 600; index++) begin
+      time_value += $urandom_range(0, 60);
+      words.push_back(peak_word(time_value, $urandom_range(1, 65535), 3));
+    end
+    words.push_back(eof_word());
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    load_expected(none, close_cycle.size());
+    load_stimulus(words);
+    wait (close_cycle.size() == 1);
+    wait_smp(2000);
+
+    rst_smp_n = 1'b0;
+    forget_frames();
+    single_vote_frame(1000, 24, 0, 1, stimulus, results);
+    words = control_store_words(small_case);
+    foreach (pulses[index])
+      words.push_back(pulses[index]);
+    words.push_back(start_word());
+    foreach (stimulus[index])
+      words.push_back(stimulus[index]);
+    words.push_back(setup_word(1, 1, 0, 1000));
+    foreach (stimulus[index])
+      words.push_back(stimulus[index]);
+    expected_words = {frame_trailer(0, 24)};
+    foreach (results[index])
+      expected_words.push_back(results[index]);
+    load_expected(expected_words, 0);
+    load_stimulus(words);
+    wait_ns(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+    wait_stream("frames after a reset in mid-pass", 200000.0);
   endtask
 
   // Reset start swept over ten clk_link cycles around the crossing of the
@@ -1145,8 +1236,8 @@ module epd_decoder_tb;
       "random":       test_random();
       "forward":      run_case("forward", GAP_NONE, READY_ALWAYS);
       "conflict":     run_case("conflict", GAP_NONE, READY_ALWAYS);
-      "overflow":     run_case("overflow", GAP_RANDOM, READY_RANDOM, 80);
-      "claim":        run_case("claim", GAP_RANDOM, READY_RANDOM, 50);
+      "overflow":     test_overflow();
+      "claim":        test_claim();
       "config":       test_config();
       "backpressure": test_backpressure();
       "reset_smp":    test_reset_smp();

@@ -6,7 +6,7 @@
 package epd_pkg;
 
   // Schedule depth
-  parameter int PULSE_DEPTH = 64;
+  parameter int PULSE_DEPTH = 80;
   parameter int GROUPS      = PULSE_DEPTH / 4;
   parameter int PULSE_BITS  = $clog2(PULSE_DEPTH);
   parameter int GROUP_BITS  = $clog2(GROUPS);

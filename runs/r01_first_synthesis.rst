@@ -42,8 +42,9 @@ out. Figures come from build/synth/reports/stat_logic.txt of each run.
      - 46,431
      - 595,000
 
-Each step of four pulses adds about 200 cells, mostly in the pulse table
-(24 flops a pulse, each with a load-enable mux) and the pointer table. The
+Each step of four pulses adds 600 to 1,300 cells, mostly in the pulse table
+(24 flops a pulse, each with a load-enable mux), the pointer table and the
+wider group read muxes. Cell areas are rounded from the synthesis report. The
 depth was set to 80, which is 81 cells short of 32,000. The pass budget grows
 with the depth: 8,700 x 80/64 = 10,875 cycles. The testbench's workload at
 depth 80 measured 10,253 cycles, which scales to 8,202 at 64 pulses.

@@ -21,6 +21,10 @@ ROUTED_ODB     ?= $(firstword $(wildcard build/flow/final.odb) \
                     $(shell ls -t build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
                     build/flow/final.odb)
 
+# The latest database that holds the stitched chains
+SCAN_ODB       ?= $(firstword $(wildcard build/flow/final.odb build/flow/6_route.odb build/flow/5_cts.odb) \
+                    $(PLACED_ODB))
+
 # A database before routing has no wires to extract
 PARASITICS     ?= $(if $(filter %5_cts.odb,$(ROUTED_ODB)),placement,extract)
 
@@ -36,6 +40,12 @@ OWN_CHECKS := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-
 # ----------------------------------------------------------------------------
 xcheck:
 	@$(PYTHON) scripts/xcheck.py --out $(OWN_DIR)/xcheck --timeout $(OWN_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+scan-sim:
+	@$(PYTHON) scripts/scan_sim.py --odb $(SCAN_ODB) --out $(OWN_DIR)/scan_sim --timeout $(OWN_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Clock schedule, skew and insertion delay

@@ -39,10 +39,10 @@ sdc  = ["constraints/shift.sdc"]
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the floorplan step replaces every flop by its scan twin and placement stitches eight chains, so the synthesized netlist has neither"
+reason = "the floorplan step replaces every flop by its scan twin and placement stitches eight chains, so the synthesized netlist has neither. Functional mode holds scan_en and test_mode at 0"
 
 # ----------------------------------------------------------------------------
 # Structure

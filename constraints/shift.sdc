@@ -55,3 +55,12 @@ set_input_delay  {*}$scan_edge -max 10.0 $inputs
 set_input_delay  {*}$scan_edge -min 0.0  $inputs
 set_output_delay {*}$scan_edge -max 10.0 $outputs
 set_output_delay {*}$scan_edge -min 0.0  $outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between the two trees
+# ----------------------------------------------------------------------------
+# The FIFO pointers run from the clk_smp tree into synchronizers on the
+# clk_link tree, and the two trees are balanced each on its own. With scan_en
+# at 1 every flop takes its scan input, so these functional inputs have no
+# hold requirement in shift.
+set_false_path -hold -to [get_pins {u_result_fifo.*.stage1*/D}]

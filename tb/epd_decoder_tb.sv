@@ -931,8 +931,9 @@ module epd_decoder_tb;
     append_stimulus(stimulus);
     append_stimulus(claim_stimulus);
     append_expected(sequenced(claim_results, 1));
+    // The stall covers the pass and 520 accepted bins at 10 cycles per group
     wait (close_cycle.size() >= 1);
-    wait_ns(680000.0);
+    wait_ns((FRAME_WORDS + 520 * 10) * GROUP_COUNT * smp_period);
     if (records_taken != 0)
       fail("a record was taken while ro_ready was 0");
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of the decoder block
 # ============================================================================
 
-include  = "signoff/epd_decoder.limits.toml"
+include  = ["signoff/epd_decoder.limits.toml", "signoff/epd_decoder.sources.toml"]
 design   = "design.json"
 patience = 3
 

@@ -240,6 +240,39 @@ module epd_decoder_tb;
     return result;
   endfunction
 
+  function automatic logic [63:0] micro_word(int target, int condition, int ingest_op = 0, int pass_op = 0,
+                                             int assign_op = 0, int fifo_op = 0, int window_op = 0);
+    return {44'h0, window_op[1:0], fifo_op[1:0], assign_op[1:0], pass_op[1:0], ingest_op[1:0], condition[3:0],
+            target[5:0]};
+  endfunction
+
+  function automatic word_queue_t control_store_load(word_queue_t microcode);
+    word_queue_t words = {};
+    foreach (microcode[address]) begin
+      words.push_back({KIND_CSTORE, 19'h0, 1'b0, 2'h0, 6'(address), microcode[address][31:0]});
+      words.push_back({KIND_CSTORE, 19'h0, 1'b1, 2'h0, 6'(address), microcode[address][63:32]});
+    end
+    return words;
+  endfunction
+
+  // The specified microprogram with one word added at 9. It branches to
+  // itself while the window count is reached and increments w, so it is taken
+  // once at the end of every frame and then falls through to the trailer.
+  function automatic word_queue_t self_branch_program();
+    return {micro_word(0, COND_FRAME_NOT_READY),
+            micro_word(0, COND_NEVER, INGEST_TAKE, 0, 0, 0, WINDOW_CLEAR),
+            micro_word(9, COND_WINDOWS_DONE),
+            micro_word(0, COND_NEVER, 0, PASS_START),
+            micro_word(4, COND_PASS_BUSY),
+            micro_word(0, COND_NEVER, 0, 0, ASSIGN_START),
+            micro_word(6, COND_ASSIGN_BUSY),
+            micro_word(7, COND_FIFO_FULL),
+            micro_word(2, COND_ALWAYS, 0, 0, 0, FIFO_WINDOW, WINDOW_INCREASE),
+            micro_word(9, COND_WINDOWS_DONE, 0, 0, 0, 0, WINDOW_INCREASE),
+            micro_word(10, COND_FIFO_FULL),
+            micro_word(0, COND_ALWAYS, INGEST_RELEASE, 0, 0, FIFO_FRAME)};
+  endfunction
+
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -732,9 +765,10 @@ module epd_decoder_tb;
 
   // One vote per peak from pulse 0 into a distinct bin, so every peak becomes
   // a record of its own with n = c = 1. Early peaks lie below the window and
-  // move the first in-window peak, and with it the pointer of pulse 0.
+  // move the first in-window peak, and with it the pointer of pulse 0. A late
+  // peak lies above the window, where the re-read of the last bin stops.
   task automatic single_vote_frame(int origin, int count, int early, int serial,
-                                   output word_queue_t stimulus, output word_queue_t results);
+                                   output word_queue_t stimulus, output word_queue_t results, input bit late = 1'b0);
     bit [2047:0] used = '0;
     int          chosen[$];
     int          times[$];
@@ -761,9 +795,11 @@ module epd_decoder_tb;
       stimulus.push_back(peak_word(origin + chosen[index], intensity, $urandom_range(1, 9)));
       results.push_back(species_word(0, chosen[index], 1, 1, intensity));
     end
+    if (late)
+      stimulus.push_back(peak_word(origin + 2048 + $urandom_range(0, 999), $urandom_range(1, 65535), 2));
     stimulus.push_back(eof_word());
     results.push_back(window_trailer(0, count, 0));
-    results.push_back(frame_trailer(serial, early + count));
+    results.push_back(frame_trailer(serial, early + count + int'(late)));
   endtask
 
   function automatic word_queue_t control_store_words(word_queue_t words);
@@ -875,6 +911,36 @@ module epd_decoder_tb;
     wait_stream("random", 800000.0);
   endtask
 
+  // After the case, four frames whose one vote is the last of the pass, from
+  // pulse D - 1 into bin b at bank address 0, so the scan reads that address
+  // right after the pass ends
+  task automatic test_forward();
+    word_queue_t forward_case;
+    word_queue_t words;
+    word_queue_t results = {};
+    int          intensity;
+
+    read_case("forward", "stimulus.hex", forward_case);
+    run_case("forward", GAP_NONE, READY_ALWAYS);
+    words = control_store_words(forward_case);
+    for (int index = 0; index < PULSE_DEPTH - 1; index++)
+      words.push_back(pulse_word(index, 24'h800000 + 16 * index));
+    words.push_back(setup_word(1, 1, 0, 1000));
+    for (int bank = 0; bank < 4; bank++) begin
+      intensity = $urandom_range(1, 65535);
+      words.push_back(pulse_word(PULSE_DEPTH - 1, 4000 - bank));
+      if (bank == 0)
+        words.push_back(start_word());
+      words.push_back(peak_word(5000, intensity, 4));
+      words.push_back(eof_word());
+      results.push_back(species_word(0, bank, 1, 1, intensity));
+      results.push_back(window_trailer(0, 1, 0));
+      results.push_back(frame_trailer(1 + bank, 1));
+    end
+    append_stimulus(words);
+    append_expected(results);
+  endtask
+
   // A frame of 1023 peaks sets every bit of the overflow count below 512
   task automatic test_overflow();
     word_queue_t words = {setup_word(0, 0, 0, 0)};
@@ -888,8 +954,8 @@ module epd_decoder_tb;
     append_expected(results);
   endtask
 
-  // A stale pointer from the first generated frame, whose in-window peaks
-  // start at index 100, would cut the re-read of the second
+  // Two generated frames, the first with its in-window peaks from index 100
+  // on and the second from index 0
   task automatic test_claim();
     word_queue_t claim_case;
     word_queue_t stimulus;
@@ -906,8 +972,28 @@ module epd_decoder_tb;
     append_expected(results);
   endtask
 
+  // The case, then the small case under a microprogram of the bench's own
   task automatic test_config();
+    word_queue_t config_results;
+    word_queue_t small_case;
+    word_queue_t small_results;
+    word_queue_t words;
+    int          frames = 0;
+
+    read_case("config", "expected.hex", config_results);
+    read_case("small", "stimulus.hex", small_case);
+    read_case("small", "expected.hex", small_results);
+    foreach (config_results[index])
+      if (kind_of(config_results[index]) == KIND_FRAME_TRAILER)
+        frames++;
+
     run_case("config", GAP_NONE, READY_ALWAYS);
+    words = control_store_load(self_branch_program());
+    foreach (small_case[index])
+      if (kind_of(small_case[index]) != KIND_CSTORE)
+        words.push_back(small_case[index]);
+    append_stimulus(words);
+    append_expected(sequenced(small_results, frames));
     wait_stream("config", 800000.0);
   endtask
 
@@ -995,8 +1081,11 @@ module epd_decoder_tb;
   endtask
 
   // A reset in mid-pass of an overflowing frame, after a configuration with
-  // a nonzero pulse 0 and two windows. The next frames rely on the reset
-  // values of pulse 0 and of the window count, and on cleared banks.
+  // a nonzero pulse 0 and two windows. Two empty frames then meet both frame
+  // memories without a peak, and the frames after them rely on the reset
+  // values of pulse 0 and of the window count, and on cleared banks. The
+  // first pass after the reset leaves pulse 0's pointer at its last peak,
+  // which the next frame must not inherit.
   task automatic reset_values();
     word_queue_t random_case;
     word_queue_t small_case;
@@ -1004,6 +1093,10 @@ module epd_decoder_tb;
     word_queue_t words;
     word_queue_t stimulus;
     word_queue_t results;
+    word_queue_t late_stimulus;
+    word_queue_t late_results;
+    word_queue_t early_stimulus;
+    word_queue_t early_results;
     word_queue_t expected_words;
     word_queue_t pulses = far_pulses();
     int          time_value = 0;
@@ -1026,19 +1119,27 @@ module epd_decoder_tb;
 
     rst_smp_n = 1'b0;
     forget_frames();
-    single_vote_frame(1000, 24, 0, 1, stimulus, results);
+    single_vote_frame(1000, 24, 0, 3, stimulus, results);
+    single_vote_frame(1000, 12, 100, 3, late_stimulus, late_results, 1'b1);
+    single_vote_frame(1000, 12, 0, 4, early_stimulus, early_results);
     words = control_store_words(small_case);
     foreach (pulses[index])
       words.push_back(pulses[index]);
     words.push_back(start_word());
+    words.push_back(eof_word());
+    words.push_back(eof_word());
     foreach (stimulus[index])
       words.push_back(stimulus[index]);
     words.push_back(setup_word(1, 1, 0, 1000));
-    foreach (stimulus[index])
-      words.push_back(stimulus[index]);
-    expected_words = {frame_trailer(0, 24)};
-    foreach (results[index])
-      expected_words.push_back(results[index]);
+    foreach (late_stimulus[index])
+      words.push_back(late_stimulus[index]);
+    foreach (early_stimulus[index])
+      words.push_back(early_stimulus[index]);
+    expected_words = {frame_trailer(0, 0), frame_trailer(1, 0), frame_trailer(2, 24)};
+    foreach (late_results[index])
+      expected_words.push_back(late_results[index]);
+    foreach (early_results[index])
+      expected_words.push_back(early_results[index]);
     load_expected(expected_words, 0);
     load_stimulus(words);
     wait_ns(RESET_LENGTH);
@@ -1235,7 +1336,7 @@ module epd_decoder_tb;
       "workload":     test_workload();
       "idle":         test_idle();
       "random":       test_random();
-      "forward":      run_case("forward", GAP_NONE, READY_ALWAYS);
+      "forward":      test_forward();
       "conflict":     run_case("conflict", GAP_NONE, READY_ALWAYS);
       "overflow":     test_overflow();
       "claim":        test_claim();

@@ -27,8 +27,12 @@ set column_names {west middle east}
 set row_orient   {north R0 middle R0 south MX}
 set pins_face    {R0 south MX north}
 
-# Planned channels in um
-set column_channels {west 80.0 east 40.0}
+# Planned channels. Each column channel carries its north-south nets on at
+# most 60% of its Metal2 and Metal4 tracks. Row channels hold the logic and
+# are held to their planned height in um.
+set column_nets     {west 100 east 70}
+set track_pitch     0.48
+set track_share     0.60
 set row_channels    {control 230.0 datapath 500.0}
 
 # Pin edges
@@ -184,7 +188,14 @@ if {$grid_ok} {
   set channel(datapath,0) [row_edge south north]
   set channel(datapath,1) [row_edge middle south]
 
-  foreach {name planned} [concat $column_channels $row_channels] {
+  foreach {name nets} $column_nets {
+    set width [expr {$channel($name,1) - $channel($name,0)}]
+    set tracks [expr {2 * int($width / $track_pitch)}]
+    verdict [expr {$nets <= $track_share * $tracks}] channel/$name \
+      [format "%.1f um, %d nets on %d tracks, %.0f%% used, %.0f%% at most" \
+        $width $nets $tracks [expr {100.0 * $nets / max($tracks, 1)}] [expr {100 * $track_share}]]
+  }
+  foreach {name planned} $row_channels {
     set width [expr {$channel($name,1) - $channel($name,0)}]
     verdict [expr {$width >= $channel_share * $planned}] channel/$name \
       [format "%.1f um, planned %.1f um" $width $planned]

@@ -31,6 +31,13 @@ PARASITICS     ?= $(if $(filter %5_cts.odb,$(ROUTED_ODB)),placement,extract)
 CLOCK_SCHEDULE ?= flow/clock_schedule.tsv
 HOLD_LIMIT_PCT ?= 8
 
+# Power at the typical corner, from dumps of the testbench's own runs
+POWER_DIR       ?= $(OWN_DIR)/power_ratio
+POWER_CORNER    ?= typ
+POWER_LIMIT_PCT ?= 15
+IDLE_VCD        ?= $(POWER_DIR)/idle.vcd
+WORKLOAD_VCD    ?= $(POWER_DIR)/workload.vcd
+
 OWN_CHECKS := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
 
 .PHONY: signoff signoff-own $(OWN_CHECKS)
@@ -72,6 +79,19 @@ hold-share:
 	  $(OPENROAD_OWN) scripts/hold_share.tcl > $(OWN_DIR)/hold_share.log 2>&1; status=$$?; \
 	  grep -m1 '^hold_share: ' $(OWN_DIR)/hold_share.log \
 	  || echo "hold_share: FAIL no verdict (exit $$status), see $(OWN_DIR)/hold_share.log"; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Idle against full-load power
+# ----------------------------------------------------------------------------
+power-ratio:
+	@$(PYTHON) scripts/power_ratio.py --odb $(ROUTED_ODB) --out $(POWER_DIR) --timeout $(OWN_TIMEOUT)
+	@OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$(POWER_CORNER) OWN_SDC=$(FUNC_SDC) OWN_PARASITICS=$(PARASITICS) \
+	  OWN_WORK=$(POWER_DIR) OWN_SCOPE=epd_power_tb/bench/dut/netlist OWN_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+	  OWN_IDLE_VCD=$(IDLE_VCD) OWN_WORKLOAD_VCD=$(WORKLOAD_VCD) \
+	  $(OPENROAD_OWN) scripts/power_ratio.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+	  grep -m1 '^power_ratio: ' $(POWER_DIR)/power.log \
+	  || echo "power_ratio: FAIL no verdict (exit $$status), see $(POWER_DIR)/power.log"; \
 	  exit $$status
 
 # ----------------------------------------------------------------------------

@@ -63,10 +63,18 @@ class Netlist:
         self.header = header.group(0)
         self.top = header.group(1)
 
+        # Ports by declaration, and every port bit by its net name
         self.ports = {}
+        self.bits = set()
         for direction, width, name in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;",
                                                  self.text, re.M):
             self.ports[plain(name)] = (direction, width.strip())
+            bounds = re.match(r"\[(\d+):(\d+)\]", width.strip())
+            if bounds:
+                low, high = sorted(map(int, bounds.groups()))
+                self.bits.update(f"{plain(name)}[{index}]" for index in range(low, high + 1))
+            else:
+                self.bits.add(plain(name))
 
         self.master_of = {}
         self.pins_of = {}

@@ -43,7 +43,7 @@ try:
         origin = args.odb
 except NetlistError as error:
     fail(error)
-ports = netlist.ports
+ports = netlist.bits
 master_of = netlist.master_of
 pins_of = netlist.pins_of
 sinks = netlist.sinks

@@ -3,6 +3,7 @@
 # Full sign-off run and the project's own checks
 # ============================================================================
 
+OWN_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -123,7 +124,7 @@ check-util:
 signoff-own:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-own: $$failed of $(words $(OWN_CHECKS)) checks failed"; \
 	test $$failed -eq 0
@@ -133,6 +134,6 @@ signoff: $(SIGNOFF_BUILD)
 	@mkdir -p $(OWN_DIR)
 	@signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(OWN_DIR)/signoff_run.log; \
 	verdict=$$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_run.log | tail -n 1); \
-	$(MAKE) --no-print-directory signoff-own; own=$$?; \
+	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-own; own=$$?; \
 	echo "signoff: full run '$$verdict', own checks $$([ $$own -eq 0 ] && echo passed || echo failed)"; \
 	case "$$verdict" in "SIGNOFF PASS"*) test $$own -eq 0 ;; *) exit 1 ;; esac

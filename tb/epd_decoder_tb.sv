@@ -1119,7 +1119,7 @@ module epd_decoder_tb;
 
     rst_smp_n = 1'b0;
     forget_frames();
-    single_vote_frame(1000, 24, 0, 3, stimulus, results);
+    single_vote_frame(1000, 24, 0, 2, stimulus, results);
     single_vote_frame(1000, 12, 100, 3, late_stimulus, late_results, 1'b1);
     single_vote_frame(1000, 12, 0, 4, early_stimulus, early_results);
     words = control_store_words(small_case);

@@ -83,8 +83,9 @@ set_output_delay {*}$link_edge -min 0.0 [get_ports {ro_data* ro_valid}]
 # on clk_link) with the shift budget's share of the period, 10 of 40 ns.
 set smp_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set smp_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set smp_scan_ns   2.08
-set link_scan_ns  2.50
+set scan_share    0.25
+set smp_scan_ns   [expr {$scan_share * 8.333}]
+set link_scan_ns  [expr {$scan_share * 10.0}]
 
 set_input_delay  {*}$smp_edge  -max $smp_scan_ns  $smp_scan_in
 set_input_delay  {*}$smp_edge  -min 0.0           $smp_scan_in

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
 OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
 
-.PHONY: ci ci-signoff early check-floorplan check-scan power-sources model-test
+.PHONY: ci ci-signoff early check-floorplan power-sources model-test
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need no layout
@@ -24,13 +24,15 @@ early: build/flow/4_gpl.odb
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
-check-floorplan: build/flow/4_gpl.odb build/synth/epd_decoder.v
+# Floorplan, pins and settings on the global placement, then keep-outs and
+# chains on the legal placement
+check-floorplan: build/flow/4_gpl.odb build/flow/4_place.odb build/synth/epd_decoder.v
+	@status=0; \
 	CHECK_ODB=build/flow/4_gpl.odb CHECK_SYNTH=build/synth/epd_decoder.v \
-	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
-
-check-scan: build/flow/4_place.odb
-	CHECK_ODB=build/flow/4_place.odb CHECK_SCAN=1 \
-	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl || status=1; \
+	CHECK_ODB=build/flow/4_place.odb CHECK_PLACED=1 \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Static IR feed points

@@ -261,15 +261,18 @@ foreach inst $macros {
   verdict [expr {$least >= $min_halo_um || $rows == 0}] keep_out/[$inst getName] \
     "halo $least um, $rows rows within $min_halo_um um"
 
-  set intruders {}
-  foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
-    if {[overlaps [$cell getBBox] $x0 $y0 $x1 $y1]} {
-      lappend intruders [$cell getName]
+  # Global placement is not legal yet, so only a legal one is held to it
+  if {[info exists ::env(CHECK_PLACED)]} {
+    set intruders {}
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+      if {[overlaps [$cell getBBox] $x0 $y0 $x1 $y1]} {
+        lappend intruders [$cell getName]
+      }
     }
+    verdict [expr {[llength $intruders] == 0}] clear/[$inst getName] \
+      "[llength $intruders] cells within $min_halo_um um [lrange $intruders 0 4]"
   }
-  verdict [expr {[llength $intruders] == 0}] clear/[$inst getName] \
-    "[llength $intruders] cells within $min_halo_um um [lrange $intruders 0 4]"
 }
 
 # ----------------------------------------------------------------------------
@@ -501,7 +504,7 @@ proc traced_domain {inst} {
   return $domain
 }
 
-if {[info exists ::env(CHECK_SCAN)]} {
+if {[info exists ::env(CHECK_PLACED)]} {
 
   set flops {}
   set plain {}

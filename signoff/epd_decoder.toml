@@ -38,6 +38,15 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The scan data pins keep their timing checks in functional mode, so the
+# scan ports keep a budget there too, a quarter of their chain's clock
+# period as in shift (10 of 40 ns).
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

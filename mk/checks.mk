@@ -64,5 +64,6 @@ ci:
 	  fi; \
 	  echo "ci step $$step $$verdict in $$(($$(date +%s) - start)) s"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	mkdir -p build/ci; \
+	echo "$$passed passed, $$failed failed" | tee build/ci/tally; \
 	test $$failed -eq 0

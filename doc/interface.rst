@@ -102,7 +102,7 @@ listed in the following table.
      - clk_link
      - the framer takes the record at this edge, not registered inside
 
-D is the schedule depth, 64 as built.
+D is the schedule depth, 80 as built.
 
 
 2 Transfers
@@ -300,11 +300,20 @@ A frame closes at its EOF or at its truncation. The discarded count of a frame
 covers the words discarded after the close of the previous frame, or after the
 reset, and before its own close. The frame sequence number is 0 in the first
 frame trailer after a clk_smp reset and increases by one with every frame
-trailer. Pass cycles run from the cycle
-of the first frame-memory read request of the pass to the cycle of its last
-bank write, both included, and are 0 for an empty frame. Conflict stall cycles
-are summed over the pulse groups of the pass. A group whose in-window votes
-target one bank at most k times adds k - 1 when k is 2 or more.
+trailer.
+
+A window pass issues the pulse groups of the stored peaks in frame order, one
+group after another, and group g of peak p is issue j = p x D/4 + g. Conflict
+stall cycles are summed over the issues of the pass. An issue whose in-window
+votes target one bank at most k times adds k - 1 when k is 2 or more.
+
+Pass cycles run from the cycle of the first frame-memory read request of the
+pass to the cycle of its last bank write, both included. Let j be the last
+issue of the pass with at least one in-window vote, and S the conflict stall
+cycles of issues 0 to j. The pass cycles are then 14 + j + S, saturating at
+65,535. A pass without an in-window vote counts 0, and so does every pass of
+an empty frame. For example a full frame at D = 80 whose last issue votes and
+that has no conflict counts 14 + 10,239 = 10,253.
 
 5.2 Result values
 -----------------

@@ -27,7 +27,7 @@ measure in a single tree. The top module and the sign-off level are both
 ``epd_decoder``. Flat timing across a hierarchy does not apply, and the whole
 IR-drop limit belongs to this level.
 
-The schedule depth D is the package parameter ``PULSE_DEPTH``. It is 64 as
+The schedule depth D is the package parameter ``PULSE_DEPTH``. It is 80 as
 built and may be set from 48 to 96 in steps of 4, with the pass time
 proportional to D. Ports, word formats, configuration and every outcome seen
 at the ports are given in the interface specification.
@@ -518,8 +518,8 @@ the microprogram counter.
 
 The pass runs from the cycle of its first frame-memory read request to the
 cycle of its last bank write, both included. The sequencer counts that span and
-reports it in the window trailer. The pass budget is derived in the following
-table.
+reports it in the window trailer, as defined in the interface specification
+(section 5.1). The pass budget is derived in the following table.
 
 =======  ================  =====================  ==================
 D        Vote cycles       Budget                 Overhead allowed
@@ -527,13 +527,16 @@ D        Vote cycles       Budget                 Overhead allowed
 =======  ================  =====================  ==================
 48       6,144             6,525                  381
 64       8,192             8,700                  508
+80       10,240            10,875                 635
 96       12,288            13,050                 762
 =======  ================  =====================  ==================
 
 A single idle cycle per peak would cost 512 cycles, more than the overhead
 allowed at D = 64 and below. The peak reads are therefore prefetched so that
 the lanes take a new group every cycle, and only the fill and drain of the
-pipeline remain as overhead. An empty frame counts 0 cycles.
+pipeline remain as overhead. A vote of the first group is written in the 14th
+cycle of the pass, so a frame without conflicts takes at most
+512 x D/4 + 13 cycles, an overhead of 13 cycles at every depth.
 
 6.5 Assignment
 --------------

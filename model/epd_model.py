@@ -27,20 +27,12 @@ KIND_SPECIES        = 0x8
 KIND_WINDOW_TRAILER = 0x9
 KIND_FRAME_TRAILER  = 0xA
 
-# The pass cycle count [15:0] of a window trailer depends on the pipeline
-# overhead, which the model does not know. Compare window trailers under this
-# mask and every other output word exactly.
-WINDOW_TRAILER_COMPARE_MASK = 0xFFFF_FFFF_FFFF_0000
+# Pass cycles when the first group of the first peak casts the last vote
+PASS_LATENCY = 14
 
 
 def word_kind(word):
     return (word >> 60) & 0xF
-
-
-def compare_mask(word):
-    if word_kind(word) == KIND_WINDOW_TRAILER:
-        return WINDOW_TRAILER_COMPARE_MASK
-    return (1 << 64) - 1
 
 
 # ------------------------------------------------------------------------------
@@ -141,6 +133,7 @@ def window_pass(frame, pulses, setup, window):
     sums = [0] * BINS
     pointers = [None] * len(pulses)
     stalls = 0
+    cycles = 0
 
     for index, (time, intensity) in enumerate(zip(frame.times, frame.intensities)):
         for group in range(groups):
@@ -160,7 +153,10 @@ def window_pass(frame, pulses, setup, window):
                 bank_load[bin_index & 3] += 1
             stalls += max(max(bank_load) - 1, 0)
 
-    cycles = len(frame) * groups + stalls
+            # The count ends at the write of the last vote
+            if any(bank_load):
+                cycles = PASS_LATENCY + index * groups + group + stalls
+
     return low, width, shift, counts, sums, pointers, stalls, cycles
 
 

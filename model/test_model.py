@@ -114,7 +114,53 @@ def test_conflict_stalls_of_one_group(offsets, stalls):
     frame = frame_of([(peak, 10)])
     result = model.decode_frame(frame, pulses, model.Setup(threshold=1, windows=1, shift=0, w0=1000))[0]
     assert result.stalls == stalls
-    assert result.cycles == DEPTH // 4 + stalls
+    assert result.cycles == model.PASS_LATENCY + stalls
+
+
+# ------------------------------------------------------------------------------
+# Pass cycles
+# ------------------------------------------------------------------------------
+
+def test_pass_cycles_end_at_last_vote():
+    groups = DEPTH // 4
+    pulses = far_pulses(DEPTH)
+    pulses[4 * 5 + 2] = 3000
+    frame = frame_of([(4000, 10), (4100, 10), (200000, 10)])
+    result = model.decode_frame(frame, pulses, model.Setup(threshold=1, windows=1, shift=0, w0=900))[0]
+    assert result.cycles == model.PASS_LATENCY + groups + 5
+
+
+def test_pass_cycles_count_stalls_up_to_last_vote():
+    groups = DEPTH // 4
+    pulses = far_pulses(DEPTH)
+    pulses[0:4] = [4000 - 1000 - offset for offset in (0, 4, 8, 12)]
+    pulses[4 * 3 + 1] = 3000 - 2
+    frame = frame_of([(4000, 10), (4001, 10)])
+    result = model.decode_frame(frame, pulses, model.Setup(threshold=1, windows=1, shift=0, w0=1000))[0]
+    assert result.stalls == 6
+    assert result.cycles == model.PASS_LATENCY + groups + 3 + 6
+
+
+def test_pass_without_vote_counts_zero():
+    pulses = far_pulses(DEPTH)
+    setup = model.Setup(threshold=1, windows=1, shift=0, w0=0)
+    assert model.decode_frame(frame_of([(50, 10)] * 20), pulses, setup)[0].cycles == 0
+    assert model.decode_frame(frame_of([]), pulses, setup)[0].cycles == 0
+
+
+def test_pass_cycles_of_full_frame():
+    groups = DEPTH // 4
+    pulses = list(range(DEPTH))
+    frame = frame_of([(DEPTH + index, 1) for index in range(model.FRAME_WORDS)])
+    result = model.decode_frame(frame, pulses, model.Setup(threshold=255, windows=1, shift=0, w0=0))[0]
+    assert result.stalls == 0
+    assert result.cycles == model.PASS_LATENCY + model.FRAME_WORDS * groups - 1
+
+
+def test_pass_cycles_saturate_in_trailer():
+    trailer = model.window_trailer_word(3, 7, 9, 70000)
+    assert trailer & 0xFFFF == 0xFFFF
+    assert (trailer >> 16) & 0xFFFF == 9
 
 
 # ------------------------------------------------------------------------------
@@ -168,13 +214,6 @@ def test_zero_windows_send_frame_trailer_only():
     stream = configured_stream(far_pulses(DEPTH), 1, 0, 0, 0)
     stream += [model.peak_word(5, 1), model.eof_word()]
     assert model.run(stream, DEPTH) == [model.frame_trailer_word(0, 1, 0, 0, False)]
-
-
-def test_compare_mask_hides_pass_cycles_only():
-    trailer = model.window_trailer_word(3, 7, 9, 1234)
-    assert trailer & model.compare_mask(trailer) == model.window_trailer_word(3, 7, 9, 0)
-    record = model.species_word(1, 2, 3, 4, 5)
-    assert model.compare_mask(record) == (1 << 64) - 1
 
 
 # ------------------------------------------------------------------------------

@@ -19,10 +19,8 @@ module epd_decoder_tb;
   localparam int GROUP_COUNT   = PULSE_DEPTH / 4;
   localparam int PASS_BUDGET   = 8700 * PULSE_DEPTH / 64;
   localparam int PASS_OVERHEAD = PASS_BUDGET - FRAME_WORDS * GROUP_COUNT;
+  localparam int PASS_LATENCY  = 14;
   localparam int ERROR_LIMIT   = 8;
-
-  localparam logic [63:0] EXACT        = '1;
-  localparam logic [63:0] TRAILER_MASK = 64'hFFFF_FFFF_FFFF_0000;
 
   // ro_ready patterns
   localparam int READY_ALWAYS  = 0;
@@ -40,7 +38,6 @@ module epd_decoder_tb;
 
   typedef struct {
     logic [63:0] word;
-    logic [63:0] mask;
     int          frame;
     int          peaks;
     bit          checked;
@@ -225,8 +222,14 @@ module epd_decoder_tb;
     return {KIND_SPECIES, 1'b0, window[7:0], bin[10:0], clean[7:0], votes[7:0], value[23:0]};
   endfunction
 
-  function automatic logic [63:0] window_trailer(int window, int accepted_bins, int stalls);
-    return {KIND_WINDOW_TRAILER, 8'h0, window[7:0], accepted_bins[11:0], stalls[15:0], 16'h0};
+  function automatic logic [63:0] window_trailer(int window, int accepted_bins, int stalls, int cycles);
+    return {KIND_WINDOW_TRAILER, 8'h0, window[7:0], accepted_bins[11:0], stalls[15:0], cycles[15:0]};
+  endfunction
+
+  // Pass cycles when issue last_issue holds the last in-window vote
+  function automatic int pass_cycles(int last_issue, int stalls);
+    int cycles = PASS_LATENCY + last_issue + stalls;
+    return cycles > 16'hFFFF ? 16'hFFFF : cycles;
   endfunction
 
   function automatic logic [63:0] frame_trailer(int serial, int stored, int overflow = 0);
@@ -360,7 +363,6 @@ module epd_decoder_tb;
       expected_t entry;
       entry.word = words[index];
       entry.checked = !(first_unchecked && index == 0);
-      entry.mask = entry.checked && kind_of(entry.word) == KIND_WINDOW_TRAILER ? TRAILER_MASK : EXACT;
       entry.frame = frame;
       entry.peaks = -1;
       if (entry.checked && kind_of(entry.word) == KIND_WINDOW_TRAILER)
@@ -554,7 +556,7 @@ module epd_decoder_tb;
   endfunction
 
   function automatic bit same_record(expected_t entry, logic [63:0] word);
-    return ((entry.word ^ word) & entry.mask) == 64'h0;
+    return entry.word == word;
   endfunction
 
   task automatic check_pass_cycles(expected_t entry, logic [63:0] word, longint appear);
@@ -572,7 +574,7 @@ module epd_decoder_tb;
       return;
     end
 
-    // The count ends at the last bank write, so only its upper end is known
+    // Budget of the frame size
     limit = entry.peaks * GROUP_COUNT + stalls + PASS_OVERHEAD;
     if (stalls < 16'hFFFF && cycles > limit)
       fail($sformatf("window trailer %h counts %0d pass cycles, over %0d for %0d peaks and %0d stalls",
@@ -798,7 +800,7 @@ module epd_decoder_tb;
     if (late)
       stimulus.push_back(peak_word(origin + 2048 + $urandom_range(0, 999), $urandom_range(1, 65535), 2));
     stimulus.push_back(eof_word());
-    results.push_back(window_trailer(0, count, 0));
+    results.push_back(window_trailer(0, count, 0, pass_cycles((early + count - 1) * GROUP_COUNT, 0)));
     results.push_back(frame_trailer(serial, early + count + int'(late)));
   endtask
 
@@ -934,7 +936,7 @@ module epd_decoder_tb;
       words.push_back(peak_word(5000, intensity, 4));
       words.push_back(eof_word());
       results.push_back(species_word(0, bank, 1, 1, intensity));
-      results.push_back(window_trailer(0, 1, 0));
+      results.push_back(window_trailer(0, 1, 0, pass_cycles(GROUP_COUNT - 1, 0)));
       results.push_back(frame_trailer(1 + bank, 1));
     end
     append_stimulus(words);
@@ -1078,6 +1080,36 @@ module epd_decoder_tb;
 
     sweep_resets(1'b0);
     reset_values();
+    reset_defaults();
+  endtask
+
+  // A clk_smp reset meets an open frame over 512 peaks, with every pulse time
+  // nonzero. The defaults case then sends no PULSE word, so its frame decodes
+  // with every pulse time at its reset value of 0.
+  task automatic reset_defaults();
+    word_queue_t defaults_case;
+    word_queue_t defaults_results;
+    word_queue_t none;
+    word_queue_t words = {pulse_word(0, 777)};
+
+    read_case("defaults", "stimulus.hex", defaults_case);
+    read_case("defaults", "expected.hex", defaults_results);
+    for (int index = 0; index < FRAME_WORDS + 88; index++)
+      words.push_back(peak_word(3000 + 5 * index, 1000, 2));
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    load_expected(none, close_cycle.size());
+    load_stimulus(words);
+    wait (input_next == input_words.size());
+    wait_smp(20);
+
+    rst_smp_n = 1'b0;
+    forget_frames();
+    load_expected(defaults_results, 0);
+    load_stimulus(defaults_case);
+    wait_ns(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+    wait_stream("defaults after a reset in an open frame", 100000.0);
   endtask
 
   // A reset in mid-pass of an overflowing frame, after a configuration with

@@ -145,9 +145,12 @@ run (test=idle) and the workload run (test=workload) each run twice. The first
 run must pass and gives the window: idle_start_ns to idle_end_ns, as the
 testbench prints them, and for full load the first peak word taken to the last
 frame trailer delivered. The second run dumps that window to a VCD file and
-stops at its end. The dump names the netlist's own nets, so no mapping is
+stops at its end. Verilator dumps the whole model, whatever scope is named,
+so the real variables of the testbench and the SRAM models are taken out of
+the file, because read_vcd stops on them. The dump names the netlist's own nets, so no mapping is
 needed, and every pin of the netlist takes its activity from it (100% on the
-placed stand-in of section 4). openroad reads the dump with read_vcd at the
+stand-in of section 4). Instances that share their name with a net are
+renamed in the simulated copy only, because Verilator refuses such names. openroad reads the dump with read_vcd at the
 typical corner, and standard-cell power is the sequential, combinational and
 clock rows of report_power, with the macro row left out.
 
@@ -175,10 +178,12 @@ check-floorplan.
 Each check was run once on a bad input, a modified copy under
 build/own_checks/, and failed. xcheck, scan-sim and check-util ran on the
 design's own RTL, placed database and floorplan. The routed database and GDS
-did not exist yet, so skew-table, hold-share, power-ratio and check-tm2 were
-run on stand-ins: a trial placement of the decoder, a copy of it with a clock
-tree, and the flow's small gcd example routed with its stock settings. The bad
-inputs and the failures are listed in the following table.
+did not exist yet, so skew-table, hold-share and power-ratio ran on a copy of
+the placed database taken through the flow's clock tree stage, with placement
+parasitics. The extraction path was run on the flow's small gcd example,
+routed with its stock settings. check-tm2 ran on a GDS streamed from the power
+grid database and on the gcd GDS. The bad inputs and the failures are listed
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -203,24 +208,29 @@ inputs and the failures are listed in the following table.
      - ``scan_sim: FAIL chain 0 (922 flops) 0 mismatches and 256 unknown of
        256 bits, first in shift cycle 922``
    * - skew-table
-     - schedule copy with one target moved by 0.5 ns
-       (``CLOCK_SCHEDULE=.../schedule_bad.tsv``)
-     - ``skew_table: FAIL ... worst scheduled pin u_frame0.u_macro/A_CLK
-       0.498 ns off target (limit 0.15)``
+     - schedule copy with the target of u_frame0.u_macro/A_CLK moved from
+       -0.50 to 0.00 ns (``CLOCK_SCHEDULE=.../schedule_bad.tsv``)
+     - ``skew_table: FAIL 20 misses: ... worst scheduled pin
+       u_frame0.u_macro/A_CLK 0.504 ns off target (limit 0.15)``, one miss
+       more than with the committed schedule
    * - hold-share
-     - database copy with 3,000 more delay cells named hold_extra
-     - ``hold_share: FAIL hold buffers 60383 um2 (3696 hold* instances, 2
-       other delay cells) of 643856 um2 standard cells, 9.38%, limit below
+     - database copy with 3,500 more delay cells named hold_extra
+     - ``hold_share: FAIL hold buffers 65482 um2 (4010 hold* instances, 0
+       other delay cells) of 811155 um2 standard cells, 8.07%, limit below
        8%``
    * - power-ratio
      - the two windows swapped (``IDLE_VCD=.../workload.vcd
        WORKLOAD_VCD=.../idle.vcd``)
-     - ``power_ratio: FAIL idle 59.580 mW ..., full load 6.543 mW ..., idle
-       at 910.6% of full load, limit 15%``
+     - ``power_ratio: FAIL idle 43.900 mW ..., full load 4.744 mW ..., idle
+       at 925.4% of full load, limit 15%``
    * - check-tm2
      - GDS copy with one TopMetal2 box added
      - ``check_tm2: FAIL 1 TopMetal2 or TopVia2 shapes, first 134/0 at
        (100.00, 100.00) um``
+   * - check-tm2
+     - the gcd GDS, whose stock grid has TopMetal2 straps
+     - ``check_tm2: FAIL 262 TopMetal2 or TopVia2 shapes, first 134/0 at
+       (1.26, 144.80) um in gcd``
    * - check-util
      - synthesized netlist copy with two more 512x64 frame macros
        (``SYNTH_NETLIST=.../epd_decoder.v``)

@@ -103,10 +103,22 @@ class Netlist:
             for pin, net in pins.items():
                 self.sinks[net].append((name, pin))
 
-    # Module of the same name with vector ports around the bit-level netlist
+    # Module of the same name with vector ports around the bit-level netlist.
+    # An instance that shares its name with a net is renamed in the copy,
+    # because Verilator refuses that, and the names that the activity and the
+    # chains use are the nets'.
     def wrap(self, out):
+        nets = set(self.bits) | set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", self.text, re.M))
+        nets |= {plain(name) for name in re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+)\s*;", self.text, re.M)}
+        clashes = nets & set(self.master_of)
+        lines = []
+        for line in self.text.replace(self.header, f"module {self.top}_netlist (", 1).splitlines():
+            found = re.match(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+|[A-Za-z_]\w*)(\s*\()", line)
+            if found and plain(found.group(2)) in clashes:
+                line = f"{found.group(1)}{found.group(2)}_cell{line[found.end(2):]}"
+            lines.append(line)
         renamed = out / "netlist_renamed.v"
-        renamed.write_text(self.text.replace(self.header, f"module {self.top}_netlist (", 1))
+        renamed.write_text("\n".join(lines) + "\n")
         vectors = defaultdict(dict)
         for name, (direction, width) in self.ports.items():
             bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)

@@ -96,12 +96,22 @@ for name, found, start, end in (("idle", idle, "idle_start_ns", "idle_end_ns"),
     if windows[name][1] <= windows[name][0]:
         fail(f"the {name} window {windows[name]} is empty")
 
+# Verilator dumps the whole model whatever scope $dumpvars names, so the
+# dump also holds the real variables of the testbench and the SRAM models,
+# which stop read_vcd. Those are taken out.
 for name, (start, end) in windows.items():
+    raw = out / f"{name}.raw.vcd"
     dump = out / f"{name}.vcd"
+    raw.unlink(missing_ok=True)
     dump.unlink(missing_ok=True)
-    text = simulate(name, f"{name}_dump.log", [f"+dump_file={dump}", f"+dump_from_ns={start}", f"+dump_to_ns={end}"])
-    if not dump.is_file() or dump.stat().st_size == 0 or "dump of" not in text:
-        fail(f"the {name} run wrote no activity to {dump}, see {out}/{name}_dump.log")
+    text = simulate(name, f"{name}_dump.log", [f"+dump_file={raw}", f"+dump_from_ns={start}", f"+dump_to_ns={end}"])
+    if not raw.is_file() or raw.stat().st_size == 0 or "dump of" not in text:
+        fail(f"the {name} run wrote no activity to {raw}, see {out}/{name}_dump.log")
+    with raw.open() as source, dump.open("w") as target:
+        for line in source:
+            if not line.startswith("r") and "$var real " not in line:
+                target.write(line)
+    raw.unlink()
 
 (out / "windows.tsv").write_text("window\tfrom_ns\tto_ns\tfile\n" + "".join(
     f"{name}\t{start}\t{end}\t{out / (name + '.vcd')}\n" for name, (start, end) in windows.items()))

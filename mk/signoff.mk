@@ -3,34 +3,35 @@
 # Full sign-off run and the project's own checks
 # ============================================================================
 
-OWN_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
-SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
-PYTHON         ?= python3
-PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-OWN_DIR        ?= build/own_checks
-REPORT_DIR     ?= build/reports
-OWN_TIMEOUT    ?= 3600
-OPENROAD_OWN   ?= timeout $(OWN_TIMEOUT) openroad -exit -no_init -threads 4
+OWN_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
+SIGNOFF_CONFIG  ?= signoff/epd_decoder.toml
+PYTHON          ?= python3
+PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
+OWN_DIR         ?= build/own_checks
+REPORT_DIR      ?= build/reports
+OWN_TIMEOUT     ?= 3600
+OPENROAD_OWN    ?= timeout $(OWN_TIMEOUT) openroad -exit -no_init -threads 4
 
 # Layout under test
-FUNC_SDC       ?= constraints/func.sdc
-SYNTH_NETLIST  ?= build/synth/epd_decoder.v
-FLOORPLAN_ODB  ?= build/flow/2_floorplan.odb
-PLACED_ODB     ?= build/flow/4_place.odb
-FINAL_GDS      ?= build/flow/final.gds
-ROUTED_ODB     ?= $(firstword $(wildcard build/flow/final.odb) \
-                    $(shell ls -t build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
-                    build/flow/final.odb)
+FUNC_SDC        ?= constraints/func.sdc
+SYNTH_NETLIST   ?= build/synth/epd_decoder.v
+FLOORPLAN_ODB   ?= build/flow/2_floorplan.odb
+PLACED_ODB      ?= build/flow/4_place.odb
+FINAL_GDS       ?= build/flow/final.gds
+ROUTED_ODB      ?= $(firstword $(wildcard build/flow/final.odb) \
+                     $(shell ls -t build/flow/7_eco.odb build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
+                     build/flow/final.odb)
 
 # The latest database that holds the stitched chains
-SCAN_ODB       ?= $(firstword $(wildcard build/flow/final.odb build/flow/6_route.odb build/flow/5_cts.odb) \
-                    $(PLACED_ODB))
+SCAN_ODB        ?= $(firstword $(wildcard build/flow/final.odb build/flow/7_eco.odb build/flow/6_route.odb \
+                     build/flow/5_cts.odb) \
+                     $(PLACED_ODB))
 
 # A database before routing has no wires to extract
-PARASITICS     ?= $(if $(filter %5_cts.odb,$(ROUTED_ODB)),placement,extract)
+PARASITICS      ?= $(if $(filter %5_cts.odb,$(ROUTED_ODB)),placement,extract)
 
-CLOCK_SCHEDULE ?= flow/clock_schedule.tsv
-HOLD_LIMIT_PCT ?= 8
+CLOCK_SCHEDULE  ?= flow/clock_schedule.tsv
+HOLD_LIMIT_PCT  ?= 8
 
 # Power at the typical corner, from dumps of the testbench's own runs
 POWER_DIR       ?= $(OWN_DIR)/power_ratio
@@ -39,7 +40,10 @@ POWER_LIMIT_PCT ?= 15
 IDLE_VCD        ?= $(POWER_DIR)/idle.vcd
 WORKLOAD_VCD    ?= $(POWER_DIR)/workload.vcd
 
-OWN_CHECKS := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
+# The full run judges the finished layout, which the flow rebuilds first
+SIGNOFF_BUILD   ?= $(FINAL_GDS)
+
+OWN_CHECKS      := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
 
 .PHONY: signoff signoff-own $(OWN_CHECKS)
 

@@ -72,17 +72,10 @@ proc column_channels {} {
   return $channels
 }
 
-# The column channels hold no cells, so their vertical layers keep every
-# track that the global adjustment takes away elsewhere.
 proc routing_setup {} {
   set_routing_layers -signal [join $::signal_layers -]
   foreach {layer adjustment} $::grt_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
-  }
-  foreach box [column_channels] {
-    foreach layer {Metal2 Metal4} {
-      set_global_routing_region_adjustment $box -layer $layer -adjustment 0.05
-    }
   }
 }
 

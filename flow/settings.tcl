@@ -120,13 +120,6 @@ set macro_ground_pins     {VSS!}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.70
-
-# Units and ports by channel, as the floorplan places them
-set channel_units {
-  datapath {u_ingest.* u_frame* u_pulse_table.* u_pointer_table.* g_lane*
-            u_pass.* u_crossbar.* u_bank* u_assign.* pk_* clk_* rst_* test_mode scan_*}
-  control  {u_sequencer.* u_result_fifo.* u_readout.* ro_*}
-}
 set scan_chains     8
 set link_chain      7
 set scan_band       20.0

@@ -83,12 +83,29 @@ tee -o $report_dir/check.txt check -mapped
 tee -o $report_dir/stat.txt stat {*}$liberty_args
 
 # Logic cells exclude buffers and ties, as the specification counts them
-set buffers  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set ties     [list [lindex $tie_high 0] [lindex $tie_low 0]]
-set selection {t:*}
+set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ties    [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set macros  {t:RM_IHPSG13_*}
+set cells   [concat {t:*} $macros {%d}]
+set logic   $cells
 foreach cell [concat $buffers $ties] {
-  lappend selection t:$cell %d
+  lappend logic t:$cell %d
 }
-tee -o $report_dir/stat_logic.txt stat {*}$liberty_args {*}$selection
+tee -o $report_dir/stat_logic.txt stat {*}$liberty_args {*}$logic
+
+proc selection_figures {selection} {
+  set count [llength [tee -q -s result.string select -list {*}$selection]]
+  set text  [tee -q -s result.string stat {*}$::liberty_args {*}$selection]
+  regexp {Chip area for module [^:]*: ([0-9.]+)} $text -> area
+  list $count $area
+}
+
+set summary [open $report_dir/summary.txt w]
+puts $summary [format "%-30s %8s %14s" "" cells "area um2"]
+foreach {name selection} [list "standard cells" $cells "logic cells" $logic "macros" $macros] {
+  lassign [selection_figures $selection] count area
+  puts $summary [format "%-30s %8d %14.0f" $name $count $area]
+}
+close $summary
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/$top.v

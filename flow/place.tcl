@@ -94,3 +94,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # ----------------------------------------------------------------------------
 global_route -allow_congestion -verbose -congestion_iterations 20 -congestion_report_file $report_dir/4_place_congestion.rpt
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Static IR estimate
+# ----------------------------------------------------------------------------
+# Vectorless activity, no clock tree and every TopMetal1 pin a source, so
+# this only checks the grid's proportions against the 3% limit.
+tee -file $report_dir/4_place_power.txt -quiet {report_power}
+file delete $report_dir/4_place_ir.txt
+foreach net {VDD VSS} {
+  tee -file $report_dir/4_place_ir.txt -append [list analyze_power_grid -net $net]
+}

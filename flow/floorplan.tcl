@@ -97,8 +97,8 @@ make_tracks TopMetal1
 # ----------------------------------------------------------------------------
 # Netlist cleanup
 # ----------------------------------------------------------------------------
-# Synthesis buffers go before placement. The list is never empty here,
-# since remove_buffers without names strips every buffer in the design.
+# Synthesis buffers go before placement. remove_buffers without names
+# strips every buffer in the design, so it only ever gets a list.
 set buffer_names {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {

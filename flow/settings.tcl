@@ -109,10 +109,14 @@ set macro_m5_width        2.0
 set macro_m5_spacing      6.0
 set macro_m5_pitch        16.0
 set macro_m5_offset       4.0
+
+# TopMetal1 pins of 5 um keep 5 um apart. The kit's TM2.bR asks that of
+# TopMetal2 lines over 5 um wide, and the block draws no TopMetal2.
 set tm1_width             5.0
 set tm1_spacing           5.0
 set tm1_pitch             150.0
 set tm1_offset            60.0
+
 set macro_power_pins      {VDD! VDDARRAY!}
 set macro_ground_pins     {VSS!}
 

@@ -149,6 +149,9 @@ module epd_assign
     end
   end
 
+  // Tail slot free on every arrival
+  assert property (@(posedge clk_assign) disable iff (!rst_n) !(arrival && queue_count == 3'd4));
+
   // Result queue
   always_ff @(posedge clk_assign or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,10 +172,15 @@ module epd_assign
       if (pop) begin
         queue_head <= queue_head + 2'd1;
       end
+      // The tail slot is always free when a read arrives, so its words are
+      // written without waiting for the accept compare, which keeps that
+      // compare off the 512 word enables.
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (push && queue_tail == 2'(entry)) begin
-          queue_mask[entry]  <= arrival_accept;
+        if (arrival && queue_tail == 2'(entry)) begin
           queue_words[entry] <= scan_data;
+        end
+        if (push && queue_tail == 2'(entry)) begin
+          queue_mask[entry] <= arrival_accept;
         end else if (bin_start && queue_head == 2'(entry)) begin
           queue_mask[entry] <= head_rest;
         end

@@ -104,6 +104,10 @@ if {$scan_free} {
   # enable would see the 1.3 ns between the nearest clk_smp and clk_link
   # edges, a window that never occurs in shift mode.
   set_false_path -from [get_ports scan_en] -to [get_clocks clk_link]
+  # scan_en changes only between shift and capture under clk_scan, where the
+  # shift constraints time it against 40 ns. Its setup against clk_smp would
+  # only buffer a static net across the die, so the flow keeps its hold.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -69,3 +69,5 @@ clean:
 FORCE:
 
 -include mk/checks.mk
+-include mk/backend.mk
+-include mk/signoff.mk

@@ -1,0 +1,51 @@
+# ============================================================================
+# finish.tcl
+# Final database, DEF and netlist of the routed block
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set start [clock seconds]
+set ::clock_tree_built 1
+open_stage $out_dir/7_eco.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "7_eco.odb has unrouted nets"
+}
+
+# ----------------------------------------------------------------------------
+# Database and DEF
+# ----------------------------------------------------------------------------
+write_db $out_dir/final.odb
+
+# Routing obstructions would stream as extra layers, so the DEF goes without
+# them. The database keeps them.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $out_dir/final.def
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# Fill has no Liberty cell and no function, so the netlist leaves it out.
+# Antenna diodes stay, since their Liberty cell loads the nets.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out_dir/final.v
+
+report_design_area
+puts "finish stage took [stage_seconds $start] s"

@@ -1,0 +1,89 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing with antenna repair and fill
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set start [clock seconds]
+set ::clock_tree_built 1
+open_stage $out_dir/5_cts.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The layers and adjustments are the ones that placement judged its
+# routability by
+routing_setup
+
+# Overflow that 30 rounds of rip-up leave is a placement problem, so the
+# stage stops there instead of searching for hours.
+pin_access
+set congestion_report $report_dir/6_congestion.rpt
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose} message]} {
+  write_db $out_dir/6_grt_failed.odb
+  puts "Global route overflows, see $congestion_report and 6_grt_failed.odb: $message"
+  exit 1
+}
+write_guides $out_dir/6_route.guide
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+set diode_cell sg13g2_antennanp
+
+repair_antennas $diode_cell -iterations 5 -ratio_margin 10
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set drc_report $report_dir/6_route_drc.rpt
+set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+
+detailed_route {*}$route_args
+
+# Nets that the router lengthened can break the antenna rule again
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas $diode_cell -iterations 1
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/6_antennas.rpt
+
+if {![design_is_routed]} {
+  error "nets are left unrouted after detailed route"
+}
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+# Decap cells next to signal wires break M1.b, so the rows take plain fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+puts "router violations: $markers"
+report_design_area
+
+write_db $out_dir/6_route.odb
+puts "route stage took [stage_seconds $start] s"

@@ -107,27 +107,35 @@ proc clock_report {title} {
   }
 
   set means {}
-  lappend lines [format "%-10s %-5s %6s %8s %8s %8s %8s" \
-    clock corner sinks mean min max skew]
+  lappend lines [format "%-10s %-5s %6s %8s %8s %8s %8s %8s" \
+    clock corner sinks mean min max skew late]
   foreach corner {slow fast} {
     dict for {clock pins} [register_arrivals $corner] {
       set all {}
       set outside {}
+      set late 0.0
       dict for {name time} $pins {
         lappend all $time
         if {![dict exists $scheduled $name]} {
           lappend outside $time
         }
+        if {$corner eq "slow"} {
+          set late [expr {max($late, [get_property [get_pins $name] arrival_max_rise])}]
+        }
       }
       set average [mean $all]
       dict set means $clock $corner $average
       set outside [lsort -real $outside]
-      lappend lines [format "%-10s %-5s %6d %8.3f %8.3f %8.3f %8.3f" \
+      lappend lines [format "%-10s %-5s %6d %8.3f %8.3f %8.3f %8.3f %8s" \
         $clock $corner [llength $all] $average [lindex $outside 0] \
-        [lindex $outside end] [expr {[lindex $outside end] - [lindex $outside 0]}]]
+        [lindex $outside end] [expr {[lindex $outside end] - [lindex $outside 0]}] \
+        [expr {$corner eq "slow" ? [format %.3f $late] : "-"}]]
     }
   }
-  lappend lines "" "Insertion is the latest register arrival (max), skew is max - min over the registers outside the schedule, in ns." ""
+  lappend lines "" [join {
+    "Arrivals are midway between early and late, in ns. max is the latest register,"
+    "skew is max - min over the registers outside the schedule, and late is the"
+    "latest late arrival at the slow corner with the derates, the insertion delay."} "\n"] ""
 
   lappend lines [format "%-40s %7s %8s %8s %8s %6s" \
     pin target slow fast "slow-tgt" pins]

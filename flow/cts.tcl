@@ -60,11 +60,13 @@ proc output_iterm {inst} {
 }
 
 # insert_buffer stops on parasitics that an edit left stale (EST-0104), so
-# they are estimated afresh first. Returns the new buffer.
+# they are estimated afresh first. Nets and buffers take different names,
+# since a SPEF node of a net that shares its name with an instance reads as
+# that instance's pin (STA-1652). Returns the new buffer.
 proc buffer_before {iterm cell point prefix} {
   estimate_parasitics -placement
   insert_buffer -load_pins [list [iterm_pin $iterm]] -buffer_cell $cell \
-    -location $point -buffer_name ${prefix}_ -net_name ${prefix}_
+    -location $point -buffer_name ${prefix}_ -net_name ${prefix}_net_
   [[$iterm getNet] getFirstOutput] getInst
 }
 
@@ -244,7 +246,8 @@ foreach port $clock_ports {
   set leg_x [clear_track $mux_x 5.0 [list apply {{y0 y1 x} {segment_clear $x $y0 $x $y1}} $mux_y $tap_y]]
   set tap_y [clear_track $tap_y 5.0 [list apply {{x0 x1 y} {segment_clear $x0 $y $x1 $y}} $leg_x $tap_x]]
 
-  set points {}
+  # The first buffer stands next to the mux, which is too weak for a long wire
+  set points [list [list $leg_x [expr {$mux_y + 10.0}]]]
   set length [expr {abs($tap_y - $mux_y) + abs($tap_x - $leg_x)}]
   set count  [expr {max(1, int(ceil($length / $trunk_step)))}]
   for {set index 1} {$index <= $count} {incr index} {
@@ -265,16 +268,31 @@ foreach port $clock_ports {
   # so each buffer goes in between the previous one and the loads.
   foreach point $points {
     insert_buffer -net [$net getName] -buffer_cell $trunk_cell -location $point \
-      -buffer_name ${port}_trunk_ -net_name ${port}_trunk_
+      -buffer_name ${port}_trunk_ -net_name ${port}_trunk_net_
     puts [format "%-24s at %7.1f %7.1f" [[[$net getFirstOutput] getInst] getName] {*}$point]
   }
   set tap_net($port) [$net getName]
 }
 
+# ----------------------------------------------------------------------------
+# Gate drivers
+# ----------------------------------------------------------------------------
+# The root gate is a size-1 cell, and after routing its wire to the tree root
+# slowed the sequencer tree by 0.5 ns. A buf_16 beside each gate drives the
+# gated net instead.
+set gated_nets {}
+foreach gate $gates {
+  set net [[output_iterm $gate] getNet]
+  lappend gated_nets [$net getName]
+  lassign [inst_center $gate] x y
+  insert_buffer -net [$net getName] -buffer_cell $trunk_cell -location [list $x $y] \
+    -buffer_name clkdrive_ -net_name clkdrive_net_
+}
+
 # The tree builder skips a net whose driver is one of its own buffers made
-# by timing repair, so the trunk buffers are marked as netlist cells.
+# by timing repair, so the trunk and gate drivers are marked as netlist cells.
 foreach inst [$block getInsts] {
-  if {[string match *_trunk_* [$inst getName]]} {
+  if {[string match *_trunk_* [$inst getName]] || [string match clkdrive_* [$inst getName]]} {
     $inst setSourceType NETLIST
   }
 }
@@ -293,9 +311,7 @@ set tree_nets {}
 foreach port $clock_ports {
   lappend tree_nets $tap_net($port)
 }
-foreach gate $gates {
-  lappend tree_nets [[[output_iterm $gate] getNet] getName]
-}
+lappend tree_nets {*}$gated_nets
 
 clock_tree_synthesis \
   -clk_nets $tree_nets \
@@ -303,7 +319,7 @@ clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -distance_between_buffers 400 \
+  -distance_between_buffers 300 \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
@@ -321,7 +337,7 @@ report_cts
 # cells at its input, so that the spread of each clock closes from below.
 # The latest register is not moved and keeps the insertion delay.
 set balance_window 0.30
-set balance_guard  0.03
+set balance_guard  0.08
 set balance_cells  {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Only buffers, delay cells and the root gates pass the clock on
@@ -443,21 +459,31 @@ proc balance {net offset floor latest} {
   }
 }
 
-# A gate that feeds early macro pins keeps its own arrival, so that its
-# output stays early enough to tap, and its subtrees take the delay instead.
+# A gate that feeds early macro pins keeps its own arrival and that of its
+# driver, so that their outputs stay early enough to tap, and the subtrees
+# below take the delay instead.
 set schedule_roots {}
 foreach entry $early_pins {
-  dict set schedule_roots [lindex $entry 1] 1
+  set root [lindex $entry 1]
+  dict set schedule_roots $root 1
+  foreach iterm [input_loads [[output_iterm $root] getNet]] {
+    if {[string match clkdrive_* [[$iterm getInst] getName]]} {
+      dict set schedule_roots [$iterm getInst] 1
+    }
+  }
 }
 
 estimate_parasitics -placement
 take_snapshot
+puts "latest register arrival before balancing (ns): $::latest"
 foreach port $clock_ports {
   set net  [$block findNet $tap_net($port)]
   set last [dict get $::latest [clock_of_pin [iterm_pin [$net getFirstOutput]]]]
   balance $net 0.0 [expr {$last - $balance_window}] $last
 }
 estimate_parasitics -placement
+take_snapshot
+puts "latest register arrival after balancing (ns): $::latest"
 
 # ----------------------------------------------------------------------------
 # Skew schedule
@@ -671,19 +697,21 @@ foreach entry $scheduled {
   }
 }
 
+# Legalizing moves the tap buffers off the cells they were placed on, which
+# changes their wires, so the delay cells are chosen after it
+detailed_placement
 refresh_means
 foreach entry $scheduled {
   delay_pin $entry
 }
 
+detailed_placement
 refresh_means
 foreach entry $scheduled {
   lassign $entry iterm root offset clock
   puts [format "%-40s target %6.3f achieved %6.3f on %s" [iterm_name $iterm] $offset \
     [expr {$offset + [pin_error $entry]}] [[$iterm getNet] getName]]
 }
-
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair against the built tree

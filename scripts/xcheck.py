@@ -91,9 +91,10 @@ for source in sources:
 
 # ----------------------------------------------------------------------------
 # Compile and run
+# Icarus cannot read concurrent assertions; the RTL keeps them for Verilator
 # ----------------------------------------------------------------------------
 image = out / "xcheck.vvp"
-command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", BENCH_TOP, "-o", str(image)]
+command = ["iverilog", "-g2012", "-gno-assertions", "-DFUNCTIONAL", "-s", BENCH_TOP, "-o", str(image)]
 command += [str(path) for path in models + simulated] + [BENCH]
 result = run(command, out / "iverilog.log", args.timeout)
 if result.returncode != 0:

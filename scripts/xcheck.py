@@ -91,8 +91,8 @@ for source in sources:
 
 # ----------------------------------------------------------------------------
 # Compile and run
-# Icarus cannot read concurrent assertions; the RTL keeps them for Verilator
 # ----------------------------------------------------------------------------
+# Icarus cannot read concurrent assertions; the RTL keeps them for Verilator
 image = out / "xcheck.vvp"
 command = ["iverilog", "-g2012", "-gno-assertions", "-DFUNCTIONAL", "-s", BENCH_TOP, "-o", str(image)]
 command += [str(path) for path in models + simulated] + [BENCH]

@@ -21,6 +21,26 @@ if {![design_is_routed]} {
 }
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# The clock tree names some buffers and their output nets alike. A netlist
+# reader then meets a cell and a wire of one name, and a SPEF reader takes the
+# cell's pins for the net's, so such nets get a suffix of their own.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# ----------------------------------------------------------------------------
 # Database and DEF
 # ----------------------------------------------------------------------------
 write_db $out_dir/final.odb

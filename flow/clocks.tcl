@@ -167,3 +167,23 @@ proc clock_report {title} {
     $count $hold $total [expr {100.0 * $hold / $total}]]
   join $lines "\n"
 }
+
+# The clock tree names some buffers and their output nets alike. A netlist
+# reader then meets a cell and a wire of one name, and a SPEF reader takes
+# the cell's pins for the net's, so such nets get a suffix of their own.
+proc name_nets_apart {} {
+  set block [ord::get_db_block]
+  set instance_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+  }
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $instance_names $name]} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "nets renamed apart from instances: $renamed"
+}

@@ -16,7 +16,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
 
-set setup_margin 0.0
+# Sign-off extracts again with capacitance scaled to the kit's corners, so
+# the ECO keeps a little margin on both checks
+set setup_margin 0.05
 set hold_margin  0.03
 
 proc report_slack {label} {
@@ -89,7 +91,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
 
   # Routed wires leave some small drivers with a load they cannot switch in
   # time, which setup repair alone does not mend
-  repair_design -verbose
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
   }

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 set start [clock seconds]
 set ::clock_tree_built 1
@@ -23,22 +24,8 @@ if {![design_is_routed]} {
 # ----------------------------------------------------------------------------
 # Net names
 # ----------------------------------------------------------------------------
-# The clock tree names some buffers and their output nets alike. A netlist
-# reader then meets a cell and a wire of one name, and a SPEF reader takes the
-# cell's pins for the net's, so such nets get a suffix of their own.
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $instance_names $name]} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+# Repeated here for databases routed before the route stage did it
+name_nets_apart
 
 # ----------------------------------------------------------------------------
 # Database and DEF

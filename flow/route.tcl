@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 set start [clock seconds]
 set ::clock_tree_built 1
@@ -85,5 +86,8 @@ if {[file exists $drc_report]} {
 puts "router violations: $markers"
 report_design_area
 
+# The clock tree names some buffers and their output nets alike, which the
+# SPEF reader and netlist readers cannot tell apart
+name_nets_apart
 write_db $out_dir/6_route.odb
 puts "route stage took [stage_seconds $start] s"

@@ -3,3 +3,5 @@ R01,82c21bd,synthesis,,,,,,545000,depth 80 chosen
 R02,0794512,placement,-0.555,-49.9,,0,,,3x3 grid; bank3 to assignment binds
 R03,284e5b2,clock tree,0.288,0.000,0.050,,,777476,insertion 2.67 ns; loop registers off schedule
 R04,96061fa,route+ECO,0.039,0.000,0.032,0,0,779327,routed clean; ECO figures partly annotated
+R05,d690d32,sign-off,-0.297,,-0.012,0,0,779327,first sign-off; net names fixed in finish
+R06,19dae10,sign-off (ECO 2),-0.220,,met,0,0,779757,complete clock parasitics in the ECO

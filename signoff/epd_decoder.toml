@@ -7,10 +7,15 @@ include  = ["signoff/epd_decoder.limits.toml", "signoff/epd_decoder.sources.toml
 design   = "design.json"
 patience = 3
 
+# The flow's folder; an ECO tried beside the main build is judged with
+# -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/epd_decoder.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Kit memories

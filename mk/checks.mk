@@ -13,7 +13,7 @@ OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
 # Sign-off groups that need no layout
 # ----------------------------------------------------------------------------
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Constraints on the placed design

@@ -73,3 +73,19 @@ stage. The fix is an arrival register in assignment ahead of the accept
 compare, which costs a queue entry; it was not made in this run.
 
 Not run: timing repair at this stage, hold, the clock tree.
+
+Follow-up
+---------
+
+The assignment queue change (commit ed86c0d) took the accept compare off the
+512 queue-word enables, and the flow's constraints stopped timing scan_en's
+setup against clk_smp (commit 284e5b2). Placement was run again:
+
+::
+
+    Setup timing after placement, slow corner
+    worst slack               0.493 ns
+    total negative slack      0.000 ns
+
+The same database with scan_en held at 0, as sign-off's func mode does,
+gives the same +0.49 ns, so the -0.42 ns aim for this stage is met.

@@ -1,6 +1,7 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 R01,82c21bd,synthesis,,,,,,545000,depth 80 chosen
 R02,0794512,placement,-0.555,-49.9,,0,,,3x3 grid; bank3 to assignment binds
+R02b,284e5b2,placement,0.493,0.000,,0,,,queue fix and scan_en setup exception
 R03,284e5b2,clock tree,0.288,0.000,0.050,,,777476,insertion 2.67 ns; loop registers off schedule
 R04,96061fa,route+ECO,0.039,0.000,0.032,0,0,779327,routed clean; ECO figures partly annotated
 R05,d690d32,sign-off,-0.297,,-0.012,0,0,779327,first sign-off; net names fixed in finish

@@ -102,3 +102,8 @@ on the placed database, the floorplan and scan target check, and the model's
 tests. `make signoff` rebuilds every stage from a clean checkout to GDS and
 runs the full sign-off and the project's own checks. `make views` writes the
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC).
+
+On a clean clone with an empty HOME, `bash .ci/run` passed its five steps
+(sign-off with bench, coverage and mutants; the flow through placement; the
+early constraint check; the floorplan and scan check; the model's tests) in
+about seven minutes at commit 2e66a8c.

@@ -106,4 +106,4 @@ hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC).
 On a clean clone with an empty HOME, `bash .ci/run` passed its five steps
 (sign-off with bench, coverage and mutants; the flow through placement; the
 early constraint check; the floorplan and scan check; the model's tests) in
-about seven minutes at commit 2e66a8c.
+about seven minutes at commit 6ed946c.

@@ -324,6 +324,14 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# The tree builder moves the driver of each net to its tree root, which left
+# the gate to drive the long wire again, so the drivers go back to the gates.
+foreach gate $gates {
+  set driver [[lindex [input_loads [[output_iterm $gate] getNet]] 0] getInst]
+  place_center $driver {*}[inst_center $gate]
+}
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts

@@ -43,6 +43,7 @@ the first GDS (its geometry is unchanged by the renaming).
     PASS  ir           2 of 2 items passed       ir_drop_pct=0.7475
     PASS  placement, antenna, grid, routing, macros
     PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 2425 s   (density was not checked)
     PASS  parasitics, corners, constrained, exceptions, sdc
     FAIL  slack        setup/func/slow_1p08V_125C: -0.29721 ns, 15 of 14103 endpoints
                        hold/func/slow_1p08V_125C: -0.011866 ns, 2 of 14077 endpoints

@@ -53,5 +53,5 @@ extraction and sign-off's is the cause to find before the next ECO; the
 binding path starts at u_ingest.decode_select_reg, which selects the decode
 buffer for every frame read.
 
-Not run on R06: drc and lvs (R05's GDS passed lvs; its drc is in R05's
-folder), and a whole sign-off run.
+Not run on R06: drc and lvs (both passed on R05's GDS), and a whole sign-off
+run.

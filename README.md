@@ -42,7 +42,8 @@ Closed, with the run behind each: lock, design, bench (twelve runs), coverage,
 mutants (27 of 30 and 16 of 20), in sign-off by group; gate-level simulation
 on the synthesized and final netlists, size, equivalence, RTL match,
 structure, crossings, placement, macros, grid, routing (no marker), antennas
-and power (59.8 mW on the workload) on R06; static IR drop and LVS on R05;
+and power (59.8 mW on the workload) on R06; static IR drop, DRC (the kit's
+main and extra rules, density not checked) and LVS on R05;
 the project's scan shift simulation through all eight chains (R05), the
 four-state simulation after reset, no TopMetal2 in the GDS (R05), the hold
 share, the idle power ratio (R05) and the starting utilization. No whole
@@ -60,7 +61,8 @@ Open, each listed in signoff/pending with its figure and cause:
   150 ps.
 - Five scheduled clock pins lie up to 0.167 ns from their target, against
   0.15 ns.
-- DRC: the run on R05's GDS had not finished when these figures were taken. LVS passes on R05's GDS.
+- DRC and LVS have run on R05's GDS only; R06's ECO changed cells and wires,
+  so both must run again on its GDS. The density rules were not checked.
 - The power grid adds narrow Metal4 straps under the TopMetal1 pins, which
   the plan does not have, because pdngen did not finish without them.
 

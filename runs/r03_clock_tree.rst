@@ -9,7 +9,10 @@ R03 Clock trees and the first schedule
 
 The placed database of R02, re-placed after the assignment queue change
 (commit ed86c0d) and the flow's scan_en setup exception (commit 284e5b2), was
-taken through flow/cts.tcl with four threads. The seven root gates were moved
+taken through flow/cts.tcl with four threads. The script was a working
+revision between commits 77323dd and 630f412 (the later commit adds the
+step that puts each gate's driver back beside its gate), so `make cts` at a
+later commit does not rebuild this tree exactly. The seven root gates were moved
 to the centre of their sinks, the trunks run in the west column channel, and
 the SRAM clock pins take their clock from tap buffers above the register
 leaves, 0.5 ns early at the slow corner. After the tree the constraints were

@@ -78,16 +78,87 @@ proc touched_nets {pins_before places_before} {
 }
 
 # ----------------------------------------------------------------------------
+# Schedule after routing
+# ----------------------------------------------------------------------------
+# Routing moves the arrival of the early SRAM clock pins. A pin that ends up
+# earlier than its target gets delay cells on its own leaf net, a late
+# offset, one cell at a time. A late pin stays as it is and shows in the
+# clock report.
+set schedule_tol 0.10
+set delay_cells  {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+set means {}
+dict for {clock pins} [register_arrivals slow] {
+  dict set means $clock [mean [dict values $pins]]
+}
+
+proc schedule_error {pin offset} {
+  expr {[pin_arrival $pin slow] - [dict get $::means [clock_of_pin $pin]] - $offset}
+}
+
+set early_pins {}
+foreach row [read_schedule] {
+  lassign $row pattern offset reason
+  if {$offset >= 0.0} {
+    continue
+  }
+  foreach pin [schedule_pins $pattern] {
+    if {[schedule_error $pin $offset] < -$schedule_tol} {
+      lappend early_pins [list $pin $offset]
+    }
+  }
+}
+puts "scheduled pins early by more than $schedule_tol ns: [llength $early_pins]"
+
+proc delay_early_pin {pin offset} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box   [[$iterm getInst] getBBox]
+  lassign [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] \
+    [[$iterm getBBox] yMin]] x y
+  # Just off the macro edge that holds the pin
+  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+    set y [expr {[$box yMin] - [dbu 5.0]}]
+  } else {
+    set y [expr {[$box yMax] + [dbu 5.0]}]
+  }
+  set error [schedule_error $pin $offset]
+  while {$error < -$::schedule_tol} {
+    insert_buffer -load_pins [list $pin] -buffer_cell [lindex $::delay_cells 0] \
+      -location [list [um $x] [um $y]] -buffer_name clkskew_ -net_name clkskew_net_
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set best_error 1e9
+    foreach cell $::delay_cells {
+      replace_cell [$buffer getName] $cell
+      set trial [schedule_error $pin $offset]
+      if {abs($trial) < abs($best_error)} {
+        set best_error $trial
+        set best_cell  $cell
+      }
+    }
+    replace_cell [$buffer getName] $best_cell
+    if {$best_error <= $error + 0.01} {
+      break
+    }
+    set error $best_error
+  }
+  puts [format "%-40s %6.3f ns from its target" [get_full_name $pin] $error]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set touched {}
-if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin || [llength $early_pins]} {
   set pins_before   [net_pins]
   set places_before [inst_places]
 
   remove_fillers
   routing_setup
   global_route -start_incremental
+
+  foreach entry $early_pins {
+    delay_early_pin {*}$entry
+  }
 
   # Routed wires leave some small drivers with a load they cannot switch in
   # time, which setup repair alone does not mend

@@ -37,7 +37,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -69,14 +69,14 @@
       "+test=idle",
       "+test=random",
       "+test=forward",
-      "+test=conflict",
       "+test=overflow",
       "+test=backpressure",
       "+test=config",
       "+test=claim",
       "+test=reset_smp",
       "+test=reset_link",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

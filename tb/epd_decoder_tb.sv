@@ -13,6 +13,7 @@ module epd_decoder_tb;
 
   localparam real LINK_PERIOD  = 10.0;
   localparam real LINK_START   = 3.1;
+  localparam real SCAN_PERIOD  = 40.0;
   localparam real DRIVE_DELAY  = 1.0;
   localparam real RESET_LENGTH = 50.0;
 
@@ -85,6 +86,7 @@ module epd_decoder_tb;
   // Clocks
   // ==========================================================================
 
+  // clk_smp and clk_link stay at 0 in test mode, and clk_scan runs only there
   real smp_period = 8.333;
 
   initial begin
@@ -92,7 +94,8 @@ module epd_decoder_tb;
       $display("clk_smp period %0.3f ns", smp_period);
     forever begin
       #(smp_period / 2.0);
-      clk_smp = ~clk_smp;
+      if (!test_mode)
+        clk_smp = ~clk_smp;
     end
   end
 
@@ -100,10 +103,26 @@ module epd_decoder_tb;
   initial begin
     #(LINK_START);
     forever begin
-      clk_link = ~clk_link;
+      if (!test_mode)
+        clk_link = ~clk_link;
       #(LINK_PERIOD / 2.0);
     end
   end
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      if (test_mode)
+        clk_scan = ~clk_scan;
+    end
+  end
+
+  // Bench clock of each stream
+  logic stream_clock;
+  logic readout_clock;
+
+  assign stream_clock  = test_mode ? clk_scan : clk_smp;
+  assign readout_clock = test_mode ? clk_scan : clk_link;
 
   // ==========================================================================
   // Bench state
@@ -473,7 +492,7 @@ module epd_decoder_tb;
   // there too, because it comes from a register and holds until the next edge
   initial begin : peak_driver
     forever begin
-      @(posedge clk_smp);
+      @(posedge stream_clock);
       smp_cycle++;
       if (rst_smp_n && release_edges < 2)
         release_edges++;
@@ -513,7 +532,8 @@ module epd_decoder_tb;
 
       if (armed && !rst_smp_n && pk_ready !== 1'b0)
         fail("pk_ready is not 0 while rst_smp_n is asserted");
-      if (armed && rst_smp_n && release_edges < 2 && pk_ready !== 1'b0)
+      // Test mode bypasses the release synchronizer, so no edge count applies
+      if (armed && !test_mode && rst_smp_n && release_edges < 2 && pk_ready !== 1'b0)
         fail("pk_ready rose before the rst_smp_n release passed two clk_smp edges");
       if (armed && rst_smp_n && $isunknown(pk_ready))
         fail("pk_ready is unknown after reset");
@@ -639,7 +659,7 @@ module epd_decoder_tb;
   initial begin : readout_driver
     bit hold;
     forever begin
-      @(posedge clk_link);
+      @(posedge readout_clock);
       hold = 1'b0;
       if (seen_valid && seen_resets == link_resets && rst_link_n) begin
         if (seen_ready)
@@ -680,11 +700,11 @@ module epd_decoder_tb;
   // ==========================================================================
 
   task automatic wait_smp(int cycles);
-    repeat (cycles) @(posedge clk_smp);
+    repeat (cycles) @(posedge stream_clock);
   endtask
 
   task automatic wait_link(int cycles);
-    repeat (cycles) @(posedge clk_link);
+    repeat (cycles) @(posedge readout_clock);
   endtask
 
   task automatic wait_ns(real length);
@@ -695,7 +715,7 @@ module epd_decoder_tb;
   task automatic wait_presented(real limit_ns);
     real deadline = $realtime + limit_ns;
     do begin
-      @(posedge clk_link);
+      @(posedge readout_clock);
       #(DRIVE_DELAY + 0.1);
     end while (!seen_valid && $realtime < deadline);
     if (!seen_valid) begin
@@ -915,14 +935,19 @@ module epd_decoder_tb;
 
   // After the case, four frames whose one vote is the last of the pass, from
   // pulse D - 1 into bin b at bank address 0, so the scan reads that address
-  // right after the pass ends
+  // right after the pass ends. The conflict case follows with its own
+  // configuration.
   task automatic test_forward();
     word_queue_t forward_case;
+    word_queue_t conflict_case;
+    word_queue_t conflict_results;
     word_queue_t words;
     word_queue_t results = {};
     int          intensity;
 
     read_case("forward", "stimulus.hex", forward_case);
+    read_case("conflict", "stimulus.hex", conflict_case);
+    read_case("conflict", "expected.hex", conflict_results);
     run_case("forward", GAP_NONE, READY_ALWAYS);
     words = control_store_words(forward_case);
     for (int index = 0; index < PULSE_DEPTH - 1; index++)
@@ -941,6 +966,9 @@ module epd_decoder_tb;
     end
     append_stimulus(words);
     append_expected(results);
+
+    append_stimulus(conflict_case);
+    append_expected(sequenced(conflict_results, 5));
   endtask
 
   // A frame of 1023 peaks sets every bit of the overflow count below 512
@@ -1341,6 +1369,46 @@ module epd_decoder_tb;
     sweep_resets(1'b1);
   endtask
 
+  // Capture in test mode, with clk_scan on both trees and scan_en at 0. The
+  // small case runs after the power-up reset and again after both resets are
+  // pulsed in mid-pass. That pulse starts and ends DRIVE_DELAY after a
+  // clk_scan edge, as a tester drives it, and lasts four cycles because the
+  // specification gives no minimum length for test mode.
+  task automatic test_scan_capture();
+    word_queue_t small_case;
+    word_queue_t small_results;
+
+    read_case("small", "stimulus.hex", small_case);
+    read_case("small", "expected.hex", small_results);
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    load_expected(small_results, 0);
+    load_stimulus(small_case);
+    wait_stream("small in test mode", 400000.0);
+
+    // Same frame again, cut by both resets while it decodes
+    checking = 1'b0;
+    load_stimulus(slice(small_case, configuration_length(small_case), small_case.size()));
+    wait (close_cycle.size() == 2);
+    repeat ($urandom_range(20, 400)) @(posedge clk_scan);
+
+    @(posedge clk_scan);
+    #(DRIVE_DELAY);
+    rst_smp_n = 1'b0;
+    rst_link_n = 1'b0;
+    clear_tracker();
+    load_expected(small_results, 0);
+    load_stimulus(small_case);
+    repeat (4) @(posedge clk_scan);
+    #(DRIVE_DELAY);
+    rst_smp_n = 1'b1;
+    rst_link_n = 1'b1;
+    wait_stream("small after both resets in test mode", 400000.0);
+
+    // Quiet stretch for stray records
+    repeat (250) @(posedge clk_scan);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1362,6 +1430,7 @@ module epd_decoder_tb;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("test %s, seed %0d, PULSE_DEPTH %0d", test_name, seed, PULSE_DEPTH);
+    test_mode = test_name == "test_mode";
 
     start_bench();
     case (test_name)
@@ -1369,7 +1438,6 @@ module epd_decoder_tb;
       "idle":         test_idle();
       "random":       test_random();
       "forward":      test_forward();
-      "conflict":     run_case("conflict", GAP_NONE, READY_ALWAYS);
       "overflow":     test_overflow();
       "claim":        test_claim();
       "config":       test_config();
@@ -1377,6 +1445,7 @@ module epd_decoder_tb;
       "reset_smp":    test_reset_smp();
       "reset_link":   test_reset_link();
       "reset_both":   test_reset_both();
+      "test_mode":    test_scan_capture();
       default: begin
         fail({"unknown test ", test_name});
         finish_bench();

@@ -7,3 +7,4 @@ R04,96061fa,route+ECO,0.039,0.000,0.032,0,0,779327,routed clean; ECO figures par
 R05,d690d32,sign-off,-0.297,,-0.012,0,0,779327,first sign-off; net names fixed in finish
 R06,19dae10,sign-off (ECO 2),-0.220,,met,0,0,779757,complete clock parasitics in the ECO
 R07,9613a3d,route+ECO (flow only),0.216,,-0.028,0,0,779659,committed scripts; not signed off
+R08,fe9f069,sign-off (whole),-0.220,,0.001,0,0,779757,first whole run; R06 database; recorded

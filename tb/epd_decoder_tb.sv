@@ -686,6 +686,50 @@ module epd_decoder_tb;
     end
   end
 
+  // ==========================================================================
+  // Output phase
+  // ==========================================================================
+
+  // Every output comes from a register on its stream's clock tree, which
+  // carries clk_scan in test mode, so it changes only at a rising edge. It is
+  // read again DRIVE_DELAY after the falling edge. A reset that starts in
+  // between clears it at once, so that cycle is not judged.
+  initial begin : readout_phase
+    logic        edge_valid;
+    logic [63:0] edge_data;
+    int          edge_resets;
+    forever begin
+      @(posedge readout_clock);
+      #(DRIVE_DELAY);
+      edge_valid = ro_valid;
+      edge_data = ro_data;
+      edge_resets = link_resets;
+
+      @(negedge readout_clock);
+      #(DRIVE_DELAY);
+      if (armed && rst_link_n && edge_resets == link_resets && (ro_valid !== edge_valid || ro_data !== edge_data))
+        fail($sformatf("ro_valid/ro_data changed from %b/%h to %b/%h away from a rising edge of the readout clock",
+                       edge_valid, edge_data, ro_valid, ro_data));
+    end
+  end
+
+  initial begin : stream_phase
+    logic edge_ready;
+    int   edge_resets;
+    forever begin
+      @(posedge stream_clock);
+      #(DRIVE_DELAY);
+      edge_ready = pk_ready;
+      edge_resets = smp_resets;
+
+      @(negedge stream_clock);
+      #(DRIVE_DELAY);
+      if (armed && rst_smp_n && edge_resets == smp_resets && pk_ready !== edge_ready)
+        fail($sformatf("pk_ready changed from %b to %b away from a rising edge of the stream clock", edge_ready,
+                       pk_ready));
+    end
+  end
+
   always @(negedge rst_smp_n)
     smp_resets++;
 

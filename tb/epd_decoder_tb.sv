@@ -168,6 +168,10 @@ module epd_decoder_tb;
   longint      first_appear  = 0;
   longint      last_appear   = 0;
 
+  // Records kept as the reference of a later run
+  bit          capturing     = 1'b0;
+  logic [63:0] captured[$];
+
   // Readout sampling
   int          ready_mode    = READY_ALWAYS;
   int          ready_percent = 100;
@@ -617,6 +621,8 @@ module epd_decoder_tb;
     records_taken++;
     if (verbose)
       $display("%0.1f ns: record %h", $realtime, word);
+    if (capturing)
+      captured.push_back(word);
     if (!checking)
       return;
     if (expect_next == 0)
@@ -764,6 +770,17 @@ module epd_decoder_tb;
     end while (!seen_valid && $realtime < deadline);
     if (!seen_valid) begin
       fail($sformatf("no record presented within %0.0f ns", limit_ns));
+      finish_bench();
+    end
+  endtask
+
+  // Waits until records_taken reaches target
+  task automatic wait_records(int target, string what);
+    real deadline = $realtime + 100000.0;
+    while (records_taken < target && $realtime < deadline)
+      wait_link(16);
+    if (records_taken < target) begin
+      fail($sformatf("%0d of %0d records taken %s", records_taken, target, what));
       finish_bench();
     end
   endtask
@@ -1015,17 +1032,90 @@ module epd_decoder_tb;
     append_expected(sequenced(conflict_results, 5));
   endtask
 
-  // A frame of 1023 peaks sets every bit of the overflow count below 512
+  // A frame of 1023 peaks sets every bit of the overflow count below 512,
+  // and one of 600 peaks follows it into the other frame memory
   task automatic test_overflow();
     word_queue_t words = {setup_word(0, 0, 0, 0)};
-    word_queue_t results = {frame_trailer(2, FRAME_WORDS, 511)};
+    word_queue_t results = {frame_trailer(2, FRAME_WORDS, 511), frame_trailer(3, FRAME_WORDS, 88)};
 
     run_case("overflow", GAP_RANDOM, READY_RANDOM, 80);
     for (int index = 0; index < 2 * FRAME_WORDS - 1; index++)
       words.push_back(peak_word(index, 100, 1));
     words.push_back(eof_word());
+    for (int index = 0; index < FRAME_WORDS + 88; index++)
+      words.push_back(peak_word(index, 200, 1));
+    words.push_back(eof_word());
     append_stimulus(words);
     append_expected(results);
+    wait_stream("overflow", 800000.0);
+
+    reset_independence();
+  endtask
+
+  // Frame trailer before the take as well as after the decode, so the
+  // first trailer after a reset reports a frame memory that no frame has
+  // reached since the reset
+  function automatic word_queue_t early_trailer_program();
+    return {micro_word(0, COND_FRAME_NOT_READY),
+            micro_word(1, COND_FIFO_FULL),
+            micro_word(0, COND_NEVER, 0, 0, 0, FIFO_FRAME),
+            micro_word(0, COND_NEVER, INGEST_TAKE, 0, 0, 0, WINDOW_CLEAR),
+            micro_word(4, COND_FIFO_FULL),
+            micro_word(0, COND_ALWAYS, INGEST_RELEASE, 0, 0, FIFO_FRAME)};
+  endfunction
+
+  // The outcome of a clk_smp reset does not depend on the state before it.
+  // The same words follow a reset after the two overflowing frames and a
+  // reset after two frames without overflow, and both streams must match.
+  // The first stream serves as the reference, since the specification gives
+  // only its trailers after a decode. The second frame is sent once the
+  // first two records are out, so no frame reaches the second frame memory
+  // before the first trailer reports it.
+  task automatic reset_independence();
+    word_queue_t first = control_store_load(early_trailer_program());
+    word_queue_t second = {};
+    word_queue_t none;
+
+    first.push_back(setup_word(0, 0, 0, 0));
+    first.push_back(start_word());
+    for (int index = 0; index < 5; index++)
+      first.push_back(peak_word(1000 + index, 300, 1));
+    first.push_back(eof_word());
+    for (int index = 0; index < 3; index++)
+      second.push_back(peak_word(2000 + index, 400, 1));
+    second.push_back(eof_word());
+
+    // After the overflowing frames
+    rst_smp_n = 1'b0;
+    clear_tracker();
+    load_expected(none, 0);
+    checking = 1'b0;
+    capturing = 1'b1;
+    captured = {};
+    load_stimulus(first);
+    wait_ns(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+    wait_records(records_taken + 2, "after the first reset");
+    append_stimulus(second);
+    wait_records(records_taken + 2, "after the first reset");
+    wait_ns(3000.0);
+    capturing = 1'b0;
+    if (captured.size() != 4 || captured[1] != frame_trailer(1, 5) || captured[3] != frame_trailer(3, 3)) begin
+      fail($sformatf("%0d records after the first reset, expected four with the trailers of 5 and 3 peaks",
+                     captured.size()));
+      finish_bench();
+    end
+
+    // After the frames of the first run, without overflow
+    rst_smp_n = 1'b0;
+    clear_tracker();
+    load_expected(captured, 0);
+    load_stimulus(first);
+    wait_ns(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+    wait_records(records_taken + 2, "after the second reset");
+    append_stimulus(second);
+    wait_stream("second reset", 100000.0);
   endtask
 
   // Two generated frames, the first with its in-window peaks from index 100

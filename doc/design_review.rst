@@ -17,7 +17,8 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the hazards of the design itself. Only faults that could
 be shown with a failing case were kept. Cases R1 to R11 come from that check.
 Cases S1 to S4 were found when the micro-architecture was worked out in detail,
-and were treated the same way. Every fix is part of the specification.
+and case S5 when the testbench was checked against the RTL. They were treated
+the same way. Every fix is part of the specification.
 
 Severity is high where the case gives wrong or lost results, a hang, or a
 missed target, and medium where a budget or figure was wrong in a way that the
@@ -195,6 +196,19 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        the reads in flight and the FIFO are cleared, so nothing else is sent.
      - test=reset_smp, with the reset applied while a record is presented
        and ro_ready is low
+   * - S5
+     - The microprogram writes a trailer while no frame is pending or in
+       decode, for example after a release and a wait that a SETUP ends. The
+       FIFO write-side gate was requested by the write itself, so it opened
+       only for the edge after the one that takes the write, and the trailer
+       was lost.
+     - high
+     - The sequencer requests the gate from the control-store read data of
+       a word that writes a trailer, one cycle before the word is valid. The
+       gate enable is still a register, and the gate closes again when
+       nothing is written.
+     - test=config, with frame trailers written at the start of a
+       microprogram and after a wait for a changed window count
 
 Later changes to the architecture are checked the same way and added to this
 table.

@@ -420,7 +420,9 @@ banks), assignment, the frame logic of ingest, the sequencer, and the FIFO
 write side.
 
 Every gate enable is a register on the free-running clock, so a request made
-in one cycle opens its gate for the second edge after it. The following
+in one cycle opens its gate for the second edge after it. The sequencer
+therefore requests the FIFO write-side gate from the control-store read data of
+a word that writes a trailer, one cycle before the word is valid. The following
 clk_smp logic runs on the ungated clock: the stream boundary of
 ingest (input register, skid buffer and pk_ready), the reset synchronizers,
 the gate-enable registers, and the synchronizer of the FIFO read pointer. A

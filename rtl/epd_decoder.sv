@@ -51,6 +51,7 @@ module epd_decoder
   logic request_decode;
   logic request_sequencer;
   logic request_fifo;
+  logic request_trailer;
   logic bank_clearing;
 
   epd_clocks u_clocks (
@@ -66,7 +67,7 @@ module epd_decoder
     .request_assign    (request_decode),
     .request_frame     (request_frame),
     .request_sequencer (request_sequencer),
-    .request_fifo      (request_fifo),
+    .request_fifo      (request_fifo | request_trailer),
     .clk_smp_free      (clk_smp_free),
     .clk_link_free     (clk_link_free),
     .clk_pulse         (clk_pulse),
@@ -257,7 +258,8 @@ module epd_decoder
     .stat_discarded    (stat_discarded),
     .stat_truncated    (stat_truncated),
     .trailer_write     (trailer_write),
-    .trailer_data      (trailer_data)
+    .trailer_data      (trailer_data),
+    .request_trailer   (request_trailer)
   );
 
   // --------------------------------------------------------------------------

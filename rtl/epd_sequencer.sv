@@ -42,7 +42,8 @@ module epd_sequencer
   input  logic [15:0]          stat_discarded,
   input  logic                 stat_truncated,
   output logic                 trailer_write,
-  output logic [63:0]          trailer_data
+  output logic [63:0]          trailer_data,
+  output logic                 request_trailer
 );
 
   // --------------------------------------------------------------------------
@@ -288,6 +289,12 @@ module epd_sequencer
 
   assign trailer_write = live & (field_window_trailer | field_frame_trailer);
   assign trailer_data  = field_frame_trailer ? frame_trailer : window_trailer;
+
+  // The FIFO write-side gate opens for the second edge after its request, so
+  // a trailer word asks for it from the read data, one cycle before it is valid.
+  // A squashed word only opens the gate for one edge.
+  assign request_trailer = read_valid
+                         & ((control_word[17:16] == FIFO_WINDOW) | (control_word[17:16] == FIFO_FRAME));
 
   // --------------------------------------------------------------------------
   // Clock request and parking

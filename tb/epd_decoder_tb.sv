@@ -1136,7 +1136,46 @@ module epd_decoder_tb;
     append_expected(results);
   endtask
 
-  // The case, then the small case under a microprogram of the bench's own
+  // Frame trailers at the start and after a wait for a window count that
+  // only a SETUP can change. Both are written while no frame is pending or
+  // in decode, so the FIFO write-side gate is closed until the word requests it.
+  function automatic word_queue_t idle_trailer_program();
+    return {micro_word(0, COND_FIFO_FULL),
+            micro_word(0, COND_NEVER, 0, 0, 0, FIFO_FRAME),
+            micro_word(2, COND_FRAME_NOT_READY),
+            micro_word(0, COND_NEVER, INGEST_TAKE, 0, 0, 0, WINDOW_CLEAR),
+            micro_word(0, COND_NEVER, INGEST_RELEASE),
+            micro_word(5, COND_WINDOWS_DONE),
+            micro_word(6, COND_FIFO_FULL),
+            micro_word(2, COND_ALWAYS, 0, 0, 0, FIFO_FRAME)};
+  endfunction
+
+  // The frame follows the first trailer and is taken and released at once.
+  // The SETUP comes well after the release, so the program is waiting in its
+  // window count loop.
+  task automatic idle_trailers(logic [63:0] last_trailer, int serial);
+    word_queue_t words = control_store_load(idle_trailer_program());
+
+    words.push_back(setup_word(0, 0, 0, 0));
+    words.push_back(start_word());
+    append_stimulus(words);
+    append_expected({with_sequence(last_trailer, serial)});
+    wait_stream("trailer at the start", 100000.0);
+
+    words = {};
+    for (int index = 0; index < 3; index++)
+      words.push_back(peak_word(3000 + index, 500, 1));
+    words.push_back(eof_word());
+    append_stimulus(words);
+    wait_stream("frame", 100000.0);
+    wait_ns(1000.0);
+    append_stimulus({setup_word(0, 1, 0, 0)});
+    append_expected({frame_trailer(serial + 1, 3)});
+    wait_stream("trailer after the SETUP", 100000.0);
+  endtask
+
+  // The case, then the small case under a microprogram of the bench's own,
+  // then trailers written with no frame pending or in decode
   task automatic test_config();
     word_queue_t config_results;
     word_queue_t small_case;
@@ -1159,6 +1198,8 @@ module epd_decoder_tb;
     append_stimulus(words);
     append_expected(sequenced(small_results, frames));
     wait_stream("config", 800000.0);
+
+    idle_trailers(small_results[$], frames + 1);
   endtask
 
   task automatic test_backpressure();

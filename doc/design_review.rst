@@ -17,8 +17,8 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the hazards of the design itself. Only faults that could
 be shown with a failing case were kept. Cases R1 to R11 come from that check.
 Cases S1 to S4 were found when the micro-architecture was worked out in detail,
-and case S5 when the testbench was checked against the RTL. They were treated
-the same way. Every fix is part of the specification.
+and cases S5 and S6 when the testbench was checked against the RTL. They were
+treated the same way. Every fix is part of the specification.
 
 Severity is high where the case gives wrong or lost results, a hang, or a
 missed target, and medium where a budget or figure was wrong in a way that the
@@ -209,6 +209,17 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        nothing is written.
      - test=config, with frame trailers written at the start of a
        microprogram and after a wait for a changed window count
+   * - S6
+     - A START arrives while the configured flag is set, with the program
+       parked in its frame wait or running in a wait loop. The flag was
+       already set, so the word changed nothing and the program went on
+       where it was instead of restarting at address 0.
+     - high
+     - An applied START also holds the sequencer for one cycle, which empties
+       the fetch pipeline and sets the address to 0, and it requests the
+       sequencer clock so that a parked sequencer takes that edge.
+     - test=config, with a START in the parked frame wait and one in a
+       window count loop, each followed by the trailer of address 1
 
 Later changes to the architecture are checked the same way and added to this
 table.

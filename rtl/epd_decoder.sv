@@ -100,6 +100,8 @@ module epd_decoder
   logic [5:0]            cstore_addr;
   logic                  cstore_half;
   logic [31:0]           cstore_data;
+  logic                  request_restart;
+  logic                  restart;
   logic                  take_frame;
   logic                  release_frame;
   logic                  frame_ready;
@@ -153,6 +155,8 @@ module epd_decoder
     .cstore_addr       (cstore_addr),
     .cstore_half       (cstore_half),
     .cstore_data       (cstore_data),
+    .request_restart   (request_restart),
+    .restart           (restart),
     .take_frame        (take_frame),
     .release_frame     (release_frame),
     .frame_ready       (frame_ready),
@@ -235,6 +239,8 @@ module epd_decoder
     .cstore_addr       (cstore_addr),
     .cstore_half       (cstore_half),
     .cstore_data       (cstore_data),
+    .request_restart   (request_restart),
+    .restart           (restart),
     .request_sequencer (request_sequencer),
     .frame_ready       (frame_ready),
     .bank_clearing     (bank_clearing),

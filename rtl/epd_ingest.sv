@@ -31,6 +31,8 @@ module epd_ingest
   output logic [5:0]            cstore_addr,
   output logic                  cstore_half,
   output logic [31:0]           cstore_data,
+  output logic                  request_restart,
+  output logic                  restart,
 
   input  logic                  take_frame,
   input  logic                  release_frame,
@@ -237,6 +239,9 @@ module epd_ingest
   assign request_pulse  = frame_open & word_pulse & config_apply & pulse_in_range;
   assign request_cstore = frame_open & word_cstore & config_apply;
 
+  // START restarts the microprogram even with the flag already set
+  assign request_restart = word_start & config_apply;
+
   always_ff @(posedge clk_frame or negedge rst_n) begin
     if (!rst_n) begin
       configured    <= 1'b0;
@@ -260,7 +265,7 @@ module epd_ingest
     end
   end
 
-  // Pulse and control-store writes, one cycle each
+  // Pulse and control-store writes and restart, one cycle each
   always_ff @(posedge clk_frame or negedge rst_n) begin
     if (!rst_n) begin
       pulse_write  <= 1'b0;
@@ -270,9 +275,11 @@ module epd_ingest
       cstore_addr  <= '0;
       cstore_half  <= 1'b0;
       cstore_data  <= '0;
+      restart      <= 1'b0;
     end else begin
       pulse_write  <= request_pulse;
       cstore_write <= request_cstore;
+      restart      <= request_restart;
       if (request_pulse) begin
         pulse_index <= word_data[32 +: PULSE_BITS];
         pulse_time  <= word_data[TIME_BITS-1:0];

@@ -16,6 +16,8 @@ module epd_sequencer
   input  logic [5:0]           cstore_addr,
   input  logic                 cstore_half,
   input  logic [31:0]          cstore_data,
+  input  logic                 request_restart,
+  input  logic                 restart,
   output logic                 request_sequencer,
 
   input  logic                 frame_ready,
@@ -63,8 +65,9 @@ module epd_sequencer
   logic [19:0] word;
   logic [5:0]  word_target;
 
-  // Configuration owns the port while the flag is clear
-  assign hold = ~configured | cstore_write;
+  // Configuration owns the port while the flag is clear, and a restart
+  // empties the fetch pipeline like a fresh START
+  assign hold = ~configured | cstore_write | restart;
 
   always_ff @(posedge clk_sequencer or negedge rst_n) begin
     if (!rst_n) begin
@@ -318,9 +321,11 @@ module epd_sequencer
     end
   end
 
-  // cstore_write holds the clock for the edge at which the macro takes the write
+  // cstore_write holds the clock for the edge at which the macro takes the
+  // write. request_restart wakes a parked sequencer for the restart edge.
   assign request_sequencer = request_cstore
                            | cstore_write
+                           | request_restart
                            | (configured & ~(idle_wait & frame_not_ready));
 
 endmodule

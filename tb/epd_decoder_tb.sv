@@ -1174,8 +1174,31 @@ module epd_decoder_tb;
     wait_stream("trailer after the SETUP", 100000.0);
   endtask
 
+  // START with the configured flag set restarts the same program at address
+  // 0, which writes one more frame trailer. The first START finds the
+  // sequencer parked in its frame wait with its clock gated. The second finds
+  // it in the window count loop after a frame of 2 peaks.
+  task automatic restarts(int serial);
+    word_queue_t words = {};
+
+    append_stimulus({start_word()});
+    append_expected({frame_trailer(serial, 3)});
+    wait_stream("restart from the frame wait", 100000.0);
+
+    words.push_back(setup_word(0, 0, 0, 0));
+    for (int index = 0; index < 2; index++)
+      words.push_back(peak_word(4000 + index, 600, 1));
+    words.push_back(eof_word());
+    append_stimulus(words);
+    wait_stream("frame before the second restart", 100000.0);
+    wait_ns(1000.0);
+    append_stimulus({start_word()});
+    append_expected({frame_trailer(serial + 1, 2)});
+    wait_stream("restart from the window count loop", 100000.0);
+  endtask
+
   // The case, then the small case under a microprogram of the bench's own,
-  // then trailers written with no frame pending or in decode
+  // then trailers written with no frame pending or in decode and restarts
   task automatic test_config();
     word_queue_t config_results;
     word_queue_t small_case;
@@ -1200,6 +1223,7 @@ module epd_decoder_tb;
     wait_stream("config", 800000.0);
 
     idle_trailers(small_results[$], frames + 1);
+    restarts(frames + 3);
   endtask
 
   task automatic test_backpressure();

@@ -32,6 +32,30 @@ foreach {corner cell_view macro_view} $corner_views {
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
+# Wire capacitance by corner
+# ----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Sign-off scales wire capacitance to
+# the corners (1.12 slow, 0.88 fast), and an unscaled SPEF read the slow
+# corner 0.54 ns better than sign-off on one database, so every SPEF that the
+# flow writes carries its corner's scale in *C_UNIT.
+set cap_scale {slow 1.12 fast 0.88}
+
+proc write_corner_spef {corner file} {
+  write_spef $file.raw
+  set handle [open $file.raw]
+  set text [read $handle]
+  close $handle
+  file delete $file.raw
+  set unit "*C_UNIT [dict get $::cap_scale $corner] PF"
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text $unit text]} {
+    error "no *C_UNIT 1 PF line in the SPEF written for $corner"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# ----------------------------------------------------------------------------
 # Stage loading
 # ----------------------------------------------------------------------------
 # A database after the tree is read with ::clock_tree_built set, so that the

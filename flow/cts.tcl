@@ -330,6 +330,79 @@ foreach gate $gates {
   set driver [[lindex [input_loads [[output_iterm $gate] getNet]] 0] getInst]
   place_center $driver {*}[inst_center $gate]
 }
+
+# ----------------------------------------------------------------------------
+# Long leaves
+# ----------------------------------------------------------------------------
+# The sparse gated trees end in leaves whose sinks lie up to 800 um from
+# their buffer, and such a leaf missed the 150 ps clock-pin slew at the
+# typical corner after routing. Sinks beyond the reach get a leaf buffer of
+# their own, placed on the sink nearest their centroid, one per group of
+# register sinks that lie within half the reach of each other.
+set leaf_reach 250.0
+set leaf_cell  sg13g2_buf_8
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc split_leaf {net} {
+  set origin [iterm_center [$net getFirstOutput]]
+  set far {}
+  foreach iterm [input_loads $net] {
+    if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[distance $origin [iterm_center $iterm]] > $::leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  set count 0
+  while {[llength $far]} {
+    set seed  [lindex $far 0]
+    set group {}
+    set rest  {}
+    foreach iterm $far {
+      if {[distance [iterm_center $seed] [iterm_center $iterm]] <= $::leaf_reach / 2} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set points {}
+    foreach iterm $group {
+      lappend points [iterm_center $iterm]
+    }
+    set middle [centroid $points]
+    set spot   [lindex $points 0]
+    foreach point $points {
+      if {[distance $point $middle] < [distance $spot $middle]} {
+        set spot $point
+      }
+    }
+    set pins {}
+    foreach iterm $group {
+      lappend pins [iterm_pin $iterm]
+    }
+    estimate_parasitics -placement
+    insert_buffer -load_pins $pins -buffer_cell $::leaf_cell -location $spot \
+      -buffer_name clkleaf_ -net_name clkleaf_net_
+    incr count
+  }
+  return $count
+}
+
+set leaf_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set net [[output_iterm $inst] getNet]
+    if {$net ne "NULL"} {
+      incr leaf_buffers [split_leaf $net]
+    }
+  }
+}
+puts "leaf buffers added for distant sinks: $leaf_buffers"
 detailed_placement
 
 set_propagated_clock [all_clocks]

@@ -7,19 +7,24 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 
 set start [clock seconds]
+set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 set ::clock_tree_built 1
-open_stage $out_dir/6_route.odb
+open_stage $::env(INPUT_DB)
 
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
 
-# Sign-off extracts again with capacitance scaled to the kit's corners, so
-# the ECO keeps a little margin on both checks
+# New wires are estimated until the next extraction
 set setup_margin 0.05
 set hold_margin  0.03
+
+# Limits 10% inside the cells' own, so that a net that the reroute lengthens
+# stays under the Liberty limit
+set_max_capacitance 0.27 [current_design]
+set_max_transition  2.25 [current_design]
 
 proc report_slack {label} {
   puts [format "%-8s setup %7.3f ns  hold %7.3f ns  tns %8.3f ns" $label \
@@ -78,6 +83,150 @@ proc touched_nets {pins_before places_before} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock balance from extracted arrivals
+# ----------------------------------------------------------------------------
+# The trees were balanced on placement estimates. Extracted, the sparse
+# subtrees whose wires detour round the macro rows arrive up to 0.2 ns later
+# than the rest, which took the insertion delay past its limit. A balance
+# cell above registers that now arrive late is swapped for a faster one of
+# the same set, largest subtree first. Arrivals here are midway between early
+# and late, so the 2.7 ns insertion limit on the late arrival, less the 5%
+# derate, is 2.57 ns. Loop registers scheduled at the mean keep within
+# 0.10 ns of it.
+set balance_cells    {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set insertion_target 2.55
+set late_window      0.20
+set loop_window      0.10
+
+proc passes_clock {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+        $master eq "sg13g2_slgcp_1"}
+}
+
+# Timer and database spell escaped names differently
+proc plain_name {name} {
+  string map {\\ ""} $name
+}
+
+proc registers_below {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [plain_name "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {[dict exists $::register_limit $name]} {
+        lappend pins $name
+      } elseif {[passes_clock [$load getInst]]} {
+        lappend pins {*}[registers_below [$load getInst]]
+      }
+    }
+  }
+  return $pins
+}
+
+# {excess earliest}: the largest excess of a register below over its own
+# limit, and the earliest arrival below
+proc timing_below {pins} {
+  set excess   -1e9
+  set earliest 1e9
+  foreach name $pins {
+    lassign [dict get $::register_limit $name] limit pin floor
+    set time [pin_arrival $pin slow]
+    set excess   [expr {max($excess, $time - $limit)}]
+    set earliest [expr {min($earliest, $time - $floor)}]
+  }
+  list $excess $earliest
+}
+
+proc late_balance_cells {} {
+  set loop_registers {}
+  foreach row [read_schedule] {
+    lassign $row pattern offset reason
+    if {$offset == 0.0} {
+      foreach pin [schedule_pins $pattern] {
+        dict set loop_registers [plain_name [get_full_name $pin]] 1
+      }
+    }
+  }
+  set ::register_limit {}
+  dict for {clock pins} [register_arrivals slow] {
+    set average [mean [dict values $pins]]
+    dict for {name time} $pins {
+      set key    [plain_name $name]
+      set window [expr {[dict exists $loop_registers $key] ? $::loop_window : $::late_window}]
+      dict set ::register_limit $key [list [expr {min($::insertion_target, $average + $window)}] \
+        [get_pins $name] [expr {$average - $::late_window}]]
+    }
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbal_* [$inst getName]]} {
+      continue
+    }
+    set pins [registers_below $inst]
+    if {[llength $pins] && [lindex [timing_below $pins] 0] > 0.0} {
+      lappend cells [list [llength $pins] [$inst getName] $pins]
+    }
+  }
+  lsort -integer -decreasing -index 0 $cells
+}
+
+# The input net takes the loads of the cell, which goes
+proc bypass_cell {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Faster cells of the set first. A cell that is already the fastest goes
+# when the delay it adds is less than the room above the earliest register
+# below it.
+proc speed_up_balance {entry} {
+  lassign $entry count name pins
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return
+  }
+  set index [lsearch $::balance_cells [[$inst getMaster] getName]]
+  lassign [timing_below $pins] excess earliest
+  if {$excess <= 0.0} {
+    return
+  }
+  while {$index > 0 && $excess > 0.0} {
+    incr index -1
+    replace_cell $name [lindex $::balance_cells $index]
+    lassign [timing_below $pins] excess earliest
+  }
+  set action [lindex $::balance_cells $index]
+  if {$excess > 0.0} {
+    set delay [expr {[pin_arrival [get_pins $name/X] slow] - [pin_arrival [get_pins $name/A] slow]}]
+    if {$delay < $earliest} {
+      bypass_cell $inst
+      set action removed
+      set excess [expr {$excess - $delay}]
+    }
+  }
+  puts [format "%-22s %-22s %5d registers, %6.3f ns over their limits" \
+    $name $action $count [expr {max(0.0, $excess)}]]
+}
+
+set late_cells [late_balance_cells]
+puts "balance cells above late registers: [llength $late_cells]"
+
+# ----------------------------------------------------------------------------
 # Schedule after routing
 # ----------------------------------------------------------------------------
 # Routing moves the arrival of the early SRAM clock pins. A pin that ends up
@@ -109,6 +258,48 @@ foreach row [read_schedule] {
   }
 }
 puts "scheduled pins early by more than $schedule_tol ns: [llength $early_pins]"
+
+# A pin that ends up late loses delay on its own leaf: each delay cell there
+# is swapped for a faster one, and the fastest goes if the pin then stays
+# within the tolerance.
+set late_pins {}
+foreach row [read_schedule] {
+  lassign $row pattern offset reason
+  if {$offset >= 0.0} {
+    continue
+  }
+  foreach pin [schedule_pins $pattern] {
+    set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    if {[schedule_error $pin $offset] > $schedule_tol && [string match clkskew_* [$driver getName]]} {
+      lappend late_pins [list $pin $offset]
+    }
+  }
+}
+puts "scheduled pins late by more than $schedule_tol ns: [llength $late_pins]"
+
+proc hasten_late_pin {pin offset} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set error [schedule_error $pin $offset]
+  while {$error > $::schedule_tol} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match clkskew_* [$driver getName]]} {
+      break
+    }
+    set name  [$driver getName]
+    set index [lsearch $::delay_cells [[$driver getMaster] getName]]
+    if {$index > 0} {
+      replace_cell $name [lindex $::delay_cells [expr {$index - 1}]]
+    } else {
+      set delay [expr {[pin_arrival [get_pins $name/X] slow] - [pin_arrival [get_pins $name/A] slow]}]
+      if {$error - $delay < -$::schedule_tol} {
+        break
+      }
+      bypass_cell $driver
+    }
+    set error [schedule_error $pin $offset]
+  }
+  puts [format "%-40s %6.3f ns from its target" [get_full_name $pin] $error]
+}
 
 proc delay_early_pin {pin offset} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -145,10 +336,152 @@ proc delay_early_pin {pin offset} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------------
+# Chains are stitched after buffer_ports, so a scan input can reach its first
+# flop directly and a scan output can share a functional net. Each such port
+# gets a buffer beside its pin.
+set port_cell sg13g2_buf_2
+
+proc logic_pins {net direction} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_antenna* [$master getName]]} {
+      continue
+    }
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Hold repair can put a delay cell between a port and its buffer
+proc is_buffer {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+proc port_point {bterm} {
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  list [um $x] [um $y]
+}
+
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {[string match scan_in* $name]} {
+    set loads [logic_pins $net in]
+    if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+      lappend unbuffered $bterm
+    }
+  } elseif {[string match scan_out* $name]} {
+    set drivers [logic_pins $net out]
+    if {[llength [logic_pins $net in]] || [llength $drivers] != 1 || ![is_buffer [lindex $drivers 0]]} {
+      lappend unbuffered $bterm
+    }
+  }
+}
+puts "scan ports without a buffer: [llength $unbuffered]"
+foreach bterm $unbuffered {
+  puts "  [$bterm getName]"
+}
+
+proc buffer_port {bterm} {
+  set name [$bterm getName]
+  if {[string match scan_in* $name]} {
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::port_cell \
+      -location [port_point $bterm] -buffer_name portbuf_ -net_name portbuf_net_
+  } else {
+    insert_buffer -load_pins [get_ports $name] -buffer_cell $::port_cell \
+      -location [port_point $bterm] -buffer_name portbuf_ -net_name portbuf_net_
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Drivers over the slew and capacitance limits
+# ----------------------------------------------------------------------------
+# repair_design leaves some weak drivers of long nets across a macro row over
+# the limits (an o21ai_1 on 430 um read 4.2 ns of slew at the slow corner).
+# A buffer or inverter there is sized up, and any other driver gets a strong
+# buffer beside it that takes the whole net.
+set upsized {
+  sg13g2_buf_1 sg13g2_buf_4  sg13g2_buf_2 sg13g2_buf_4  sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_4  sg13g2_inv_2 sg13g2_inv_4  sg13g2_inv_4 sg13g2_inv_8
+}
+set drive_cell sg13g2_buf_8
+
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst  [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$net getName]
+    }
+  }
+  return $drivers
+}
+
+# Beside a cell, or 5 um off the macro edge that holds the driving pin
+proc driver_point {inst net} {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock]} {
+    return [list [um [$box xMax]] [um [$box yMin]]]
+  }
+  set pin [[[ord::get_db_block] findNet $net] getFirstOutput]
+  set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+  set y [[$pin getBBox] yMin]
+  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+    set y [expr {[$box yMin] - [dbu 5.0]}]
+  } else {
+    set y [expr {[$box yMax] + [dbu 5.0]}]
+  }
+  list [um $x] [um $y]
+}
+
+proc strengthen_drivers {} {
+  set count 0
+  dict for {name net} [limit_drivers] {
+    set inst   [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::upsized $master]} {
+      replace_cell $name [dict get $::upsized $master]
+    } else {
+      insert_buffer -net $net -buffer_cell $::drive_cell -location [driver_point $inst $net] \
+        -buffer_name ecodrive_ -net_name ecodrive_net_
+    }
+    incr count
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set touched {}
-if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin || [llength $early_pins]} {
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin ||
+    [llength $early_pins] || [llength $unbuffered] || [dict size [limit_drivers]] ||
+    [llength $late_cells] || [llength $late_pins]} {
   set pins_before   [net_pins]
   set places_before [inst_places]
 
@@ -156,13 +489,23 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin || [
   routing_setup
   global_route -start_incremental
 
+  foreach entry $late_cells {
+    speed_up_balance $entry
+  }
+  foreach bterm $unbuffered {
+    buffer_port $bterm
+  }
   foreach entry $early_pins {
     delay_early_pin {*}$entry
+  }
+  foreach entry $late_pins {
+    hasten_late_pin {*}$entry
   }
 
   # Routed wires leave some small drivers with a load they cannot switch in
   # time, which setup repair alone does not mend
   repair_design -slew_margin 20 -cap_margin 20 -verbose
+  puts "drivers strengthened: [strengthen_drivers]"
   if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
   }
@@ -179,7 +522,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin || [
   }
   puts "nets rerouted: [llength $touched]"
 
-  global_route -end_incremental -congestion_report_file $report_dir/7_congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 } else {
   puts "no setup or hold violation to repair"
 }
@@ -188,7 +531,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin || [
 # Route and fill
 # ----------------------------------------------------------------------------
 if {[llength $touched]} {
-  set route_args [list -output_drc $report_dir/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  set route_args [list -output_drc $report_dir/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
 
   # Rerouted long nets can break the antenna rule again
@@ -196,7 +539,7 @@ if {[llength $touched]} {
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_args
   }
-  check_antennas -report_file $report_dir/7_antennas.rpt
+  check_antennas -report_file $report_dir/${stage}_antennas.rpt
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO route"
   }
@@ -213,7 +556,7 @@ global_connect
 # Wires of the changed nets are new, so the slack below mixes extracted and
 # estimated parasitics. The extraction after the ECO gives the real figure.
 report_slack after
-write_report 7_eco_clocks.rpt [clock_report "Clock tree after the ECO, route parasitics"]
+write_report ${stage}_clocks.rpt [clock_report "Clock tree after the ECO, route parasitics"]
 
-write_db $out_dir/7_eco.odb
-puts "eco stage took [stage_seconds $start] s"
+write_db $::env(OUTPUT_DB)
+puts "$stage stage took [stage_seconds $start] s"

@@ -43,7 +43,7 @@ open_stage $::env(INPUT_DB) [list $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 set spef $views_dir/${top}_$corner.spef
-write_spef $spef
+write_corner_spef $corner $spef
 read_spef $spef
 
 set_propagated_clock [all_clocks]

@@ -20,7 +20,7 @@ BACKEND      := $(SETTINGS) flow/corners.tcl flow/clocks.tcl
 
 cts:    $(FLOW_DIR)/5_cts.odb
 route:  $(FLOW_DIR)/6_route.odb
-eco:    $(FLOW_DIR)/7_eco.odb
+eco:    $(FLOW_DIR)/8_eco.odb
 finish: $(FLOW_DIR)/final.gds
 views:  $(VIEWS_DIR)/epd_decoder_slow.lib $(VIEWS_DIR)/epd_decoder_fast.lib \
         $(VIEWS_DIR)/epd_decoder.v $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
@@ -43,21 +43,33 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb FORCE
 	  --outputs $@ $(FLOW_DIR)/6_route.guide \
 	  -- env THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/route.tcl
 
-$(FLOW_DIR)/6_route.spef: $(FLOW_DIR)/6_route.odb FORCE
-	@$(STAGE) 6_extract $(FLOW_DIR) \
+# Each extraction writes one SPEF for each corner
+$(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb FORCE
+	@$(STAGE) $*_extract $(FLOW_DIR) \
 	  --inputs $(BACKEND) flow/extract.tcl $< $(SDC) \
-	  --outputs $@ \
-	  -- env INPUT_DB=$< SPEF_FILES=$@ $(OPENROAD) flow/extract.tcl
+	  --outputs $(FLOW_DIR)/$*_slow.spef $(FLOW_DIR)/$*_fast.spef \
+	  -- env INPUT_DB=$< SPEF_PREFIX=$(FLOW_DIR)/$* $(OPENROAD) flow/extract.tcl
 
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef FORCE
+# Two rounds, each on the parasitics extracted after the one before, since
+# the first round's new wires are estimated while it repairs
+ECO_INPUTS = $(BACKEND) flow/eco.tcl flow/clock_schedule.tsv $(SDC)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route_slow.spef FORCE
 	@$(STAGE) 7_eco $(FLOW_DIR) \
-	  --inputs $(BACKEND) flow/eco.tcl flow/clock_schedule.tsv \
-	    $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(SDC) \
+	  --inputs $(ECO_INPUTS) $< $(FLOW_DIR)/6_route_slow.spef $(FLOW_DIR)/6_route_fast.spef \
 	  --outputs $@ \
-	  -- env SPEF=$(FLOW_DIR)/6_route.spef THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl
+	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/6_route THREADS=$(ROUTE_THREADS) \
+	       $(OPENROAD_ROUTE) flow/eco.tcl
+
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco_slow.spef FORCE
+	@$(STAGE) 8_eco $(FLOW_DIR) \
+	  --inputs $(ECO_INPUTS) $< $(FLOW_DIR)/7_eco_slow.spef $(FLOW_DIR)/7_eco_fast.spef \
+	  --outputs $@ \
+	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/7_eco THREADS=$(ROUTE_THREADS) \
+	       $(OPENROAD_ROUTE) flow/eco.tcl
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -70,7 +82,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS  := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/7_eco.odb FORCE
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/8_eco.odb FORCE
 	@$(STAGE) 8_finish $(FLOW_DIR) \
 	  --inputs $(BACKEND) flow/finish.tcl flow/stream.py flow/image.tcl $< $(SDC) \
 	  --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $@ $(FLOW_DIR)/final.png \

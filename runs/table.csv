@@ -8,3 +8,5 @@ R05,d690d32,sign-off,-0.297,,-0.012,0,0,779327,first sign-off; net names fixed i
 R06,19dae10,sign-off (ECO 2),-0.220,,met,0,0,779757,complete clock parasitics in the ECO
 R07,9613a3d,route+ECO (flow only),0.216,,-0.028,0,0,779659,committed scripts; not signed off
 R08,fe9f069,sign-off (whole),-0.220,,0.001,0,0,779757,first whole run; R06 database; recorded
+R09,3d396a8,route+ECO (rebuild from CTS),0.174,,0.008,0,0,,corner-scaled SPEF; leaf split; timing group only
+R09b,3d396a8,two ECO rounds on R09 route,0.142,,0.004,0,0,782197,tree rebalanced; timing group and skew table pass

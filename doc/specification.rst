@@ -574,6 +574,14 @@ delay over its limit. Buffers inserted on leaf nets after clock tree synthesis
 serve late offsets only. An offset built from cells scales with the corner, so
 0.5 ns at slow is about 0.25 ns at fast.
 
+The tree is balanced on placement estimates. Once it is routed and extracted,
+a subtree whose wires detour round a macro row can arrive later than the
+rest, so the ECO swaps or removes the balance cells above registers that
+arrive more than 0.2 ns after the mean (0.1 ns for the loop registers) or past
+2.55 ns midway between early and late arrival, which is the 2.7 ns limit less
+the 5% derate. A scheduled macro pin that ended up late loses delay cells on
+its own leaf in the same way.
+
 An early macro clock also eases hold at the macro inputs by the same amount.
 Against a hold requirement of up to 1.06 ns this still leaves every
 macro data, mask and address input short by about 0.24 ns at the slow corner,

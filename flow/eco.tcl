@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] clocks.tcl]
 
 set start [clock seconds]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
+set shift_round [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"}]
 set ::clock_tree_built 1
 open_stage $::env(INPUT_DB)
 
@@ -83,6 +84,39 @@ proc touched_nets {pins_before places_before} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf buffers on long wires
+# ----------------------------------------------------------------------------
+# The clock tree stage stands each extra leaf buffer on its distant sinks,
+# which leaves the whole wire in front of it. Extracted, such a wire of
+# 0.4 pF gave the buffer 0.54 ns of delay. A leaf buffer whose input slew is
+# over 0.15 ns at the slow corner moves halfway back to its driver, so that
+# the wire is split in two.
+set leaf_slew 0.15
+
+proc long_leaf_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkleaf_* [$inst getName]] &&
+        [get_property [get_pins [$inst getName]/A] slew_max] > $::leaf_slew} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc move_leaf_buffer {name} {
+  set inst   [[ord::get_db_block] findInst $name]
+  set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  set here   [$inst getLocation]
+  set there  [$driver getLocation]
+  $inst setLocation [expr {([lindex $here 0] + [lindex $there 0]) / 2}] \
+    [expr {([lindex $here 1] + [lindex $there 1]) / 2}]
+}
+
+set long_leaves [long_leaf_buffers]
+puts "leaf buffers on long wires: [llength $long_leaves]"
+
+# ----------------------------------------------------------------------------
 # Clock balance from extracted arrivals
 # ----------------------------------------------------------------------------
 # The trees were balanced on placement estimates. Extracted, the sparse
@@ -92,11 +126,13 @@ proc touched_nets {pins_before places_before} {
 # the same set, largest subtree first. Arrivals here are midway between early
 # and late, so the 2.7 ns insertion limit on the late arrival, less the 5%
 # derate, is 2.57 ns. Loop registers scheduled at the mean keep within
-# 0.10 ns of it.
+# 0.10 ns of it. A cell goes only if no register below then arrives more than
+# 0.35 ns before the mean, which keeps the spread under the 0.6 ns skew limit.
 set balance_cells    {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set insertion_target 2.55
 set late_window      0.20
 set loop_window      0.10
+set early_window     0.35
 
 proc passes_clock {inst} {
   set master [[$inst getMaster] getName]
@@ -161,7 +197,7 @@ proc late_balance_cells {} {
       set key    [plain_name $name]
       set window [expr {[dict exists $loop_registers $key] ? $::loop_window : $::late_window}]
       dict set ::register_limit $key [list [expr {min($::insertion_target, $average + $window)}] \
-        [get_pins $name] [expr {$average - $::late_window}]]
+        [get_pins $name] [expr {$average - $::early_window}]]
     }
   }
   set cells {}
@@ -413,6 +449,7 @@ proc buffer_port {bterm} {
 set upsized {
   sg13g2_buf_1 sg13g2_buf_4  sg13g2_buf_2 sg13g2_buf_4  sg13g2_buf_4 sg13g2_buf_8
   sg13g2_inv_1 sg13g2_inv_4  sg13g2_inv_2 sg13g2_inv_4  sg13g2_inv_4 sg13g2_inv_8
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 }
 set drive_cell sg13g2_buf_8
 
@@ -459,9 +496,34 @@ proc driver_point {inst net} {
   list [um $x] [um $y]
 }
 
-proc strengthen_drivers {} {
+# Drivers on paths that miss setup whose output slew is over 0.6 ns at the
+# slow corner. repair_timing could not rebuffer some of these extracted nets
+# (RSZ-0075), and a 0.3 pF wire behind an o21ai_1 cost 3.6 ns.
+set critical_slew 0.6
+
+proc critical_drivers {} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $::setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::critical_slew} {
+        continue
+      }
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set drivers [[$iterm getInst] getName] [$net getName]
+      }
+    }
+  }
+  return $drivers
+}
+
+proc strengthen_drivers {drivers} {
   set count 0
-  dict for {name net} [limit_drivers] {
+  dict for {name net} $drivers {
     set inst   [[ord::get_db_block] findInst $name]
     set master [[$inst getMaster] getName]
     if {[dict exists $::upsized $master]} {
@@ -478,10 +540,22 @@ proc strengthen_drivers {} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The shift round repairs hold alone, under the shift constraints, in which
+# clk_scan drives both trees and the port budgets count from its mean. The
+# clk_link registers arrive about 0.4 ns before that mean, so their outputs
+# need the round and the functional rounds cannot see it.
+if {$shift_round} {
+  set long_leaves {}
+  set late_cells  {}
+  set unbuffered  {}
+  set early_pins  {}
+  set late_pins   {}
+}
+
 set touched {}
 if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin ||
-    [llength $early_pins] || [llength $unbuffered] || [dict size [limit_drivers]] ||
-    [llength $late_cells] || [llength $late_pins]} {
+    [llength $early_pins] || [llength $unbuffered] || (!$shift_round && [dict size [limit_drivers]]) ||
+    [llength $late_cells] || [llength $late_pins] || [llength $long_leaves]} {
   set pins_before   [net_pins]
   set places_before [inst_places]
 
@@ -489,6 +563,9 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin ||
   routing_setup
   global_route -start_incremental
 
+  foreach name $long_leaves {
+    move_leaf_buffer $name
+  }
   foreach entry $late_cells {
     speed_up_balance $entry
   }
@@ -504,10 +581,13 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin ||
 
   # Routed wires leave some small drivers with a load they cannot switch in
   # time, which setup repair alone does not mend
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  puts "drivers strengthened: [strengthen_drivers]"
-  if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -verbose
+  if {!$shift_round} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    puts "drivers strengthened: [strengthen_drivers [limit_drivers]]"
+    puts "drivers on failing paths strengthened: [strengthen_drivers [critical_drivers]]"
+    if {[worst_slack -max] < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -verbose
+    }
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
   detailed_placement

@@ -20,7 +20,7 @@ BACKEND      := $(SETTINGS) flow/corners.tcl flow/clocks.tcl
 
 cts:    $(FLOW_DIR)/5_cts.odb
 route:  $(FLOW_DIR)/6_route.odb
-eco:    $(FLOW_DIR)/8_eco.odb
+eco:    $(FLOW_DIR)/11_fix.odb
 finish: $(FLOW_DIR)/final.gds
 views:  $(VIEWS_DIR)/epd_decoder_slow.lib $(VIEWS_DIR)/epd_decoder_fast.lib \
         $(VIEWS_DIR)/epd_decoder.v $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
@@ -53,8 +53,8 @@ $(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb FORCE
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Two rounds, each on the parasitics extracted after the one before, since
-# the first round's new wires are estimated while it repairs
+# Three functional rounds, each on the parasitics extracted after the one
+# before, since a round's new wires are estimated while it repairs
 ECO_INPUTS = $(BACKEND) flow/eco.tcl flow/clock_schedule.tsv $(SDC)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route_slow.spef FORCE
@@ -71,6 +71,30 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco_slow.spef FORCE
 	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/7_eco THREADS=$(ROUTE_THREADS) \
 	       $(OPENROAD_ROUTE) flow/eco.tcl
 
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_slow.spef FORCE
+	@$(STAGE) 9_eco $(FLOW_DIR) \
+	  --inputs $(ECO_INPUTS) $< $(FLOW_DIR)/8_eco_slow.spef $(FLOW_DIR)/8_eco_fast.spef \
+	  --outputs $@ \
+	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/8_eco THREADS=$(ROUTE_THREADS) \
+	       $(OPENROAD_ROUTE) flow/eco.tcl
+
+# The last round repairs hold under the shift constraints alone
+$(FLOW_DIR)/10_shift.odb: $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco_slow.spef FORCE
+	@$(STAGE) 10_shift $(FLOW_DIR) \
+	  --inputs $(ECO_INPUTS) constraints/shift.sdc $< $(FLOW_DIR)/9_eco_slow.spef $(FLOW_DIR)/9_eco_fast.spef \
+	  --outputs $@ \
+	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/9_eco ECO_MODE=shift SDC=constraints/shift.sdc \
+	       THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl
+
+# A last pass mends drivers over the limits and clock leaves that the rounds
+# left far from their registers, without timing repair
+$(FLOW_DIR)/11_fix.odb: $(FLOW_DIR)/10_shift.odb $(FLOW_DIR)/10_shift_slow.spef FORCE
+	@$(STAGE) 11_fix $(FLOW_DIR) \
+	  --inputs $(ECO_INPUTS) flow/eco_fix.tcl $< $(FLOW_DIR)/10_shift_slow.spef $(FLOW_DIR)/10_shift_fast.spef \
+	  --outputs $@ \
+	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/10_shift THREADS=$(ROUTE_THREADS) \
+	       $(OPENROAD_ROUTE) flow/eco_fix.tcl
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
@@ -82,7 +106,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS  := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/8_eco.odb FORCE
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/11_fix.odb FORCE
 	@$(STAGE) 8_finish $(FLOW_DIR) \
 	  --inputs $(BACKEND) flow/finish.tcl flow/stream.py flow/image.tcl $< $(SDC) \
 	  --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $@ $(FLOW_DIR)/final.png \

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] clocks.tcl]
 
 set start [clock seconds]
 set ::clock_tree_built 1
-open_stage $out_dir/11_fix.odb
+open_stage $out_dir/12_setup.odb
 
 set block [ord::get_db_block]
 
@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 global_connect
 check_placement
 if {![design_is_routed]} {
-  error "11_fix.odb has unrouted nets"
+  error "12_setup.odb has unrouted nets"
 }
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,7 @@ BACKEND      := $(SETTINGS) flow/corners.tcl flow/clocks.tcl
 
 cts:    $(FLOW_DIR)/5_cts.odb
 route:  $(FLOW_DIR)/6_route.odb
-eco:    $(FLOW_DIR)/11_fix.odb
+eco:    $(FLOW_DIR)/12_setup.odb
 finish: $(FLOW_DIR)/final.gds
 views:  $(VIEWS_DIR)/epd_decoder_slow.lib $(VIEWS_DIR)/epd_decoder_fast.lib \
         $(VIEWS_DIR)/epd_decoder.v $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
@@ -95,6 +95,14 @@ $(FLOW_DIR)/11_fix.odb: $(FLOW_DIR)/10_shift.odb $(FLOW_DIR)/10_shift_slow.spef 
 	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/10_shift THREADS=$(ROUTE_THREADS) \
 	       $(OPENROAD_ROUTE) flow/eco_fix.tcl
 
+# The leaf pass moves arrivals, so a last round repairs setup and hold
+$(FLOW_DIR)/12_setup.odb: $(FLOW_DIR)/11_fix.odb $(FLOW_DIR)/11_fix_slow.spef FORCE
+	@$(STAGE) 12_setup $(FLOW_DIR) \
+	  --inputs $(ECO_INPUTS) flow/eco_setup.tcl $< $(FLOW_DIR)/11_fix_slow.spef $(FLOW_DIR)/11_fix_fast.spef \
+	  --outputs $@ \
+	  -- env INPUT_DB=$< OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/11_fix THREADS=$(ROUTE_THREADS) \
+	       $(OPENROAD_ROUTE) flow/eco_setup.tcl
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
@@ -106,7 +114,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS  := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/11_fix.odb FORCE
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_setup.odb FORCE
 	@$(STAGE) 8_finish $(FLOW_DIR) \
 	  --inputs $(BACKEND) flow/finish.tcl flow/stream.py flow/image.tcl $< $(SDC) \
 	  --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $@ $(FLOW_DIR)/final.png \

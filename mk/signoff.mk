@@ -19,11 +19,11 @@ FLOORPLAN_ODB   ?= build/flow/2_floorplan.odb
 PLACED_ODB      ?= build/flow/4_place.odb
 FINAL_GDS       ?= build/flow/final.gds
 ROUTED_ODB      ?= $(firstword $(wildcard build/flow/final.odb) \
-                     $(shell ls -t build/flow/11_fix.odb build/flow/10_shift.odb build/flow/9_eco.odb build/flow/8_eco.odb build/flow/7_eco.odb build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
+                     $(shell ls -t build/flow/12_setup.odb build/flow/11_fix.odb build/flow/10_shift.odb build/flow/9_eco.odb build/flow/8_eco.odb build/flow/7_eco.odb build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
                      build/flow/final.odb)
 
 # The latest database that holds the stitched chains
-SCAN_ODB        ?= $(firstword $(wildcard build/flow/final.odb build/flow/11_fix.odb build/flow/10_shift.odb build/flow/9_eco.odb build/flow/8_eco.odb build/flow/7_eco.odb build/flow/6_route.odb \
+SCAN_ODB        ?= $(firstword $(wildcard build/flow/final.odb build/flow/12_setup.odb build/flow/11_fix.odb build/flow/10_shift.odb build/flow/9_eco.odb build/flow/8_eco.odb build/flow/7_eco.odb build/flow/6_route.odb \
                      build/flow/5_cts.odb) \
                      $(PLACED_ODB))
 

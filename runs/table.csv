@@ -10,3 +10,5 @@ R07,9613a3d,route+ECO (flow only),0.216,,-0.028,0,0,779659,committed scripts; no
 R08,fe9f069,sign-off (whole),-0.220,,0.001,0,0,779757,first whole run; R06 database; recorded
 R09,3d396a8,route+ECO (rebuild from CTS),0.174,,0.008,0,0,,corner-scaled SPEF; leaf split; timing group only
 R09b,3d396a8,two ECO rounds on R09 route,0.142,,0.004,0,0,782197,tree rebalanced; timing group and skew table pass
+R10,d0c1528,rebuild after RTL fixes (timing groups only),,,,0,,791158,setup and hold met at sign-off; 4 electrical and 13 clock-slew pins; DRC not run
+R11,d0c1528,last fix pass + whole sign-off,-0.092,-0.292,0.024,0,0,791947,clock slew met; 3 electrical pins; skew 0.684 insertion 2.703

@@ -145,4 +145,4 @@ hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC).
 On a clean clone with an empty HOME, `bash .ci/run` passed its five steps
 (sign-off with bench, coverage and mutants; the flow through placement; the
 early constraint check; the floorplan and scan check; the model's tests) in
-about six minutes at commit d0c1528.
+about six minutes at commit 0f1f9b0.

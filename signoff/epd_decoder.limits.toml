@@ -75,3 +75,10 @@ max = 8700
 figure = "bench_depth"
 min = 48
 max = 96
+
+# Outline at RTL freeze: a 3:2 die at 53% starting utilization,
+# 2332.80 x 1557.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 3620000
+max = 3640000

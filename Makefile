@@ -4,7 +4,6 @@
 # ============================================================================
 
 THREADS   ?= 4
-CELL_AREA ?=
 SDC       ?= constraints/func.sdc
 
 SYNTH_DIR := build/synth
@@ -16,7 +15,7 @@ STAGE     := scripts/stage.sh
 OPENROAD  := openroad -exit -no_init
 GUI       := env QT_QPA_PLATFORM=offscreen openroad -gui -no_init
 
-export THREADS SDC CELL_AREA SYNTH_DIR FLOW_DIR NETLIST
+export THREADS SDC SYNTH_DIR FLOW_DIR NETLIST
 
 .PHONY: synth floorplan pdn gpl place ci-flow clean FORCE
 
@@ -41,7 +40,6 @@ $(NETLIST): FORCE
 $(FLOW_DIR)/2_floorplan.odb: $(NETLIST) FORCE
 	@$(STAGE) 2_floorplan $(FLOW_DIR) \
 	  --inputs $(SETTINGS) flow/floorplan.tcl $(NETLIST) $(SDC) \
-	  --vars "CELL_AREA=$(CELL_AREA)" \
 	  --outputs $@ \
 	  -- $(OPENROAD) flow/floorplan.tcl
 
@@ -70,4 +68,5 @@ FORCE:
 
 -include mk/checks.mk
 -include mk/backend.mk
+-include mk/views.mk
 -include mk/signoff.mk

@@ -19,7 +19,12 @@ missing file, a missing report section, an unparsed line, a crash or a time-out
 is a failure. ``make signoff-own`` runs all seven and reports how many failed.
 ``make signoff`` runs the full sign-off command and then the seven checks, and
 passes only when the command's verdict is SIGNOFF PASS and every check passes.
-Work files go to build/own_checks/ and reports to build/reports/.
+Work files go to build/own_checks/ and reports to build/reports/. A run name
+given as RUN_NAME (``make skew-table RUN_NAME=R12``, for example) is written
+into the reports of skew-table, hold-share and power-ratio.
+
+``make views`` reads back every hand-off view that it builds (section 3.8).
+Those read-backs belong to the views and are not among the seven checks.
 
 
 2 Checks and Limits
@@ -50,10 +55,10 @@ following table. Every limit is the specification's.
    * - skew-table
      - scripts/corner_load.tcl, scripts/skew_table.tcl,
        scripts/skew_table.py
-     - routed database, flow/clock_schedule.tsv
+     - routed database, flow/clock_schedule.tsv, both modes
      - skew outside the schedule is over 0.6 ns, a scheduled pin is more
        than 0.15 ns from its target, or the insertion delay of clk_smp or
-       clk_link is over 2.7 ns, all at the slow corner
+       clk_link is over 2.7 ns, all in func at the slow corner
    * - hold-share
      - scripts/hold_share.tcl
      - routed database
@@ -73,13 +78,15 @@ following table. Every limit is the specification's.
      - floorplan database, synthesized netlist
      - synthesized cells and macros fill the core outside 53% +- 1 point
 
-The routed database is build/flow/final.odb, or else the newer of
-6_route.odb and 5_cts.odb (make variable ROUTED_ODB). Parasitics are extracted
-with the platform's OpenRCX rules, with via resistance from the technology LEF,
-and capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one to
-match the spread of the kit's maximum and minimum rule sets. A database before
-routing uses placement estimates, and the result line says so. A SPEF that the
-flow wrote can be given instead (PARASITICS=file).
+The routed database is build/flow/final.odb, or else the newest database of
+the ECO and routing stages (make variable ROUTED_ODB). Parasitics are extracted
+with the platform's OpenRCX rules, and capacitance is scaled by 1.12 at the
+slow corner, 1.00 at the typical one and 0.88 at the fast one to match the
+spread of the kit's maximum and minimum rule sets. The rules hold no via
+resistance and OpenRCX does not read it from the database's cut layers (cut
+layers set to 1,000 ohm gave the same SPEF), so the parasitics have none. A
+database before routing uses placement estimates, and the result line says so.
+A SPEF that the flow wrote can be given instead (PARASITICS=file).
 
 
 3 Methods
@@ -116,15 +123,26 @@ delays.
 3.3 Skew table
 --------------
 
-Each corner is timed in its own openroad session in functional mode with the
-committed SDC, clocks propagated and its OCV derates. A register's arrival is
-midway between its early and late clock path, which is the definition that
-the port budgets use. The offset of a scheduled pin is its arrival less the
-mean arrival of all registers of its clock. Skew is the spread of the
-registers that no schedule row names, macros left out. Insertion delay is the
-latest arrival from the port at any clock pin, macros included. The table goes
-to build/reports/skew_table.tsv, one row per pin, and build/reports/skew_table.rst,
-one row per schedule entry for quoting.
+Each mode (func and shift) at each corner (slow, typical and fast) is timed in
+its own openroad session with the committed SDC as sign-off reads it, clocks
+propagated and the SDC's derates. The shift session of a corner reads the
+parasitics that the func session extracted. Every register and macro clock pin
+is listed with its arrival midway between the early and the late clock path,
+which is the definition that the port budgets use, and with its late arrival.
+Clock gates are no sinks.
+
+scripts/skew_table.py then groups the pins by tree. In func a tree is the
+clock that reaches the pin. In shift every pin runs on clk_scan, and a pin
+keeps the tree that carries it in func at the same corner. The offset of a
+scheduled pin is its arrival less the mean arrival of the registers of its
+tree. Skew is the spread of the registers that no schedule row names, macros
+left out. Insertion delay is the latest late arrival at any clock pin of the
+tree, macros included. The limits apply in func at the slow corner only, and
+the other five columns are given for integration. The table goes to
+build/reports/skew_table.tsv, one row per pin, and build/reports/skew_table.rst,
+one row per schedule entry. The latter is a whole document, which names the
+database, its SHA-256 and the run, and is committed as the Skew Table document
+after a run on the database that the README quotes.
 
 3.4 Hold buffers
 ----------------
@@ -133,7 +151,8 @@ A hold buffer is an instance that repair_timing -hold inserted, which
 OpenROAD 26Q2 names hold followed by a number (sg13g2_dlygate4sd3_1 on this
 kit), or any other delay cell (sg13g2_dlygate*). The second part counts hold
 fixes made by hand, and also the odd delay cell that synthesis maps as a
-buffer. The standard-cell area leaves out macros, fill, decap and taps.
+buffer. The standard-cell area leaves out macros, fill, decap and taps. The
+figures go to build/reports/hold_share.tsv.
 
 3.5 Power ratio
 ---------------
@@ -147,12 +166,17 @@ testbench prints them, and for full load the first peak word taken to the last
 frame trailer delivered. The second run dumps that window to a VCD file and
 stops at its end. Verilator dumps the whole model, whatever scope is named,
 so the real variables of the testbench and the SRAM models are taken out of
-the file, because read_vcd stops on them. The dump names the netlist's own nets, so no mapping is
-needed, and every pin of the netlist takes its activity from it (100% on the
-stand-in of section 4). Instances that share their name with a net are
-renamed in the simulated copy only, because Verilator refuses such names. openroad reads the dump with read_vcd at the
-typical corner, and standard-cell power is the sequential, combinational and
-clock rows of report_power, with the macro row left out.
+the file, because read_vcd stops on them. The dump names the netlist's own
+nets, so no mapping is needed, and every pin of the netlist takes its activity
+from it. Instances that share their name with a net are renamed in the
+simulated copy only, because Verilator refuses such names. openroad reads
+the dump with read_vcd at the typical corner (sg13g2_stdcell_typ_1p20V_25C and
+the kit's SRAM views at typ_1p20V_25C) with extracted parasitics. Standard-cell
+power is the sequential, combinational and clock rows of report_power. The
+macro row is reported apart. It rests on the kit's SRAM Liberty power tables:
+an energy per clock edge by the state of the enables, an energy per input pin
+toggle, and leakage. Every row of both windows goes to
+build/reports/power_ratio.tsv.
 
 3.6 TopMetal2
 -------------
@@ -172,6 +196,24 @@ takes only its utilization verdict. Its other items belong to
 check-floorplan.
 
 
+3.8 View read-backs
+-------------------
+
+``make views`` writes each view from the routed database and reads it back
+in a second step, as the Integration Notes list. The LEF is read by OpenDB and
+compared pin by pin with the database, and its obstructions and supply pins
+are checked, together with the chip's TopMetal2 crossings of
+signoff/epd_decoder.sources.toml. The same session checks that every SRAM
+BIST input is tied low and every delay control high. Each timing model and
+its boundary SDC time a wrapper that holds the block as one cell, and every
+port must meet the flat slack of its session within 0.010 ns. The model
+session fails when a net with a load has no parasitics in the SPEF. The
+netlist without supply pins is linked again, and in the one with supply pins
+every supply pin must reach VDD or VSS. Both must hold every master as often
+as the database. The GDS copy must have one top cell inside the LEF's outline
+and draw every SRAM instance of the DEF from its kit layout.
+
+
 4 Failure on Bad Inputs
 =======================
 
@@ -182,8 +224,11 @@ did not exist yet, so skew-table, hold-share and power-ratio ran on a copy of
 the placed database taken through the flow's clock tree stage, with placement
 parasitics. The extraction path was run on the flow's small gcd example,
 routed with its stock settings. check-tm2 ran on a GDS streamed from the power
-grid database and on the gcd GDS. The bad inputs and the failures are listed
-in the following table.
+grid database and on the gcd GDS. Once the R12 database existed, the skew
+table of six sessions, the new reports of hold-share and power-ratio and
+every view read-back were run again on bad copies of that database, of its
+views or of their inputs. The bad inputs and the failures are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +276,130 @@ in the following table.
      - the gcd GDS, whose stock grid has TopMetal2 straps
      - ``check_tm2: FAIL 262 TopMetal2 or TopVia2 shapes, first 134/0 at
        (1.26, 144.80) um in gcd``
+   * - skew-table, six sessions
+     - R12 database with the schedule copy above
+     - ``skew_table: FAIL 4 misses: ... worst scheduled pin
+       u_frame0.u_macro/A_CLK 0.384 ns off target (limit 0.15)``, one miss
+       more than with the committed schedule
+   * - hold-share, with its report
+     - R12 database with the limit set to 1% (``OWN_LIMIT_PCT=1``)
+     - ``hold_share: FAIL hold buffers 10157 um2 (614 hold* instances, 9
+       other delay cells) of 792853 um2 standard cells, 1.28%, limit below
+       1%``
+   * - power-ratio, with its report
+     - the R12 windows swapped
+     - ``power_ratio: FAIL idle 54.277 mW ..., full load 5.615 mW ..., idle
+       at 966.6% of full load, limit 15%``
+   * - views, LEF
+     - R12 database copy with pk_data[0] moved to the east edge
+     - ``views: FAIL abstract: 1 pins off their side or layer, first
+       pk_data[0] on Metal3 at the east side``
+   * - views, crossings
+     - sources copy with the first VDD crossing moved onto a VSS pin
+     - ``views: FAIL abstract: 1 differences in .../epd_decoder.lef, first 1
+       crossings of .../sources_bad.toml miss their supply pins``
+   * - views, SRAM test pins
+     - R12 database copy with A_BIST_EN of u_frame0 on test_mode
+     - ``views: FAIL abstract: 1 SRAM test pins not tied as required, first
+       u_frame0.u_macro/A_BIST_EN``
+   * - views, SPEF
+     - slow SPEF copy without the net of one A_MEN pin
+     - ``views: FAIL model: 1 loaded nets have no parasitics in
+       .../epd_decoder_slow.spef``
+   * - views, timing model
+     - boundary SDC copy with the pk_data[0] input delay 0.1 ns later
+     - ``views: FAIL check_model: epd_decoder_func_slow: 1 port figures off
+       the flat timing by over 0.010 ns, first pk_data[0] setup 2.724680 in
+       the model, 2.824331 flat``
+   * - views, netlist
+     - netlist copy without one sg13g2_nand2_1
+     - ``views: FAIL check_netlist: .../epd_decoder.v holds 5871 instances of
+       sg13g2_nand2_1, the database 5872``
+   * - views, netlist with supply pins
+     - copy with the VDD connection of one cell removed
+     - ``views: FAIL check_netlist: .../epd_decoder_pg.v leaves 1 supply pins
+       open, first _35786_/VDD``
+   * - views, GDS
+     - GDS copy without the control-store SRAM instance
+     - ``views: FAIL gds: SRAM instances {... 'RM_IHPSG13_1P_512x64_c2_bm_bist':
+       2} against {..., 'RM_IHPSG13_1P_64x64_c2_bm_bist': 1} in the DEF``
    * - check-util
      - synthesized netlist copy with two more 512x64 frame macros
        (``SYNTH_NETLIST=.../epd_decoder.v``)
      - ``check_util: FAIL utilization: 61.3% of the core, 53.0 +- 1.0%
        wanted``
+
+
+5 Surviving Mutants
+===================
+
+The mutant check of the sign-off command leaves a mutant that no testbench
+run catches as a survivor. Each survivor of the last draw either has a run
+that now catches it or is proved to change nothing at the ports, as the
+following table lists. ``tests/mutants/prove.py NUMBER`` applies the
+command's change to a copy of the RTL under build/mutant_proofs/, builds a
+miter of the original module against the copy and runs SBY on it. With
+``--bad`` it drops one restriction of the miter, and each such run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Mutant
+     - Change
+     - Result
+     - Run
+   * - 8
+     - FIFO write-side gate request stuck at 1
+     - survives
+     - no run (see below)
+   * - 11
+     - write term of the FIFO write-side gate request inverted
+     - survives
+     - no run (see below)
+   * - 91
+     - assignment starts a bin without its empty-queue term
+     - equivalent while no start meets a busy assignment (interface
+       specification, section 7)
+     - k-induction, depth 6, smtbmc z3, 30 s. ``--bad`` allows the start
+       and fails on accepted_bins at step 9.
+   * - 102
+     - first stage of the clk_link-to-clk_smp reset synchronizer without
+       reset
+     - equivalent in functional mode
+     - abc pdr on clocks, result FIFO and readout, 9 min. ``--bad``
+       compares almost_full in the first four cycles after the release and
+       fails at step 17.
+   * - 106
+     - pointer table writes the pointer in the clear cycle
+     - equivalent
+     - abc pdr, 7 s. ``--bad`` compares the pointer while the found flag is
+       clear and fails at step 3.
+   * - 107
+     - lane event of pointer entry 4 stuck at 1
+     - caught
+     - claim run, re-read cost of peaks before the window
+
+Mutant 91 differs only after a start field meets a busy assignment, which
+the interface specification does not allow. The miter assumes that
+restriction and proves the whole state of both copies equal.
+
+Mutant 102 shortens the clear of the FIFO write side after a clk_smp reset
+by one cycle. The miter holds the resets to their minimum length and assumes
+what the sequencer, assignment and ingest guarantee after their own reset:
+no FIFO write, trailer request or decode for four cycles, and every write
+requested one cycle ahead. It compares the FIFO contents at one free
+address, almost_full from the fifth cycle on, and every other output. In
+test mode link_reset_smp bypasses the synchronizer, so the mutated stage
+drives nothing.
+
+Mutants 8 and 11 keep the FIFO write-side gate open while no frame is in
+decode. At the ports they change only cycle timing. The write side then sees
+the read pointer at once, so a wait on FIFO almost full ends sooner, and
+mutant 11 writes a trailer outside decode one edge later. The specification
+leaves that latency free, and the bench may not look inside the block, so no
+run catches them. Their only other effect is idle power. The same difference
+shows a fault of the RTL: the full flag sits behind the closed gate, so a
+FIFO-full wait outside decode that is not directly followed by its trailer
+word never ends. The bench's ``+test=fifo_wait`` run reproduces this and fails
+on the RTL, and passes on both mutants.

@@ -19,11 +19,11 @@ FLOORPLAN_ODB   ?= build/flow/2_floorplan.odb
 PLACED_ODB      ?= build/flow/4_place.odb
 FINAL_GDS       ?= build/flow/final.gds
 ROUTED_ODB      ?= $(firstword $(wildcard build/flow/final.odb) \
-                     $(shell ls -t build/flow/12_setup.odb build/flow/11_fix.odb build/flow/10_shift.odb build/flow/9_eco.odb build/flow/8_eco.odb build/flow/7_eco.odb build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
+                     $(shell ls -t build/flow/8_close.odb build/flow/7_eco.odb build/flow/6_route.odb build/flow/5_cts.odb 2>/dev/null) \
                      build/flow/final.odb)
 
 # The latest database that holds the stitched chains
-SCAN_ODB        ?= $(firstword $(wildcard build/flow/final.odb build/flow/12_setup.odb build/flow/11_fix.odb build/flow/10_shift.odb build/flow/9_eco.odb build/flow/8_eco.odb build/flow/7_eco.odb build/flow/6_route.odb \
+SCAN_ODB        ?= $(firstword $(wildcard build/flow/final.odb build/flow/8_close.odb build/flow/7_eco.odb build/flow/6_route.odb \
                      build/flow/5_cts.odb) \
                      $(PLACED_ODB))
 
@@ -62,25 +62,32 @@ scan-sim:
 # ----------------------------------------------------------------------------
 # Clock schedule, skew and insertion delay
 # ----------------------------------------------------------------------------
-# One openroad session for each corner
+# One openroad session for each mode and corner. The shift session reads
+# the parasitics that the func session of its corner extracted.
 skew-table:
 	@mkdir -p $(OWN_DIR)/skew_table
-	@for corner in slow fast; do \
-	  log=$(OWN_DIR)/skew_table/$$corner.log; \
-	  OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$$corner OWN_SDC=$(FUNC_SDC) OWN_PARASITICS=$(PARASITICS) \
+	@rm -f $(OWN_DIR)/skew_table/skew_*.tsv
+	@for corner in slow typ fast; do for mode in func shift; do \
+	  log=$(OWN_DIR)/skew_table/$${mode}_$$corner.log; \
+	  sdc=$(FUNC_SDC); parasitics=$(PARASITICS); \
+	  if [ $$mode = shift ]; then \
+	    sdc=$(dir $(FUNC_SDC))shift.sdc; \
+	    [ "$(PARASITICS)" = extract ] && parasitics=$(OWN_DIR)/skew_table/$$corner.spef; \
+	  fi; \
+	  OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$$corner OWN_MODE=$$mode OWN_SDC=$$sdc OWN_PARASITICS=$$parasitics \
 	  OWN_WORK=$(OWN_DIR)/skew_table OWN_SCHEDULE=$(CLOCK_SCHEDULE) \
 	    $(OPENROAD_OWN) scripts/skew_table.tcl > $$log 2>&1 \
-	  || { echo "skew_table: FAIL $$corner corner, $$(grep -m1 -h 'FAIL\|Error' $$log | sed 's/^skew_table: FAIL //' | grep . || tail -n 1 $$log), see $$log"; exit 1; }; \
-	done
+	  || { echo "skew_table: FAIL $$mode mode at the $$corner corner, $$(grep -m1 -h 'FAIL\|Error' $$log | sed 's/^skew_table: FAIL //' | grep . || tail -n 1 $$log), see $$log"; exit 1; }; \
+	done; done
 	@$(PYTHON) scripts/skew_table.py --work $(OWN_DIR)/skew_table --schedule $(CLOCK_SCHEDULE) \
-	  --table $(REPORT_DIR)/skew_table.tsv --quote $(REPORT_DIR)/skew_table.rst
+	  --table $(REPORT_DIR)/skew_table.tsv --quote $(REPORT_DIR)/skew_table.rst --run "$(RUN_NAME)"
 
 # ----------------------------------------------------------------------------
 # Hold buffer share
 # ----------------------------------------------------------------------------
 hold-share:
-	@mkdir -p $(OWN_DIR)
-	@OWN_ODB=$(ROUTED_ODB) OWN_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	@mkdir -p $(OWN_DIR) $(REPORT_DIR)
+	@OWN_ODB=$(ROUTED_ODB) OWN_LIMIT_PCT=$(HOLD_LIMIT_PCT) OWN_REPORT=$(REPORT_DIR)/hold_share.tsv OWN_RUN="$(RUN_NAME)" \
 	  $(OPENROAD_OWN) scripts/hold_share.tcl > $(OWN_DIR)/hold_share.log 2>&1; status=$$?; \
 	  grep -m1 '^hold_share: ' $(OWN_DIR)/hold_share.log \
 	  || echo "hold_share: FAIL no verdict (exit $$status), see $(OWN_DIR)/hold_share.log"; \
@@ -90,10 +97,12 @@ hold-share:
 # Idle against full-load power
 # ----------------------------------------------------------------------------
 power-ratio:
+	@mkdir -p $(REPORT_DIR)
 	@$(PYTHON) scripts/power_ratio.py --odb $(ROUTED_ODB) --out $(POWER_DIR) --timeout $(OWN_TIMEOUT)
-	@OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$(POWER_CORNER) OWN_SDC=$(FUNC_SDC) OWN_PARASITICS=$(PARASITICS) \
+	@OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$(POWER_CORNER) OWN_MODE=func OWN_SDC=$(FUNC_SDC) OWN_PARASITICS=$(PARASITICS) \
 	  OWN_WORK=$(POWER_DIR) OWN_SCOPE=epd_power_tb/bench/dut/netlist OWN_LIMIT_PCT=$(POWER_LIMIT_PCT) \
 	  OWN_IDLE_VCD=$(IDLE_VCD) OWN_WORKLOAD_VCD=$(WORKLOAD_VCD) \
+	  OWN_REPORT=$(REPORT_DIR)/power_ratio.tsv OWN_RUN="$(RUN_NAME)" \
 	  $(OPENROAD_OWN) scripts/power_ratio.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 	  grep -m1 '^power_ratio: ' $(POWER_DIR)/power.log \
 	  || echo "power_ratio: FAIL no verdict (exit $$status), see $(POWER_DIR)/power.log"; \

@@ -79,20 +79,9 @@ file mkdir $work_dir
 
 if {$parasitics eq "extract"} {
 
-  # Via resistance from the technology LEF, because the flow's set_layer_rc
-  # may have overwritten it in the database with estimate units
-  set handle [open $platform_dir/lef/sg13g2_tech.lef]
-  set tech_text [read $handle]
-  close $handle
-  foreach {match layer body} [regexp -all -inline -line {^LAYER (\w+)\n((?:(?!^END).*\n)*)} $tech_text] {
-    if {[regexp {TYPE CUT} $body] && [regexp -line {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $body -> ohms]} {
-      set layer_object [[ord::get_db_tech] findLayer $layer]
-      if {$layer_object ne "NULL"} {
-        $layer_object setResistance $ohms
-      }
-    }
-  }
-
+  # OpenRCX takes resistance from the platform's rules, which hold no via
+  # values, so the SPEF has no via resistance whatever the database's cut
+  # layers say
   # The platform's rules are nominal. Capacitance is scaled to the spread of
   # the kit's maximum and minimum rule sets, as for sign-off's corners.
   set spef_file $work_dir/$corner.spef
@@ -129,10 +118,14 @@ if {$parasitics eq "extract"} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Functional mode as sign-off reads it: scan_en held at 0, port budgets at
-# the mean register arrival of the built tree
+# The mode as sign-off reads it (scan_en held at 0 in func), with port
+# budgets at the mean register arrival of the built tree
 set sdc_file [own_require OWN_SDC]
-set ::env(SIGNOFF_MODE)   func
+set mode     [own_require OWN_MODE]
+if {$mode ni {func shift}} {
+  own_fail "unknown mode $mode"
+}
+set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl

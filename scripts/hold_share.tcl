@@ -8,7 +8,7 @@ proc fail {reason} {
   exit 1
 }
 
-foreach name {OWN_ODB OWN_LIMIT_PCT} {
+foreach name {OWN_ODB OWN_LIMIT_PCT OWN_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -66,9 +66,21 @@ if {$cell_area <= 0.0} {
 # Verdict
 # ----------------------------------------------------------------------------
 set share [expr {100.0 * $hold_area / $cell_area}]
+set verdict [expr {$share < $limit_pct ? "PASS" : "FAIL"}]
+set run [expr {[info exists ::env(OWN_RUN)] && $::env(OWN_RUN) ne "" ? $::env(OWN_RUN) : "unnamed"}]
+set handle [open $::env(OWN_REPORT) w]
+puts $handle [join [list figure value] "\t"]
+foreach {figure value} [list run $run database $odb_file hold_instances $named other_delay_cells $delay_cells \
+                          hold_cells [expr {$named + $delay_cells}] hold_area_um2 [format %.0f $hold_area] \
+                          cell_area_um2 [format %.0f $cell_area] share_pct [format %.2f $share] \
+                          limit_pct $limit_pct result $verdict] {
+  puts $handle [join [list $figure $value] "\t"]
+}
+close $handle
+
 set detail [format "hold buffers %.0f um2 (%d hold* instances, %d other delay cells) of %.0f um2 standard cells, %.2f%%, limit below %g%%, %s" \
   $hold_area $named $delay_cells $cell_area $share $limit_pct $odb_file]
-if {$share >= $limit_pct} {
+if {$verdict ne "PASS"} {
   fail $detail
 }
 puts "hold_share: PASS $detail"

@@ -1,6 +1,6 @@
 # ============================================================================
 # skew_table.tcl
-# Clock arrivals of one corner against the schedule
+# Clock arrivals of one mode and corner
 # ============================================================================
 
 set check_name skew_table
@@ -8,11 +8,6 @@ source [file join [file dirname [info script]] corner_load.tcl]
 
 proc ns {seconds} {
   format %.4f [expr {$seconds * 1e9}]
-}
-
-# Value of a {corner seconds} dict, with one corner loaded
-proc single {corners} {
-  lindex [dict values $corners] 0
 }
 
 # ----------------------------------------------------------------------------
@@ -43,28 +38,46 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # ----------------------------------------------------------------------------
-# Register arrivals
+# Clock pins
 # ----------------------------------------------------------------------------
-# Arrival is midway between the early and the late path, the definition of
-# the port budgets. Macros are no registers here.
-set registers [::clock_arrival::latencies [::clock_arrival::macros]]
-if {[dict size $registers] == 0} {
-  own_fail "no register has a propagated clock arrival"
-}
+# Every register and macro clock pin with its arrival midway between the
+# early and the late path (the definition of the port budgets) and its late
+# arrival with the derates of the SDC. Clock gates are no sinks.
+report_worst_slack -max
+set macro_masters [::clock_arrival::macros]
 set lines {}
-dict for {clock pins} $registers {
-  set values {}
-  dict for {pin corners} $pins {
-    lappend values [single $corners]
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    continue
   }
-  set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  lappend lines [join [list mean $clock [llength $values] [ns $mean($clock)]] "\t"]
+  set name [get_full_name $pin]
+  set macro [expr {[[[$pin instance] cell] name] in $macro_masters}]
+  set late {}
+  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    set clock [lindex $key 0]
+    if {![dict exists $late $clock] || $time > [dict get $late $clock]} {
+      dict set late $clock $time
+    }
+  }
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+    if {![dict exists $late $clock]} {
+      own_fail "$name has no late $clock arrival"
+    }
+    set middle [lindex [dict values $corners] 0]
+    lappend lines [join [list sink $name $clock [ns $middle] [ns [dict get $late $clock]] $macro] "\t"]
+    dict set sinks $name 1
+  }
+}
+if {[dict size $sinks] == 0} {
+  own_fail "no clock pin has a propagated clock arrival"
 }
 
 # ----------------------------------------------------------------------------
 # Scheduled pins
 # ----------------------------------------------------------------------------
-set scheduled {}
 foreach row $schedule {
   lassign $row pattern target reason
   set pins [get_pins -quiet $pattern]
@@ -73,68 +86,20 @@ foreach row $schedule {
   }
   foreach pin $pins {
     set name [get_full_name $pin]
-    dict set scheduled $name 1
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict size $arrivals] != 1} {
-      own_fail "$name has [dict size $arrivals] rising clock arrivals, one expected"
+    if {![dict exists $sinks $name]} {
+      own_fail "schedule pin $name has no clock arrival in $mode mode"
     }
-    set clock [lindex [dict keys $arrivals] 0]
-    if {![info exists mean($clock)]} {
-      own_fail "$name is clocked by $clock, which reaches no register"
-    }
-    set arrival [single [dict get $arrivals $clock]]
-    lappend lines [join [list pin $pattern $target $name $clock [ns $arrival] [ns [expr {$arrival - $mean($clock)}]]] "\t"]
+    lappend lines [join [list scheduled $pattern $target $name] "\t"]
   }
-}
-
-# ----------------------------------------------------------------------------
-# Skew outside the schedule
-# ----------------------------------------------------------------------------
-dict for {clock pins} $registers {
-  set values {}
-  dict for {pin corners} $pins {
-    if {![dict exists $scheduled [get_full_name $pin]]} {
-      lappend values [single $corners]
-    }
-  }
-  if {[llength $values] == 0} {
-    own_fail "every register of $clock is in the schedule"
-  }
-  set values [lsort -real $values]
-  set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  lappend lines [join [list skew $clock [llength $values] [ns [lindex $values 0]] [ns [lindex $values end]] [ns $average]] "\t"]
-}
-
-# ----------------------------------------------------------------------------
-# Insertion delay
-# ----------------------------------------------------------------------------
-# Latest arrival from the port at any clock pin, macros included, with the
-# derates of the SDC
-foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  set edge [::clock_arrival::active_edge $vertex]
-  if {$edge eq ""} {
-    continue
-  }
-  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
-    set clock [lindex $key 0]
-    if {![info exists latest($clock)] || $time > $latest($clock)} {
-      set latest($clock) $time
-      set latest_pin($clock) [get_full_name $pin]
-    }
-  }
-}
-foreach clock [lsort [array names latest]] {
-  lappend lines [join [list insertion $clock [ns $latest($clock)] $latest_pin($clock)] "\t"]
 }
 
 # ----------------------------------------------------------------------------
 # Corner table
 # ----------------------------------------------------------------------------
 set source [expr {$parasitics in {extract placement} ? $parasitics : "spef $parasitics"}]
-set output $work_dir/skew_$corner.tsv
+set output $work_dir/skew_${mode}_$corner.tsv
 set handle [open $output w]
-puts $handle [join [list corner $corner $odb_file $source] "\t"]
+puts $handle [join [list corner $corner $mode $odb_file $source] "\t"]
 puts $handle [join $lines "\n"]
 close $handle
-puts "skew_table: $corner corner written to $output"
+puts "skew_table: $mode mode, $corner corner written to $output"

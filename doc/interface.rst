@@ -420,6 +420,10 @@ the following table.
    * - configuration write and fetch on the control store
      - Never meet. CSTORE clears the configured flag, and nothing is fetched
        until START, so a reload is never fetched half-written.
+   * - a pass or assignment start field while that unit is busy
+     - Not allowed. A loaded microprogram must wait until the busy flag of
+       the unit is clear before it starts the unit again, as the wait words
+       of the specified microprogram do. The outcome is not defined.
    * - configuration word during decode
      - Held until no frame is pending or in decode (section 4.3).
    * - configuration word inside an open frame

@@ -23,6 +23,16 @@ module epd_decoder_tb;
   localparam int PASS_LATENCY  = 14;
   localparam int ERROR_LIMIT   = 8;
 
+  // Result FIFO size and almost-full level
+  localparam int FIFO_WORDS = 512;
+  localparam int FIFO_LIMIT = 508;
+
+  // Re-read cost frames
+  localparam int REREAD_SPACING = 4096;
+  localparam int REREAD_ORIGIN  = 1000;
+  localparam int REREAD_BIN     = 700;
+  localparam int REREAD_SLACK   = 16;
+
   // ro_ready patterns
   localparam int READY_ALWAYS  = 0;
   localparam int READY_RANDOM  = 1;
@@ -1119,7 +1129,7 @@ module epd_decoder_tb;
   endtask
 
   // Two generated frames, the first with its in-window peaks from index 100
-  // on and the second from index 0
+  // on and the second from index 0. The frames of the re-read cost follow.
   task automatic test_claim();
     word_queue_t claim_case;
     word_queue_t stimulus;
@@ -1134,6 +1144,73 @@ module epd_decoder_tb;
     single_vote_frame(1000, 10, 0, 3, stimulus, results);
     append_stimulus(stimulus);
     append_expected(results);
+    wait_stream("claim", 800000.0);
+
+    reread_cost(4);
+  endtask
+
+  // Pulse i at i x 4096 and two peaks of each pulse in bin REREAD_BIN, so
+  // every pulse has a pointer and no peak votes for another pulse. The other
+  // peaks of the 512 lie before the window for every pulse, or beyond it.
+  function automatic word_queue_t reread_configuration();
+    word_queue_t words = {};
+    for (int index = 0; index < PULSE_DEPTH; index++)
+      words.push_back(pulse_word(index, REREAD_SPACING * index));
+    words.push_back(setup_word(2 * PULSE_DEPTH, 1, 0, REREAD_ORIGIN));
+    words.push_back(start_word());
+    return words;
+  endfunction
+
+  task automatic reread_frame(bit early, int serial, output word_queue_t stimulus, output word_queue_t results);
+    int others = FRAME_WORDS - 2 * PULSE_DEPTH;
+    int last_issue;
+    int sum = 0;
+    int intensity;
+
+    stimulus = {};
+    if (early)
+      for (int index = 0; index < others; index++)
+        stimulus.push_back(peak_word(index, $urandom_range(1, 65535), 1));
+    for (int index = 0; index < 2 * PULSE_DEPTH; index++) begin
+      intensity = $urandom_range(1, 65535);
+      sum += intensity;
+      stimulus.push_back(peak_word(REREAD_ORIGIN + REREAD_SPACING * (index / 2) + REREAD_BIN, intensity, 3));
+    end
+    if (!early)
+      for (int index = 0; index < others; index++)
+        stimulus.push_back(peak_word(REREAD_ORIGIN + REREAD_SPACING * (PULSE_DEPTH - 1) + 2048 + index,
+                                     $urandom_range(1, 65535), 1));
+    stimulus.push_back(eof_word());
+
+    last_issue = ((early ? FRAME_WORDS : 2 * PULSE_DEPTH) - 1) * GROUP_COUNT + GROUP_COUNT - 1;
+    results = {species_word(0, REREAD_BIN, 2 * PULSE_DEPTH, 2 * PULSE_DEPTH, sum),
+               window_trailer(0, 1, 0, pass_cycles(last_issue, 0)),
+               frame_trailer(serial, FRAME_WORDS)};
+  endtask
+
+  // The re-read of a pulse starts at its pointer, so the peaks before the
+  // window cost the early frame no re-read. Both frames store 512 peaks, so
+  // their passes take equally long, and each is sent to an idle decoder.
+  // Their records must then appear equally late, within the jitter of the
+  // clock crossing.
+  task automatic reread_cost(int serial);
+    word_queue_t stimulus;
+    word_queue_t results;
+    longint      delay[2];
+
+    load_stimulus(reread_configuration());
+    for (int early = 0; early < 2; early++) begin
+      reread_frame(early, serial + early, stimulus, results);
+      load_expected(results, close_cycle.size());
+      append_stimulus(stimulus);
+      wait_stream("re-read cost", 400000.0);
+      delay[early] = first_appear - close_cycle[$];
+    end
+    $display("first record %0d clk_smp cycles after the close with the peaks after the window, %0d with them before",
+             delay[0], delay[1]);
+    if (delay[1] > delay[0] + REREAD_SLACK)
+      fail($sformatf("peaks before the window delay the first record by %0d cycles, over %0d",
+                     delay[1] - delay[0], REREAD_SLACK));
   endtask
 
   // Frame trailers at the start and after a wait for a window count that
@@ -1257,6 +1334,70 @@ module epd_decoder_tb;
     $display("%0d records taken in the first 12 us after the stall", records_taken);
     ready_mode = READY_PATTERN;
     wait_stream("backpressure", 1500000.0);
+  endtask
+
+  // A FIFO-full wait with no frame in decode, and a word between the wait
+  // and its trailer
+  function automatic word_queue_t drained_wait_program();
+    return {micro_word(0, COND_FIFO_FULL),
+            micro_word(0, COND_NEVER),
+            micro_word(0, COND_NEVER, 0, 0, 0, FIFO_FRAME),
+            micro_word(3, COND_FRAME_NOT_READY)};
+  endfunction
+
+  // Empty frames without windows fill the FIFO while ro_ready is low. Single
+  // records are then let out until the last frame trailer is in, so the FIFO
+  // is almost full when the last decode ends, and it drains after that. A
+  // program that waits while the FIFO is almost full must then go on to its
+  // trailer.
+  task automatic test_fifo_wait();
+    word_queue_t small_case;
+    word_queue_t words;
+    word_queue_t results = {};
+    int          frames = FIFO_WORDS + 8;
+    int          taken;
+    real         deadline;
+
+    read_case("small", "stimulus.hex", small_case);
+    words = control_store_words(small_case);
+    words.push_back(setup_word(0, 0, 0, 0));
+    words.push_back(start_word());
+    for (int index = 0; index < frames; index++) begin
+      words.push_back(eof_word());
+      results.push_back(frame_trailer(index, 0));
+    end
+    gap_mode = GAP_NONE;
+    ready_mode = READY_STOP;
+    ready_stop = 0;
+    load_expected(results, 0);
+    load_stimulus(words);
+    do begin
+      taken = input_next;
+      wait_ns(5000.0);
+    end while (input_next != taken);
+    if (records_taken != 0 || input_next == input_words.size())
+      fail("the FIFO did not fill while ro_ready was low");
+
+    // One record at a time. Steps after the last trailer change nothing.
+    while (ready_stop < frames - FIFO_LIMIT) begin
+      ready_stop++;
+      wait_ns(1000.0);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_stream("empty frames", 100000.0);
+
+    words = control_store_load(drained_wait_program());
+    words.push_back(start_word());
+    append_stimulus(words);
+    append_expected({frame_trailer(frames, 0)});
+    wait (input_next == input_words.size());
+    deadline = $realtime + 2000.0;
+    while (expect_next < expected.size() && $realtime < deadline)
+      wait_link(1);
+    if (expect_next < expected.size()) begin
+      fail("a FIFO-full wait with the FIFO empty and no frame in decode did not end within 2 us");
+      finish_bench();
+    end
   endtask
 
   task automatic test_reset_smp();
@@ -1641,6 +1782,7 @@ module epd_decoder_tb;
       "claim":        test_claim();
       "config":       test_config();
       "backpressure": test_backpressure();
+      "fifo_wait":    test_fifo_wait();
       "reset_smp":    test_reset_smp();
       "reset_link":   test_reset_link();
       "reset_both":   test_reset_both();

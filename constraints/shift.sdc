@@ -17,7 +17,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_scan]
 # clk_scan through both test muxes, every clock gate forced open, reset
 # synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
-# Scan flops shift, macro enables held off
+# Scan flops shift, macro enables held off. scan_en itself is not timed in
+# either mode. The tester changes it only while clk_scan is stopped low and
+# keeps it stable for a whole clk_scan period (40 ns) before the next rising
+# edge, so every path from scan_en is static. The integration notes give
+# this as a requirement on the chip's test controller.
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

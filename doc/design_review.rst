@@ -17,8 +17,10 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the hazards of the design itself. Only faults that could
 be shown with a failing case were kept. Cases R1 to R11 come from that check.
 Cases S1 to S4 were found when the micro-architecture was worked out in detail,
-and cases S5 and S6 when the testbench was checked against the RTL. They were
-treated the same way. Every fix is part of the specification.
+cases S5 and S6 when the testbench was checked against the RTL, case S7 from
+the skew table of the routed layout, and case S8 from a test written for a
+surviving mutant. They were treated the same way. Every fix is part of the
+specification.
 
 Severity is high where the case gives wrong or lost results, a hang, or a
 missed target, and medium where a budget or figure was wrong in a way that the
@@ -220,6 +222,32 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        sequencer clock so that a parked sequencer takes that edge.
      - test=config, with a START in the parked frame wait and one in a
        window count loop, each followed by the trailer of address 1
+
+   * - S7
+     - The sequencer's gated clock tree reaches the window start register,
+       whose 25 flops the placer puts beside the lanes in the datapath
+       channel, 700 um from the rest of the sequencer under the control
+       store. The routed tree (R12) missed the skew outside the schedule
+       (0.719 ns against 0.6 ns), the insertion delay (2.740 ns against
+       2.7 ns) and the control-store clock pin (0.227 ns late of its target
+       against 0.15 ns).
+     - medium
+     - window_low has a root clock gate of its own under the sequencer's
+       enable, placed at the centre of its registers like every root gate.
+       The gating, and so the idle power, is unchanged.
+     - make skew-table on the routed database (run R15)
+   * - S8
+     - A microprogram waits for the FIFO's almost-full flag to clear while no
+       frame is in decode, and the word after the wait is not a trailer
+       write. The flag is a register behind the FIFO write-side gate, which
+       closes when nothing is written, so the flag keeps its value after the
+       link has drained the FIFO and the wait never ends. The specified
+       microprogram does not meet the case, but a loaded one can.
+     - high
+     - The write-side gate is also requested while the flag is set.
+     - test=backpressure, whose second scenario fills the FIFO with empty
+       frames, lets it drain with no frame in decode, and runs a program that
+       waits for the flag before its trailer
 
 Later changes to the architecture are checked the same way and added to this
 table.

@@ -417,12 +417,20 @@ gate has test_mode on its test enable, which holds it open in shift mode.
 There is one gate for each of these groups: the pulse table (open only while it
 is written), the pointer table, the vote path (pass, lanes, crossbar and
 banks), assignment, the frame logic of ingest, the sequencer, and the FIFO
-write side.
+write side. The sequencer's window start register (window_low) has a gate of
+its own under the sequencer's enable, because its loads are the lanes in the
+datapath channel while the rest of the sequencer sits under the control store
+in the control channel. One gate for both would spread its tree over both
+channels (design review case S7).
 
 Every gate enable is a register on the free-running clock, so a request made
 in one cycle opens its gate for the second edge after it. The sequencer
 therefore requests the FIFO write-side gate from the control-store read data of
-a word that writes a trailer, one cycle before the word is valid. The following
+a word that writes a trailer, one cycle before the word is valid. The
+write-side gate is also requested while the FIFO's almost-full flag is set,
+since the flag is a write-side register. A microprogram that waits for the
+flag to clear therefore sees it clear once the link drains the FIFO, with or
+without a frame in decode (design review case S8). The following
 clk_smp logic runs on the ungated clock: the stream boundary of
 ingest (input register, skid buffer and pk_ready), the reset synchronizers,
 the gate-enable registers, and the synchronizer of the FIFO read pointer. A
@@ -574,13 +582,15 @@ delay over its limit. Buffers inserted on leaf nets after clock tree synthesis
 serve late offsets only. An offset built from cells scales with the corner, so
 0.5 ns at slow is about 0.25 ns at fast.
 
-The tree is balanced on placement estimates. Once it is routed and extracted,
-a subtree whose wires detour round a macro row can arrive later than the
-rest, so the ECO swaps or removes the balance cells above registers that
-arrive more than 0.2 ns after the mean (0.1 ns for the loop registers) or past
-2.55 ns midway between early and late arrival, which is the 2.7 ns limit less
-the 5% derate. A scheduled macro pin that ended up late loses delay cells on
-its own leaf in the same way.
+The tree is balanced on placement estimates, which carry the slow corner's
+wire capacitance scale of 1.12 but not the detours round the macro rows. A
+subtree whose wires detour can therefore arrive later than the rest. After
+global routing, and again on the first extraction, the flow swaps or removes
+the balance cells above registers that arrive more than 0.2 ns after the mean
+(0.1 ns for the loop registers) or past 2.55 ns midway between early and late
+arrival, which is the 2.7 ns limit less the 5% derate. A scheduled macro pin
+that ends up early gets delay cells on its own leaf, and one that ends up
+late loses some.
 
 An early macro clock also eases hold at the macro inputs by the same amount.
 Against a hold requirement of up to 1.06 ns this still leaves every
@@ -615,8 +625,9 @@ slow corner.
 -----------
 
 The outline is a 3:2 rectangle, wider than tall, sized so that the cells and
-macros fill 53% of the core at the first synthesis. The macro area is derived
-from the macro sizes of the kit in the following table.
+macros fill 53% of the core. It was fixed at RTL freeze from the frozen
+netlist, and the flow's settings hold it as numbers. The macro area is
+derived from the macro sizes of the kit in the following table.
 
 =============================  =====  ===================  ============
 Macro                          Count  Size (um)            Area (mm2)
@@ -627,12 +638,24 @@ Macro                          Count  Size (um)            Area (mm2)
 total                          9                           1.255
 =============================  =====  ===================  ============
 
-With about 0.63 mm2 of cells (estimate) the core is
-(1.255 + 0.63) / 0.53 = 3.56 mm2. A 3:2 rectangle of that area is
-sqrt(1.5 x 3.56 mm2) = 2,310 um wide and 1,540 um high. Outside the macros
-2.30 mm2 remains for 0.63 mm2 of cells, a local density of 27%. If the core
-set by 53% cannot hold the grid and channels of section 7.2, the floorplan is
-redesigned and the utilization is kept.
+The frozen netlist holds 0.638 mm2 of standard cells (637,916 um2), so the
+core must be (1.255 + 0.638) / 0.53 = 3.571 mm2. The core sits inside margins
+of 6.72 um (14 sites) east and west and 7.56 um (two rows) north and south.
+A 3:2 die with such a core is 2,332.6 um wide, which gives a core of
+2,319.2 x 1,540.0 um. Rounded up to whole sites of 0.48 um and rows of
+3.78 um, the core is 2,319.36 x 1,542.24 um (4,832 sites by 408 rows,
+3.577 mm2), and the die is 2,332.80 x 1,557.36 um (3.633 mm2). The cells and
+macros fill 52.9% of that core. Outside the macros 2.32 mm2 remains for the
+cells, a local density of 27% before the tree and repair.
+
+The outline is given in the following table.
+
+=========  ======================  ===========
+Outline    Size (um)               Area (mm2)
+=========  ======================  ===========
+die        2,332.80 x 1,557.36     3.633
+core       2,319.36 x 1,542.24     3.577
+=========  ======================  ===========
 
 7.2 Macro grid and channels
 ---------------------------

@@ -32,14 +32,9 @@ foreach {corner cell_view macro_view} $corner_views {
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
-# Wire capacitance by corner
+# Corner SPEF
 # ----------------------------------------------------------------------------
-# The kit's extraction rules are nominal. Sign-off scales wire capacitance to
-# the corners (1.12 slow, 0.88 fast), and an unscaled SPEF read the slow
-# corner 0.54 ns better than sign-off on one database, so every SPEF that the
-# flow writes carries its corner's scale in *C_UNIT.
-set cap_scale {slow 1.12 fast 0.88}
-
+# Each SPEF carries its corner's capacitance scale in *C_UNIT
 proc write_corner_spef {corner file} {
   write_spef $file.raw
   set handle [open $file.raw]
@@ -69,7 +64,7 @@ proc open_stage {odb {corners {slow fast}}} {
   }
   read_db $odb
   read_sdc $::env(SDC)
-  source $::rc_file
+  set_wire_parasitics $corners
   set_dont_use $::dont_use
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] clocks.tcl]
 
 set start [clock seconds]
 set ::clock_tree_built 1
-open_stage $out_dir/12_setup.odb
+open_stage $::env(INPUT_DB)
 
 set block [ord::get_db_block]
 
@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 global_connect
 check_placement
 if {![design_is_routed]} {
-  error "12_setup.odb has unrouted nets"
+  error "$::env(INPUT_DB) has unrouted nets"
 }
 
 # ----------------------------------------------------------------------------
@@ -42,13 +42,19 @@ write_def $out_dir/final.def
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-# Fill has no Liberty cell and no function, so the netlist leaves it out.
-# Antenna diodes stay, since their Liberty cell loads the nets.
+# Fill and decap cells carry no function, so the netlist leaves them out,
+# with any other cell that has no Liberty view. Antenna diodes stay, since
+# they load their nets.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {![$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} {
-      lappend physical_only [$master getName]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name] ||
+        ![llength [get_lib_cells -quiet */$name]]} {
+      lappend physical_only $name
     }
   }
 }

@@ -44,37 +44,13 @@ foreach entry $macro_grid {
   set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# The core is sized from the synthesized cells. While the netlist holds less
-# than half the planned logic, the planned area stands in, so that the macro
-# grid and its channels are judged on a core of the final size.
-if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
-  set sizing_area   $::env(CELL_AREA)
-  set sizing_source "CELL_AREA"
-  set netlist_complete 1
-} elseif {$cell_area < 0.5 * $planned_cell_area} {
-  set sizing_area   $planned_cell_area
-  set sizing_source "planned area, the netlist holds under half of it"
-  set netlist_complete 0
-} else {
-  set sizing_area   $cell_area
-  set sizing_source "synthesized netlist"
-  set netlist_complete 1
-}
-
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The die is the 3:2 outline, and the core inside its margins holds the
-# cells and macros at the target utilization.
-set core_area [expr {($sizing_area + $macro_area) / $utilization}]
-set margin_sum [expr {$die_margin_y * $aspect_ratio + $die_margin_x}]
-set die_width  [expr {$margin_sum + sqrt($margin_sum ** 2 \
-  - $aspect_ratio * (4.0 * $die_margin_x * $die_margin_y - $core_area))}]
-
+# The outline is fixed since RTL freeze. The specification derives it from
+# the frozen netlist's cell area at the 53% starting utilization.
 set core_x0     $die_margin_x
 set core_y0     $die_margin_y
-set core_width  [snap_up [expr {$die_width - 2 * $die_margin_x}] $site_width]
-set core_height [snap_up [expr {$die_width / $aspect_ratio - 2 * $die_margin_y}] $row_height]
 set core_x1     [expr {$core_x0 + $core_width}]
 set core_y1     [expr {$core_y0 + $core_height}]
 set die_width   [expr {$core_x1 + $die_margin_x}]
@@ -238,10 +214,7 @@ foreach entry $macro_grid {
 }
 
 if {[llength $missing] > 0} {
-  if {$netlist_complete} {
-    error "no macro matches $missing"
-  }
-  puts "Warning: the netlist has no macro for $missing"
+  error "no macro matches $missing"
 }
 
 # ----------------------------------------------------------------------------
@@ -347,9 +320,9 @@ foreach bterm [$block getBTerms] {
 set text    "Floorplan of $top\n"
 append text [format "%-34s %12d\n"        "synthesized cells"            $cell_count]
 append text [format "%-34s %12.0f um2\n"  "synthesized cell area"        $cell_area]
-append text [format "%-34s %12.0f um2 (%s)\n" "cell area for sizing"     $sizing_area $sizing_source]
 append text [format "%-34s %12.0f um2\n"  "macro area"                   $macro_area]
 append text [format "%-34s %12.2f\n"      "utilization target"           $utilization]
+append text [format "%-34s %12.3f\n"      "utilization"                  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 append text [format "%-34s %12.0f um2\n"  "core area"                    [expr {$core_width * $core_height}]]
 append text [format "%-34s %7.2f x %7.2f um\n" "core"                    $core_width $core_height]
 append text [format "%-34s %7.2f x %7.2f um\n" "die"                     $die_width $die_height]

@@ -17,11 +17,51 @@ proc read_libraries {} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Wire parasitics by corner
+# ----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Sign-off scales wire capacitance to
+# the corners (1.12 slow, 1.00 typical, 0.88 fast), and an unscaled SPEF read the slow
+# corner 0.54 ns better than sign-off on one database, so the estimates and
+# every SPEF that the flow writes carry the same scale.
+set cap_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# The platform's layer and wire values with the corner's capacitance scale,
+# for the named corners, or for the single slow corner of a session without
+# corners
+proc set_wire_parasitics {{corners {}}} {
+  set handle [open $::rc_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  if {[llength $corners] == 0} {
+    set targets [list slow {}]
+  } else {
+    set targets {}
+    foreach corner $corners {
+      lappend targets $corner [list -corner $corner]
+    }
+  }
+  foreach {corner option} $targets {
+    set scale [dict get $::cap_scale $corner]
+    foreach line $lines {
+      set words [regexp -inline -all {\S+} $line]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+        continue
+      }
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        lset words [incr index] [expr {[lindex $words $index] * $scale}]
+      }
+      {*}$words {*}$option
+    }
+  }
+}
+
 proc load_stage {odb} {
   read_libraries
   read_db $odb
   read_sdc $::env(SDC)
-  source $::rc_file
+  set_wire_parasitics
 }
 
 proc um {dbu} {

@@ -26,12 +26,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Logic grid
 # ----------------------------------------------------------------------------
-# TopMetal1 straps are the block's supply pins. The rails reach them
-# through narrow Metal4 straps right under each pin, because pdngen stalls
-# for hours on Metal1 to TopMetal1 stacks beside Metal5 straps.
-# The Metal4 straps and their rail vias would take the column channels'
-# tracks, so the strap offset is chosen to keep every pair out of them.
-# pdngen counts offsets to a strap's centre line.
+# TopMetal1 straps are the block's supply pins, and each rail reaches them
+# through a via stack at every crossing. The stacks would take the column
+# channels' tracks, so the strap offset is chosen to keep every pair out of
+# them. pdngen counts offsets to a strap's centre line.
 set channels {}
 foreach box [column_channels] {
   lappend channels [list [lindex $box 0] [lindex $box 2]]
@@ -68,19 +66,23 @@ puts [format "TopMetal1 strap offset %.2f um, column channels %s" $strap_offset 
 
 define_pdn_grid -name logic -voltage_domains CORE -pins TopMetal1
 
-set m4_offset  $strap_offset
-set m4_spacing [expr {$tm1_width + $tm1_spacing - $logic_m4_width}]
+# Metal5 runs along the rails. A strap over a rail, or within spacing of
+# it, blocks every stack of that rail, and pdngen then stops on PDN-0179.
+# So each strap lies midway between two rails, with the pitch a whole
+# number of rows and the offset rounded to the middle of a row.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set m5_pitch   [expr {$logic_m5_rows * $row_height}]
+set m5_offset  [expr {(floor($logic_m5_offset / $row_height) + 0.5) * $row_height}]
 
 add_pdn_stripe -grid logic -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid logic -layer Metal4 -width $logic_m4_width \
-  -spacing $m4_spacing -pitch $tm1_pitch -offset $m4_offset
 add_pdn_stripe -grid logic -layer Metal5 -width $logic_m5_width \
-  -spacing [expr {$logic_m5_pitch / 2 - $logic_m5_width}] -pitch $logic_m5_pitch -offset $logic_m5_offset
+  -spacing [expr {$m5_pitch / 2 - $logic_m5_width}] -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid logic -layer TopMetal1 -width $tm1_width \
   -spacing $tm1_spacing -pitch $tm1_pitch -offset $strap_offset
 
-add_pdn_connect -grid logic -layers {Metal1 Metal4}
-add_pdn_connect -grid logic -layers {Metal4 Metal5}
+# A full-width stack would cover ten Metal2 and Metal4 tracks under each
+# pin, so the rail stacks are cut down to a few columns of vias.
+add_pdn_connect -grid logic -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid logic -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set start [clock seconds]
 set ::clock_tree_built 1
@@ -28,12 +29,38 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
   puts "Global route overflows, see $congestion_report and 6_grt_failed.odb: $message"
   exit 1
 }
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# The repairs before this stage saw placement estimates, which miss the
+# detours round the macro rows. On the global routes slew, capacitance,
+# setup and hold are repaired, so that the routed database starts close to
+# closure. The clock tree is balanced again on the extraction, since any
+# edit of a balance cell here, by the resizer or by odb, left the estimator
+# with invalid nets and the next repair stopped with EST-0104.
+estimate_parasitics -global_routing
+report_slack global
+
+set_max_capacitance 0.27 [current_design]
+set_max_transition  2.25 [current_design]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Global-route parasitics read setup a few tenths of a nanosecond worse than
+# extraction, so setup is repaired without margin here
+repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
 write_guides $out_dir/6_route.guide
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+report_slack repaired
+write_report 6_global_clocks.rpt [clock_report "Clock tree after repair on global routes"]
+write_db $out_dir/6_grt.odb
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -52,9 +52,10 @@ set abc_script "+strash;ifraig;scorr;dc2;strash;dch,-f;map,-B,0.9;topo;stime,-c;
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Outline of the frozen design, 3:2 at 53% starting utilization
 set utilization       0.53
-set aspect_ratio      1.5
-set planned_cell_area 630000.0
+set core_width        2319.36
+set core_height       1542.24
 set die_margin_x      6.72
 set die_margin_y      7.56
 set macro_halo        10.0
@@ -101,9 +102,12 @@ set pin_layer_horizontal Metal3
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width            0.44
-set logic_m4_width        1.0
+set rail_via_columns      2
+
+# Logic Metal5 pitch in rows. VDD and VSS lie half a pitch apart, so the
+# count is even to keep both midway between rails.
 set logic_m5_width        2.0
-set logic_m5_pitch        50.0
+set logic_m5_rows         14
 set logic_m5_offset       20.0
 set macro_m5_width        2.0
 set macro_m5_spacing      6.0

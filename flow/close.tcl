@@ -1,0 +1,82 @@
+# ============================================================================
+# close.tcl
+# One closing round on a fresh extraction, in one mode
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+set start [clock seconds]
+set stage [file rootname [file tail $::env(OUTPUT_DB)]]
+set mode  $::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+open_stage $::env(INPUT_DB)
+
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
+
+set setup_margin 0.03
+set hold_margin  0.03
+
+report_slack before
+
+# ----------------------------------------------------------------------------
+# Findings
+# ----------------------------------------------------------------------------
+# The limits are the cells' own, as sign-off reads them. In shift mode only
+# hold is repaired, since the functional rounds own every other change.
+if {$mode eq "func"} {
+  set weak        [limit_drivers]
+  set slow_leaves [slow_leaf_buffers]
+  set setup_miss  [expr {[worst_slack -max] < 0.0}]
+} else {
+  set weak        {}
+  set slow_leaves {}
+  set setup_miss  0
+}
+set hold_miss [expr {[worst_slack -min] < 0.0}]
+
+puts "drivers over the limits:          [dict size $weak]"
+puts "leaf buffers with slow registers: [llength $slow_leaves]"
+puts "setup missed:                     $setup_miss"
+puts "hold missed:                      $hold_miss"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set rerouted 0
+if {[dict size $weak] || [llength $slow_leaves] || $setup_miss || $hold_miss} {
+  begin_edit
+
+  foreach inst $slow_leaves {
+    place_leaf $inst
+  }
+  if {[dict size $weak]} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    puts "drivers strengthened: [strengthen_drivers [limit_drivers]]"
+  }
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+
+  set rerouted [end_edit $stage]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_slack after
+set handle [open $::env(OUTPUT_DB).changes w]
+puts $handle $rerouted
+close $handle
+
+write_db $::env(OUTPUT_DB)
+puts "$stage stage took [stage_seconds $start] s"

@@ -26,7 +26,8 @@ set_case_analysis 0 [get_ports test_mode]
 # hold repair on the functional trees.
 set scan_free [expr {![info exists ::env(SIGNOFF_MODE)]}]
 if {!$scan_free} {
-  # Scan flops capture their functional data
+  # Scan flops capture their functional data. scan_en itself is not timed:
+  # the tester changes it only while clk_scan is stopped, as shift.sdc says.
   set_case_analysis 0 [get_ports scan_en]
 }
 

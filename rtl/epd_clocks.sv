@@ -27,6 +27,7 @@ module epd_clocks (
   output logic clk_assign,
   output logic clk_frame,
   output logic clk_sequencer,
+  output logic clk_window,
   output logic clk_fifo,
   output logic frame_open,
 
@@ -148,6 +149,13 @@ module epd_clocks (
     .enable      (enable[5]),
     .test_enable (test_mode),
     .gated_clk   (clk_sequencer)
+  );
+
+  epd_clock_gate u_gate_window (
+    .clk         (clk_smp_free),
+    .enable      (enable[5]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_window)
   );
 
   epd_clock_gate u_gate_fifo (

@@ -39,6 +39,7 @@ module epd_decoder
   logic clk_assign;
   logic clk_frame;
   logic clk_sequencer;
+  logic clk_window;
   logic clk_fifo;
   logic frame_open;
   logic smp_rst_n;
@@ -76,6 +77,7 @@ module epd_decoder
     .clk_assign        (clk_assign),
     .clk_frame         (clk_frame),
     .clk_sequencer     (clk_sequencer),
+    .clk_window        (clk_window),
     .clk_fifo          (clk_fifo),
     .frame_open        (frame_open),
     .smp_rst_n         (smp_rst_n),
@@ -231,6 +233,7 @@ module epd_decoder
 
   epd_sequencer u_sequencer (
     .clk_sequencer     (clk_sequencer),
+    .clk_window        (clk_window),
     .rst_n             (smp_rst_n),
     .scan_hold         (scan_en),
     .configured        (configured),

@@ -105,7 +105,9 @@ module epd_result_fifo
   // Write-side clock request
   // --------------------------------------------------------------------------
   // The gate stays open through a link-side clear and one cycle after it, so
-  // the write pointer is cleared even when no frame is in decode.
+  // the write pointer is cleared even when no frame is in decode. It also
+  // stays open while the FIFO is almost full, so the flag follows the read
+  // pointer and a wait for it ends once the link drains the FIFO.
   logic clear_after;
 
   always_ff @(posedge clk_smp_free or negedge smp_rst_n) begin
@@ -116,7 +118,7 @@ module epd_result_fifo
     end
   end
 
-  assign request_fifo = decode_active | write | link_reset_smp | clear_after;
+  assign request_fifo = decode_active | write | full | link_reset_smp | clear_after;
 
   // --------------------------------------------------------------------------
   // Macros

@@ -7,6 +7,7 @@ module epd_sequencer
   import epd_pkg::*;
 (
   input  logic                 clk_sequencer,
+  input  logic                 clk_window,
   input  logic                 rst_n,
   input  logic                 scan_hold,
 
@@ -251,7 +252,9 @@ module epd_sequencer
   assign window_sum    = {1'b0, window_origin} + {1'b0, window_span[23:0]};
   assign window_beyond = (|window_span[33:24]) | window_sum[24];
 
-  always_ff @(posedge clk_sequencer or negedge rst_n) begin
+  // window_low feeds the lanes in the datapath channel, so it has a root
+  // clock gate of its own there, under the sequencer's enable
+  always_ff @(posedge clk_window or negedge rst_n) begin
     if (!rst_n) begin
       window_low <= '0;
     end else begin

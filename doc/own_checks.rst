@@ -398,8 +398,9 @@ decode. At the ports they change only cycle timing. The write side then sees
 the read pointer at once, so a wait on FIFO almost full ends sooner, and
 mutant 11 writes a trailer outside decode one edge later. The specification
 leaves that latency free, and the bench may not look inside the block, so no
-run catches them. Their only other effect is idle power. The same difference
-shows a fault of the RTL: the full flag sits behind the closed gate, so a
-FIFO-full wait outside decode that is not directly followed by its trailer
-word never ends. The bench's ``+test=fifo_wait`` run reproduces this and fails
-on the RTL, and passes on both mutants.
+run catches them. Their only other effect is idle power. The almost-full flag
+sits behind the same gate, and while the gate was closed outside decode, a
+FIFO-full wait that is not directly followed by its trailer word never ended.
+The gate is therefore also requested while the flag is set. The backpressure
+run ends with such a wait, after the FIFO has been filled with empty frames
+and drained, and it fails on RTL without that request term.

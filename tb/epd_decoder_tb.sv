@@ -1303,16 +1303,23 @@ module epd_decoder_tb;
     restarts(frames + 3);
   endtask
 
+  // A full frame and the claim case behind ro_ready held low, then released
+  // in patterns. The FIFO-full wait outside decode follows with its own
+  // configuration.
   task automatic test_backpressure();
     word_queue_t small_case;
     word_queue_t stimulus;
     word_queue_t results;
     word_queue_t claim_stimulus;
     word_queue_t claim_results;
+    int          frames = 0;
 
     read_case("small", "stimulus.hex", small_case);
     read_case("claim", "stimulus.hex", claim_stimulus);
     read_case("claim", "expected.hex", claim_results);
+    foreach (claim_results[index])
+      if (kind_of(claim_results[index]) == KIND_FRAME_TRAILER)
+        frames++;
     single_vote_frame(1000, FRAME_WORDS, 0, 0, stimulus, results);
     gap_mode = GAP_RANDOM;
 
@@ -1334,6 +1341,8 @@ module epd_decoder_tb;
     $display("%0d records taken in the first 12 us after the stall", records_taken);
     ready_mode = READY_PATTERN;
     wait_stream("backpressure", 1500000.0);
+
+    fifo_wait(1 + frames);
   endtask
 
   // A FIFO-full wait with no frame in decode, and a word between the wait
@@ -1349,8 +1358,8 @@ module epd_decoder_tb;
   // records are then let out until the last frame trailer is in, so the FIFO
   // is almost full when the last decode ends, and it drains after that. A
   // program that waits while the FIFO is almost full must then go on to its
-  // trailer.
-  task automatic test_fifo_wait();
+  // trailer. The frame sequence numbers go on from serial.
+  task automatic fifo_wait(int serial);
     word_queue_t small_case;
     word_queue_t words;
     word_queue_t results = {};
@@ -1364,18 +1373,18 @@ module epd_decoder_tb;
     words.push_back(start_word());
     for (int index = 0; index < frames; index++) begin
       words.push_back(eof_word());
-      results.push_back(frame_trailer(index, 0));
+      results.push_back(frame_trailer(serial + index, 0));
     end
     gap_mode = GAP_NONE;
     ready_mode = READY_STOP;
     ready_stop = 0;
-    load_expected(results, 0);
+    load_expected(results, close_cycle.size());
     load_stimulus(words);
     do begin
       taken = input_next;
       wait_ns(5000.0);
     end while (input_next != taken);
-    if (records_taken != 0 || input_next == input_words.size())
+    if (expect_next != 0 || input_next == input_words.size())
       fail("the FIFO did not fill while ro_ready was low");
 
     // One record at a time. Steps after the last trailer change nothing.
@@ -1389,7 +1398,7 @@ module epd_decoder_tb;
     words = control_store_load(drained_wait_program());
     words.push_back(start_word());
     append_stimulus(words);
-    append_expected({frame_trailer(frames, 0)});
+    append_expected({frame_trailer(serial + frames, 0)});
     wait (input_next == input_words.size());
     deadline = $realtime + 2000.0;
     while (expect_next < expected.size() && $realtime < deadline)
@@ -1782,7 +1791,6 @@ module epd_decoder_tb;
       "claim":        test_claim();
       "config":       test_config();
       "backpressure": test_backpressure();
-      "fifo_wait":    test_fifo_wait();
       "reset_smp":    test_reset_smp();
       "reset_link":   test_reset_link();
       "reset_both":   test_reset_both();

@@ -61,6 +61,11 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin ||
   foreach entry $late_cells {
     speed_up_balance $entry
   }
+  set early [early_leaves]
+  puts "leaves with early registers: [dict size $early]"
+  dict for {driver registers} $early {
+    delay_early_leaf $driver $registers
+  }
   foreach entry $early_pins {
     delay_early_pin {*}$entry
   }

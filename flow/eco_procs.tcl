@@ -342,6 +342,113 @@ proc speed_up_balance {entry} {
 }
 
 # ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+# Easing late subtrees leaves the spread to the earliest registers, whose
+# leaves have short wires. A leaf whose earliest register arrives more than
+# 0.50 ns before the latest register of its clock, or a loop register more
+# than 0.10 ns before the mean, gets a balance cell in front of its driver,
+# as long as no register of the leaf then passes its late limit.
+set early_spread 0.50
+set early_loop   0.10
+
+# Driver of the clock net at a register's clock pin
+proc leaf_driver {name} {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net   [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![passes_clock $driver] || [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getName]
+}
+
+# {driver {register ...}} of every leaf that holds an early register. Leaves
+# with a scheduled macro pin keep their schedule.
+proc early_leaves {} {
+  set loop_registers {}
+  foreach row [read_schedule] {
+    lassign $row pattern offset reason
+    if {$offset == 0.0} {
+      foreach pin [schedule_pins $pattern] {
+        dict set loop_registers [plain_name [get_full_name $pin]] 1
+      }
+    }
+  }
+  set leaves {}
+  dict for {clock pins} [register_arrivals slow] {
+    set average [mean [dict values $pins]]
+    set latest  [tcl::mathfunc::max {*}[dict values $pins]]
+    dict for {name time} $pins {
+      set loop [dict exists $loop_registers [plain_name $name]]
+      if {($loop && $time < $average - $::early_loop) ||
+          (!$loop && $time < $latest - $::early_spread)} {
+        set driver [leaf_driver $name]
+        if {$driver ne ""} {
+          dict lappend leaves $driver $name
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Largest delay that the leaf's registers allow, from their late limits
+proc leaf_headroom {driver} {
+  set room   1e9
+  set output [[[ord::get_db_block] findInst $driver] findITerm X]
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![dict exists $::register_limit $name]} {
+      return 0.0
+    }
+    lassign [dict get $::register_limit $name] limit pin floor
+    set room [expr {min($room, $limit - [pin_arrival $pin slow])}]
+  }
+  return $room
+}
+
+proc delay_early_leaf {driver registers} {
+  set room [leaf_headroom $driver]
+  set earliest 1e9
+  foreach name $registers {
+    set earliest [expr {min($earliest, [pin_arrival [get_pins $name] slow])}]
+  }
+  set inst [[ord::get_db_block] findInst $driver]
+  lassign [$inst getLocation] x y
+  insert_buffer -load_pins [list [get_pins $driver/A]] -buffer_cell [lindex $::balance_cells 0] \
+    -location [list [um $x] [um $y]] -buffer_name clkbal_ -net_name clkbal_net_
+  set cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  set name [$cell getName]
+
+  # The slowest cell that keeps every register of the leaf within its limit
+  set chosen ""
+  foreach cell $::balance_cells {
+    replace_cell $name $cell
+    if {[leaf_headroom $driver] >= 0.0} {
+      set chosen $cell
+    }
+  }
+  if {$chosen eq ""} {
+    bypass_cell $cell
+    puts [format "%-22s no room, %5.3f ns before the delay" $driver $room]
+    return
+  }
+  replace_cell $name $chosen
+  set after 1e9
+  foreach register $registers {
+    set after [expr {min($after, [pin_arrival [get_pins $register] slow])}]
+  }
+  puts [format "%-22s %-22s earliest register %6.3f -> %6.3f ns" $driver $chosen $earliest $after]
+}
+
+# ----------------------------------------------------------------------------
 # Schedule after routing
 # ----------------------------------------------------------------------------
 # Routing moves the arrival of the early SRAM clock pins. A pin that ends up

@@ -13,3 +13,5 @@ R09b,3d396a8,two ECO rounds on R09 route,0.142,,0.004,0,0,782197,tree rebalanced
 R10,d0c1528,rebuild after RTL fixes (timing groups only),,,,0,,791158,setup and hold met at sign-off; 4 electrical and 13 clock-slew pins; DRC not run
 R11,d0c1528,last fix pass + whole sign-off,-0.092,-0.292,0.024,0,0,791947,clock slew met; 3 electrical pins; skew 0.684 insertion 2.703
 R12,4f9754b,setup round + whole sign-off,0.059,0.000,0.027,0,0,792853,SIGNOFF OPEN (electrical 10 pins); skew 0.719 insertion 2.740
+R13,a45b558 (with a placement grid),global route (stopped),,,,9668,,,sequencer register grid pulled lanes north; dropped
+R14,a45b558,route+ECO+close (flow only),0.332,0.000,0.018,0,0,,closing rounds clean; skew 0.648 insertion 2.710 loop regs 0.210 early

@@ -334,12 +334,15 @@ following table.
 ===================
 
 The mutant check of the sign-off command leaves a mutant that no testbench
-run catches as a survivor. Each survivor of the last draw either has a run
-that now catches it or is proved to change nothing at the ports, as the
-following table lists. ``tests/mutants/prove.py NUMBER`` applies the
-command's change to a copy of the RTL under build/mutant_proofs/, builds a
-miter of the original module against the copy and runs SBY on it. With
-``--bad`` it drops one restriction of the miter, and each such run fails.
+run catches as a survivor. The draw on the current RTL leaves mutants 8, 91,
+102 and 106. Each is proved to change nothing at the ports, and nothing in
+the cycle count, under the restriction that the following table names.
+``tests/mutants/prove.py NUMBER`` applies the command's change to a copy of
+the RTL under build/mutant_proofs/, builds a miter of the original module
+against the copy and runs SBY on it. Mutant 8 changes a port connection of
+the top level, so its miter ties the gate request of the copy high instead.
+With ``--bad`` the script drops one restriction of the miter, and each such
+run fails.
 
 .. list-table::
    :header-rows: 1
@@ -351,34 +354,55 @@ miter of the original module against the copy and runs SBY on it. With
      - Run
    * - 8
      - FIFO write-side gate request stuck at 1
-     - survives
-     - no run (see below)
-   * - 11
-     - write term of the FIFO write-side gate request inverted
-     - survives
-     - no run (see below)
+     - equivalent while every FIFO write falls in decode, as with the
+       specified microprogram
+     - abc pdr on clocks, result FIFO and readout, @M8@. ``--bad`` allows
+       a write outside decode and fails on the FIFO contents at step 27.
    * - 91
      - assignment starts a bin without its empty-queue term
      - equivalent while no start meets a busy assignment (interface
        specification, section 7)
-     - k-induction, depth 6, smtbmc z3, 30 s. ``--bad`` allows the start
+     - k-induction, depth 6, smtbmc z3, 26 s. ``--bad`` allows the start
        and fails on accepted_bins at step 9.
    * - 102
      - first stage of the clk_link-to-clk_smp reset synchronizer without
        reset
      - equivalent in functional mode
-     - abc pdr on clocks, result FIFO and readout, 9 min. ``--bad``
+     - abc pdr on clocks, result FIFO and readout, @M102@. ``--bad``
        compares almost_full in the first four cycles after the release and
        fails at step 17.
    * - 106
      - pointer table writes the pointer in the clear cycle
      - equivalent
-     - abc pdr, 7 s. ``--bad`` compares the pointer while the found flag is
+     - abc pdr, 6 s. ``--bad`` compares the pointer while the found flag is
        clear and fails at step 3.
    * - 107
      - lane event of pointer entry 4 stuck at 1
      - caught
      - claim run, re-read cost of peaks before the window
+
+Mutant 8 keeps the FIFO write-side gate open in every cycle. While the gate
+is closed, the write side holds the copy of the read pointer that it took at
+its last edge, and the next edge computes the almost-full flag from that
+copy. The flag was clear when the gate closed, and without a write the count
+can only fall, so the flag stays clear unless the first edge after the gate
+opens again also takes a write. Assignment writes records only in decode, and
+the specified microprogram writes its trailers between taking and releasing a
+frame, while request_decode holds the gate open. The miter therefore assumes
+that every write has request_decode in its own cycle and in the two before,
+and that these inputs change only at clk_smp edges, as register outputs do.
+It compares almost_full, the readout outputs, the other gate clocks and the
+FIFO contents in every step. The sequencer's waits, and with them the cycle
+count of decode, are therefore the same in both, and the mutant differs only
+in idle power.
+
+A loaded microprogram can write a trailer outside decode, and there the two
+differ. If the gate closed while 507 entries were counted and the link has
+read the FIFO since, the RTL sets almost_full for one cycle after that
+trailer, although the FIFO then holds one entry. A branch on the flag in the
+next word is taken. The mutant keeps the flag clear, as section 1.5 of the
+specification asks, so no run written from the specification can catch it.
+On the RTL this is an open fault.
 
 Mutant 91 differs only after a start field meets a busy assignment, which
 the interface specification does not allow. The miter assumes that
@@ -391,16 +415,13 @@ no FIFO write, trailer request or decode for four cycles, and every write
 requested one cycle ahead. It compares the FIFO contents at one free
 address, almost_full from the fifth cycle on, and every other output. In
 test mode link_reset_smp bypasses the synchronizer, so the mutated stage
-drives nothing.
+drives nothing. Mutants 8 and 102 share the clock cell and macro models
+(tests/mutants/fifo_cells.sv) and the block wiring (tests/mutants/fifo_side.sv).
 
-Mutants 8 and 11 keep the FIFO write-side gate open while no frame is in
-decode. At the ports they change only cycle timing. The write side then sees
-the read pointer at once, so a wait on FIFO almost full ends sooner, and
-mutant 11 writes a trailer outside decode one edge later. The specification
-leaves that latency free, and the bench may not look inside the block, so no
-run catches them. Their only other effect is idle power. The almost-full flag
-sits behind the same gate, and while the gate was closed outside decode, a
-FIFO-full wait that is not directly followed by its trailer word never ended.
-The gate is therefore also requested while the flag is set. The backpressure
-run ends with such a wait, after the FIFO has been filled with empty frames
-and drained, and it fails on RTL without that request term.
+The draw before the almost-full term was added to the gate request also left
+a mutant 11, which inverted the write term of that request. The expression
+has changed since, so the draw no longer makes that mutant. Mutant 11 of the
+current draw inverts one bit of the read side's empty compare, and the idle
+run catches it. The almost-full term itself is checked by the backpressure
+run, which ends with a FIFO-full wait outside decode after the FIFO has been
+filled with empty frames and drained, and which fails on RTL without the term.

@@ -429,10 +429,10 @@ proc delay_early_leaf {driver registers} {
 
   # The slowest cell that keeps every register of the leaf within its limit
   set chosen ""
-  foreach cell $::balance_cells {
-    replace_cell $name $cell
+  foreach master $::balance_cells {
+    replace_cell $name $master
     if {[leaf_headroom $driver] >= 0.0} {
-      set chosen $cell
+      set chosen $master
     }
   }
   if {$chosen eq ""} {

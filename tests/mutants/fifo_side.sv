@@ -1,10 +1,13 @@
 // ============================================================================
-// m102_fifo_side.sv
+// fifo_side.sv
 // Clocks, result FIFO and readout as the decoder wires them
 // ============================================================================
 
-module m102_fifo_side #(
-  parameter bit MUTANT = 1'b0
+// CLOCKS_MUTANT selects the mutated copy of epd_clocks, and GATE_OPEN ties the
+// write-side gate request high as the decoder's mutant 8 does
+module fifo_side #(
+  parameter bit CLOCKS_MUTANT = 1'b0,
+  parameter bit GATE_OPEN     = 1'b0
 ) (
   input  logic        clk_smp,
   input  logic        clk_link,
@@ -38,7 +41,7 @@ module m102_fifo_side #(
   logic link_reset_smp;
   logic request_fifo;
 
-  if (MUTANT) begin : g_mutant
+  if (CLOCKS_MUTANT) begin : g_mutant
     epd_clocks_mutant u_clocks (
       .clk_smp           (clk_smp),
       .clk_link          (clk_link),
@@ -52,7 +55,7 @@ module m102_fifo_side #(
       .request_assign    (request_decode),
       .request_frame     (request_frame),
       .request_sequencer (request_sequencer),
-      .request_fifo      (request_fifo | request_trailer),
+      .request_fifo      (GATE_OPEN | request_fifo | request_trailer),
       .clk_smp_free      (clk_smp_free),
       .clk_link_free     (clk_link_free),
       .clk_pulse         (gated[0]),
@@ -82,7 +85,7 @@ module m102_fifo_side #(
       .request_assign    (request_decode),
       .request_frame     (request_frame),
       .request_sequencer (request_sequencer),
-      .request_fifo      (request_fifo | request_trailer),
+      .request_fifo      (GATE_OPEN | request_fifo | request_trailer),
       .clk_smp_free      (clk_smp_free),
       .clk_link_free     (clk_link_free),
       .clk_pulse         (gated[0]),

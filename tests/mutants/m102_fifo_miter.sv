@@ -36,13 +36,6 @@ module m102_fifo_miter (
   input  logic        ro_ready
 );
 
-  // FIFO address whose word is compared, free but fixed
-  logic [8:0] watch;
-
-  free_constant u_watch (
-    .q (watch)
-  );
-
   logic [5:0]  gated;
   logic [5:0]  gated_mutant;
   logic        clk_smp_free;
@@ -62,8 +55,8 @@ module m102_fifo_miter (
   logic [63:0] ro_data;
   logic [63:0] ro_data_mutant;
 
-  m102_fifo_side #(
-    .MUTANT (1'b0)
+  fifo_side #(
+    .CLOCKS_MUTANT (1'b0)
   ) u_original (
     .clk_smp           (clk_smp),
     .clk_link          (clk_link),
@@ -92,8 +85,8 @@ module m102_fifo_miter (
     .ro_data           (ro_data)
   );
 
-  m102_fifo_side #(
-    .MUTANT (1'b1)
+  fifo_side #(
+    .CLOCKS_MUTANT (1'b1)
   ) u_mutant (
     .clk_smp           (clk_smp),
     .clk_link          (clk_link),
@@ -198,6 +191,12 @@ module m102_fifo_miter (
     if (write) begin
       assume (release_edges[4]);
     end
+  end
+
+  // Both copies watch the same address of each macro
+  always_comb begin
+    assume (u_original.u_result_fifo.u_fifo_lo.watch == u_mutant.u_result_fifo.u_fifo_lo.watch);
+    assume (u_original.u_result_fifo.u_fifo_hi.watch == u_mutant.u_result_fifo.u_fifo_hi.watch);
   end
 
   // --------------------------------------------------------------------------

@@ -64,6 +64,20 @@ SYNC_MUTANT = """      stage2 <= RESET_VALUE;
 # Each mutant: the RTL files the proof reads, the edits that make the mutated
 # copies (file, module, text before and after), the harness and the proof.
 MUTANTS = {
+    8: {
+        "change":  "rtl/epd_decoder.sv:71: u_clocks.request_fifo stuck at 1",
+        "rtl":     ["epd_pkg.sv", "epd_sync.sv", "epd_reset_sync.sv", "epd_clock_gate.sv", "epd_clock_mux.sv",
+                    "epd_clocks.sv", "epd_result_fifo.sv", "epd_readout.sv"],
+        "edits":   [],
+        "harness": ["fifo_cells.sv", "fifo_side.sv", "m8_fifo_miter.sv"],
+        "top":     "m8_fifo_miter",
+        "options": ["mode prove", "multiclock on"],
+        "engine":  "abc pdr",
+        "before":  ["read_verilog -formal -overwrite global_sample.v"],
+        "after":   [],
+        "extra":   ["global_sample.v"],
+        "bad":     "ANY_WRITE",
+    },
     91: {
         "change":  "rtl/epd_assign.sv:127: u_assign.queue_empty stuck at 0 in '~queue_empty', "
                    "in the logic of u_assign.bin_start",
@@ -86,7 +100,7 @@ MUTANTS = {
         "edits":   [("epd_sync.sv", "epd_sync", [(SYNC_BLOCK, SYNC_MUTANT)]),
                     ("epd_clocks.sv", "epd_clocks",
                      [("epd_sync u_link_in_smp (", "epd_sync_mutant u_link_in_smp (")])],
-        "harness": ["m102_cells.sv", "m102_fifo_side.sv", "m102_fifo_miter.sv"],
+        "harness": ["fifo_cells.sv", "fifo_side.sv", "m102_fifo_miter.sv"],
         "top":     "m102_fifo_miter",
         "options": ["mode prove", "multiclock on"],
         "engine":  "abc pdr",

@@ -396,7 +396,8 @@ proc early_leaves {} {
   return $leaves
 }
 
-# Largest delay that the leaf's registers allow, from their late limits
+# Room left below the late limits of the leaf's registers. A net that also
+# feeds buffers or macros is no leaf and has none.
 proc leaf_headroom {driver} {
   set room   1e9
   set output [[[ord::get_db_block] findInst $driver] findITerm X]
@@ -406,7 +407,7 @@ proc leaf_headroom {driver} {
     }
     set name [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {![dict exists $::register_limit $name]} {
-      return 0.0
+      return -1.0
     }
     lassign [dict get $::register_limit $name] limit pin floor
     set room [expr {min($room, $limit - [pin_arrival $pin slow])}]
@@ -416,6 +417,10 @@ proc leaf_headroom {driver} {
 
 proc delay_early_leaf {driver registers} {
   set room [leaf_headroom $driver]
+  if {$room < 0.0} {
+    puts [format "%-22s no leaf or no room (%5.3f ns)" $driver $room]
+    return
+  }
   set earliest 1e9
   foreach name $registers {
     set earliest [expr {min($earliest, [pin_arrival [get_pins $name] slow])}]

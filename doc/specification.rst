@@ -589,10 +589,13 @@ global routing, and again on the first extraction, the flow swaps or removes
 the balance cells above registers that arrive more than 0.2 ns after the mean
 (0.1 ns for the loop registers) or past 2.55 ns midway between early and late
 arrival, which is the 2.7 ns limit less the 5% derate. Easing the late subtrees leaves the
-spread to the earliest registers, so a leaf whose earliest register arrives
-more than 0.5 ns before the latest register of its clock, or a loop register
-more than 0.1 ns before the mean, gets a balance cell in front of its driver
-where no register of the leaf then passes its late limit. A scheduled macro
+spread to the earliest registers. Registers more than 0.5 ns before the
+latest register of their clock, or loop registers more than 0.1 ns before
+the mean, get a balance cell in front of them on their clock net, the
+fastest that brings them within 0.45 ns of the latest (0.05 ns of the mean)
+while none passes its late limit. The wire of a new cell is only estimated
+until the next extraction, so the closing rounds repeat both steps on each
+extraction until neither changes anything. A scheduled macro
 pin that ends up early gets delay cells on its own leaf, and one that ends up
 late loses some.
 

@@ -29,19 +29,27 @@ report_slack before
 # ----------------------------------------------------------------------------
 # The limits are the cells' own, as sign-off reads them. In shift mode only
 # hold is repaired, since the functional rounds own every other change.
+# The clock tree is balanced again on each extraction, since the wires of
+# the balance cells that a round adds are only estimated until the next.
 if {$mode eq "func"} {
   set weak        [limit_drivers]
   set slow_leaves [slow_leaf_buffers]
+  set late_cells  [late_balance_cells]
+  set early       [early_registers]
   set setup_miss  [expr {[worst_slack -max] < 0.0}]
 } else {
   set weak        {}
   set slow_leaves {}
+  set late_cells  {}
+  set early       {}
   set setup_miss  0
 }
 set hold_miss [expr {[worst_slack -min] < 0.0}]
 
 puts "drivers over the limits:          [dict size $weak]"
 puts "leaf buffers with slow registers: [llength $slow_leaves]"
+puts "balance cells above late registers: [llength $late_cells]"
+puts "clock nets with early registers:  [dict size $early]"
 puts "setup missed:                     $setup_miss"
 puts "hold missed:                      $hold_miss"
 
@@ -49,11 +57,18 @@ puts "hold missed:                      $hold_miss"
 # Repair
 # ----------------------------------------------------------------------------
 set rerouted 0
-if {[dict size $weak] || [llength $slow_leaves] || $setup_miss || $hold_miss} {
+if {[dict size $weak] || [llength $slow_leaves] || [llength $late_cells] || [dict size $early] ||
+    $setup_miss || $hold_miss} {
   begin_edit
 
   foreach inst $slow_leaves {
     place_leaf $inst
+  }
+  foreach entry $late_cells {
+    speed_up_balance $entry
+  }
+  dict for {net group} $early {
+    delay_early_group $net $group
   }
   if {[dict size $weak]} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose

@@ -61,10 +61,10 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin ||
   foreach entry $late_cells {
     speed_up_balance $entry
   }
-  set early [early_leaves]
-  puts "leaves with early registers: [dict size $early]"
-  dict for {driver registers} $early {
-    delay_early_leaf $driver $registers
+  set early [early_registers]
+  puts "clock nets with early registers: [dict size $early]"
+  dict for {net group} $early {
+    delay_early_group $net $group
   }
   foreach entry $early_pins {
     delay_early_pin {*}$entry

@@ -342,115 +342,119 @@ proc speed_up_balance {entry} {
 }
 
 # ----------------------------------------------------------------------------
-# Early leaves
+# Early registers
 # ----------------------------------------------------------------------------
 # Easing late subtrees leaves the spread to the earliest registers, whose
-# leaves have short wires. A leaf whose earliest register arrives more than
-# 0.50 ns before the latest register of its clock, or a loop register more
-# than 0.10 ns before the mean, gets a balance cell in front of its driver,
-# as long as no register of the leaf then passes its late limit.
+# leaves have short wires. Registers more than 0.50 ns before the latest
+# register of their clock, or loop registers more than 0.10 ns before the
+# mean, get a balance cell in front of them on their clock net. The cell
+# is the fastest that brings them to within 0.45 ns of the latest (0.05 ns
+# of the mean for loop registers) while none passes its late limit. A new
+# net's wire is estimated until the next extraction, which can read it
+# later, so the closing rounds repeat this and ease the cell again.
 set early_spread 0.50
 set early_loop   0.10
+set early_aim    0.05
 
-# Driver of the clock net at a register's clock pin
-proc leaf_driver {name} {
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  set net   [$iterm getNet]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-    return ""
-  }
-  set driver [[$net getFirstOutput] getInst]
-  if {![passes_clock $driver] || [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
-    return ""
-  }
-  return [$driver getName]
-}
-
-# {driver {register ...}} of every leaf that holds an early register. Leaves
-# with a scheduled macro pin keep their schedule.
-proc early_leaves {} {
-  set loop_registers {}
+proc loop_registers {} {
+  set found {}
   foreach row [read_schedule] {
     lassign $row pattern offset reason
     if {$offset == 0.0} {
       foreach pin [schedule_pins $pattern] {
-        dict set loop_registers [plain_name [get_full_name $pin]] 1
+        dict set found [plain_name [get_full_name $pin]] 1
       }
     }
   }
-  set leaves {}
+  return $found
+}
+
+# {net {{register target} ...}} of the early registers on each clock net
+# whose driver passes the clock on. Gates and macros keep their nets.
+proc early_registers {} {
+  set loops  [loop_registers]
+  set groups {}
   dict for {clock pins} [register_arrivals slow] {
     set average [mean [dict values $pins]]
     set latest  [tcl::mathfunc::max {*}[dict values $pins]]
     dict for {name time} $pins {
-      set loop [dict exists $loop_registers [plain_name $name]]
-      if {($loop && $time < $average - $::early_loop) ||
-          (!$loop && $time < $latest - $::early_spread)} {
-        set driver [leaf_driver $name]
-        if {$driver ne ""} {
-          dict lappend leaves $driver $name
-        }
+      if {[dict exists $loops [plain_name $name]]} {
+        set early  [expr {$time < $average - $::early_loop}]
+        set target [expr {$average - $::early_aim}]
+      } else {
+        set early  [expr {$time < $latest - $::early_spread}]
+        set target [expr {$latest - $::early_spread + $::early_aim}]
       }
+      if {!$early || ![dict exists $::register_limit [plain_name $name]]} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![passes_clock $driver] || [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+        continue
+      }
+      dict lappend groups [$net getName] [list $name $target]
     }
   }
-  return $leaves
+  return $groups
 }
 
-# Room left below the late limits of the leaf's registers. A net that also
-# feeds buffers or macros is no leaf and has none.
-proc leaf_headroom {driver} {
-  set room   1e9
-  set output [[[ord::get_db_block] findInst $driver] findITerm X]
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set name [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {![dict exists $::register_limit $name]} {
-      return -1.0
-    }
-    lassign [dict get $::register_limit $name] limit pin floor
-    set room [expr {min($room, $limit - [pin_arrival $pin slow])}]
+# {shortfall room}: how far the group's earliest register is from its
+# target, and how much delay its latest register can still take
+proc group_timing {group} {
+  set shortfall -1e9
+  set room       1e9
+  foreach entry $group {
+    lassign $entry name target
+    lassign [dict get $::register_limit [plain_name $name]] limit pin floor
+    set time      [pin_arrival $pin slow]
+    set shortfall [expr {max($shortfall, $target - $time)}]
+    set room      [expr {min($room, $limit - $time)}]
   }
-  return $room
+  list $shortfall $room
 }
 
-proc delay_early_leaf {driver registers} {
-  set room [leaf_headroom $driver]
-  if {$room < 0.0} {
-    puts [format "%-22s no leaf or no room (%5.3f ns)" $driver $room]
+proc delay_early_group {net group} {
+  lassign [group_timing $group] shortfall room
+  if {$room <= 0.0} {
+    puts [format "%-34s %3d registers, no room" $net [llength $group]]
     return
   }
-  set earliest 1e9
-  foreach name $registers {
-    set earliest [expr {min($earliest, [pin_arrival [get_pins $name] slow])}]
+  set pins {}
+  foreach entry $group {
+    lappend pins [get_pins [lindex $entry 0]]
   }
-  set inst [[ord::get_db_block] findInst $driver]
-  lassign [$inst getLocation] x y
-  insert_buffer -load_pins [list [get_pins $driver/A]] -buffer_cell [lindex $::balance_cells 0] \
+  set driver [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  insert_buffer -load_pins $pins -buffer_cell [lindex $::balance_cells 0] \
     -location [list [um $x] [um $y]] -buffer_name clkbal_ -net_name clkbal_net_
-  set cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-  set name [$cell getName]
+  set cell [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  set name [[$cell getInst] getName]
 
-  # The slowest cell that keeps every register of the leaf within its limit
   set chosen ""
   foreach master $::balance_cells {
     replace_cell $name $master
-    if {[leaf_headroom $driver] >= 0.0} {
-      set chosen $master
+    lassign [group_timing $group] shortfall room
+    if {$room < 0.0} {
+      break
+    }
+    set chosen $master
+    if {$shortfall <= 0.0} {
+      break
     }
   }
   if {$chosen eq ""} {
-    bypass_cell $cell
-    puts [format "%-22s no room, %5.3f ns before the delay" $driver $room]
+    bypass_cell [$cell getInst]
+    puts [format "%-34s %3d registers, no cell fits" $net [llength $group]]
     return
   }
   replace_cell $name $chosen
-  set after 1e9
-  foreach register $registers {
-    set after [expr {min($after, [pin_arrival [get_pins $register] slow])}]
-  }
-  puts [format "%-22s %-22s earliest register %6.3f -> %6.3f ns" $driver $chosen $earliest $after]
+  lassign [group_timing $group] shortfall room
+  puts [format "%-34s %3d registers, %-22s %6.3f ns short of the aim" $net [llength $group] $chosen \
+    [expr {max(0.0, $shortfall)}]]
 }
 
 # ----------------------------------------------------------------------------

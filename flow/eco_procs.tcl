@@ -191,7 +191,7 @@ proc place_leaf {inst} {
 proc slow_leaf_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkleaf_* [$inst getName]] && [slow_leaf $inst]} {
+    if {([string match clkleaf_* [$inst getName]] || [string match clkgroup_* [$inst getName]]) && [slow_leaf $inst]} {
       lappend found $inst
     }
   }
@@ -417,6 +417,11 @@ proc group_timing {group} {
   list $shortfall $room
 }
 
+# A buf_2 takes the group off its net, and a balance cell goes in front of
+# it where the buffer alone falls short. Delay cells switch too slowly to
+# drive clock pins (R15: 280 ps at the typical corner against 150 ps), so
+# the registers always hang on the buffer. The buffer is no balance cell
+# and stays when a later round eases the cell in front of it.
 proc delay_early_group {net group} {
   lassign [group_timing $group] shortfall room
   if {$room <= 0.0} {
@@ -429,31 +434,44 @@ proc delay_early_group {net group} {
   }
   set driver [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
-  insert_buffer -load_pins $pins -buffer_cell [lindex $::balance_cells 0] \
-    -location [list [um $x] [um $y]] -buffer_name clkbal_ -net_name clkbal_net_
-  set cell [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
-  set name [[$cell getInst] getName]
-
-  set chosen ""
-  foreach master $::balance_cells {
-    replace_cell $name $master
-    lassign [group_timing $group] shortfall room
-    if {$room < 0.0} {
-      break
-    }
-    set chosen $master
-    if {$shortfall <= 0.0} {
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    bypass_cell [$cell getInst]
+  set location [list [um $x] [um $y]]
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 -location $location \
+    -buffer_name clkgroup_ -net_name clkgroup_net_
+  set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+  lassign [group_timing $group] shortfall room
+  if {$room < 0.0} {
+    bypass_cell $buffer
     puts [format "%-34s %3d registers, no cell fits" $net [llength $group]]
     return
   }
-  replace_cell $name $chosen
+
+  set chosen sg13g2_buf_2
+  if {$shortfall > 0.0} {
+    insert_buffer -load_pins [list [get_pins [$buffer getName]/A]] -buffer_cell [lindex $::balance_cells 0] \
+      -location $location -buffer_name clkbal_ -net_name clkbal_net_
+    set cell [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    set chosen ""
+    foreach master $::balance_cells {
+      replace_cell [$cell getName] $master
+      lassign [group_timing $group] shortfall room
+      if {$room < 0.0} {
+        break
+      }
+      set chosen $master
+      if {$shortfall <= 0.0} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      bypass_cell $cell
+      set chosen sg13g2_buf_2
+    } else {
+      replace_cell [$cell getName] $chosen
+      set chosen "sg13g2_buf_2 after $chosen"
+    }
+  }
   lassign [group_timing $group] shortfall room
-  puts [format "%-34s %3d registers, %-22s %6.3f ns short of the aim" $net [llength $group] $chosen \
+  puts [format "%-34s %3d registers, %-36s %6.3f ns short of the aim" $net [llength $group] $chosen \
     [expr {max(0.0, $shortfall)}]]
 }
 

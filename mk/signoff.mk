@@ -142,11 +142,13 @@ signoff-own:
 	echo "signoff-own: $$failed of $(words $(OWN_CHECKS)) checks failed"; \
 	test $$failed -eq 0
 
-# Only a SIGNOFF PASS verdict passes, and the own checks run after any verdict
+# Only a SIGNOFF PASS verdict passes, and the own checks run after any
+# verdict. The hand-off views are built and read back after the run.
 signoff: $(SIGNOFF_BUILD)
 	@mkdir -p $(OWN_DIR)
 	@signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(OWN_DIR)/signoff_run.log; \
 	verdict=$$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_run.log | tail -n 1); \
 	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-own; own=$$?; \
-	echo "signoff: full run '$$verdict', own checks $$([ $$own -eq 0 ] && echo passed || echo failed)"; \
-	case "$$verdict" in "SIGNOFF PASS"*) test $$own -eq 0 ;; *) exit 1 ;; esac
+	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) views; views=$$?; \
+	echo "signoff: full run '$$verdict', own checks $$([ $$own -eq 0 ] && echo passed || echo failed), views $$([ $$views -eq 0 ] && echo built || echo failed)"; \
+	case "$$verdict" in "SIGNOFF PASS"*) test $$own -eq 0 -a $$views -eq 0 ;; *) exit 1 ;; esac

@@ -36,12 +36,17 @@ if {$mode eq "func"} {
   set slow_leaves [slow_leaf_buffers]
   set late_cells  [late_balance_cells]
   set early       [early_registers]
+  clock_means
+  set early_pins  [schedule_misses early]
+  set late_pins   [schedule_misses late]
   set setup_miss  [expr {[worst_slack -max] < 0.0}]
 } else {
   set weak        {}
   set slow_leaves {}
   set late_cells  {}
   set early       {}
+  set early_pins  {}
+  set late_pins   {}
   set setup_miss  0
 }
 set hold_miss [expr {[worst_slack -min] < 0.0}]
@@ -50,6 +55,7 @@ puts "drivers over the limits:          [dict size $weak]"
 puts "leaf buffers with slow registers: [llength $slow_leaves]"
 puts "balance cells above late registers: [llength $late_cells]"
 puts "clock nets with early registers:  [dict size $early]"
+puts "scheduled pins early or late:     [llength $early_pins] and [llength $late_pins]"
 puts "setup missed:                     $setup_miss"
 puts "hold missed:                      $hold_miss"
 
@@ -58,7 +64,7 @@ puts "hold missed:                      $hold_miss"
 # ----------------------------------------------------------------------------
 set rerouted 0
 if {[dict size $weak] || [llength $slow_leaves] || [llength $late_cells] || [dict size $early] ||
-    $setup_miss || $hold_miss} {
+    [llength $early_pins] || [llength $late_pins] || $setup_miss || $hold_miss} {
   begin_edit
 
   foreach inst $slow_leaves {
@@ -69,6 +75,15 @@ if {[dict size $weak] || [llength $slow_leaves] || [llength $late_cells] || [dic
   }
   dict for {net group} $early {
     delay_early_group $net $group
+  }
+
+  # Early registers move the mean that the macro pins are scheduled from
+  clock_means
+  foreach entry $early_pins {
+    delay_early_pin {*}$entry
+  }
+  foreach entry $late_pins {
+    hasten_late_pin {*}$entry
   }
   if {[dict size $weak]} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose

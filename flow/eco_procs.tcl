@@ -509,29 +509,69 @@ proc schedule_misses {side} {
       set error [schedule_error $pin $offset]
       if {$side eq "early" && $error < -$::schedule_tol} {
         lappend found [list $pin $offset]
-      } elseif {$side eq "late" && $error > $::schedule_tol} {
-        set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-        if {[string match clkskew_* [$driver getName]]} {
-          lappend found [list $pin $offset]
-        }
+      } elseif {$side eq "late" && $error > $::schedule_tol && [late_pin_cell $pin] ne ""} {
+        lappend found [list $pin $offset]
       }
     }
   }
   return $found
 }
 
+# The cell that can hasten a late pin: a delay cell on its own leaf, or the
+# balance cell right above the tap buffer that feeds it
+proc late_pin_cell {pin} {
+  set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  if {[string match clkskew_* [$driver getName]]} {
+    return [$driver getName]
+  }
+  set input [$driver findITerm A]
+  if {[string match clktap_* [$driver getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+    set above [[[$input getNet] getFirstOutput] getInst]
+    if {[string match clkbal_* [$above getName]]} {
+      return [$above getName]
+    }
+  }
+  return ""
+}
+
+# A balance cell above a tap also clocks registers, so it is swapped for a
+# faster one only while none of them then arrives before its floor
+proc hasten_through_balance {name} {
+  set inst   [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set index  [lsearch $::balance_cells $master]
+  if {$index <= 0} {
+    return 0
+  }
+  replace_cell $name [lindex $::balance_cells [expr {$index - 1}]]
+  set pins [registers_below $inst]
+  if {[llength $pins] && [lindex [timing_below $pins] 1] < 0.0} {
+    replace_cell $name $master
+    return 0
+  }
+  return 1
+}
+
 # A pin that ends up late loses delay on its own leaf: each delay cell there
 # is swapped for a faster one, and the fastest goes if the pin then stays
-# within the tolerance.
+# within the tolerance. A pin whose tap hangs below a balance cell has that
+# cell eased instead.
 proc hasten_late_pin {pin offset} {
   set iterm [sta::sta_to_db_pin $pin]
   set error [schedule_error $pin $offset]
   while {$error > $::schedule_tol} {
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if {![string match clkskew_* [$driver getName]]} {
+    set name [late_pin_cell $pin]
+    if {$name eq ""} {
       break
     }
-    set name  [$driver getName]
+    if {[string match clkbal_* $name]} {
+      if {![hasten_through_balance $name]} {
+        break
+      }
+      set error [schedule_error $pin $offset]
+      continue
+    }
+    set driver [[ord::get_db_block] findInst $name]
     set index [lsearch $::delay_cells [[$driver getMaster] getName]]
     if {$index > 0} {
       replace_cell $name [lindex $::delay_cells [expr {$index - 1}]]

@@ -335,8 +335,7 @@ following table.
 
 The mutant check of the sign-off command leaves a mutant that no testbench
 run catches as a survivor. The draw on the current RTL leaves mutants 8, 91,
-102 and 106. Each is proved to change nothing at the ports, and nothing in
-the cycle count, under the restriction that the following table names.
+102 and 106, as the following table lists with the result for each.
 ``tests/mutants/prove.py NUMBER`` applies the command's change to a copy of
 the RTL under build/mutant_proofs/, builds a miter of the original module
 against the copy and runs SBY on it. Mutant 8 changes a port connection of
@@ -346,7 +345,7 @@ run fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 32 30 30
+   :widths: 8 30 30 32
 
    * - Mutant
      - Change
@@ -354,10 +353,11 @@ run fails.
      - Run
    * - 8
      - FIFO write-side gate request stuck at 1
-     - equivalent while every FIFO write falls in decode, as with the
-       specified microprogram
-     - abc pdr on clocks, result FIFO and readout, @M8@. ``--bad`` allows
-       a write outside decode and fails on the FIFO contents at step 27.
+     - open. Equal at the ports while every FIFO write falls in decode, as
+       argued below, but not proved
+     - abc pdr on clocks, result FIFO and readout, no verdict in 60 min.
+       ``--bad`` allows a write outside decode and fails on the FIFO
+       contents at step 27.
    * - 91
      - assignment starts a bin without its empty-queue term
      - equivalent while no start meets a busy assignment (interface
@@ -367,10 +367,11 @@ run fails.
    * - 102
      - first stage of the clk_link-to-clk_smp reset synchronizer without
        reset
-     - equivalent in functional mode
-     - abc pdr on clocks, result FIFO and readout, @M102@. ``--bad``
-       compares almost_full in the first four cycles after the release and
-       fails at step 17.
+     - open. Proved equivalent in functional mode on the RTL before the
+       almost-full term of the gate request
+     - abc pdr on clocks, result FIFO and readout, 9 min on that RTL, no
+       verdict in 80 min on the current one. ``--bad`` compares almost_full
+       in the first four cycles after the release and fails at step 17.
    * - 106
      - pointer table writes the pointer in the clear cycle
      - equivalent
@@ -388,21 +389,24 @@ copy. The flag was clear when the gate closed, and without a write the count
 can only fall, so the flag stays clear unless the first edge after the gate
 opens again also takes a write. Assignment writes records only in decode, and
 the specified microprogram writes its trailers between taking and releasing a
-frame, while request_decode holds the gate open. The miter therefore assumes
-that every write has request_decode in its own cycle and in the two before,
-and that these inputs change only at clk_smp edges, as register outputs do.
-It compares almost_full, the readout outputs, the other gate clocks and the
-FIFO contents in every step. The sequencer's waits, and with them the cycle
-count of decode, are therefore the same in both, and the mutant differs only
-in idle power.
+frame, while request_decode holds the gate open. The mutant then differs only
+in idle power. Its miter assumes that every write has request_decode in its
+own cycle and in the two before, that a write is decided in the cycle before
+it while almost_full is clear, and that these inputs change only at clk_smp
+edges, as register outputs do. It compares almost_full, the readout outputs,
+the other gate clocks and the FIFO contents in every step, so that a proof
+would also cover the cycle count of decode. abc pdr proves the reset and gate
+outputs and the FIFO contents within minutes, but not almost_full, ro_valid
+and ro_data, whose proof needs the order of the write pointer, the
+synchronized read pointer and its stale copy around the FIFO.
 
 A loaded microprogram can write a trailer outside decode, and there the two
 differ. If the gate closed while 507 entries were counted and the link has
 read the FIFO since, the RTL sets almost_full for one cycle after that
-trailer, although the FIFO then holds one entry. A branch on the flag in the
-next word is taken. The mutant keeps the flag clear, as section 1.5 of the
-specification asks, so no run written from the specification can catch it.
-On the RTL this is an open fault.
+trailer, although the FIFO then holds one entry, and a branch on the flag in
+the next word is taken. The mutant keeps the flag clear, as section 1.5 of
+the specification asks, so no run written from the specification can catch
+the mutant. On the RTL this is an open fault.
 
 Mutant 91 differs only after a start field meets a busy assignment, which
 the interface specification does not allow. The miter assumes that
@@ -415,7 +419,10 @@ no FIFO write, trailer request or decode for four cycles, and every write
 requested one cycle ahead. It compares the FIFO contents at one free
 address, almost_full from the fifth cycle on, and every other output. In
 test mode link_reset_smp bypasses the synchronizer, so the mutated stage
-drives nothing. Mutants 8 and 102 share the clock cell and macro models
+drives nothing. Since the gate request also holds the almost-full term, the
+gate itself depends on the FIFO count, and abc pdr now proves only the reset
+and gate outputs. The proofs of almost_full, the readout outputs and the FIFO
+contents stay open. Mutants 8 and 102 share the clock cell and macro models
 (tests/mutants/fifo_cells.sv) and the block wiring (tests/mutants/fifo_side.sv).
 
 The draw before the almost-full term was added to the gate request also left

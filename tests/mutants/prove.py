@@ -64,6 +64,8 @@ SYNC_MUTANT = """      stage2 <= RESET_VALUE;
 # Each mutant: the RTL files the proof reads, the edits that make the mutated
 # copies (file, module, text before and after), the harness and the proof.
 MUTANTS = {
+    # Every register of the mutant 8 miter has a reset that its first step
+    # asserts, so zero initial values are set to spare the solver 800 free bits
     8: {
         "change":  "rtl/epd_decoder.sv:71: u_clocks.request_fifo stuck at 1",
         "rtl":     ["epd_pkg.sv", "epd_sync.sv", "epd_reset_sync.sv", "epd_clock_gate.sv", "epd_clock_mux.sv",
@@ -74,7 +76,7 @@ MUTANTS = {
         "options": ["mode prove", "multiclock on"],
         "engine":  "abc pdr",
         "before":  ["read_verilog -formal -overwrite global_sample.v"],
-        "after":   [],
+        "after":   ["setundef -zero -init"],
         "extra":   ["global_sample.v"],
         "bad":     "ANY_WRITE",
     },

@@ -15,3 +15,5 @@ R11,d0c1528,last fix pass + whole sign-off,-0.092,-0.292,0.024,0,0,791947,clock 
 R12,4f9754b,setup round + whole sign-off,0.059,0.000,0.027,0,0,792853,SIGNOFF OPEN (electrical 10 pins); skew 0.719 insertion 2.740
 R13,a45b558 (with a placement grid),global route (stopped),,,,9668,,,sequencer register grid pulled lanes north; dropped
 R14,a45b558,route+ECO+close (flow only),0.332,0.000,0.018,0,0,,closing rounds clean; skew 0.648 insertion 2.710 loop regs 0.210 early
+R15,d728446 and df8b653,route+ECO+close (window gate; two finishes),0.021,0.000,0.031,0,,789376,skew table PASS then 0.153 ns FIFO pin miss; clock-pin slew fail fixed (clkgroup); partial sign-off
+R16,ef50260,route+ECO+close + whole sign-off,0.041,0.000,0.032,0,0,789380,SIGNOFF PASS (29); skew 0.493 insertion 2.682 worst scheduled pin 0.088

@@ -66,5 +66,7 @@ set_output_delay {*}$scan_edge -min 0.0  $outputs
 # The FIFO pointers run from the clk_smp tree into synchronizers on the
 # clk_link tree, and the two trees are balanced each on its own. With scan_en
 # at 1 every flop takes its scan input, so these functional inputs have no
-# hold requirement in shift.
+# hold requirement in shift. The scan flop's Liberty function,
+# next_state = (SCE * SCD) + (SCE' * D), shows that D is never sampled with
+# SCE at 1, and the scan shift simulation shifts every chain in this mode.
 set_false_path -hold -to [get_pins {u_result_fifo.*.stage1*/D}]

@@ -18,8 +18,8 @@ and power plans, and the hazards of the design itself. Only faults that could
 be shown with a failing case were kept. Cases R1 to R11 come from that check.
 Cases S1 to S4 were found when the micro-architecture was worked out in detail,
 cases S5 and S6 when the testbench was checked against the RTL, case S7 from
-the skew table of the routed layout, and case S8 from a test written for a
-surviving mutant. They were treated the same way. Every fix is part of the
+the skew table of the routed layout, and cases S8 and S9 from tests and
+proofs written for surviving mutants. They were treated the same way. Every fix is part of the
 specification.
 
 Severity is high where the case gives wrong or lost results, a hang, or a
@@ -248,6 +248,22 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
      - test=backpressure, whose second scenario fills the FIFO with empty
        frames, lets it drain with no frame in decode, and runs a program that
        waits for the flag before its trailer
+
+   * - S9
+     - The FIFO write side keeps its copy of the read pointer in a register
+       behind the write-side gate. A loaded microprogram writes a trailer
+       outside decode after the gate closed at a count of 507 and the link
+       drained the FIFO. The first edge after the gate reopens computes the
+       almost-full flag from the stale copy, so the flag is set for one cycle
+       with one entry in the FIFO, and a branch on it takes the wrong way.
+       The specified microprogram writes only inside decode and does not meet
+       the case.
+     - high
+     - The binary copy of the read pointer runs on the free-running clock,
+       like the synchronizer that feeds it.
+     - test=backpressure, whose third scenario fills the FIFO, drains it
+       slowly past the flag and then fully with no frame in decode, writes a
+       trailer and branches on the flag (it failed before the fix)
 
 Later changes to the architecture are checked the same way and added to this
 table.

@@ -433,7 +433,8 @@ flag to clear therefore sees it clear once the link drains the FIFO, with or
 without a frame in decode (design review case S8). The following
 clk_smp logic runs on the ungated clock: the stream boundary of
 ingest (input register, skid buffer and pk_ready), the reset synchronizers,
-the gate-enable registers, and the synchronizer of the FIFO read pointer. A
+the gate-enable registers, and the synchronizer of the FIFO read pointer
+with its binary copy. A
 word that arrives while the ingest gate is closed is therefore never lost. The
 clk_link tree has no gate.
 

@@ -91,7 +91,9 @@ module epd_result_fifo
     .q     (read_gray_smp)
   );
 
-  always_ff @(posedge clk_fifo or negedge smp_rst_n) begin
+  // The binary copy runs on the free clock like its synchronizer, so it is
+  // current on the first edge after the write-side gate reopens
+  always_ff @(posedge clk_smp_free or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       read_count_smp <= '0;
     end else begin

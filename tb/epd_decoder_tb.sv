@@ -1304,8 +1304,8 @@ module epd_decoder_tb;
   endtask
 
   // A full frame and the claim case behind ro_ready held low, then released
-  // in patterns. The FIFO-full wait outside decode follows with its own
-  // configuration.
+  // in patterns. The FIFO-full wait outside decode and a branch on the flag
+  // after a slow drain follow, each with its own configuration.
   task automatic test_backpressure();
     word_queue_t small_case;
     word_queue_t stimulus;
@@ -1343,6 +1343,7 @@ module epd_decoder_tb;
     wait_stream("backpressure", 1500000.0);
 
     fifo_wait(1 + frames);
+    drained_flag();
   endtask
 
   // A FIFO-full wait with no frame in decode, and a word between the wait
@@ -1407,6 +1408,70 @@ module epd_decoder_tb;
       fail("a FIFO-full wait with the FIFO empty and no frame in decode did not end within 2 us");
       finish_bench();
     end
+  endtask
+
+  // Trailer, then a branch on the almost-full flag that writes a window
+  // trailer only if the flag is set
+  function automatic word_queue_t flag_branch_program();
+    return {micro_word(0, COND_NEVER, 0, 0, 0, FIFO_FRAME),
+            micro_word(4, COND_FIFO_FULL),
+            micro_word(3, COND_ALWAYS, 0, 0, 0, FIFO_FRAME),
+            micro_word(3, COND_FRAME_NOT_READY),
+            micro_word(3, COND_ALWAYS, 0, 0, 0, FIFO_WINDOW)};
+  endfunction
+
+  // The FIFO fills again behind ro_ready low, and records are let out one at
+  // a time until the last trailer is in and one more record has left. The
+  // flag thus clears with no frame in decode, and the link empties the FIFO
+  // after that. One entry is in use after the first trailer of the branch
+  // program, so the branch must find the flag clear. The frame sequence
+  // numbers go on from the last expected trailer.
+  task automatic drained_flag();
+    word_queue_t small_case;
+    word_queue_t words;
+    word_queue_t results = {};
+    int          serial = int'(expected[$].word[55:44]) + 1;
+    int          frames = FIFO_WORDS + 8;
+    int          taken;
+
+    // Specified program, empty frames
+    read_case("small", "stimulus.hex", small_case);
+    words = control_store_words(small_case);
+    words.push_back(setup_word(0, 0, 0, 0));
+    words.push_back(start_word());
+    for (int index = 0; index < frames; index++) begin
+      words.push_back(eof_word());
+      results.push_back(frame_trailer(serial + index, 0));
+    end
+    gap_mode = GAP_NONE;
+    ready_mode = READY_STOP;
+    ready_stop = 0;
+    load_expected(results, close_cycle.size());
+    load_stimulus(words);
+    do begin
+      taken = input_next;
+      wait_ns(5000.0);
+    end while (input_next != taken);
+    if (expect_next != 0 || input_next == input_words.size())
+      fail("the FIFO did not fill again while ro_ready was low");
+
+    // Slow drain past the last trailer
+    while (ready_stop <= frames - FIFO_LIMIT) begin
+      ready_stop++;
+      wait_ns(1000.0);
+    end
+
+    // Fast drain
+    ready_mode = READY_ALWAYS;
+    wait_stream("empty frames before the flag branch", 100000.0);
+    wait_ns(1000.0);
+
+    // Flag branch
+    words = control_store_load(flag_branch_program());
+    words.push_back(start_word());
+    append_stimulus(words);
+    append_expected({frame_trailer(serial + frames, 0), frame_trailer(serial + frames + 1, 0)});
+    wait_stream("trailers around the flag branch", 100000.0);
   endtask
 
   task automatic test_reset_smp();

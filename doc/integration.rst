@@ -13,13 +13,17 @@ epd_decoder Integration Notes
 
 The decoder is delivered as one hard block, ``epd_decoder``, of
 2332.80 x 1557.36 um on IHP SG13G2. It contains nine kit SRAM macros and
-43,025 standard cells besides fill and decap (158,800 instances in all). Signals route on Metal1 to Metal5, the block's power grid uses Metal5
-and TopMetal1, and TopMetal2 above the block belongs to the chip.
+42,851 standard cells besides filler cells (158,956 instances in all).
+Hold buffers and delay cells (472 cells, 7,675 um2) take 0.97% of the
+standard-cell area (``make hold-share``). Signals route on Metal1 to Metal5.
+The block's power grid uses Metal1 rails, Metal5 straps and TopMetal1 pins,
+with no Metal4 straps (section 4.1). TopMetal2 above the block belongs
+to the chip.
 
-Every figure in these notes comes from the R12 database (the routed database
-of run R12, SHA-256 1c58904b18de96c2) unless a figure names another run. They
-will be refreshed by make on the final database. The block is not signed off,
-and the open items stand in section 10.
+Every figure in these notes comes from the R16 database (the routed database
+of run R16, SHA-256 7624ba9ed1d971ab) unless a figure names another run. The
+whole sign-off run on R16 gave SIGNOFF PASS, and what it and these notes
+leave unchecked stands in section 10.
 
 2 Views
 =======
@@ -66,15 +70,16 @@ listed in the following table.
      - Boundary constraints of each mode and corner (section 6.2)
      - Read in the same wrapper session
    * - epd_decoder.v
-     - Netlist without supply pins and without fill and decap
+     - Netlist without supply pins and without filler cells
      - Linked by OpenROAD against the kit's cells and macros, instance count
        of every master against the database
    * - epd_decoder_pg.v
-     - Netlist with supply pins, fill and decap, for layout versus schematic
+     - Netlist with supply pins and filler cells, for layout versus schematic
      - Every supply pin of every instance on VDD or VSS, instance count of
        every master against the database
 
-The read-back of the R12 database gave the following lines (abridged).
+The read-back of the R16 database (``make views RUN_NAME=R16``) gave the
+following lines (abridged).
 
 .. code-block:: none
 
@@ -84,14 +89,15 @@ The read-back of the R12 database gave the following lines (abridged).
      and 225 VSS crossings on their pins
    views: PASS SRAM test pins of 9 macros: 1359 BIST inputs tied low by
      sg13g2_tielo, 15 delay controls tied high by sg13g2_tiehi
-   views: SPEF of 43030 nets written for slow, typ and fast, *C_UNIT 1.12,
-     1.00 and 0.88 PF
    views: PASS GDS: top cell epd_decoder within 2332.8 x 1557.36 um,
-     9 SRAM instances of 3 kit layouts as placed, 405 cells
-   views: PASS netlist epd_decoder.v: links with 43034 instances of 55 masters
+     9 SRAM instances of 3 kit layouts as placed, 407 cells
+   views: PASS netlist epd_decoder.v: links with 42860 instances of 56 masters
      as in the database, 155 ports
-   views: PASS netlist epd_decoder_pg.v: 158800 instances of 59 masters as in
-     the database, ports VDD and VSS, 317609 supply pins on VDD or VSS
+   views: PASS netlist epd_decoder_pg.v: 158956 instances of 60 masters as in
+     the database, ports VDD and VSS, 317921 supply pins on VDD or VSS and
+     none open
+   views: SPEF of 43007 nets written for slow, typ and fast, *C_UNIT 1.12,
+     1.00 and 0.88 PF
    views: PASS epd_decoder_func_slow: 272 port slacks within 0.010 ns of flat
      timing (worst 0.0006 ns), rst_link_n, rst_smp_n under set_max_delay not
      compared
@@ -139,9 +145,10 @@ voltage (1.08, 1.20 and 1.32 V), and the cell area is that of the outline.
 
 The reset ports are held to a bound (set_max_delay 8.333 ns without clock
 latency, no hold) rather than a clocked budget. The model turns the bound into
-a setup check against the clock pin, which reads about 2 ns better than flat
-timing, so the reset arcs of the func models must not be used to time the
-reset net. The chip must meet the reset rules of section 7 instead.
+a setup check against the clock pin, which reads 0.8 ns (fast) to 2.0 ns
+(slow) better than flat timing, so the reset arcs of the func models must not
+be used to time the reset net. The chip must meet the reset rules of section 7
+instead.
 
 3 Pins
 ======
@@ -180,11 +187,20 @@ have no load inside the block.
 4 Power
 =======
 
-4.1 Supply pins and TopMetal2 crossings
----------------------------------------
+4.1 Grid, supply pins and TopMetal2 crossings
+---------------------------------------------
+
+Metal1 rails run along every cell row. Horizontal Metal5 straps, 2 um wide,
+lie above them with VDD and VSS alternating, each net on a pitch of 14 rows
+(52.92 um). Every Metal5 strap lies midway between two rails, because a
+strap over a rail would block the via stacks of that rail. Each rail reaches
+every TopMetal1 pin of its net through a via stack two vias wide, and the
+logic grid has no Metal4 straps. Over the macros, Metal5 straps on a 16 um
+pitch join the macros' own Metal4 supply pins.
 
 The supply pins of the block are vertical TopMetal1 straps, given in the
-following table. Each strap runs from y = 7.34 um to y = 1550.02 um.
+following table. Each strap runs up to y = 1550.02 um from y = 7.34 um,
+except the five VSS straps west of x = 760 um, which start at y = 6.93 um.
 
 =====  =====  ======  ===================================  =========
 Net    Count  Width   Centre x (um)                        Spacing
@@ -208,19 +224,19 @@ nothing on TopMetal2 (``make check-tm2``).
 
 The limit of the specification, 3% of 1.2 V per rail, holds for the sum of
 the chip's drop up to the crossings and the block's drop behind them. The
-block's drop, measured by the sign-off IR check of run R12 with ideal supplies
-at the crossings, and what it leaves to the chip are given in the following
-table.
+block's drop, measured by the sign-off IR check of run R16 with ideal supplies
+at the crossings and the 61.3 mW of the sign-off power analysis, and what it
+leaves to the chip are given in the following table.
 
 =====  ===========================  ==================  =====================
-Rail   Block drop (R12 sign-off)    Worst point         Left to the chip
+Rail   Block drop (R16 sign-off)    Worst point         Left to the chip
 =====  ===========================  ==================  =====================
-VDD    0.67% (8.07 mV)              (678.5, 865.1) um   2.33% (27.9 mV)
-VSS    0.91% (10.9 mV)              (653.7, 862.1) um   2.09% (25.1 mV)
+VDD    0.54% (6.53 mV)              (674.2, 865.1) um   2.46% (29.5 mV)
+VSS    0.72% (8.59 mV)              (670.1, 861.8) um   2.28% (27.4 mV)
 =====  ===========================  ==================  =====================
 
 The chip's TopMetal2 grid must therefore keep its own static drop at every
-crossing within 27.9 mV on VDD and 25.1 mV on VSS.
+crossing within 29.5 mV on VDD and 27.4 mV on VSS.
 
 4.3 Power figures
 -----------------
@@ -238,12 +254,12 @@ table.
 =========================  ==========  ==========  ==================
 Figure (typical corner)    Idle        Full load   Run
 =========================  ==========  ==========  ==================
-standard cells             5.615 mW    54.277 mW   R12 power-ratio
-of which clock tree        3.583 mW    29.882 mW   R12 power-ratio
-SRAM macros                0.003 mW    8.906 mW    R12 power-ratio
+standard cells             5.431 mW    53.162 mW   R16 power-ratio
+of which clock tree        3.411 mW    28.822 mW   R16 power-ratio
+SRAM macros                0.003 mW    8.906 mW    R16 power-ratio
 =========================  ==========  ==========  ==================
 
-Idle standard-cell power is 10.3% of full load, within the specification's
+Idle standard-cell power is 10.2% of full load, within the specification's
 15%. The idle macro power is the leakage of the nine macros. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
@@ -265,25 +281,27 @@ clk_scan   40.0 ns   0.30, 0.05   shift   test_mode = 1, scan_en = 1, clk_scan
 =========  ========  ===========  ======  =========================================
 
 The insertion delay (latest arrival at any clock pin, macros included) and
-the mean register arrival of each tree, from ``make skew-table`` on the R12
+the mean register arrival of each tree, from ``make skew-table`` on the R16
 database, are given in the following table in ns. In shift mode both trees
 run on clk_scan.
 
 ========  ======  ===========================  =====  =====  =====
 Tree      Mode    Figure                       Slow   Typ    Fast
 ========  ======  ===========================  =====  =====  =====
-clk_smp   func    insertion delay              2.740  1.821  1.282
-clk_smp   func    mean register arrival        2.348  1.503  1.024
-clk_link  func    insertion delay              2.045  1.327  0.930
-clk_link  func    mean register arrival        1.811  1.164  0.810
-clk_smp   shift   insertion delay (clk_scan)   2.881  1.904  1.339
-clk_link  shift   insertion delay (clk_scan)   2.186  1.411  0.987
+clk_smp   func    insertion delay              2.682  1.750  1.226
+clk_smp   func    mean register arrival        2.353  1.503  1.026
+clk_link  func    insertion delay              2.223  1.416  0.974
+clk_link  func    mean register arrival        2.066  1.319  0.905
+clk_smp   shift   insertion delay (clk_scan)   2.826  1.835  1.284
+clk_link  shift   insertion delay (clk_scan)   2.362  1.499  1.031
 ========  ======  ===========================  =====  =====  =====
 
-The insertion delay of clk_smp at the slow corner is 0.040 ns over the
-specification's 2.7 ns. The scheduled offsets of the SRAM and loop-register
-clock pins, with their reasons, and the skew of each tree stand in the
-Skew Table document, which ``make skew-table`` generates.
+The insertion delays of clk_smp and clk_link at the slow corner are within the
+specification's 2.7 ns. In shift mode clk_scan reaches the latest pin of the
+clk_smp tree at 2.826 ns. The limit names clk_smp and clk_link, which do not
+run in shift mode, so it is judged in func. The scheduled offsets of the SRAM
+and loop-register clock pins, with their reasons, and the skew of each tree
+stand in the Skew Table document, which ``make skew-table`` generates.
 
 6 Port Budgets
 ==============
@@ -360,9 +378,9 @@ The arrivals are given in the following table in ns.
 ==========  ======  ======  ======  =====================================
 Clock       Slow    Typ     Fast    Reference register (slow)
 ==========  ======  ======  ======  =====================================
-clk_smp     2.394   1.356   1.016   u_ingest.ram_addr[11]_reg
-clk_link    1.770   1.142   0.867   u_readout.out_data[31]_reg
-clk_scan    2.412   1.552   1.142   g_lane[0].u_lane.distance[25]_reg
+clk_smp     2.321   1.485   1.010   g_lane[0].u_lane.distance[25]_reg
+clk_link    2.031   1.298   0.891   u_readout.fifo_read_reg
+clk_scan    2.468   1.576   0.991   u_pass.staged_amp[10]_reg
 ==========  ======  ======  ======  =====================================
 
 The boundary SDC holds clocks, uncertainties, the mode's constants, port
@@ -377,29 +395,28 @@ epd_decoder.v and the SPEF must apply both under the block instance.
 
 The worst slack of each port group at the block boundary, without on-chip
 variation and without drivers or loads, as the views' flat timing gives it
-on the R12 database, is given in the following table in ns. It is what the
+on the R16 database, is given in the following table in ns. It is what the
 neighbour can take beyond its budget.
 
 ========================  ============  ===========  ============  ===========
 Ports                     Func setup,   Func hold,   Shift setup,  Shift hold,
                           slow          fast         slow          fast
 ========================  ============  ===========  ============  ===========
-pk_data                   2.817         0.253        28.353        0.323
-pk_valid                  3.415         0.248        28.950        0.318
-pk_ready                  3.222         0.354        28.520        0.285
-ro_data                   3.516         0.090        29.022        -0.129
-ro_valid                  3.851         0.179        29.357        -0.039
-ro_ready                  1.986         0.282        26.480        0.500
-scan_in                   3.769         0.203        27.282        0.272
-scan_out                  2.742         0.221        26.323        0.151
-rst_smp_n, rst_link_n     5.032, 5.960               23.907        0.261
+pk_data                   2.690         0.202        28.098        0.126
+pk_valid                  3.015         0.448        28.422        0.372
+pk_ready                  3.874         0.066        29.301        0.142
+ro_data                   4.037         0.143        29.336        0.099
+ro_valid                  4.060         0.173        29.359        0.129
+ro_ready                  2.203         0.231        26.904        0.275
+scan_in                   4.359         0.238        28.050        0.200
+scan_out                  4.586         0.211        28.295        0.212
+rst_smp_n, rst_link_n     4.513, 5.691               23.212        0.165
 ========================  ============  ===========  ============  ===========
 
-Without load, ro_data and ro_valid change up to 0.129 ns before the
-neighbour's clk_scan edge at the fast corner in shift. With the 50 fF of the
-block's SDC, the sign-off run of R12 met every output hold check. A chip
-that drives them into a much smaller load must check shift hold at the
-framer's inputs.
+Every port meets its budget without load in both modes, and the sign-off run
+of R16 met every port check with the drivers and loads of the block's SDC.
+The smallest margin is the hold of pk_ready at the fast corner in func
+(0.066 ns).
 
 7 Resets
 ========
@@ -432,7 +449,7 @@ SRAM enables off. It is a constant in both modes and is timed in neither, so
 the chip's test controller must change scan_en only while clk_scan is stopped
 low, and keep it stable for a whole clk_scan period (40 ns) before the next
 rising edge. The chains are stitched by placement and are given in the
-following table, with lengths from ``make scan-sim`` on the R12 database.
+following table, with lengths from ``make scan-sim`` on the R16 database.
 
 ======  =============================  ==============  ======
 Chain   Ports                          Flops (func)    Length
@@ -448,7 +465,7 @@ clk_scan at 25 MHz. The SRAMs are not scanned.
 ================
 
 The kit's SRAM macros have a BIST port and delay controls that the block
-does not bring out. The ties, as found in the R12 database, are given in the
+does not bring out. The ties, as found in the R16 database, are given in the
 following table.
 
 =================================================  ==========  ==============
@@ -461,7 +478,7 @@ A_DLY, B_DLY                                       1           sg13g2_tiehi
 =================================================  ==========  ==============
 
 ``make views`` checks these ties on the database and found 1,359 BIST inputs
-tied low and 15 delay controls tied high on the nine macros of R12. With
+tied low and 15 delay controls tied high on the nine macros of R16. With
 BIST_EN at 0 every macro takes its functional inputs. The chip cannot run
 the kit's SRAM BIST on these macros, so they are tested only through the
 peak stream. The control store is not cleared by reset and must be loaded
@@ -472,10 +489,12 @@ before the first START.
 
 The following was not run or not checked for these notes.
 
-- The block is not signed off. The whole sign-off run on R12 gave SIGNOFF OPEN
-  with 8 slew and 2 capacitance pins over their limits, and the skew table
-  misses clk_smp skew (0.719 ns), clk_smp insertion (2.740 ns) and the
-  control-store clock offset. The README and signoff/pending carry these.
+- The whole sign-off run on R16 gave SIGNOFF PASS with 29 checks passed, and
+  the project's own checks (scan shift simulation, four-state simulation
+  after reset, skew table, hold share, power ratio, no TopMetal2, starting
+  utilization) passed on the same database, which ``make finish`` built. The
+  block is signed off only by ``make signoff`` from a clean checkout, which
+  was not run for these notes.
 - The timing models were compared with flat timing at the ports only, in a
   wrapper and without on-chip variation. No chip-level run with the models
   was made, and the reset arcs were not compared (section 2.3).
@@ -485,7 +504,9 @@ The following was not run or not checked for these notes.
   layers of the database. It was read back for annotation and not compared
   with sign-off's own extraction.
 - DRC and LVS were run by sign-off on the GDS of the finish stage, of which
-  the view is a copy. The empty SRAM bit-cell kit cells were not checked.
+  the view is a copy. The empty SRAM bit-cell kit cells were not checked, and
+  metal density was not checked, so the chip's fill and density check must
+  cover the block.
 - The chip's TopMetal2 grid, its drop and rule TM2.bR are the chip's and were
   not checked here.
 - The fast SRAM views of the kit are at -55 C while the fast cell library is at

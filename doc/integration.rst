@@ -495,6 +495,9 @@ The following was not run or not checked for these notes.
   utilization) passed on the same database, which ``make finish`` built. The
   block is signed off only by ``make signoff`` from a clean checkout, which
   was not run for these notes.
+- The RTL after R16 moves the FIFO write side's copy of the read pointer to
+  the free-running clock (design review S9). R16's layout and these figures
+  predate that change, and its layout has not been built yet.
 - The timing models were compared with flat timing at the ports only, in a
   wrapper and without on-chip variation. No chip-level run with the models
   was made, and the reset arcs were not compared (section 2.3).

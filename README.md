@@ -158,3 +158,8 @@ rebuilds every stage from a clean checkout to GDS, runs the full sign-off and
 the project's own checks, and builds and reads back the hand-off views.
 `make views` builds the views alone (GDS, LEF, Liberty per mode and corner,
 netlists, SPEF, SDC at the block boundary) into build/views.
+
+On a clean clone with an empty HOME, `bash .ci/run` passed its five steps
+(sign-off with bench, coverage and mutants; the flow through placement; the
+early constraint check; the floorplan and scan check; the model's tests) in
+about six minutes at commit 2d88dd4.

@@ -235,7 +235,8 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
      - window_low has a root clock gate of its own under the sequencer's
        enable, placed at the centre of its registers like every root gate.
        The gating, and so the idle power, is unchanged.
-     - make skew-table on the routed database (run R15)
+     - make skew-table on the routed database (run R16: skew 0.493 ns,
+       insertion 2.682 ns, control-store pin 0.05 ns from its target)
    * - S8
      - A microprogram waits for the FIFO's almost-full flag to clear while no
        frame is in decode, and the word after the wait is not a trailer

@@ -7,13 +7,13 @@ epd_decoder,bench_pass_cycles,10253
 epd_decoder,cell_area_um2,789376
 epd_decoder,core_area_um2,3.57701e+06
 epd_decoder,die_area_um2,3.63301e+06
-epd_decoder,excepted_endpoints,82
+epd_decoder,excepted_endpoints,76
 epd_decoder,exceptions,9
 epd_decoder,hold_slack_ns,0.031998
 epd_decoder,max_delays_ns,8.333
 epd_decoder,pass_cycles_at_64_pulses,8202.4
 epd_decoder,period_ns,8.333
-epd_decoder,power_mw,61.3339
+epd_decoder,power_mw,59.7408
 epd_decoder,setup_slack_ns,0.040823
 epd_decoder,synth_cells,42663
 epd_decoder,timed_endpoints,41040

@@ -18,7 +18,7 @@ and power plans, and the hazards of the design itself. Only faults that could
 be shown with a failing case were kept. Cases R1 to R11 come from that check.
 Cases S1 to S4 were found when the micro-architecture was worked out in detail,
 cases S5 and S6 when the testbench was checked against the RTL, case S7 from
-the skew table of the routed layout, and cases S8 and S9 from tests and
+the skew table of the routed layout, and cases S8 to S10 from tests and
 proofs written for surviving mutants. They were treated the same way. Every fix is part of the
 specification.
 
@@ -265,6 +265,23 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
      - test=backpressure, whose third scenario fills the FIFO, drains it
        slowly past the flag and then fully with no frame in decode, writes a
        trailer and branches on the flag (it failed before the fix)
+
+   * - S10
+     - A loaded microprogram releases its frame while assignment still writes
+       records, and no other frame is pending. The FIFO write-side gate is
+       requested one cycle ahead by decode, and decode ends with the release,
+       so a record written after it meets a closed gate unless a write came
+       in the cycle before, and it is lost. The specified microprogram waits
+       for assignment in its wasg word before every trailer and does not
+       meet the case.
+     - medium
+     - The interface specification does not allow a release while
+       assignment is busy (section 7), as it already forbids starting a busy
+       unit. The RTL is unchanged. Holding the gate request on the
+       assignment's busy flag would remove the case and is left open.
+     - the equivalence proof of mutant 8 (tests/mutants/prove.py 8), which
+       assumes the rule. No testbench run covers it, since the outcome is
+       not defined.
 
 Later changes to the architecture are checked the same way and added to this
 table.

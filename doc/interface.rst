@@ -424,6 +424,12 @@ the following table.
      - Not allowed. A loaded microprogram must wait until the busy flag of
        the unit is clear before it starts the unit again, as the wait words
        of the specified microprogram do. The outcome is not defined.
+   * - a release frame field while assignment is busy
+     - Not allowed. A loaded microprogram must wait until the assignment's
+       busy flag is clear before it releases the frame, as the specified
+       microprogram does in its wasg word. The records that assignment
+       writes after the release can meet a closed FIFO write-side gate and
+       are then lost.
    * - configuration word during decode
      - Held until no frame is pending or in decode (section 4.3).
    * - configuration word inside an open frame

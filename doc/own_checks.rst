@@ -336,12 +336,15 @@ following table.
 The mutant check of the sign-off command leaves a mutant that no testbench
 run catches as a survivor. The draw on the current RTL leaves mutants 8, 91,
 102 and 106, as the following table lists with the result for each.
-``tests/mutants/prove.py NUMBER`` applies the command's change to a copy of
-the RTL under build/mutant_proofs/, builds a miter of the original module
-against the copy and runs SBY on it. Mutant 8 changes a port connection of
-the top level, so its miter ties the gate request of the copy high instead.
-With ``--bad`` the script drops one restriction of the miter, and each such
-run fails.
+``tests/mutants/prove.py NUMBER`` first checks that the line that the command
+names still holds the mutated text, applies the change to a copy of the RTL
+under build/mutant_proofs/, builds a miter of the original module against the
+copy and runs SBY on it. Mutant 8 changes a port connection of the top level,
+so its miter ties the gate request of the copy high instead. A proof in two
+parts passes only when both pass. SBY stops at the script's time-out
+(``--timeout``, 1,800 s by default), and the script then fails. With
+``--bad`` the script drops one restriction of the miter, and each such run
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +356,13 @@ run fails.
      - Run
    * - 8
      - FIFO write-side gate request stuck at 1
-     - open. Equal at the ports while every FIFO write falls in decode, as
-       argued below, but not proved
-     - abc pdr on clocks, result FIFO and readout, no verdict in 60 min.
-       ``--bad`` allows a write outside decode and fails on the FIFO
-       contents at step 27.
+     - equivalent while every FIFO write is requested one cycle ahead
+       (specification, section 4) and records are written only while their
+       frame is in decode
+     - k-induction, depth 2, smtbmc z3 in two parts: the FIFO contents and
+       every output but almost_full in 3 s, almost_full in 7.0 min.
+       ``--bad`` allows a write without the request and fails at step 25,
+       where the copy takes a write that the closed gate of the RTL drops.
    * - 91
      - assignment starts a bin without its empty-queue term
      - equivalent while no start meets a busy assignment (interface
@@ -367,10 +372,9 @@ run fails.
    * - 102
      - first stage of the clk_link-to-clk_smp reset synchronizer without
        reset
-     - open. Proved equivalent in functional mode on the RTL before the
-       almost-full term of the gate request
-     - abc pdr on clocks, result FIFO and readout, 9 min on that RTL, no
-       verdict in 80 min on the current one. ``--bad`` compares almost_full
+     - equivalent in functional mode from the fifth cycle after a clk_smp
+       reset (interface specification, sections 4.3 and 8)
+     - k-induction, depth 2, smtbmc z3, 3 s. ``--bad`` compares almost_full
        in the first four cycles after the release and fails at step 17.
    * - 106
      - pointer table writes the pointer in the clear cycle
@@ -382,48 +386,98 @@ run fails.
      - caught
      - claim run, re-read cost of peaks before the window
 
-Mutant 8 keeps the FIFO write-side gate open in every cycle. While the gate
-is closed, the write side holds the copy of the read pointer that it took at
-its last edge, and the next edge computes the almost-full flag from that
-copy. The flag was clear when the gate closed, and without a write the count
-can only fall, so the flag stays clear unless the first edge after the gate
-opens again also takes a write. Assignment writes records only in decode, and
-the specified microprogram writes its trailers between taking and releasing a
-frame, while request_decode holds the gate open. The mutant then differs only
-in idle power. Its miter assumes that every write has request_decode in its
-own cycle and in the two before, that a write is decided in the cycle before
-it while almost_full is clear, and that these inputs change only at clk_smp
-edges, as register outputs do. It compares almost_full, the readout outputs,
-the other gate clocks and the FIFO contents in every step, so that a proof
-would also cover the cycle count of decode. abc pdr proves the reset and gate
-outputs and the FIFO contents within minutes, but not almost_full, ro_valid
-and ro_data, whose proof needs the order of the write pointer, the
-synchronized read pointer and its stale copy around the FIFO.
+The proofs of mutants 8 and 102 on the current RTL with abc pdr and without
+invariants gave no verdict, as the following table lists. The runs were made
+side by side, each with a limit of 45 min.
 
-A loaded microprogram can write a trailer outside decode, and there the two
-differ. If the gate closed while 507 entries were counted and the link has
-read the FIFO since, the RTL sets almost_full for one cycle after that
-trailer, although the FIFO then holds one entry, and a branch on the flag in
-the next word is taken. The mutant keeps the flag clear, as section 1.5 of
-the specification asks, so no run written from the specification can catch
-the mutant. On the RTL this is an open fault.
+=======  ==========  ==========  ===========================================
+Mutant   Engine      Time        Result
+=======  ==========  ==========  ===========================================
+8        abc pdr     45 min      no verdict. The reset and gate outputs were
+                                 proved in 1 s and the FIFO contents in
+                                 2 min, while almost_full, ro_valid and
+                                 ro_data stayed open.
+102      abc pdr     45 min      no verdict. The reset and gate outputs were
+                                 proved in 1 s, and every other output
+                                 stayed open.
+=======  ==========  ==========  ===========================================
+
+The proofs therefore state invariants as assertions of the miter, which are
+proved with the outputs. The two copies hold equal state except where the
+mutant acts, and the invariants name those registers and the cycles in which
+they may differ. tests/mutants/fifo_order.sv states for the original how each
+reset clears the pointers, the synchronizer stages and both FIFO sides within
+a fixed count of edges of the other clock. The miter counts those edges from
+the assertion of the reset. With these invariants the induction step of
+depth 2 holds, so no deeper trace is needed.
+
+Mutant 8 keeps the FIFO write-side gate open in every cycle. The write side
+then updates its registers at edges where the RTL holds them. Every write is
+requested one cycle ahead, so the RTL's gate is open at the edge of each
+write. A held register is then one that would not change, apart from the
+first cycle of a clk_link reset, in which the copy clears a cycle before the
+RTL while the read side is held in reset. The almost-full flag of the copy
+is recomputed at those edges, and it stays clear because without a write the
+count can only fall. Since the binary copy of the read pointer runs on the
+free-running clock (design review case S9), the count that the first edge
+after a closed gate computes from is current. The stale copy, and with it the
+one-cycle glitch of almost_full that set the RTL apart from the mutant after
+a trailer outside decode, is gone. The miter therefore no longer restricts
+writes to decode. It assumes that each write is requested in the cycle before
+it, by decode for a record and by the trailer request for a trailer, which
+the sequencer raises from the control-store read data (specification, section
+4). It also assumes that a write is decided in the cycle before it while
+almost_full is clear (specification, section 1.5) and that these inputs
+change only at clk_smp edges, as register outputs do. It compares
+almost_full, the readout outputs, the other gate clocks and the FIFO contents
+in every step, so the proof also covers the cycle count of decode.
+
+Records are written by assignment, which the specified microprogram runs
+only while its frame is in decode. A loaded microprogram that released the
+frame while its assignment still wrote records would differ: with no other
+frame pending, such a record meets a closed gate in the RTL but not in the
+mutant. The interface specification does not allow that release (section 7,
+design review case S10), so the request assumption holds for every allowed
+microprogram.
+
+The first part of mutant 8 proves the FIFO contents, every output but
+almost_full and every invariant of the copies by k-induction in 3 s.
+almost_full also needs the count to stay below 508 while the flag is clear,
+and that needs the order of the pointers. Each synchronizer stage and the
+binary copy of the read pointer must lie between the read pointer and the
+write pointer, within 509 entries. fifo_order.sv states this order on binary
+shadow registers of the Gray stages, so that no invariant decodes a Gray
+value. The second part assumes what the first part proves and asserts the
+order and almost_full. smtbmc z3 proves it in 7.0 min, while smtbmc yices
+gave no verdict in 15 min and abc pdr none in 18 min. With every invariant
+asserted in one run, neither smtbmc z3 nor smtbmc yices gave a verdict in
+10 min.
 
 Mutant 91 differs only after a start field meets a busy assignment, which
 the interface specification does not allow. The miter assumes that
 restriction and proves the whole state of both copies equal.
 
-Mutant 102 shortens the clear of the FIFO write side after a clk_smp reset
-by one cycle. The miter holds the resets to their minimum length and assumes
-what the sequencer, assignment and ingest guarantee after their own reset:
-no FIFO write, trailer request or decode for four cycles, and every write
-requested one cycle ahead. It compares the FIFO contents at one free
-address, almost_full from the fifth cycle on, and every other output. In
-test mode link_reset_smp bypasses the synchronizer, so the mutated stage
-drives nothing. Since the gate request also holds the almost-full term, the
-gate itself depends on the FIFO count, and abc pdr now proves only the reset
-and gate outputs. The proofs of almost_full, the readout outputs and the FIFO
-contents stay open. Mutants 8 and 102 share the clock cell and macro models
-(tests/mutants/fifo_cells.sv) and the block wiring (tests/mutants/fifo_side.sv).
+Mutant 102 lets the first stage of the clk_link-to-clk_smp reset
+synchronizer follow rst_link_n through a clk_smp reset, so link_reset_smp
+falls one edge early after the release. The difference passes on to
+clear_after, the write-side gate enable and its latch, one edge after
+another, while the FIFO is empty and idle, and by the sixth edge after the
+release every register agrees again. The miter holds the resets to their
+minimum length (specification, section 5) and assumes what the sequencer,
+assignment and ingest guarantee after their own reset. For four cycles there
+is no FIFO write, trailer request or decode, because the configured flag is
+clear and nothing is fetched or decoded until a START has been taken
+(interface specification, sections 4.3 and 8). Every write is requested one
+cycle ahead as for mutant 8, and the inputs change only at clk_smp edges. The
+miter compares the FIFO contents at one free address, almost_full from the
+fifth cycle on, and every other output. In test mode link_reset_smp bypasses
+the synchronizer, so the mutated stage drives nothing. The earlier miter
+took the write request in the cycle of the write instead of the one before.
+
+Mutants 8 and 102 share the clock cell and macro models
+(tests/mutants/fifo_cells.sv), the block wiring with every root gate
+(tests/mutants/fifo_side.sv) and the reset and order invariants
+(tests/mutants/fifo_order.sv).
 
 The draw before the almost-full term was added to the gate request also left
 a mutant 11, which inverted the write term of that request. The expression

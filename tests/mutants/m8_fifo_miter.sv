@@ -36,8 +36,8 @@ module m8_fifo_miter (
   input  logic        ro_ready
 );
 
-  logic [5:0]  gated;
-  logic [5:0]  gated_mutant;
+  logic [6:0]  gated;
+  logic [6:0]  gated_mutant;
   logic        clk_smp_free;
   logic        clk_smp_free_mutant;
   logic        frame_open;
@@ -176,17 +176,25 @@ module m8_fifo_miter (
   end
 
   // Assignment and the sequencer decide a write in the cycle before it, and
-  // only while almost_full is clear
+  // only while almost_full is clear. In that cycle decode requests the
+  // write-side gate for a record, and the trailer request for a trailer.
   logic [7:0] full_sample;
   logic [7:0] before_sample;
   logic       full_before;
+  logic       request_before;
 
   global_sample u_full (
     .d ({7'd0, almost_full}),
     .q (full_sample)
   );
 
-  assign full_before = smp_rise ? full_sample[0] : before_sample[2];
+  assign full_before    = smp_rise ? full_sample[0] : before_sample[1];
+  assign request_before = smp_rise ? previous[6] | previous[7] : before_sample[0];
+
+  global_sample u_before (
+    .d ({6'd0, full_before, request_before}),
+    .q (before_sample)
+  );
 
   always_comb begin
     if (write) begin
@@ -194,23 +202,10 @@ module m8_fifo_miter (
     end
   end
 
-  // Records and trailers are written only in decode. The specified
-  // microprogram takes a frame two words or more before its first trailer,
-  // and writes the frame trailer in the cycle that releases the frame. A
-  // write therefore has request_decode in its own cycle and the two before.
-  logic [1:0] decode_before;
-
-  assign decode_before = smp_rise ? {before_sample[0], previous[6]} : before_sample[1:0];
-
-  global_sample u_before (
-    .d ({5'd0, full_before, decode_before}),
-    .q (before_sample)
-  );
-
 `ifndef ANY_WRITE
   always_comb begin
     if (write) begin
-      assume (request_decode && decode_before == 2'b11);
+      assume (request_before);
     end
   end
 `endif
@@ -222,21 +217,152 @@ module m8_fifo_miter (
   end
 
   // --------------------------------------------------------------------------
+  // Reset and pointer order of the original
+  // --------------------------------------------------------------------------
+  fifo_order u_order (
+    .clk_smp                 (clk_smp_free),
+    .clk_link                (u_original.clk_link_free),
+    .past_valid              (past_valid),
+    .rst_smp_n               (rst_smp_n),
+    .rst_link_n              (rst_link_n),
+    .smp_edges_in_link_reset (link_low[3:0]),
+    .link_edges_in_smp_reset (smp_low[7:4]),
+    .full_before             (full_before),
+    .request_before          (request_before),
+    .smp_release_first       (u_original.g_original.u_clocks.u_smp_reset.stage1),
+    .smp_rst_n               (smp_rst_n),
+    .link_release_first      (u_original.g_original.u_clocks.u_link_reset.stage1),
+    .link_rst_n              (link_rst_n),
+    .link_alive_first        (u_original.g_original.u_clocks.u_link_in_smp.stage1),
+    .link_alive              (u_original.g_original.u_clocks.u_link_in_smp.stage2),
+    .smp_alive_first         (u_original.g_original.u_clocks.u_smp_in_link.stage1),
+    .smp_alive               (u_original.g_original.u_clocks.u_smp_in_link.stage2),
+    .gate_enable             (u_original.g_original.u_clocks.enable[6]),
+    .clear_after             (u_original.u_result_fifo.clear_after),
+    .write_count             (u_original.u_result_fifo.write_count),
+    .write_gray              (u_original.u_result_fifo.write_gray),
+    .write_enable            (u_original.u_result_fifo.write_enable),
+    .full                    (u_original.u_result_fifo.full),
+    .write_address           (u_original.u_result_fifo.write_address),
+    .read_sync_first         (u_original.u_result_fifo.u_read_pointer_sync.stage1),
+    .read_sync               (u_original.u_result_fifo.u_read_pointer_sync.stage2),
+    .read_count_smp          (u_original.u_result_fifo.read_count_smp),
+    .write_sync_first        (u_original.u_result_fifo.u_write_pointer_sync.stage1),
+    .write_sync              (u_original.u_result_fifo.u_write_pointer_sync.stage2),
+    .read_count              (u_original.u_result_fifo.read_count),
+    .read_gray               (u_original.u_result_fifo.read_gray),
+    .read                    (u_original.fifo_read)
+  );
+
+  // --------------------------------------------------------------------------
+  // State of the two copies
+  // --------------------------------------------------------------------------
+  // Outside the first cycle of a clk_link reset the copies differ only in the
+  // enable of the write-side gate and in registers that the gate holds. With
+  // ALMOST_FULL these checks are assumed, as proved by the run without it.
+  logic       write_side_equal;
+  logic       clear_started;
+  logic [9:0] original_count;
+  logic [9:0] mutant_count;
+
+  assign original_count = u_original.u_result_fifo.write_count;
+  assign mutant_count   = u_mutant.u_result_fifo.write_count;
+
+  assign write_side_equal = original_count == mutant_count
+                         && u_original.u_result_fifo.write_gray == u_mutant.u_result_fifo.write_gray
+                         && u_original.u_result_fifo.write_enable == u_mutant.u_result_fifo.write_enable;
+
+  assign clear_started = !rst_link_n && !link_rst_n && !u_original.g_original.u_clocks.u_link_in_smp.stage2
+                      && u_original.g_original.u_clocks.enable[6]
+                      && !u_original.u_result_fifo.write_enable && !u_mutant.u_result_fifo.write_enable
+                      && mutant_count == '0 && u_mutant.u_result_fifo.write_gray == '0;
+
+`ifdef ALMOST_FULL
+  `define COPY_CHECK assume
+`else
+  `define COPY_CHECK assert
+`endif
+
+  always_comb begin
+    if (past_valid) begin
+      // Clocks and resets
+      `COPY_CHECK (u_original.g_original.u_clocks.u_smp_reset.stage1 == u_mutant.g_original.u_clocks.u_smp_reset.stage1);
+      `COPY_CHECK (u_original.g_original.u_clocks.u_smp_reset.stage2 == u_mutant.g_original.u_clocks.u_smp_reset.stage2);
+      `COPY_CHECK (u_original.g_original.u_clocks.u_link_reset.stage1 == u_mutant.g_original.u_clocks.u_link_reset.stage1);
+      `COPY_CHECK (u_original.g_original.u_clocks.u_link_reset.stage2 == u_mutant.g_original.u_clocks.u_link_reset.stage2);
+      `COPY_CHECK (u_original.g_original.u_clocks.u_link_in_smp.stage1 == u_mutant.g_original.u_clocks.u_link_in_smp.stage1);
+      `COPY_CHECK (u_original.g_original.u_clocks.u_link_in_smp.stage2 == u_mutant.g_original.u_clocks.u_link_in_smp.stage2);
+      `COPY_CHECK (u_original.g_original.u_clocks.u_smp_in_link.stage1 == u_mutant.g_original.u_clocks.u_smp_in_link.stage1);
+      `COPY_CHECK (u_original.g_original.u_clocks.u_smp_in_link.stage2 == u_mutant.g_original.u_clocks.u_smp_in_link.stage2);
+      `COPY_CHECK (u_original.g_original.u_clocks.enable[5:0] == u_mutant.g_original.u_clocks.enable[5:0]);
+      `COPY_CHECK (u_mutant.g_original.u_clocks.enable[6]);
+      `COPY_CHECK (u_mutant.g_original.u_clocks.u_gate_fifo.u_cell.enable_latch);
+
+      // Gate request of the original
+      if (smp_rst_n) begin
+        `COPY_CHECK (!request_before || u_original.g_original.u_clocks.enable[6]);
+        `COPY_CHECK (!u_original.u_result_fifo.write_enable || u_original.g_original.u_clocks.enable[6]);
+      end
+      if (!u_original.u_result_fifo.write_enable) begin
+        `COPY_CHECK (u_original.u_result_fifo.write_gray == (original_count ^ (original_count >> 1)));
+      end
+      if (!u_mutant.u_result_fifo.write_enable) begin
+        `COPY_CHECK (u_mutant.u_result_fifo.write_gray == (mutant_count ^ (mutant_count >> 1)));
+      end
+
+      // Write side
+      `COPY_CHECK (write_side_equal || clear_started);
+      if (u_original.u_result_fifo.write_enable) begin
+        `COPY_CHECK (u_original.u_result_fifo.write_address == u_mutant.u_result_fifo.write_address);
+        `COPY_CHECK (u_original.u_result_fifo.write_word == u_mutant.u_result_fifo.write_word);
+      end
+
+      // Read pointer into clk_smp
+      `COPY_CHECK (u_original.u_result_fifo.u_read_pointer_sync.stage1 == u_mutant.u_result_fifo.u_read_pointer_sync.stage1);
+      `COPY_CHECK (u_original.u_result_fifo.u_read_pointer_sync.stage2 == u_mutant.u_result_fifo.u_read_pointer_sync.stage2);
+      `COPY_CHECK (u_original.u_result_fifo.read_count_smp == u_mutant.u_result_fifo.read_count_smp);
+      `COPY_CHECK (u_original.u_result_fifo.clear_after == u_mutant.u_result_fifo.clear_after);
+
+      // Read side and readout
+      `COPY_CHECK (u_original.u_result_fifo.u_write_pointer_sync.stage1 == u_mutant.u_result_fifo.u_write_pointer_sync.stage1);
+      `COPY_CHECK (u_original.u_result_fifo.u_write_pointer_sync.stage2 == u_mutant.u_result_fifo.u_write_pointer_sync.stage2);
+      `COPY_CHECK (u_original.u_result_fifo.read_count == u_mutant.u_result_fifo.read_count);
+      `COPY_CHECK (u_original.u_result_fifo.read_gray == u_mutant.u_result_fifo.read_gray);
+      `COPY_CHECK (u_original.u_result_fifo.read_pending == u_mutant.u_result_fifo.read_pending);
+      `COPY_CHECK (u_original.u_result_fifo.read_valid == u_mutant.u_result_fifo.read_valid);
+      `COPY_CHECK (u_original.u_result_fifo.read_data == u_mutant.u_result_fifo.read_data);
+      `COPY_CHECK (u_original.u_result_fifo.u_fifo_lo.read_word == u_mutant.u_result_fifo.u_fifo_lo.read_word);
+      `COPY_CHECK (u_original.u_result_fifo.u_fifo_hi.read_word == u_mutant.u_result_fifo.u_fifo_hi.read_word);
+      `COPY_CHECK (u_original.u_readout.out_valid == u_mutant.u_readout.out_valid);
+      `COPY_CHECK (u_original.u_readout.skid_valid == u_mutant.u_readout.skid_valid);
+      `COPY_CHECK (u_original.u_readout.out_data == u_mutant.u_readout.out_data);
+      `COPY_CHECK (u_original.u_readout.skid_data == u_mutant.u_readout.skid_data);
+      `COPY_CHECK (u_original.u_readout.fifo_read == u_mutant.u_readout.fifo_read);
+      `COPY_CHECK (u_original.u_readout.read_wait == u_mutant.u_readout.read_wait);
+`ifdef ALMOST_FULL
+      assert (u_original.u_result_fifo.full == u_mutant.u_result_fifo.full);
+`endif
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Outputs and FIFO contents
   // --------------------------------------------------------------------------
   always_comb begin
     if (past_valid) begin
-      assert (gated == gated_mutant);
-      assert (clk_smp_free == clk_smp_free_mutant);
-      assert (frame_open == frame_open_mutant);
-      assert (smp_rst_n == smp_rst_n_mutant);
-      assert (link_rst_n == link_rst_n_mutant);
-      assert (smp_reset_link == smp_reset_link_mutant);
+      `COPY_CHECK (gated == gated_mutant);
+      `COPY_CHECK (clk_smp_free == clk_smp_free_mutant);
+      `COPY_CHECK (frame_open == frame_open_mutant);
+      `COPY_CHECK (smp_rst_n == smp_rst_n_mutant);
+      `COPY_CHECK (link_rst_n == link_rst_n_mutant);
+      `COPY_CHECK (smp_reset_link == smp_reset_link_mutant);
+`ifdef ALMOST_FULL
       assert (almost_full == almost_full_mutant);
-      assert (ro_valid == ro_valid_mutant);
-      assert (ro_data == ro_data_mutant);
-      assert (u_original.u_result_fifo.u_fifo_lo.word == u_mutant.u_result_fifo.u_fifo_lo.word);
-      assert (u_original.u_result_fifo.u_fifo_hi.word == u_mutant.u_result_fifo.u_fifo_hi.word);
+`endif
+      `COPY_CHECK (ro_valid == ro_valid_mutant);
+      `COPY_CHECK (ro_data == ro_data_mutant);
+      `COPY_CHECK (u_original.u_result_fifo.u_fifo_lo.word == u_mutant.u_result_fifo.u_fifo_lo.word);
+      `COPY_CHECK (u_original.u_result_fifo.u_fifo_hi.word == u_mutant.u_result_fifo.u_fifo_hi.word);
     end
   end
 

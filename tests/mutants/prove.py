@@ -5,11 +5,14 @@
 # ==============================================================================
 
 import argparse
+import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 
 REPO_DIR = pathlib.Path(__file__).resolve().parent.parent.parent
 RTL_DIR  = REPO_DIR / "rtl"
@@ -61,20 +64,24 @@ SYNC_MUTANT = """      stage2 <= RESET_VALUE;
     stage1 <= d;
   end"""
 
-# Each mutant: the RTL files the proof reads, the edits that make the mutated
-# copies (file, module, text before and after), the harness and the proof.
+# Each mutant: the text at the line that the command names, the RTL files the
+# proof reads, the edits that make the mutated copies (file, module, text
+# before and after), the harness and the proof. A proof in parts runs one SBY
+# task for each define in "parts" and passes only when every part passes.
 MUTANTS = {
     # Every register of the mutant 8 miter has a reset that its first step
     # asserts, so zero initial values are set to spare the solver 800 free bits
     8: {
         "change":  "rtl/epd_decoder.sv:71: u_clocks.request_fifo stuck at 1",
+        "site":    ".request_fifo      (request_fifo | request_trailer),",
         "rtl":     ["epd_pkg.sv", "epd_sync.sv", "epd_reset_sync.sv", "epd_clock_gate.sv", "epd_clock_mux.sv",
                     "epd_clocks.sv", "epd_result_fifo.sv", "epd_readout.sv"],
         "edits":   [],
-        "harness": ["fifo_cells.sv", "fifo_side.sv", "m8_fifo_miter.sv"],
+        "harness": ["fifo_cells.sv", "fifo_side.sv", "fifo_order.sv", "m8_fifo_miter.sv"],
         "top":     "m8_fifo_miter",
-        "options": ["mode prove", "multiclock on"],
-        "engine":  "abc pdr",
+        "options": ["mode prove", "multiclock on", "depth 2"],
+        "engine":  "smtbmc z3",
+        "parts":   [("ports", None), ("almost_full", "ALMOST_FULL")],
         "before":  ["read_verilog -formal -overwrite global_sample.v"],
         "after":   ["setundef -zero -init"],
         "extra":   ["global_sample.v"],
@@ -83,6 +90,7 @@ MUTANTS = {
     91: {
         "change":  "rtl/epd_assign.sv:127: u_assign.queue_empty stuck at 0 in '~queue_empty', "
                    "in the logic of u_assign.bin_start",
+        "site":    "assign bin_start  = busy & ~queue_empty & (|head_mask) & ~bin_active;",
         "rtl":     ["epd_pkg.sv", "epd_assign.sv"],
         "edits":   [("epd_assign.sv", "epd_assign",
                      [("assign bin_start  = busy & ~queue_empty & (|head_mask) & ~bin_active;",
@@ -97,15 +105,16 @@ MUTANTS = {
     },
     102: {
         "change":  "rtl/epd_sync.sv:19: u_clocks.u_link_in_smp.stage1 is never reset",
+        "site":    "always_ff @(posedge clk or negedge rst_n) begin",
         "rtl":     ["epd_pkg.sv", "epd_sync.sv", "epd_reset_sync.sv", "epd_clock_gate.sv", "epd_clock_mux.sv",
                     "epd_clocks.sv", "epd_result_fifo.sv", "epd_readout.sv"],
         "edits":   [("epd_sync.sv", "epd_sync", [(SYNC_BLOCK, SYNC_MUTANT)]),
                     ("epd_clocks.sv", "epd_clocks",
                      [("epd_sync u_link_in_smp (", "epd_sync_mutant u_link_in_smp (")])],
-        "harness": ["fifo_cells.sv", "fifo_side.sv", "m102_fifo_miter.sv"],
+        "harness": ["fifo_cells.sv", "fifo_side.sv", "fifo_order.sv", "m102_fifo_miter.sv"],
         "top":     "m102_fifo_miter",
-        "options": ["mode prove", "multiclock on"],
-        "engine":  "abc pdr",
+        "options": ["mode prove", "multiclock on", "depth 2"],
+        "engine":  "smtbmc z3",
         "before":  ["read_verilog -formal -overwrite global_sample.v"],
         "after":   [],
         "extra":   ["global_sample.v"],
@@ -114,6 +123,7 @@ MUTANTS = {
     106: {
         "change":  "rtl/epd_pointer_table.sv:67: u_pass.pointer_clear stuck at 0 as the condition of "
                    "'found[entry] <= 1'b0;', in the logic of u_pointer_table.pointer",
+        "site":    "found[entry]   <= 1'b0;",
         "rtl":     ["epd_pkg.sv", "epd_pointer_table.sv"],
         "edits":   [("epd_pointer_table.sv", "epd_pointer_table", [(POINTER_BLOCK, POINTER_MUTANT)])],
         "harness": ["m106_pointer_miter.sv"],
@@ -136,6 +146,14 @@ def fail(number, message):
 # Mutated copies and proof script
 # ------------------------------------------------------------------------------
 
+def check_site(number, mutant):
+    file_name, line_number = mutant["change"].split(":")[:2]
+    lines = (REPO_DIR / file_name).read_text().splitlines()
+    line = lines[int(line_number) - 1].strip() if int(line_number) <= len(lines) else ""
+    if line != mutant["site"]:
+        fail(number, f"{file_name}:{line_number} reads '{line}', not the mutated '{mutant['site']}'")
+
+
 def mutated_copies(number, mutant, out):
     copies = []
     for file_name, module, edits in mutant["edits"]:
@@ -153,9 +171,12 @@ def mutated_copies(number, mutant, out):
     return copies
 
 
-def proof_script(mutant, sources, extra, bad):
-    define = f" -D{mutant['bad']}" if bad else ""
+def proof_script(mutant, sources, extra, bad, part_define, timeout):
+    defines = [mutant["bad"]] if bad else []
+    defines += [part_define] if part_define else []
+    define = "".join(f" -D{name}" for name in defines)
     options = [line for line in mutant["options"] if not line.startswith(("mode", "depth"))]
+    options += [f"timeout {timeout}"]
     options += ["mode bmc", "depth 40"] if bad else [line for line in mutant["options"]
                                                      if line.startswith(("mode", "depth"))]
     lines = ["[options]"] + options
@@ -181,31 +202,56 @@ def main():
         shutil.rmtree(out)
     out.mkdir(parents=True)
 
+    check_site(number, mutant)
     sources = [RTL_DIR / name for name in mutant["rtl"]] + mutated_copies(number, mutant, out)
     sources += [HERE / name for name in mutant["harness"]]
     extra = [HERE / name for name in mutant.get("extra", [])]
     missing = [str(path) for path in sources + extra if not path.is_file()]
     if missing:
         fail(number, f"missing {' '.join(missing)}")
-    script = out / "proof.sby"
-    script.write_text(proof_script(mutant, sources, extra, arguments.bad))
 
+    # A bad run needs only one part to fail
+    parts = mutant.get("parts", [("", None)])
+    if arguments.bad:
+        parts = parts[:1]
+    results = [run_part(number, mutant, arguments, out, sources, extra, label, part_define)
+               for label, part_define in parts]
+    what = f"{mutant['bad']} set" if arguments.bad else mutant["engine"]
+    failed = [result for result in results if not result.startswith("PASS")]
+    if failed:
+        fail(number, f"{'; '.join(failed)} ({what})")
+    print(f"prove: PASS mutant {number} equivalent ({what}, {'; '.join(results)}): {mutant['change']}")
+
+
+def run_part(number, mutant, arguments, out, sources, extra, label, part_define):
+    folder = out / label if label else out
+    folder.mkdir(exist_ok=True)
+    name = f"{label} " if label else ""
+    script = folder / "proof.sby"
+    script.write_text(proof_script(mutant, sources, extra, arguments.bad, part_define, arguments.timeout))
+
+    # SBY stops its engines at its own time-out. The process group is killed
+    # as well, 60 s later, in case SBY itself hangs.
+    start = time.monotonic()
     try:
-        result = subprocess.run(["sby", "-f", str(script)], cwd=out, capture_output=True, text=True,
-                                timeout=arguments.timeout)
+        process = subprocess.Popen(["sby", "-f", str(script)], cwd=folder, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
     except FileNotFoundError:
         fail(number, "sby not found")
+    try:
+        output, _ = process.communicate(timeout=arguments.timeout + 60)
     except subprocess.TimeoutExpired:
-        fail(number, f"no verdict within {arguments.timeout} s")
-    (out / "proof.log").write_text(result.stdout + result.stderr)
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+    (folder / "proof.log").write_text(output)
+    seconds = time.monotonic() - start
 
-    verdict = re.search(r"DONE \((\w+)", result.stdout)
+    verdict = re.search(r"DONE \((\w+)", output)
     if verdict is None:
-        fail(number, f"no verdict, see {out / 'proof.log'}")
-    what = f"{mutant['bad']} set" if arguments.bad else mutant["engine"]
+        return f"{name}no verdict in {seconds:.0f} s, see {folder / 'proof.log'}"
     if verdict.group(1) != "PASS":
-        fail(number, f"{verdict.group(1)} ({what}), see {out / 'proof.log'}")
-    print(f"prove: PASS mutant {number} equivalent ({what}): {mutant['change']}")
+        return f"{name}{verdict.group(1)} in {seconds:.0f} s, see {folder / 'proof.log'}"
+    return f"PASS {name}in {seconds:.0f} s"
 
 
 if __name__ == "__main__":

@@ -13,17 +13,17 @@ epd_decoder Integration Notes
 
 The decoder is delivered as one hard block, ``epd_decoder``, of
 2332.80 x 1557.36 um on IHP SG13G2. It contains nine kit SRAM macros and
-42,851 standard cells besides filler cells (158,956 instances in all).
-Hold buffers and delay cells (472 cells, 7,675 um2) take 0.97% of the
+42,882 standard cells besides filler cells (159,122 instances in all).
+Hold buffers and delay cells (585 cells, 9,513 um2) take 1.21% of the
 standard-cell area (``make hold-share``). Signals route on Metal1 to Metal5.
 The block's power grid uses Metal1 rails, Metal5 straps and TopMetal1 pins,
 with no Metal4 straps (section 4.1). TopMetal2 above the block belongs
 to the chip.
 
-Every figure in these notes comes from the R16 database (the routed database
-of run R16, SHA-256 7624ba9ed1d971ab) unless a figure names another run. The
-whole sign-off run on R16 gave SIGNOFF PASS, and what it and these notes
-leave unchecked stands in section 10.
+Every figure in these notes comes from the R17 database (the routed database
+of run R17, SHA-256 127ea035fb3069c3) unless a figure names another run. R17
+is a clean ``make signoff``, and what it and these notes leave unchecked
+stands in section 10.
 
 2 Views
 =======
@@ -78,8 +78,8 @@ listed in the following table.
      - Every supply pin of every instance on VDD or VSS, instance count of
        every master against the database
 
-The read-back of the R16 database (``make views RUN_NAME=R16``) gave the
-following lines (abridged).
+The read-back of the R17 database, which ``make signoff`` ran after the
+build, gave the following lines (abridged).
 
 .. code-block:: none
 
@@ -90,16 +90,16 @@ following lines (abridged).
    views: PASS SRAM test pins of 9 macros: 1359 BIST inputs tied low by
      sg13g2_tielo, 15 delay controls tied high by sg13g2_tiehi
    views: PASS GDS: top cell epd_decoder within 2332.8 x 1557.36 um,
-     9 SRAM instances of 3 kit layouts as placed, 407 cells
-   views: PASS netlist epd_decoder.v: links with 42860 instances of 56 masters
+     9 SRAM instances of 3 kit layouts as placed, 406 cells
+   views: PASS netlist epd_decoder.v: links with 42891 instances of 55 masters
      as in the database, 155 ports
-   views: PASS netlist epd_decoder_pg.v: 158956 instances of 60 masters as in
-     the database, ports VDD and VSS, 317921 supply pins on VDD or VSS and
+   views: PASS netlist epd_decoder_pg.v: 159122 instances of 59 masters as in
+     the database, ports VDD and VSS, 318253 supply pins on VDD or VSS and
      none open
-   views: SPEF of 43007 nets written for slow, typ and fast, *C_UNIT 1.12,
+   views: SPEF of 43038 nets written for slow, typ and fast, *C_UNIT 1.12,
      1.00 and 0.88 PF
    views: PASS epd_decoder_func_slow: 272 port slacks within 0.010 ns of flat
-     timing (worst 0.0006 ns), rst_link_n, rst_smp_n under set_max_delay not
+     timing (worst 0.0007 ns), rst_link_n, rst_smp_n under set_max_delay not
      compared
    views: PASS epd_decoder_shift_fast: 276 port slacks within 0.010 ns of flat
      timing (worst 0.0005 ns)
@@ -145,7 +145,7 @@ voltage (1.08, 1.20 and 1.32 V), and the cell area is that of the outline.
 
 The reset ports are held to a bound (set_max_delay 8.333 ns without clock
 latency, no hold) rather than a clocked budget. The model turns the bound into
-a setup check against the clock pin, which reads 0.8 ns (fast) to 2.0 ns
+a setup check against the clock pin, which reads 0.8 ns (fast) to 2.1 ns
 (slow) better than flat timing, so the reset arcs of the func models must not
 be used to time the reset net. The chip must meet the reset rules of section 7
 instead.
@@ -224,19 +224,19 @@ nothing on TopMetal2 (``make check-tm2``).
 
 The limit of the specification, 3% of 1.2 V per rail, holds for the sum of
 the chip's drop up to the crossings and the block's drop behind them. The
-block's drop, measured by the sign-off IR check of run R16 with ideal supplies
-at the crossings and the 61.3 mW of the sign-off power analysis, and what it
+block's drop, measured by the sign-off IR check of run R17 with ideal supplies
+at the crossings and the 59.7 mW of the sign-off power analysis, and what it
 leaves to the chip are given in the following table.
 
 =====  ===========================  ==================  =====================
-Rail   Block drop (R16 sign-off)    Worst point         Left to the chip
+Rail   Block drop (R17 sign-off)    Worst point         Left to the chip
 =====  ===========================  ==================  =====================
-VDD    0.54% (6.53 mV)              (674.2, 865.1) um   2.46% (29.5 mV)
-VSS    0.72% (8.59 mV)              (670.1, 861.8) um   2.28% (27.4 mV)
+VDD    0.51% (6.18 mV)              (695.8, 865.1) um   2.49% (29.8 mV)
+VSS    0.72% (8.65 mV)              (718.3, 861.5) um   2.28% (27.3 mV)
 =====  ===========================  ==================  =====================
 
 The chip's TopMetal2 grid must therefore keep its own static drop at every
-crossing within 29.5 mV on VDD and 27.4 mV on VSS.
+crossing within 29.8 mV on VDD and 27.3 mV on VSS.
 
 4.3 Power figures
 -----------------
@@ -254,12 +254,12 @@ table.
 =========================  ==========  ==========  ==================
 Figure (typical corner)    Idle        Full load   Run
 =========================  ==========  ==========  ==================
-standard cells             5.431 mW    53.162 mW   R16 power-ratio
-of which clock tree        3.411 mW    28.822 mW   R16 power-ratio
-SRAM macros                0.003 mW    8.906 mW    R16 power-ratio
+standard cells             5.093 mW    51.552 mW   R17 power-ratio
+of which clock tree        3.009 mW    27.195 mW   R17 power-ratio
+SRAM macros                0.003 mW    8.906 mW    R17 power-ratio
 =========================  ==========  ==========  ==================
 
-Idle standard-cell power is 10.2% of full load, within the specification's
+Idle standard-cell power is 9.9% of full load, within the specification's
 15%. The idle macro power is the leakage of the nine macros. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
@@ -281,24 +281,24 @@ clk_scan   40.0 ns   0.30, 0.05   shift   test_mode = 1, scan_en = 1, clk_scan
 =========  ========  ===========  ======  =========================================
 
 The insertion delay (latest arrival at any clock pin, macros included) and
-the mean register arrival of each tree, from ``make skew-table`` on the R16
+the mean register arrival of each tree, from ``make skew-table`` on the R17
 database, are given in the following table in ns. In shift mode both trees
 run on clk_scan.
 
 ========  ======  ===========================  =====  =====  =====
 Tree      Mode    Figure                       Slow   Typ    Fast
 ========  ======  ===========================  =====  =====  =====
-clk_smp   func    insertion delay              2.682  1.750  1.226
-clk_smp   func    mean register arrival        2.353  1.503  1.026
-clk_link  func    insertion delay              2.223  1.416  0.974
-clk_link  func    mean register arrival        2.066  1.319  0.905
-clk_smp   shift   insertion delay (clk_scan)   2.826  1.835  1.284
-clk_link  shift   insertion delay (clk_scan)   2.362  1.499  1.031
+clk_smp   func    insertion delay              2.653  1.724  1.204
+clk_smp   func    mean register arrival        2.355  1.498  1.017
+clk_link  func    insertion delay              2.144  1.375  0.949
+clk_link  func    mean register arrival        1.926  1.232  0.850
+clk_smp   shift   insertion delay (clk_scan)   2.794  1.808  1.261
+clk_link  shift   insertion delay (clk_scan)   2.279  1.455  1.004
 ========  ======  ===========================  =====  =====  =====
 
 The insertion delays of clk_smp and clk_link at the slow corner are within the
 specification's 2.7 ns. In shift mode clk_scan reaches the latest pin of the
-clk_smp tree at 2.826 ns. The limit names clk_smp and clk_link, which do not
+clk_smp tree at 2.794 ns. The limit names clk_smp and clk_link, which do not
 run in shift mode, so it is judged in func. The scheduled offsets of the SRAM
 and loop-register clock pins, with their reasons, and the skew of each tree
 stand in the Skew Table document, which ``make skew-table`` generates.
@@ -378,9 +378,9 @@ The arrivals are given in the following table in ns.
 ==========  ======  ======  ======  =====================================
 Clock       Slow    Typ     Fast    Reference register (slow)
 ==========  ======  ======  ======  =====================================
-clk_smp     2.321   1.485   1.010   g_lane[0].u_lane.distance[25]_reg
-clk_link    2.031   1.298   0.891   u_readout.fifo_read_reg
-clk_scan    2.468   1.576   0.991   u_pass.staged_amp[10]_reg
+clk_smp     2.279   1.451   0.985   u_assign.base_high[24]_reg
+clk_link    1.923   1.228   0.849   u_result_fifo.read_data[28]_reg
+clk_scan    2.493   1.584   1.043   u_ingest.ram_word[39]_reg
 ==========  ======  ======  ======  =====================================
 
 The boundary SDC holds clocks, uncertainties, the mode's constants, port
@@ -395,28 +395,32 @@ epd_decoder.v and the SPEF must apply both under the block instance.
 
 The worst slack of each port group at the block boundary, without on-chip
 variation and without drivers or loads, as the views' flat timing gives it
-on the R16 database, is given in the following table in ns. It is what the
+on the R17 database, is given in the following table in ns. It is what the
 neighbour can take beyond its budget.
 
 ========================  ============  ===========  ============  ===========
 Ports                     Func setup,   Func hold,   Shift setup,  Shift hold,
                           slow          fast         slow          fast
 ========================  ============  ===========  ============  ===========
-pk_data                   2.690         0.202        28.098        0.126
-pk_valid                  3.015         0.448        28.422        0.372
-pk_ready                  3.874         0.066        29.301        0.142
-ro_data                   4.037         0.143        29.336        0.099
-ro_valid                  4.060         0.173        29.359        0.129
-ro_ready                  2.203         0.231        26.904        0.275
-scan_in                   4.359         0.238        28.050        0.200
-scan_out                  4.586         0.211        28.295        0.212
-rst_smp_n, rst_link_n     4.513, 5.691               23.212        0.165
+pk_data                   2.784         0.246        28.120        0.249
+pk_valid                  2.657         0.502        27.993        0.504
+pk_ready                  3.867         0.170        29.364        0.167
+ro_data                   4.044         0.138        29.481        -0.001
+ro_valid                  3.967         0.218        29.404        0.079
+ro_ready                  2.197         0.192        26.760        0.331
+scan_in                   4.727         0.138        28.346        0.140
+scan_out                  3.985         0.217        27.765        0.162
+rst_smp_n, rst_link_n     5.379, 5.504               23.444        0.230
 ========================  ============  ===========  ============  ===========
 
-Every port meets its budget without load in both modes, and the sign-off run
-of R16 met every port check with the drivers and loads of the block's SDC.
-The smallest margin is the hold of pk_ready at the fast corner in func
-(0.066 ns).
+Every port meets its budget without load in func, and the smallest margin
+there is the hold of ro_data and scan_in at the fast corner (0.138 ns). In
+shift, ro_data misses its hold budget without load by up to 0.001 ns at the
+fast corner (3 bits) and 0.050 ns at the slow corner (ro_data[55], 10 bits),
+because clk_scan reaches the readout registers on the clk_link tree about
+0.44 ns before the reference register, which is on the clk_smp tree. With the
+50 fF load of the block's SDC the sign-off run of R17 met every port check,
+and the worst output hold in shift was 0.062 ns (ro_data[58], fast corner).
 
 7 Resets
 ========
@@ -449,7 +453,7 @@ SRAM enables off. It is a constant in both modes and is timed in neither, so
 the chip's test controller must change scan_en only while clk_scan is stopped
 low, and keep it stable for a whole clk_scan period (40 ns) before the next
 rising edge. The chains are stitched by placement and are given in the
-following table, with lengths from ``make scan-sim`` on the R16 database.
+following table, with lengths from ``make scan-sim`` on the R17 database.
 
 ======  =============================  ==============  ======
 Chain   Ports                          Flops (func)    Length
@@ -465,7 +469,7 @@ clk_scan at 25 MHz. The SRAMs are not scanned.
 ================
 
 The kit's SRAM macros have a BIST port and delay controls that the block
-does not bring out. The ties, as found in the R16 database, are given in the
+does not bring out. The ties, as found in the R17 database, are given in the
 following table.
 
 =================================================  ==========  ==============
@@ -478,7 +482,7 @@ A_DLY, B_DLY                                       1           sg13g2_tiehi
 =================================================  ==========  ==============
 
 ``make views`` checks these ties on the database and found 1,359 BIST inputs
-tied low and 15 delay controls tied high on the nine macros of R16. With
+tied low and 15 delay controls tied high on the nine macros of R17. With
 BIST_EN at 0 every macro takes its functional inputs. The chip cannot run
 the kit's SRAM BIST on these macros, so they are tested only through the
 peak stream. The control store is not cleared by reset and must be loaded
@@ -489,15 +493,16 @@ before the first START.
 
 The following was not run or not checked for these notes.
 
-- The whole sign-off run on R16 gave SIGNOFF PASS with 29 checks passed, and
-  the project's own checks (scan shift simulation, four-state simulation
-  after reset, skew table, hold share, power ratio, no TopMetal2, starting
-  utilization) passed on the same database, which ``make finish`` built. The
-  block is signed off only by ``make signoff`` from a clean checkout, which
-  was not run for these notes.
-- The RTL after R16 moves the FIFO write side's copy of the read pointer to
-  the free-running clock (design review S9). R16's layout and these figures
-  predate that change, and its layout has not been built yet.
+- R17 is a clean ``make signoff`` at commit f2480c3, which holds the RTL
+  change of design review S9. Every stage was built from an empty build
+  folder, and 29 checks of the sign-off run passed. The only failing check
+  was record, because the recorded figures still held the power and the
+  excepted endpoint count of R16. Both were renewed from R17 afterwards, so
+  the figures of these notes are those of a clean build. The project's own
+  checks (scan shift simulation, four-state simulation after reset, skew
+  table, hold share, power ratio, no TopMetal2, starting utilization) and
+  the views passed in the same run. The block is signed off only when one
+  clean ``make signoff`` gives SIGNOFF PASS, which R17 did not.
 - The timing models were compared with flat timing at the ports only, in a
   wrapper and without on-chip variation. No chip-level run with the models
   was made, and the reset arcs were not compared (section 2.3).

@@ -20,10 +20,10 @@ The block's power grid uses Metal1 rails, Metal5 straps and TopMetal1 pins,
 with no Metal4 straps (section 4.1). TopMetal2 above the block belongs
 to the chip.
 
-Every figure in these notes comes from the R17 database (the routed database
-of run R17, SHA-256 127ea035fb3069c3) unless a figure names another run. R17
-is a clean ``make signoff``, and what it and these notes leave unchecked
-stands in section 10.
+Every figure in these notes comes from the R18 database (the routed database
+of run R18, SHA-256 127ea035fb3069c3) unless a figure names another run. R18
+is a clean ``make signoff`` that gave SIGNOFF PASS, and what it and these
+notes leave unchecked stands in section 10.
 
 2 Views
 =======
@@ -78,7 +78,7 @@ listed in the following table.
      - Every supply pin of every instance on VDD or VSS, instance count of
        every master against the database
 
-The read-back of the R17 database, which ``make signoff`` ran after the
+The read-back of the R18 database, which ``make signoff`` ran after the
 build, gave the following lines (abridged).
 
 .. code-block:: none
@@ -224,12 +224,12 @@ nothing on TopMetal2 (``make check-tm2``).
 
 The limit of the specification, 3% of 1.2 V per rail, holds for the sum of
 the chip's drop up to the crossings and the block's drop behind them. The
-block's drop, measured by the sign-off IR check of run R17 with ideal supplies
+block's drop, measured by the sign-off IR check of run R18 with ideal supplies
 at the crossings and the 59.7 mW of the sign-off power analysis, and what it
 leaves to the chip are given in the following table.
 
 =====  ===========================  ==================  =====================
-Rail   Block drop (R17 sign-off)    Worst point         Left to the chip
+Rail   Block drop (R18 sign-off)    Worst point         Left to the chip
 =====  ===========================  ==================  =====================
 VDD    0.51% (6.18 mV)              (695.8, 865.1) um   2.49% (29.8 mV)
 VSS    0.72% (8.65 mV)              (718.3, 861.5) um   2.28% (27.3 mV)
@@ -254,9 +254,9 @@ table.
 =========================  ==========  ==========  ==================
 Figure (typical corner)    Idle        Full load   Run
 =========================  ==========  ==========  ==================
-standard cells             5.093 mW    51.552 mW   R17 power-ratio
-of which clock tree        3.009 mW    27.195 mW   R17 power-ratio
-SRAM macros                0.003 mW    8.906 mW    R17 power-ratio
+standard cells             5.093 mW    51.552 mW   R18 power-ratio
+of which clock tree        3.009 mW    27.195 mW   R18 power-ratio
+SRAM macros                0.003 mW    8.906 mW    R18 power-ratio
 =========================  ==========  ==========  ==================
 
 Idle standard-cell power is 9.9% of full load, within the specification's
@@ -281,7 +281,7 @@ clk_scan   40.0 ns   0.30, 0.05   shift   test_mode = 1, scan_en = 1, clk_scan
 =========  ========  ===========  ======  =========================================
 
 The insertion delay (latest arrival at any clock pin, macros included) and
-the mean register arrival of each tree, from ``make skew-table`` on the R17
+the mean register arrival of each tree, from ``make skew-table`` on the R18
 database, are given in the following table in ns. In shift mode both trees
 run on clk_scan.
 
@@ -395,7 +395,7 @@ epd_decoder.v and the SPEF must apply both under the block instance.
 
 The worst slack of each port group at the block boundary, without on-chip
 variation and without drivers or loads, as the views' flat timing gives it
-on the R17 database, is given in the following table in ns. It is what the
+on the R18 database, is given in the following table in ns. It is what the
 neighbour can take beyond its budget.
 
 ========================  ============  ===========  ============  ===========
@@ -419,7 +419,7 @@ shift, ro_data misses its hold budget without load by up to 0.001 ns at the
 fast corner (3 bits) and 0.050 ns at the slow corner (ro_data[55], 10 bits),
 because clk_scan reaches the readout registers on the clk_link tree about
 0.44 ns before the reference register, which is on the clk_smp tree. With the
-50 fF load of the block's SDC the sign-off run of R17 met every port check,
+50 fF load of the block's SDC the sign-off run of R18 met every port check,
 and the worst output hold in shift was 0.062 ns (ro_data[58], fast corner).
 
 7 Resets
@@ -453,7 +453,7 @@ SRAM enables off. It is a constant in both modes and is timed in neither, so
 the chip's test controller must change scan_en only while clk_scan is stopped
 low, and keep it stable for a whole clk_scan period (40 ns) before the next
 rising edge. The chains are stitched by placement and are given in the
-following table, with lengths from ``make scan-sim`` on the R17 database.
+following table, with lengths from ``make scan-sim`` on the R18 database.
 
 ======  =============================  ==============  ======
 Chain   Ports                          Flops (func)    Length
@@ -469,7 +469,7 @@ clk_scan at 25 MHz. The SRAMs are not scanned.
 ================
 
 The kit's SRAM macros have a BIST port and delay controls that the block
-does not bring out. The ties, as found in the R17 database, are given in the
+does not bring out. The ties, as found in the R18 database, are given in the
 following table.
 
 =================================================  ==========  ==============
@@ -482,7 +482,7 @@ A_DLY, B_DLY                                       1           sg13g2_tiehi
 =================================================  ==========  ==============
 
 ``make views`` checks these ties on the database and found 1,359 BIST inputs
-tied low and 15 delay controls tied high on the nine macros of R17. With
+tied low and 15 delay controls tied high on the nine macros of R18. With
 BIST_EN at 0 every macro takes its functional inputs. The chip cannot run
 the kit's SRAM BIST on these macros, so they are tested only through the
 peak stream. The control store is not cleared by reset and must be loaded
@@ -493,16 +493,13 @@ before the first START.
 
 The following was not run or not checked for these notes.
 
-- R17 is a clean ``make signoff`` at commit f2480c3, which holds the RTL
-  change of design review S9. Every stage was built from an empty build
-  folder, and 29 checks of the sign-off run passed. The only failing check
-  was record, because the recorded figures still held the power and the
-  excepted endpoint count of R16. Both were renewed from R17 afterwards, so
-  the figures of these notes are those of a clean build. The project's own
-  checks (scan shift simulation, four-state simulation after reset, skew
-  table, hold share, power ratio, no TopMetal2, starting utilization) and
-  the views passed in the same run. The block is signed off only when one
-  clean ``make signoff`` gives SIGNOFF PASS, which R17 did not.
+- R18 is a clean ``make signoff`` at commit c0dbe21. Every stage was built
+  from an empty build folder, the whole sign-off run gave SIGNOFF PASS with
+  30 checks passed, and the project's own checks (scan shift simulation,
+  four-state simulation after reset, skew table, hold share, power ratio, no
+  TopMetal2, starting utilization) and the views passed in the same run. The
+  first clean build, R17 at commit f2480c3, gave the same database and
+  failed only the record check, whose figures were then renewed.
 - The timing models were compared with flat timing at the ports only, in a
   wrapper and without on-chip variation. No chip-level run with the models
   was made, and the reset arcs were not compared (section 2.3).

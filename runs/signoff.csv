@@ -4,17 +4,17 @@ epd_decoder,bench_eof_to_trailer_cycles,25025
 epd_decoder,bench_idle_end_ns,25423
 epd_decoder,bench_idle_start_ns,17423
 epd_decoder,bench_pass_cycles,10253
-epd_decoder,cell_area_um2,789376
+epd_decoder,cell_area_um2,787333
 epd_decoder,core_area_um2,3.57701e+06
 epd_decoder,die_area_um2,3.63301e+06
 epd_decoder,excepted_endpoints,76
 epd_decoder,exceptions,9
-epd_decoder,hold_slack_ns,0.031998
+epd_decoder,hold_slack_ns,0.031346
 epd_decoder,max_delays_ns,8.333
 epd_decoder,pass_cycles_at_64_pulses,8202.4
 epd_decoder,period_ns,8.333
 epd_decoder,power_mw,59.7408
-epd_decoder,setup_slack_ns,0.040823
+epd_decoder,setup_slack_ns,0.154357
 epd_decoder,synth_cells,42663
-epd_decoder,timed_endpoints,41040
-epd_decoder,wire_length_um,2.44631e+06
+epd_decoder,timed_endpoints,41037
+epd_decoder,wire_length_um,2.43305e+06

@@ -18,3 +18,4 @@ R14,a45b558,route+ECO+close (flow only),0.332,0.000,0.018,0,0,,closing rounds cl
 R15,d728446 and df8b653,route+ECO+close (window gate; two finishes),0.021,0.000,0.031,0,,789376,skew table PASS then 0.153 ns FIFO pin miss; clock-pin slew fail fixed (clkgroup); partial sign-off
 R16,ef50260,route+ECO+close + whole sign-off,0.041,0.000,0.032,0,0,789380,SIGNOFF PASS (29); skew 0.493 insertion 2.682 worst scheduled pin 0.088
 R17,f2480c3,clean make signoff (S9 fix),0.154,0.000,0.031,0,0,787333,SIGNOFF FAIL on record only (power and excepted endpoints moved with S9; renewed in c0dbe21); own checks and views pass; skew 0.368 insertion 2.653
+R18,c0dbe21,clean make signoff + release run,0.154,0.000,0.031,0,0,787333,SIGNOFF PASS (30) and release SIGNOFF PASS; own checks and views pass; same database as R17; skew 0.368 insertion 2.653 worst scheduled pin 0.086

@@ -1,0 +1,167 @@
+..
+   ===========================================================================
+   release_notes.rst
+   Release 1.0 of the decoder block
+   ===========================================================================
+
+============================
+epd_decoder Release Notes
+============================
+
+1 Release 1.0
+=============
+
+Release 1.0 of ``epd_decoder`` is the encoded-pulsing spectrum decoder as one
+hard block of 2332.80 x 1557.36 um on IHP SG13G2, with nine kit SRAM macros,
+clocked at 120 MHz (clk_smp) and 100 MHz (clk_link), and 25 MHz (clk_scan) in
+shift mode. Its layout is built from commit c0dbe21 by ``make signoff`` in
+a clean clone with an empty build folder (run R18). That run gave
+**SIGNOFF PASS** and the project's own checks passed on the same database. The
+release run ``signoff run signoff/epd_decoder.toml --release`` on that build
+gave **SIGNOFF PASS** under the release bars. Commits after c0dbe21 change only documents, run
+records and the mutant proofs, none of which is an input of the layout, so
+the release commit builds the same layout.
+
+2 Targets
+=========
+
+The specification's targets against the measured results of run R18 are given
+in the following table. Timing is at the slow corner (1.08 V, 125 C) with 5%
+on-chip variation, and hold also at the typical and fast corners.
+
+.. list-table:: Targets and results
+   :header-rows: 1
+   :widths: 34 14 36 16
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - Setup slack, func and shift
+     - >= 0
+     - +0.154 ns (func, slow corner)
+     - sign-off
+   * - Hold slack, every mode and corner
+     - >= 0
+     - +0.031 ns (func and shift, fast corner)
+     - sign-off
+   * - Skew outside the schedule
+     - <= 0.6 ns
+     - 0.368 ns clk_smp, 0.190 ns clk_link
+     - ``make skew-table``
+   * - Scheduled pins off target
+     - <= 0.15 ns
+     - worst 0.086 ns (u_bank2 write-data loop register)
+     - ``make skew-table``
+   * - Insertion delay clk_smp, clk_link
+     - <= 2.7 ns
+     - 2.653 ns clk_smp, 2.144 ns clk_link
+     - ``make skew-table``
+   * - Hold buffers
+     - < 8% of standard-cell area
+     - 1.21% (585 cells, 9,513 um2 of 787,333 um2)
+     - ``make hold-share``
+   * - Idle over full-load standard-cell power
+     - <= 15%
+     - 9.9% (5.09 mW idle, 51.55 mW full load, typical corner)
+     - ``make power-ratio``
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.72% on VSS, 0.51% on VDD at the chip's TopMetal2 crossings
+     - sign-off
+   * - Pass cycles of a full frame at 64 pulses
+     - <= 8,700
+     - 8,202
+     - testbench
+
+3 Deliverables
+==============
+
+The block is handed over as the views that ``make views`` builds from the
+final routed database and reads back, listed in the following table. Section 2
+of the integration notes describes how each view is built and checked.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File in build/views
+     - Content
+   * - epd_decoder.gds
+     - Layout with the kit's cell and SRAM layouts merged
+   * - epd_decoder.lef
+     - Abstract with pins, obstructions and TopMetal1 supply pins
+   * - epd_decoder_MODE_CORNER.lib
+     - Timing models for func and shift at the slow, typical and fast corners
+   * - epd_decoder_MODE_CORNER.sdc
+     - Constraints at the block boundary for each model
+   * - epd_decoder.v, epd_decoder_pg.v
+     - Netlists without and with supply pins
+   * - epd_decoder_slow.spef, _typ.spef, _fast.spef
+     - Extracted parasitics per corner
+
+The skew table (doc/skew_table.rst) and the integration notes
+(doc/integration.rst) come from the same run.
+
+4 Changes Since RTL Freeze
+==========================
+
+RTL freeze was declared at commit 1d3fc4a. The three later RTL changes are
+listed in the following table, each with its design review case.
+
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Case
+     - Change
+     - Reason
+   * - S7
+     - window_low on a root clock gate of its own
+     - skew table of the routed layout
+   * - S8
+     - FIFO write-side gate also requested while the FIFO is almost full
+     - FIFO-full wait outside decode never ended (backpressure run)
+   * - S9
+     - write side's copy of the read pointer on the free-running clock
+     - almost-full flag set for one cycle after the gate reopened
+       (backpressure run)
+
+5 Open Items
+============
+
+No check of the sign-off command and no own check is open, and
+signoff/pending is empty. The following items are known and stay open.
+
+- Design review case S10: a loaded microprogram that releases its frame
+  while assignment still writes records can lose those records at the closed
+  FIFO write-side gate. The interface specification does not allow that
+  release, and the specified microprogram never makes it. Holding the gate
+  request on the assignment's busy flag would remove the case in the RTL,
+  and that change is left open.
+- Mutants 8, 91, 102 and 106 survive the mutant draw and are proved
+  equivalent at the ports and in cycle count under assumptions taken from
+  the specification (doc/own_checks.rst, section 5). The proofs cover
+  functional mode with synchronizers modelled without metastability.
+- In shift mode clk_scan reaches the latest register of the clk_smp tree at
+  2.794 ns at the slow corner. The specification's insertion limit names
+  clk_smp and clk_link and is judged in func. Read as a limit on clk_scan, it
+  would be missed by 0.094 ns.
+- In shift mode the ro_data outputs miss their hold budget by up to
+  0.050 ns when timed without a load, and meet it with the 50 fF of the
+  block's constraints (integration notes, section 6.3).
+- The route stage's global-route parasitics read setup 0.26 ns better than
+  the extraction of the same routes, so the first ECO round still repairs
+  negative slack. Balancing the clock trees on
+  global-route parasitics stopped with EST-0104 in the resizer.
+- The kit's SRAM BIST pins are tied off, so the chip cannot run the macros'
+  BIST.
+
+6 Not Run or Not Checked
+========================
+
+Metal density was not checked, and the SRAM macros were checked at their
+edges only, as black boxes (DRC and LVS). No chip-level timing run was made
+with the block's models. Power comes from activity of runs without cell
+delays, so glitch power is left out. The kit pairs its fast SRAM views
+(-55 C) with the fast cell library (-40 C) as one corner.

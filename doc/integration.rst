@@ -309,10 +309,13 @@ stand in the Skew Table document, which ``make skew-table`` generates.
 6.1 Budgets and the neighbour
 -----------------------------
 
-Port budgets count from the mean register arrival of the block's clock. The
-chip's clock tree must therefore clock the neighbour's registers at the same
-time as the block's registers, that is, with the mean register arrival of
-section 5 after the block's clock pin. The budgets of constraints/func.sdc
+Port budgets count from the clock arrival at a reference register of the
+block, the register whose arrival lies nearest the mean register arrival of
+its clock. The chip's clock tree must therefore clock the neighbour's
+registers at the arrival of that register after the block's clock pin, which
+section 6.2 gives for each clock and corner. On R18 it lies within 0.08 ns of
+the mean register arrival of section 5 (clk_smp, slow corner: 2.279 ns
+against a mean of 2.355 ns). The budgets of constraints/func.sdc
 and constraints/shift.sdc and what they ask of the neighbour are given in the
 following table.
 

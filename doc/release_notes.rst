@@ -18,9 +18,9 @@ shift mode. Its layout is built from commit c0dbe21 by ``make signoff`` in
 a clean clone with an empty build folder (run R18). That run gave
 **SIGNOFF PASS** and the project's own checks passed on the same database. The
 release run ``signoff run signoff/epd_decoder.toml --release`` on that build
-gave **SIGNOFF PASS** under the release bars. Commits after c0dbe21 change only documents, run
-records and the mutant proofs, none of which is an input of the layout, so
-the release commit builds the same layout.
+gave **SIGNOFF PASS** under the release bars. Commits after c0dbe21 change
+only documents, run records and the mutant proofs, none of which is an input
+of the layout, so the release commit builds the same layout.
 
 2 Targets
 =========
@@ -79,7 +79,7 @@ on-chip variation, and hold also at the typical and fast corners.
 
 The block is handed over as the views that ``make views`` builds from the
 final routed database and reads back, listed in the following table. Section 2
-of the integration notes describes how each view is built and checked.
+of the Integration Notes describes how each view is built and checked.
 
 .. list-table:: Views
    :header-rows: 1
@@ -100,8 +100,7 @@ of the integration notes describes how each view is built and checked.
    * - epd_decoder_slow.spef, _typ.spef, _fast.spef
      - Extracted parasitics per corner
 
-The skew table (doc/skew_table.rst) and the integration notes
-(doc/integration.rst) come from the same run.
+The Skew Table and the Integration Notes documents come from the same run.
 
 4 Changes Since RTL Freeze
 ==========================
@@ -141,7 +140,7 @@ signoff/pending is empty. The following items are known and stay open.
   and that change is left open.
 - Mutants 8, 91, 102 and 106 survive the mutant draw and are proved
   equivalent at the ports and in cycle count under assumptions taken from
-  the specification (doc/own_checks.rst, section 5). The proofs cover
+  the specification (Own Checks document, section 5). The proofs cover
   functional mode with synchronizers modelled without metastability.
 - In shift mode clk_scan reaches the latest register of the clk_smp tree at
   2.794 ns at the slow corner. The specification's insertion limit names
@@ -149,11 +148,11 @@ signoff/pending is empty. The following items are known and stay open.
   would be missed by 0.094 ns.
 - In shift mode the ro_data outputs miss their hold budget by up to
   0.050 ns when timed without a load, and meet it with the 50 fF of the
-  block's constraints (integration notes, section 6.3).
+  block's constraints (Integration Notes, section 6.3).
 - The route stage's global-route parasitics read setup 0.26 ns better than
   the extraction of the same routes, so the first ECO round still repairs
-  negative slack. Balancing the clock trees on
-  global-route parasitics stopped with EST-0104 in the resizer.
+  negative slack. Balancing the clock trees on global-route parasitics
+  stopped with EST-0104 in the resizer.
 - The kit's SRAM BIST pins are tied off, so the chip cannot run the macros'
   BIST.
 
@@ -161,7 +160,9 @@ signoff/pending is empty. The following items are known and stay open.
 ========================
 
 Metal density was not checked, and the SRAM macros were checked at their
-edges only, as black boxes (DRC and LVS). No chip-level timing run was made
+edges only, as black boxes (DRC and LVS). The whole run of R18 ran 862 of
+the kit's DRC rules, while the release run left out the kit's extra rules,
+as the command does for a release of over 10,000 cells, and ran 590. No chip-level timing run was made
 with the block's models. Power comes from activity of runs without cell
 delays, so glitch power is left out. The kit pairs its fast SRAM views
 (-55 C) with the fast cell library (-40 C) as one corner.

@@ -74,6 +74,11 @@ on-chip variation, and hold also at the typical and fast corners.
      - 8,202
      - testbench
 
+Power comes from the testbench's idle and workload runs on the routed
+netlist with extracted parasitics. The SRAM macros add 8.906 mW at full load
+and 0.003 mW idle, from the power tables of the kit's SRAM Liberty at the
+typical corner, and are kept out of the ratio.
+
 3 Deliverables
 ==============
 

@@ -172,7 +172,8 @@ netlists, SPEF, SDC at the block boundary) into build/views.
 On a clean clone with an empty HOME, `bash .ci/run` passed its five steps
 (sign-off with bench, coverage and mutants; the flow through placement; the
 early constraint check; the floorplan and scan check; the model's tests) in
-about five minutes at commit 495e4f0, the release commit before this line.
+about five minutes at commit 495e4f0, the release commit, and again at
+ecb9e96; the commits after it change only this README.
 
 `make signoff` on a clean clone at c0dbe21 (R18) took 83 minutes on this
 machine: 47 for the flow, 25 for the whole sign-off run and 11 for the own

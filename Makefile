@@ -70,3 +70,4 @@ FORCE:
 -include mk/backend.mk
 -include mk/views.mk
 -include mk/signoff.mk
+-include mk/eco.mk

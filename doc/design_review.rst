@@ -268,20 +268,27 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
 
    * - S10
      - A loaded microprogram releases its frame while assignment still writes
-       records, and no other frame is pending. The FIFO write-side gate is
-       requested one cycle ahead by decode, and decode ends with the release,
-       so a record written after it meets a closed gate unless a write came
-       in the cycle before, and it is lost. The specified microprogram waits
-       for assignment in its wasg word before every trailer and does not
-       meet the case.
+       records, and no other frame is pending. Decode ends with the release,
+       and with it the requests of the clock gates of the pointer table,
+       the banks, assignment, the frame memories and the FIFO write side.
+       Assignment stops with its busy flag set, its records are lost, and a
+       microprogram that then waits on the busy flag never goes on. The
+       specified microprogram waits for assignment in its wasg word before
+       every trailer and does not meet the case.
      - medium
-     - The interface specification does not allow a release while
-       assignment is busy (section 7), as it already forbids starting a busy
-       unit. The RTL is unchanged. Holding the gate request on the
-       assignment's busy flag would remove the case and is left open.
-     - the equivalence proof of mutant 8 (tests/mutants/prove.py 8), which
-       assumes the rule. No testbench run covers it, since the outcome is
-       not defined.
+     - Release 1.0: the interface specification did not allow the release
+       (section 7). Release 1.1, by functional ECO on release 1.0's layout:
+       the assignment's busy flag joins the decode request of those gates
+       and the FIFO write-side gate, and the frame memory that assignment
+       reads keeps its port until the busy flag clears (eco/s10.patch). The
+       interface specification now gives the outcome.
+     - test=config, whose last scenario loads a microprogram that releases
+       its frame in the word after the assignment start and checks every
+       record, in order, and both trailers. It fails on the release 1.0 RTL
+       and passes on the patched RTL. The project's gate check
+       (scripts/gate_check.py) then counts the write-side gate's edges in a
+       quiet stretch after the assignment, on the RTL and on the layout
+       netlist.
 
 Later changes to the architecture are checked the same way and added to this
 table.

@@ -425,11 +425,19 @@ the following table.
        the unit is clear before it starts the unit again, as the wait words
        of the specified microprogram do. The outcome is not defined.
    * - a release frame field while assignment is busy
-     - Not allowed. A loaded microprogram must wait until the assignment's
-       busy flag is clear before it releases the frame, as the specified
-       microprogram does in its wasg word. The records that assignment
-       writes after the release can meet a closed FIFO write-side gate and
-       are then lost.
+     - Allowed from release 1.1. The assignment goes on until its busy flag
+       clears: the units that it uses keep their clocks, the FIFO
+       write-side gate stays requested, and the released frame memory stays
+       readable for it. Every record of the window then reaches the FIFO in
+       bin order, and the write-side gate closes once the assignment has
+       ended and nothing else requests it. The release ends the frame's
+       decode at once, so words sent before the assignment ends are taken
+       as with no frame in decode: a configuration word is applied, and a
+       second frame may fill the released memory, and either changes the
+       records still due. In release 1.0 the release also closed the
+       clock gates of the assignment and the write-side gate, so the
+       assignment stopped, its records were lost and a wait on its busy
+       flag never ended (design review case S10).
    * - configuration word during decode
      - Held until no frame is pending or in decode (section 4.3).
    * - configuration word inside an open frame

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
 OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
 
-.PHONY: ci ci-signoff early check-floorplan power-sources model-test
+.PHONY: ci ci-signoff ci-eco early check-floorplan power-sources model-test
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need no layout
@@ -51,7 +51,7 @@ model-test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, and the tally is the last line
-CI_STEPS := ci-signoff ci-flow early check-floorplan model-test
+CI_STEPS := ci-signoff ci-eco ci-flow early check-floorplan model-test
 
 ci:
 	@passed=0; failed=0; \

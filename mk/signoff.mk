@@ -43,15 +43,30 @@ WORKLOAD_VCD    ?= $(POWER_DIR)/workload.vcd
 # The full run judges the finished layout, which the flow rebuilds first
 SIGNOFF_BUILD   ?= $(FINAL_GDS)
 
-OWN_CHECKS      := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
+# Sources of the four-state simulation and of the gate check
+XCHECK_RTL      ?= rtl
+GATE_DESIGN     ?= design.json
 
-.PHONY: signoff signoff-own $(OWN_CHECKS)
+# Reports name the run; make signoff RUN_NAME=... gives it
+RUN_NAME        ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+
+OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
+
+.PHONY: signoff signoff-base signoff-layout signoff-own gate-check $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset
 # ----------------------------------------------------------------------------
 xcheck:
-	@$(PYTHON) scripts/xcheck.py --out $(OWN_DIR)/xcheck --timeout $(OWN_TIMEOUT)
+	@$(PYTHON) scripts/xcheck.py --rtl $(XCHECK_RTL) --out $(OWN_DIR)/xcheck --timeout $(OWN_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# FIFO write-side gate after a frame released during its assignment
+# ----------------------------------------------------------------------------
+# Needs the bench of release 1.1, so only the ECO's own checks hold it
+gate-check:
+	@$(PYTHON) scripts/gate_check.py --design $(GATE_DESIGN) --odb $(ROUTED_ODB) --out $(OWN_DIR)/gate_check \
+	  --timeout $(OWN_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -144,11 +159,15 @@ signoff-own:
 
 # Only a SIGNOFF PASS verdict passes, and the own checks run after any
 # verdict. The hand-off views are built and read back after the run.
-signoff: $(SIGNOFF_BUILD)
+# signoff-base judges release 1.0's layout alone; make signoff judges the
+# release 1.1 ECO on it (mk/eco.mk).
+signoff-base: signoff-layout
+
+signoff-layout: $(SIGNOFF_BUILD)
 	@mkdir -p $(OWN_DIR)
 	@signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(OWN_DIR)/signoff_run.log; \
 	verdict=$$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_run.log | tail -n 1); \
 	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-own; own=$$?; \
 	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) views; views=$$?; \
-	echo "signoff: full run '$$verdict', own checks $$([ $$own -eq 0 ] && echo passed || echo failed), views $$([ $$views -eq 0 ] && echo built || echo failed)"; \
+	echo "signoff: $(SIGNOFF_CONFIG) full run '$$verdict', own checks $$([ $$own -eq 0 ] && echo passed || echo failed), views $$([ $$views -eq 0 ] && echo built || echo failed)"; \
 	case "$$verdict" in "SIGNOFF PASS"*) test $$own -eq 0 -a $$views -eq 0 ;; *) exit 1 ;; esac

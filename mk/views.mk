@@ -8,11 +8,12 @@ VIEW_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
-# The views are read from the finished layout, which make builds first.
-# VIEWS_BUILD= takes the database in FLOW_DIR as it stands.
-VIEWS_BUILD  ?= $(FLOW_DIR)/final.gds
+# The views are read from the finished layout in VIEW_FLOW, which make
+# builds first. VIEWS_BUILD= takes the database there as it stands.
+VIEW_FLOW    ?= $(FLOW_DIR)
+VIEWS_BUILD  ?= $(VIEW_FLOW)/final.gds
 
-VIEW_ODB     := $(FLOW_DIR)/final.odb
+VIEW_ODB     := $(VIEW_FLOW)/final.odb
 VIEW_SOURCES ?= signoff/epd_decoder.sources.toml
 VIEW_INPUTS  := $(SETTINGS) flow/corners.tcl flow/views.tcl $(VIEW_ODB)
 VIEW_ENV     := env INPUT_DB=$(VIEW_ODB) VIEWS_DIR=$(VIEWS_DIR)
@@ -102,10 +103,10 @@ export VIEW_GDS_CHECK
 
 $(VIEWS_DIR)/epd_decoder.gds: $(VIEWS_DIR)/epd_decoder.lef FORCE | $(VIEWS_BUILD)
 	@$(STAGE) 9_views_gds $(VIEWS_DIR) \
-	  --inputs $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(VIEWS_DIR)/epd_decoder.lef \
+	  --inputs $(VIEW_FLOW)/final.gds $(VIEW_FLOW)/final.def $(VIEWS_DIR)/epd_decoder.lef \
 	  --vars "$$VIEW_GDS_CHECK" --outputs $@ \
-	  -- sh -c 'cp $(FLOW_DIR)/final.gds $@ \
-	    && $(VIEW_PYTHON) -c "$$VIEW_GDS_CHECK" $@ $(VIEWS_DIR)/epd_decoder.lef $(FLOW_DIR)/final.def'
+	  -- sh -c 'cp $(VIEW_FLOW)/final.gds $@ \
+	    && $(VIEW_PYTHON) -c "$$VIEW_GDS_CHECK" $@ $(VIEWS_DIR)/epd_decoder.lef $(VIEW_FLOW)/final.def'
 	@grep -h '^views: ' $(VIEW_LOGS)/9_views_gds.log
 
 # ----------------------------------------------------------------------------

@@ -180,7 +180,13 @@ module m102_fifo_miter (
   // Sequencer, assignment and ingest leave their reset with no write, no
   // trailer request and no frame in decode for at least four clk_smp edges,
   // and read almost_full only after that. Every write was requested one cycle
-  // ahead, by decode or by the trailer request.
+  // ahead, by decode or by the trailer request. As in the mutant 8 miter,
+  // request_decode stands for decode in release 1.0 (under that release's
+  // rule against a release during assignment, design review case S10), and
+  // for decode or the assignment's busy flag in release 1.1, whose request
+  // before every record prove.py busy shows for any microprogram. The busy
+  // flag leaves reset clear and rises only with a start, so it is low in
+  // the first four edges too.
   logic [7:0] release_edges;
   logic [3:0] released;
   logic       settled;

@@ -178,6 +178,13 @@ module m8_fifo_miter (
   // Assignment and the sequencer decide a write in the cycle before it, and
   // only while almost_full is clear. In that cycle decode requests the
   // write-side gate for a record, and the trailer request for a trailer.
+  // request_decode stands for what the block wires to the gate's decode
+  // request. In release 1.0 that is decode alone, which is high before a
+  // record only if no microprogram releases its frame while assignment
+  // writes (the interface specification's rule of release 1.0, design
+  // review case S10). In release 1.1 it is decode or the assignment's busy
+  // flag, which prove.py busy shows to be set in the cycle before every
+  // record write, with no such rule.
   logic [7:0] full_sample;
   logic [7:0] before_sample;
   logic       full_before;

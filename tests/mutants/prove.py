@@ -18,6 +18,10 @@ REPO_DIR = pathlib.Path(__file__).resolve().parent.parent.parent
 RTL_DIR  = REPO_DIR / "rtl"
 HERE     = pathlib.Path(__file__).resolve().parent
 
+# Release 1.1 is release 1.0's RTL with the patch eco/s10.patch, which make
+# eco-source applies to a copy
+RELEASES = {"1.0": REPO_DIR / "rtl", "1.1": REPO_DIR / "build" / "eco" / "src" / "rtl"}
+
 
 # ------------------------------------------------------------------------------
 # Mutants, each as the sign-off command prints its change
@@ -73,6 +77,7 @@ MUTANTS = {
     # asserts, so zero initial values are set to spare the solver 800 free bits
     8: {
         "change":  "rtl/epd_decoder.sv:71: u_clocks.request_fifo stuck at 1",
+        "line_1.1": 73,
         "site":    ".request_fifo      (request_fifo | request_trailer),",
         "rtl":     ["epd_pkg.sv", "epd_sync.sv", "epd_reset_sync.sv", "epd_clock_gate.sv", "epd_clock_mux.sv",
                     "epd_clocks.sv", "epd_result_fifo.sv", "epd_readout.sv"],
@@ -86,6 +91,22 @@ MUTANTS = {
         "after":   ["setundef -zero -init"],
         "extra":   ["global_sample.v"],
         "bad":     "ANY_WRITE",
+    },
+    # Not a mutant: in release 1.1 the write-side gate request holds the
+    # assignment's busy flag, and this proves that the flag is set in the
+    # cycle before every record write for any microprogram, which the
+    # proofs of mutants 8 and 102 assume of the request in that release
+    "busy": {
+        "rtl":     ["epd_pkg.sv", "epd_assign.sv"],
+        "edits":   [],
+        "harness": ["assign_busy.sv"],
+        "top":     "assign_busy",
+        "options": ["mode prove", "depth 10"],
+        "engine":  "smtbmc z3",
+        "before":  [],
+        "after":   ["async2sync"],
+        "bad":     "ANY_RECORD",
+        "bad_depth": 60,
     },
     91: {
         "change":  "rtl/epd_assign.sv:127: u_assign.queue_empty stuck at 0 in '~queue_empty', "
@@ -146,9 +167,12 @@ def fail(number, message):
 # Mutated copies and proof script
 # ------------------------------------------------------------------------------
 
-def check_site(number, mutant):
+def check_site(number, mutant, release):
+    if "change" not in mutant:
+        return
     file_name, line_number = mutant["change"].split(":")[:2]
-    lines = (REPO_DIR / file_name).read_text().splitlines()
+    line_number = mutant.get(f"line_{release}", line_number)
+    lines = (RELEASES[release] / pathlib.Path(file_name).name).read_text().splitlines()
     line = lines[int(line_number) - 1].strip() if int(line_number) <= len(lines) else ""
     if line != mutant["site"]:
         fail(number, f"{file_name}:{line_number} reads '{line}', not the mutated '{mutant['site']}'")
@@ -177,7 +201,7 @@ def proof_script(mutant, sources, extra, bad, part_define, timeout):
     define = "".join(f" -D{name}" for name in defines)
     options = [line for line in mutant["options"] if not line.startswith(("mode", "depth"))]
     options += [f"timeout {timeout}"]
-    options += ["mode bmc", "depth 40"] if bad else [line for line in mutant["options"]
+    options += ["mode bmc", f"depth {mutant.get('bad_depth', 40)}"] if bad else [line for line in mutant["options"]
                                                      if line.startswith(("mode", "depth"))]
     lines = ["[options]"] + options
     lines += ["", "[engines]", "smtbmc z3" if bad else mutant["engine"], "", "[script]",
@@ -189,20 +213,28 @@ def proof_script(mutant, sources, extra, bad, part_define, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove a surviving mutant equivalent to the RTL.")
-    parser.add_argument("mutant", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("mutant", choices=[str(key) for key in MUTANTS])
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0",
+                        help="RTL of release 1.0 (rtl/) or of release 1.1 (build/eco/src/rtl, make eco-source)")
     parser.add_argument("--out", default=None, help="work folder (default build/mutant_proofs/NUMBER)")
     parser.add_argument("--bad", action="store_true", help="drop one restriction, which must fail")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
-    number = arguments.mutant
+    global RTL_DIR
+    number = int(arguments.mutant) if arguments.mutant.isdigit() else arguments.mutant
     mutant = MUTANTS[number]
-    out = pathlib.Path(arguments.out or REPO_DIR / "build" / "mutant_proofs" / str(number)).resolve()
+    RTL_DIR = RELEASES[arguments.release]
+    if not RTL_DIR.is_dir():
+        fail(number, f"missing {RTL_DIR}; make eco-source writes it")
+    default_out = REPO_DIR / "build" / "mutant_proofs" / (str(number) if arguments.release == "1.0"
+                                                          else f"{number}_{arguments.release}")
+    out = pathlib.Path(arguments.out or default_out).resolve()
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
 
-    check_site(number, mutant)
+    check_site(number, mutant, arguments.release)
     sources = [RTL_DIR / name for name in mutant["rtl"]] + mutated_copies(number, mutant, out)
     sources += [HERE / name for name in mutant["harness"]]
     extra = [HERE / name for name in mutant.get("extra", [])]
@@ -220,7 +252,9 @@ def main():
     failed = [result for result in results if not result.startswith("PASS")]
     if failed:
         fail(number, f"{'; '.join(failed)} ({what})")
-    print(f"prove: PASS mutant {number} equivalent ({what}, {'; '.join(results)}): {mutant['change']}")
+    claim = f"mutant {number} equivalent" if "change" in mutant else f"{number} holds"
+    print(f"prove: PASS {claim} on release {arguments.release} ({what}, {'; '.join(results)}): "
+          f"{mutant.get('change', mutant['harness'][-1])}")
 
 
 def run_part(number, mutant, arguments, out, sources, extra, label, part_define):

@@ -1,0 +1,82 @@
+# ============================================================================
+# eco_close.tcl
+# One closing round of a functional ECO on a fresh extraction, in one mode
+# ============================================================================
+#
+# As the release's closing rounds, with the ECO's start cells locked: only
+# cells that the ECO added may be sized or moved, and repair otherwise adds
+# buffers. The clock tree is not rebalanced, since
+# the ECO keeps it; its skew is judged by sign-off and the skew table.
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] eco_frozen.tcl]
+
+set start [clock seconds]
+set stage [file rootname [file tail $::env(OUTPUT_DB)]]
+set mode  $::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+open_stage $::env(INPUT_DB)
+
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
+
+set setup_margin 0.03
+set hold_margin  0.03
+
+report_slack before
+
+# The start cells are those of the release's database
+set start_cells [read_start_cells $::env(ECO_START_CELLS)]
+
+# ----------------------------------------------------------------------------
+# Findings
+# ----------------------------------------------------------------------------
+# In shift mode only hold is repaired, as in the release's rounds
+if {$mode eq "func"} {
+  set weak       [limit_drivers]
+  set setup_miss [expr {[worst_slack -max] < 0.0}]
+} else {
+  set weak       {}
+  set setup_miss 0
+}
+set hold_miss [expr {[worst_slack -min] < 0.0}]
+
+puts "drivers over the limits:          [dict size $weak]"
+puts "setup missed:                     $setup_miss"
+puts "hold missed:                      $hold_miss"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set rerouted 0
+if {[dict size $weak] || $setup_miss || $hold_miss} {
+  begin_edit
+  freeze_start_cells $start_cells
+  set drivers $weak
+  if {$setup_miss} {
+    set drivers [dict merge $drivers [setup_drivers $start_cells $setup_margin]]
+  }
+  puts "drivers strengthened: [strengthen_frozen $drivers $start_cells]"
+  if {$hold_miss} {
+    puts "hold buffers: [hold_buffers $hold_margin]"
+  }
+  set rerouted [end_frozen_edit $stage]
+  release_start_cells $start_cells
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_slack after
+set handle [open $::env(OUTPUT_DB).changes w]
+puts $handle $rerouted
+close $handle
+
+write_db $::env(OUTPUT_DB)
+puts "$stage stage took [stage_seconds $start] s"

@@ -27,6 +27,22 @@ the mutant proofs, none of which is an input of the layout.
 doc/release_notes.rst describes the release, and doc/integration.rst gives
 the notes for chip integration.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds the fix of design review case S10 as a functional ECO on
+release 1.0's routed database: a frame that a loaded microprogram releases
+while its assignment still writes records now keeps the assignment's clocks,
+the FIFO write-side gate request and its frame memory port until the
+assignment ends (doc/interface.rst, section 7). The change is the patch
+eco/s10.patch, which make applies to a copy of rtl/ and tb/; rtl/, tb/,
+constraints/ and the release's flow stay as they are, and `make
+signoff-base` still signs off release 1.0 alone. The base flow at commit
+3c2f62b rebuilt release 1.0's final database exactly (SHA-256
+127ea035fb3069c3, 59 minutes of stages). The ECO flow (mk/eco.mk) and its
+sign-off configuration (signoff/epd_decoder_eco.toml) are built but release
+1.1 is **not signed off yet**: no sign-off run of the ECO configuration has
+finished at this commit. The figures below are release 1.0's.
+
 ## Targets and results
 
 Every figure comes from run R18 at commit c0dbe21: `make signoff` on a clean
@@ -159,13 +175,20 @@ mutants and coverage, the flow through global placement, `signoff run --early`
 on the placed database, the floorplan and scan target check, and the model's
 tests.
 
+`make signoff` builds release 1.0's layout, the release 1.1 ECO on it
+(`make eco-layout`: patched sources, their synthesis, the changed cones, the
+patch stage on release 1.0's final database, closing rounds and GDS in
+build/eco/flow), then runs the ECO configuration's whole sign-off, the own
+checks on the ECO database with the gate check of the early release, and
+the views from it. `make signoff-base` does the same for release 1.0's
+layout alone. CI also runs `signoff run signoff/epd_decoder_eco.toml --only
+lock,design,bench` on the patched sources.
+
 `make finish` builds the layout: synthesis, floorplan, power grid, placement
 with scan stitching, clock tree, routing with repair on global-route
 parasitics, one ECO round on the route's extraction, closing rounds that
 extract after every change until nothing is over a limit in either mode, and
-GDS. Each stage reruns when the content of its inputs changes. `make signoff`
-rebuilds every stage from a clean checkout to GDS, runs the full sign-off and
-the project's own checks, and builds and reads back the hand-off views.
+GDS. Each stage reruns when the content of its inputs changes.
 `make views` builds the views alone (GDS, LEF, Liberty per mode and corner,
 netlists, SPEF, SDC at the block boundary) into build/views.
 

@@ -77,6 +77,12 @@ following table. Every limit is the specification's.
      - scripts/check_floorplan.tcl (its utilization item)
      - floorplan database, synthesized netlist
      - synthesized cells and macros fill the core outside 53% +- 1 point
+   * - gate-check (release 1.1 only)
+     - scripts/gate_check.py, scripts/gate_netlist.py, tests/epd_gate_tb.sv
+     - the patched RTL and bench (build/eco/design.json), routed database
+     - the bench's config run fails, or the FIFO write-side gate passes a
+       clock edge in the quiet stretch after the early release of design
+       review case S10, on the RTL or on the layout netlist
 
 The routed database is build/flow/final.odb, or else the newest database of
 the ECO and routing stages (make variable ROUTED_ODB). Parasitics are extracted
@@ -214,6 +220,22 @@ as the database. The GDS copy must have one top cell inside the LEF's outline
 and draw every SRAM instance of the DEF from its kit layout.
 
 
+3.9 Gate after an early release
+-------------------------------
+
+The bench sees only the ports, and the FIFO write-side gate does not show
+there: mutant 8, which holds the gate open, is equivalent at the ports.
+tests/epd_gate_tb.sv wraps the bench and counts the edges of the gate
+cell's output (u_clocks.u_gate_fifo.u_cell, GCLK) while the bench's
+after_early_release flag is set, a stretch of 2 us after the last record of
+the frame that the config run releases during its assignment, with no frame
+pending or in decode and no word sent. The check runs the config run on the
+RTL and, with GATE_NETLIST defined, on the netlist written from the routed
+database, with the same cell and SRAM models as the power check. It passes
+only when both runs pass the bench and the stretch holds clk_smp edges and
+no gate edge.
+
+
 4 Failure on Bad Inputs
 =======================
 
@@ -328,6 +350,17 @@ following table.
        (``SYNTH_NETLIST=.../epd_decoder.v``)
      - ``check_util: FAIL utilization: 61.3% of the core, 53.0 +- 1.0%
        wanted``
+   * - gate-check
+     - patched RTL with mutant 8 applied by hand (``enable <= {1'b1, ...}``
+       in epd_clocks in place of request_fifo), RTL run
+       (``--only rtl``)
+     - ``gate_check: FAIL the write-side gate passed 240 edges after the
+       assignment ended on the rtl``
+   * - gate-check
+     - release 1.0 RTL with the release 1.1 bench
+     - ``gate_check: FAIL the config run fails on the rtl: BENCH ERROR at
+       348963.1 ns: records of a frame released during its assignment: 922
+       of 922 words taken, 0 of 12 records seen after 200000 ns``
 
 
 5 Surviving Mutants
@@ -436,9 +469,14 @@ Records are written by assignment, which the specified microprogram runs
 only while its frame is in decode. A loaded microprogram that released the
 frame while its assignment still wrote records would differ: with no other
 frame pending, such a record meets a closed gate in the RTL but not in the
-mutant. The interface specification does not allow that release (section 7,
-design review case S10), so the request assumption holds for every allowed
-microprogram.
+mutant. Release 1.0's interface specification does not allow that release
+(section 7, design review case S10), so there the request assumption holds
+for every allowed microprogram. In release 1.1 the block wires decode or
+the assignment's busy flag to the gate request, and the miter's decode input
+stands for that. The lemma ``prove.py busy`` shows on epd_assign alone, with
+every input free, that the busy flag is set in the cycle before every record
+write, so in release 1.1 the assumption holds for every microprogram with no
+rule on the release (section 5.1).
 
 The first part of mutant 8 proves the FIFO contents, every output but
 almost_full and every invariant of the copies by k-induction in 3 s.
@@ -486,3 +524,53 @@ current draw inverts one bit of the read side's empty compare, and the idle
 run catches it. The almost-full term itself is checked by the backpressure
 run, which ends with a FIFO-full wait outside decode after the FIFO has been
 filled with empty frames and drained, and which fails on RTL without the term.
+
+
+5.1 Release 1.1
+---------------
+
+The mutant draw and the coverage run of the sign-off command on release
+1.1's patched RTL and bench (``signoff run signoff/epd_decoder_eco.toml
+--only coverage,mutants``, on the cached build of R18 before run R19) passed
+both checks with the same four survivors as release 1.0: 8 (now
+epd_decoder.sv line 73), 91, 102 and 106. The patch changes none of the
+files that their miters read except by the wiring that the miters' free
+inputs stand for, so the same proofs apply to the patched copy
+(``prove.py N --release 1.1``, which reads build/eco/src/rtl). What changes is
+the reason for the request assumption of mutants 8 and 102: it no longer
+rests on release 1.0's rule against a release during assignment, but on the
+lemma ``prove.py busy`` (tests/mutants/assign_busy.sv). The lemma states, on
+epd_assign with every input free, that the busy flag is set in the cycle
+before every record write, with invariants that the bin under re-read and the
+divider run only while busy, that the divider's step count stays in range,
+and that the issued bank reads equal the popped, queued and arriving ones.
+It keeps one assumption from the interface specification that release 1.1
+still has: a start field meets an idle assignment (section 7).
+
+The runs on release 1.1, one at a time on this machine, gave the following
+results.
+
+=======  ==========  ==================================  ======================
+Proof    Engine      Result                              ``--bad``
+=======  ==========  ==================================  ======================
+busy     smtbmc z3   PASS in 1 s (induction depth 10)    FAIL in 1 s
+                                                         (NEVER_BUSY)
+8        smtbmc z3   PASS, ports in 4 s and almost_full  FAIL in 43 s
+                     in 479 s                            (ANY_WRITE)
+91       smtbmc z3   PASS in 22 s                        FAIL in 2 s (ANY_START)
+102      smtbmc z3   PASS in 5 s                         FAIL in 5 s (RAW_FULL)
+106      abc pdr     PASS in 5 s                         FAIL in 1 s
+                                                         (RAW_POINTER)
+=======  ==========  ==================================  ======================
+
+The lemma's ``--bad`` run only shows that assignment becomes busy: a trace to
+a record write takes over 100 cycles, since a bin is re-read over all 80
+pulses, and a bounded run to that depth had not ended after 6 min. The
+bench writes records in every run.
+
+Mutant 8 holds the write-side gate open with no frame pending, which costs
+idle power, and it still survives the bench: the gate does not show at the
+ports, and the proof above shows that no port tells the mutant apart. The
+project's gate check (section 3.9) does see it, and fails on the patched RTL
+with the mutant applied (section 4), but the sign-off command's mutant runs
+use the bench alone, which may not reach inside the design.

@@ -32,7 +32,7 @@ parser.add_argument("--design", default="design.json", help="design description 
 parser.add_argument("--odb", default="build/flow/final.odb")
 parser.add_argument("--out", default="build/own_checks/gate_check")
 parser.add_argument("--timeout", type=int, default=3600)
-parser.add_argument("--rtl-only", action="store_true", help="leave the layout netlist out")
+parser.add_argument("--only", choices=["rtl", "netlist"], help="run on the RTL or the layout netlist alone")
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -96,10 +96,11 @@ except NetlistError as error:
     fail(error)
 
 results = []
-program = build("rtl", models + package + [path for path in rtl if path not in package] + bench + [Path(WRAPPER)], [])
-results.append(("RTL", judge("rtl", program)))
+if args.only != "netlist":
+    program = build("rtl", models + package + [path for path in rtl if path not in package] + bench + [Path(WRAPPER)], [])
+    results.append(("RTL", judge("rtl", program)))
 
-if not args.rtl_only:
+if args.only != "rtl":
     netlist_dir = out / "netlist"
     netlist_dir.mkdir(parents=True, exist_ok=True)
     try:

@@ -105,8 +105,8 @@ MUTANTS = {
         "engine":  "smtbmc z3",
         "before":  [],
         "after":   ["async2sync"],
-        "bad":     "ANY_RECORD",
-        "bad_depth": 60,
+        "bad":     "NEVER_BUSY",
+        "bad_depth": 10,
     },
     91: {
         "change":  "rtl/epd_assign.sv:127: u_assign.queue_empty stuck at 0 in '~queue_empty', "

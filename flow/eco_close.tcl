@@ -36,17 +36,25 @@ set start_cells [read_start_cells $::env(ECO_START_CELLS)]
 # ----------------------------------------------------------------------------
 # Findings
 # ----------------------------------------------------------------------------
-# In shift mode only hold is repaired, as in the release's rounds
+# In shift mode only hold is repaired, as in the release's rounds. On the
+# ECO's side the limits are 10% inside the cells' own, as in the release's
+# ECO stage: sign-off's extraction read a start register's rerouted net at
+# 317 fF where the flow's read it under the 300 fF limit.
 if {$mode eq "func"} {
-  set weak       [limit_drivers]
+  set_max_capacitance 0.27 [current_design]
+  set_max_transition  2.25 [current_design]
+  set weak       [eco_side [limit_drivers] $start_cells]
   set setup_miss [expr {[worst_slack -max] < 0.0}]
+  set fanout     [fanout_misses]
 } else {
   set weak       {}
   set setup_miss 0
+  set fanout     0
 }
 set hold_miss [expr {[worst_slack -min] < 0.0}]
 
 puts "drivers over the limits:          [dict size $weak]"
+puts "nets over the fanout limit:       $fanout"
 puts "setup missed:                     $setup_miss"
 puts "hold missed:                      $hold_miss"
 
@@ -54,9 +62,12 @@ puts "hold missed:                      $hold_miss"
 # Repair
 # ----------------------------------------------------------------------------
 set rerouted 0
-if {[dict size $weak] || $setup_miss || $hold_miss} {
+if {[dict size $weak] || $setup_miss || $hold_miss || $fanout} {
   begin_edit
   freeze_start_cells $start_cells
+  if {$fanout} {
+    puts "fanout buffers: [fanout_buffers $start_cells]"
+  }
   set drivers $weak
   if {$setup_miss} {
     set drivers [dict merge $drivers [setup_drivers $start_cells $setup_margin]]

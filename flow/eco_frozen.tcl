@@ -276,3 +276,89 @@ proc eco_side {drivers start_cells} {
   }
   return $result
 }
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+# The patch's cells read nets of release 1.0 whose other loads it removed,
+# so such a net can end with twenty new loads on one driver; the Liberty
+# fanout limit of 8 binds (antenna diodes do not count). The ECO's loads of
+# such a net go behind buffers in groups of at most 8, by position, and the
+# start loads stay where they are.
+set ::max_fanout 8
+
+proc fanout_buffers {start_cells} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set start_loads 0
+    set eco_loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      if {[dict exists $start_cells [$inst getName]]} {
+        incr start_loads
+      } else {
+        set box [$inst getBBox]
+        lappend eco_loads [list [$inst getName]/[[$iterm getMTerm] getName] \
+                             [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set loads [expr {$start_loads + [llength $eco_loads] + [llength [$net getBTerms]]}]
+    if {$loads <= $::max_fanout || ![llength $eco_loads]} {
+      continue
+    }
+    set groups [expr {([llength $eco_loads] + $::max_fanout - 1) / $::max_fanout}]
+    if {$start_loads + [llength [$net getBTerms]] + $groups > $::max_fanout} {
+      error "net [$net getName] keeps $start_loads start loads and needs $groups buffers, over the fanout limit"
+    }
+    set eco_loads [lsort -real -index 1 $eco_loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $eco_loads [expr {$group * $::max_fanout}] [expr {($group + 1) * $::max_fanout - 1}]]
+      set xs 0
+      set ys 0
+      set pins {}
+      foreach member $members {
+        lassign $member pin x y
+        lappend pins [get_pins $pin]
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+      }
+      set n [llength $members]
+      insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
+        -location [list [um [expr {$xs / $n}]] [um [expr {$ys / $n}]]] \
+        -buffer_name ecofan_ -net_name ecofan_net_
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets over the fanout limit, for the closing rounds' findings. Only a cell
+# output has the limit: an input port such as test_mode has none.
+proc fanout_misses {} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > $::max_fanout} {
+      incr misses
+    }
+  }
+  return $misses
+}

@@ -320,6 +320,8 @@ global_connect
 # stopped the resizer with EST-0104 (inconsistent parasitics state).
 freeze_start_cells $start_cells
 detailed_placement
+puts "fanout buffers: [fanout_buffers $start_cells]"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Route

@@ -196,6 +196,11 @@ set ::twin_sizes {
   sg13g2_inv_1 sg13g2_inv_4  sg13g2_inv_2 sg13g2_inv_4  sg13g2_inv_4 sg13g2_inv_8
 }
 
+# A buffer beside the driver left long nets long where the locked cells
+# around gave no room and the legalizer moved it away, and a strong driver
+# with a long wire gained another strong buffer beside it in every round.
+# So the buffer stands halfway between the driver and the middle of its
+# loads, and takes the far half of the wire.
 proc strengthen_frozen {drivers start_cells} {
   set count 0
   dict for {name net} $drivers {
@@ -204,12 +209,34 @@ proc strengthen_frozen {drivers start_cells} {
     if {![dict exists $start_cells $name] && [dict exists $::twin_sizes $master]} {
       replace_cell $name [dict get $::twin_sizes $master]
     } else {
-      insert_buffer -net $net -buffer_cell $::drive_cell -location [driver_point $inst $net] \
+      insert_buffer -net $net -buffer_cell $::drive_cell -location [halfway_point $inst $net] \
         -buffer_name ecofix_ -net_name ecofix_net_
     }
     incr count
   }
   return $count
+}
+
+proc halfway_point {inst net_name} {
+  set net  [[ord::get_db_block] findNet $net_name]
+  set box  [$inst getBBox]
+  set x0   [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y0   [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set xs   0.0
+  set ys   0.0
+  set n    0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [[$iterm getInst] getBBox]
+      set xs [expr {$xs + ([$load xMin] + [$load xMax]) / 2.0}]
+      set ys [expr {$ys + ([$load yMin] + [$load yMax]) / 2.0}]
+      incr n
+    }
+  }
+  if {!$n} {
+    return [driver_point $inst $net_name]
+  }
+  list [um [expr {round(($x0 + $xs / $n) / 2.0)}]] [um [expr {round(($y0 + $ys / $n) / 2.0)}]]
 }
 
 # Drivers on paths that miss setup by more than the margin: ECO cells of

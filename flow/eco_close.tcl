@@ -40,10 +40,20 @@ set start_cells [read_start_cells $::env(ECO_START_CELLS)]
 # ECO's side the limits are 10% inside the cells' own, as in the release's
 # ECO stage: sign-off's extraction read a start register's rerouted net at
 # 317 fF where the flow's read it under the 300 fF limit.
+# A strong buffer of the ECO is taken again only when it is over the
+# cells' own limits, so that nets that sit inside the margin after their
+# repair do not bring new buffers in every round.
 if {$mode eq "func"} {
+  set hard [limit_drivers]
   set_max_capacitance 0.27 [current_design]
   set_max_transition  2.25 [current_design]
-  set weak       [eco_side [limit_drivers] $start_cells]
+  set weak {}
+  dict for {name net} [eco_side [limit_drivers] $start_cells] {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {[dict exists $hard $name] || [dict exists $start_cells $name] || [$master getName] ne $::drive_cell} {
+      dict set weak $name $net
+    }
+  }
   set setup_miss [expr {[worst_slack -max] < 0.0}]
   set fanout     [fanout_misses]
 } else {

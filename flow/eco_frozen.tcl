@@ -208,6 +208,8 @@ proc strengthen_frozen {drivers start_cells} {
     set master [[$inst getMaster] getName]
     if {![dict exists $start_cells $name] && [dict exists $::twin_sizes $master]} {
       replace_cell $name [dict get $::twin_sizes $master]
+    } elseif {![dict exists $start_cells $name] && $master eq $::drive_cell} {
+      split_far_loads $inst $net
     } else {
       insert_buffer -net $net -buffer_cell $::drive_cell -location [halfway_point $inst $net] \
         -buffer_name ecofix_ -net_name ecofix_net_
@@ -215,6 +217,45 @@ proc strengthen_frozen {drivers start_cells} {
     incr count
   }
   return $count
+}
+
+# A strong buffer of the ECO whose net is still over a limit has loads on
+# several sides: the half of its loads farther from it, along the axis of
+# their larger spread, goes behind another strong buffer at their middle
+proc split_far_loads {inst net_name} {
+  set net  [[ord::get_db_block] findNet $net_name]
+  set box  [$inst getBBox]
+  set x0   [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y0   [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [[$iterm getInst] getBBox]
+      set x [expr {([$load xMin] + [$load xMax]) / 2.0}]
+      set y [expr {([$load yMin] + [$load yMax]) / 2.0}]
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y \
+                       [expr {abs($x - $x0) + abs($y - $y0)}]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    insert_buffer -net $net_name -buffer_cell $::drive_cell -location [halfway_point $inst $net_name] \
+      -buffer_name ecofix_ -net_name ecofix_net_
+    return
+  }
+  set far [lrange [lsort -real -decreasing -index 3 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set xs 0.0
+  set ys 0.0
+  set pins {}
+  foreach load $far {
+    lassign $load pin x y
+    lappend pins [get_pins $pin]
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set n [llength $far]
+  insert_buffer -load_pins $pins -buffer_cell $::drive_cell \
+    -location [list [um [expr {round($xs / $n)}]] [um [expr {round($ys / $n)}]]] \
+    -buffer_name ecofix_ -net_name ecofix_net_
 }
 
 proc halfway_point {inst net_name} {

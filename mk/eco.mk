@@ -132,7 +132,7 @@ ECO_VARS       := SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_BUILD=$(ECO_FLOW_DIR)/fin
                   XCHECK_RTL=$(ECO_DIR)/src/rtl GATE_DESIGN=$(ECO_DESIGN) \
                   OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
-.PHONY: eco-own
+.PHONY: eco-own eco-image
 
 signoff: $(ECO_FLOW_DIR)/final.gds $(ECO_PATHS)
 	@$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-layout $(ECO_VARS)
@@ -143,3 +143,7 @@ eco-own: $(ECO_FLOW_DIR)/final.gds
 # Sign-off groups of the ECO that need no layout, for CI
 ci-eco: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+# Picture of the ECO's cells on release 1.0's placement, for the run records
+eco-image: $(ECO_FLOW_DIR)/final.gds
+	env INPUT_DB=$(ECO_FLOW_DIR)/final.odb OUTPUT_PNG=$(ECO_FLOW_DIR)/eco_cells.png $(GUI) flow/eco_image.tcl

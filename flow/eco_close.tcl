@@ -44,11 +44,11 @@ set start_cells [read_start_cells $::env(ECO_START_CELLS)]
 # cells' own limits, so that nets that sit inside the margin after their
 # repair do not bring new buffers in every round.
 if {$mode eq "func"} {
-  set hard [limit_drivers]
+  set hard [frozen_limit_drivers]
   set_max_capacitance 0.27 [current_design]
   set_max_transition  2.25 [current_design]
   set weak {}
-  dict for {name net} [eco_side [limit_drivers] $start_cells] {
+  dict for {name net} [eco_side [frozen_limit_drivers] $start_cells] {
     set master [[[ord::get_db_block] findInst $name] getMaster]
     if {[dict exists $hard $name] || [dict exists $start_cells $name] || [$master getName] ne $::drive_cell} {
       dict set weak $name $net

@@ -281,7 +281,8 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        the assignment's busy flag joins the decode request of those gates
        and the FIFO write-side gate, and the frame memory that assignment
        reads keeps its port until the busy flag clears (eco/s10.patch). The
-       interface specification now gives the outcome.
+       interface specification now gives the outcome. Release 1.1 is not
+       signed off yet (runs/r20_clean_eco.rst).
      - test=config, whose last scenario loads a microprogram that releases
        its frame in the word after the assignment start and checks every
        record, in order, and both trailers. It fails on the release 1.0 RTL

@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    release_notes.rst
-   Release 1.0 of the decoder block
+   Releases of the decoder block
    ===========================================================================
 
 ============================
@@ -138,11 +138,10 @@ No check of the sign-off command and no own check is open, and
 signoff/pending is empty. The following items are known and stay open.
 
 - Design review case S10: a loaded microprogram that releases its frame
-  while assignment still writes records can lose those records at the closed
-  FIFO write-side gate. The interface specification does not allow that
-  release, and the specified microprogram never makes it. Holding the gate
-  request on the assignment's busy flag would remove the case in the RTL,
-  and that change is left open.
+  while assignment still writes records stops the assignment, and those
+  records are lost. Release 1.0's interface specification does not allow
+  that release, and the specified microprogram never makes it. Release 1.1
+  (section 7) fixes it.
 - Mutants 8, 91, 102 and 106 survive the mutant draw and are proved
   equivalent at the ports and in cycle count under assumptions taken from
   the specification (Own Checks document, section 5). The proofs cover
@@ -171,3 +170,42 @@ as the command does for a release of over 10,000 cells, and ran 590. No chip-lev
 with the block's models. Power comes from activity of runs without cell
 delays, so glitch power is left out. The kit pairs its fast SRAM views
 (-55 C) with the fast cell library (-40 C) as one corner.
+
+
+7 Release 1.1, in Progress
+==========================
+
+Release 1.1 is release 1.0 with the fix of design review case S10, taken
+as a functional ECO on release 1.0's routed database. It is **not signed
+off yet**, and release 1.0 above stays as released.
+
+What changes from 1.0:
+
+- RTL (eco/s10.patch, applied by make to a copy of rtl/ and tb/): the
+  assignment's busy flag joins the decode request of the clock gates of the
+  pointer table, the banks, assignment and the frame memories and of the
+  FIFO write-side gate, and the frame memory that assignment reads keeps
+  its port until the flag clears. The interface specification (section 7)
+  now gives the outcome of a release during assignment in place of the rule
+  against it.
+- Bench: the config run adds a microprogram that releases its frame in the
+  word after the assignment start and checks every record in order. It
+  fails on release 1.0's RTL and final netlist with 0 of 12 records and
+  passes on the patched RTL and on the ECO's netlist.
+- Layout: the ECO (mk/eco.mk) compares the patched synthesis's cones with
+  release 1.0's netlist and brings only the changed logic into release
+  1.0's final database, with every cell of release 1.0 locked: 32 changed
+  endpoints, 97 new cells, 106 cells removed, ten fanout buffers, repair
+  buffers and diodes; ports, pins, outline, clock tree and the placement of
+  every remaining cell stay (R19).
+- Sign-off: signoff/epd_decoder_eco.toml with a [frozen] table and goals on
+  the frozen figures; a gate check of the project's own
+  (scripts/gate_check.py); the mutant proofs with a lemma on assignment in
+  place of release 1.0's rule (Own Checks document, section 5.1).
+
+Status: R19 (the ECO on R18's build) passed 29 checks and failed electrical
+and record, and R20 (a clean `make signoff`) rebuilt release 1.0 exactly but
+stopped in the ECO's closing rounds (runs/r19_eco_first.rst,
+runs/r20_clean_eco.rst). The fixes of both are in the flow, and the next
+clean `make signoff` and the release run are still to do.
+

@@ -144,6 +144,15 @@ Causes and fixes
   a long net long, or the legalizer moved it away from locked neighbours.
   Repair buffers now stand halfway between the driver and its loads (commit
   e06e700).
+- Two more faults showed in a rerun of the ECO on the same build after
+  those commits (build/eco, started by the views step of R19's make once
+  the ECO's inputs had changed): the rounds never saw a start register with
+  brackets in its name, since the release's limit_drivers looks the
+  timer's name up in the database without its escapes, which is why
+  u_ingest.ram_whole[1]_reg reached sign-off at 317 fF; the ECO's rounds now
+  use frozen_limit_drivers, which finds it (commit 31f179b). That rerun then
+  stopped at the end of its third round with ``invalid command name "ds"``, because
+  eco_close.tcl was edited while the round read it; it gives no result.
 - record: the ECO configuration has no row yet; a --record run on the
   signed-off build adds it.
 

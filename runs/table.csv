@@ -20,3 +20,4 @@ R16,ef50260,route+ECO+close + whole sign-off,0.041,0.000,0.032,0,0,789380,SIGNOF
 R17,f2480c3,clean make signoff (S9 fix),0.154,0.000,0.031,0,0,787333,SIGNOFF FAIL on record only (power and excepted endpoints moved with S9; renewed in c0dbe21); own checks and views pass; skew 0.368 insertion 2.653
 R18,c0dbe21,clean make signoff + release run,0.154,0.000,0.031,0,0,787333,SIGNOFF PASS (30) and release SIGNOFF PASS; own checks and views pass; same database as R17; skew 0.368 insertion 2.653 worst scheduled pin 0.086
 R19,be7ded0,ECO of release 1.1 on the R18 build,0.424,0.000,0.033,0,0,787393,SIGNOFF FAIL on electrical (fanout 5 nets and 1 net at 317 fF) and record (no ECO row); frozen and goals pass; cells added 104 removed 106 nets rerouted 355; own checks pass
+R20,c477306 (ECO stages at 31f179b),clean make signoff with the release 1.1 ECO,0.211,0.000,0.030,0,,,release 1.0 rebuilt exactly (127ea035); ECO closing rounds still repairing after 5 rounds (9 3 2 2 1 drivers: two patch cells legalized 380 um from their registers); no sign-off run

@@ -1,6 +1,6 @@
 # ============================================================================
 # epd_decoder.toml
-# Sign-off configuration of the decoder block
+# Sign-off configuration of release 1.0's layout of the decoder block
 # ============================================================================
 
 include  = ["signoff/epd_decoder.limits.toml", "signoff/epd_decoder.sources.toml",

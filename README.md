@@ -27,21 +27,54 @@ the mutant proofs, none of which is an input of the layout.
 doc/release_notes.rst describes the release, and doc/integration.rst gives
 the notes for chip integration.
 
-## Release 1.1 (in progress)
+## Release 1.1 (in progress, not signed off)
 
 Release 1.1 adds the fix of design review case S10 as a functional ECO on
 release 1.0's routed database: a frame that a loaded microprogram releases
-while its assignment still writes records now keeps the assignment's clocks,
-the FIFO write-side gate request and its frame memory port until the
-assignment ends (doc/interface.rst, section 7). The change is the patch
-eco/s10.patch, which make applies to a copy of rtl/ and tb/; rtl/, tb/,
-constraints/ and the release's flow stay as they are, and `make
-signoff-base` still signs off release 1.0 alone. The base flow at commit
-3c2f62b rebuilt release 1.0's final database exactly (SHA-256
-127ea035fb3069c3, 59 minutes of stages). The ECO flow (mk/eco.mk) and its
-sign-off configuration (signoff/epd_decoder_eco.toml) are built but release
-1.1 is **not signed off yet**: no sign-off run of the ECO configuration has
-finished at this commit. The figures below are release 1.0's.
+while its assignment still writes records now keeps the clocks of the units
+that assignment uses, the FIFO write-side gate request and its frame memory
+port until the assignment ends (doc/interface.rst, section 7). The change
+is the patch eco/s10.patch, which make applies to a copy of rtl/ and tb/;
+rtl/, tb/, constraints/ and the release's flow stay as they are, and
+`make signoff-base` still signs off release 1.0 alone.
+
+What is done, with the run that shows it:
+
+- The base flow rebuilds release 1.0 exactly: final.odb SHA-256
+  127ea035fb3069c3 in a fresh clone at 3c2f62b and again in R20
+  (runs/r20_clean_eco.rst).
+- The S10 run of the bench (config run) fails on release 1.0's RTL and
+  final netlist with 0 of 12 records, and passes on the patched RTL and on
+  the ECO netlist of R19 (runs/r19_eco_first.rst).
+- The ECO flow (mk/eco.mk): cone comparison (32 changed endpoints, 97 new
+  cells, 113 dead gates), the patch stage on release 1.0's final database
+  with every start cell locked, closing rounds that never move or resize a
+  start cell, GDS, the ECO configuration signoff/epd_decoder_eco.toml with
+  a [frozen] table and goals on the frozen figures.
+- R19, the first ECO on R18's build: 29 checks passed, among them frozen
+  (ports, pins, pin order, outline, clock tree and placement unchanged; 104
+  cells added, 106 removed, none moved or resized, 355 nets rerouted),
+  equiv and rtl against the patched synthesis, gatesim, drc, lvs, goals;
+  all 8 own checks passed, the gate check among them. It failed electrical
+  (fanout on five nets, one net at 317 fF) and record (no ECO row yet).
+- The mutant draw on the patched RTL leaves the same four survivors, all
+  proved equivalent again on release 1.1, with a lemma in place of the S10
+  rule (doc/own_checks.rst, section 5.1).
+
+What is open:
+
+- **Release 1.1 is not signed off.** R20, the clean `make signoff` with the
+  ECO, rebuilt release 1.0 exactly but its ECO closing rounds were still
+  repairing after five rounds: two patch cells stood 380 um from the
+  registers they drive. The patch stage now places such cells at their
+  registers; that stage is tried on R18's build (below), and the next clean
+  `make signoff` and the release run are still to do.
+- runs/signoff.csv has no row for the ECO configuration yet, so its record
+  check fails until a `--record` run on a signed-off ECO build.
+- Mutant 8 still survives the bench, since the write-side gate does not
+  show at the ports; the project's gate check catches it.
+
+The figures below are release 1.0's (R18, commit c0dbe21).
 
 ## Targets and results
 
@@ -96,12 +129,11 @@ review S9. Commit c0dbe21 renewed them.
 
 Open:
 
-- Design review S10: a loaded microprogram that releases its frame while
-  assignment still writes records can lose those records at the closed FIFO
-  write-side gate. The interface specification does not allow that release
-  (section 7), and the specified microprogram never makes it. Holding the
-  gate request on the assignment's busy flag would remove the case in the
-  RTL, and that change is left open.
+- Design review S10: in release 1.0 a loaded microprogram that releases its
+  frame while assignment still writes records stops the assignment and
+  loses those records, and release 1.0's interface specification does not
+  allow that release. Release 1.1 fixes it by the ECO above, which is not
+  signed off yet.
 - Survivors of the mutant draw: mutants 8, 91, 102 and 106 are proved
   equivalent at the ports and in cycle count by tests/mutants/prove.py, each
   under assumptions taken from the specification (doc/own_checks.rst,
@@ -146,12 +178,13 @@ test), in commit 5887fab. Cells and macros fill 53.0% of the core.
 | tb/ | self-checking top-level testbench (twelve runs) |
 | model/ | bit-exact Python reference model, microcode assembler and microprogram, case generator |
 | tests/cases/ | generated test cases (stimulus and expected records) |
-| tests/mutants/ | equivalence proofs of surviving mutants (`prove.py`) |
+| tests/mutants/ | equivalence proofs of surviving mutants and the busy lemma of release 1.1 (`prove.py`) |
+| eco/ | the release 1.1 patch (design review S10) that make applies to a copy of rtl/ and tb/ |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD Tcl, one script a stage |
-| mk/ | make fragments: checks, back end, views, sign-off |
+| mk/ | make fragments: checks, back end, views, sign-off, the release 1.1 ECO |
 | scripts/ | the project's own checks and flow helpers |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.0 and of the ECO, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, skew table, own checks, release notes |
 | runs/ | run table and run records with layout pictures |
 
@@ -192,12 +225,15 @@ GDS. Each stage reruns when the content of its inputs changes.
 `make views` builds the views alone (GDS, LEF, Liberty per mode and corner,
 netlists, SPEF, SDC at the block boundary) into build/views.
 
-On a clean clone with an empty HOME, `bash .ci/run` passed its five steps
-(sign-off with bench, coverage and mutants; the flow through placement; the
+On a clean clone with an empty HOME, `bash .ci/run` passed its six steps
+(sign-off with bench, coverage and mutants; the ECO configuration's lock,
+design and bench on the patched sources; the flow through placement; the
 early constraint check; the floorplan and scan check; the model's tests) in
-about five minutes at commit 495e4f0, the release commit, and again at
-ecb9e96; the commits after it change only this README.
+about seven minutes at commit c477306. Release 1.0's five steps passed at
+495e4f0, the release commit, and at ecb9e96.
 
-`make signoff` on a clean clone at c0dbe21 (R18) took 83 minutes on this
-machine: 47 for the flow, 25 for the whole sign-off run and 11 for the own
-checks and the views.
+`make signoff-base` is what `make signoff` was at release 1.0: on a clean
+clone at c0dbe21 (R18) it took 83 minutes on this machine, 47 for the flow,
+25 for the whole sign-off run and 11 for the own checks and the views. With
+the ECO, R20 spent 60 minutes on release 1.0's flow and 10 on the patch
+stage before its closing rounds stopped.

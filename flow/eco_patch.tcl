@@ -264,34 +264,12 @@ proc pin_point {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A cell that drives a rewired endpoint stands at that register, so that the
-# patch's output wires stay short and the long wires are the inputs, which
-# start cells and the patch's inner cells drive. In R20 two such cells that
-# stood at the mean of their connections fell into the frame memory macro,
-# were legalized 380 um away above it, and their 0.8 mm output wires took
-# more closing rounds than the stage allows.
 set estimate {}
-set anchored {}
 foreach inst $new_cells {
   dict set estimate [$inst getName] {}
 }
-dict for {name state} $start_cells {
-  dict set ::start_names $name 1
-}
-foreach entry $endpoints {
-  set register [find_inst [lindex $entry 0]]
-  set iterm    [$register findITerm [lindex $entry 1]]
-  set driver   [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && ![dict exists $::start_names [[$driver getInst] getName]]} {
-    dict set estimate [[$driver getInst] getName] [pin_point $iterm]
-    dict set anchored [[$driver getInst] getName] 1
-  }
-}
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_cells {
-    if {[dict exists $anchored [$inst getName]]} {
-      continue
-    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -324,36 +302,11 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# An estimate inside a macro, or within 10 um of one, moves to the nearest
-# point outside that margin
-set margin [dbu 10.0]
-set macro_boxes {}
-foreach other [$block getInsts] {
-  if {[[$other getMaster] isBlock]} {
-    set box [$other getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-proc outside_macros {point boxes} {
-  lassign $point x y
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-    }
-  }
-  list $x $y
-}
-
 foreach inst $new_cells {
   set point [dict get $estimate [$inst getName]]
   if {![llength $point]} {
     error "no estimate for [$inst getName]"
   }
-  set point [outside_macros $point $macro_boxes]
   $inst setLocation {*}$point
   $inst setPlacementStatus PLACED
 }

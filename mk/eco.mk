@@ -13,7 +13,9 @@ ECO_PATCH_FILE := eco/s10.patch
 ECO_DESIGN     := $(ECO_DIR)/design.json
 ECO_NETLIST    := $(ECO_DIR)/synth/epd_decoder.v
 ECO_CONES      := $(ECO_DIR)/patch/patch.txt
-ECO_ROUNDS     := 5
+# R20's rounds found 9, 3, 2, 2 and 1 drivers, each round halving the long
+# output wires of two patch cells, and stopped at the release's limit of 5
+ECO_ROUNDS     := 8
 ECO_CONFIG     := signoff/epd_decoder_eco.toml
 BASE_FLOW_DIR  := build/flow
 ECO_LIBS       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

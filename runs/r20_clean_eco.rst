@@ -62,13 +62,50 @@ u_frame0). Their output wires of about 0.8 mm then needed a repair buffer
 halfway in each round, and one o21ai_1 with no stronger twin was still over
 its slew limit in round 5.
 
-Fix, not yet run clean
-----------------------
+Tries after R20
+---------------
 
-The patch stage now places every cell that drives a rewired endpoint at
-that register, so the patch's output wires are short and its long wires are
-inputs driven by start cells and the patch's inner cells, and it moves any
-estimate that falls within 10 um of a macro to the nearest point outside.
-A run of that stage on R18's build (build/eco3) is recorded in the README at
-the commit that adds this record; a clean `make signoff` with it is the next
-run.
+- Anchored placement, on R18's build (build/eco3): the patch stage placed
+  every cell that drives a rewired register at that register and moved
+  estimates out of the macros. The input wires of those cells then became
+  long instead: the patch stage needed 27 antenna diodes (9 before), and the
+  first extraction read setup -5.413 ns with 23 drivers over the limits;
+  after the first round the estimate was still -2.849 ns. The try was
+  stopped and the change taken back.
+- More rounds: R20's rounds converged, one driver fewer or a shorter wire
+  in each, and the stage's limit of 5 rounds, taken from the release's
+  closing stage, stopped them. Rounds 6 to 8 were run from R20's own
+  close_5_func.odb with R20's code (FLOW_DIR=/work/dev/r20cont), which is
+  what ECO_ROUNDS = 8 does next in a clean run; their result is below.
+
+Rounds 6 to 8 from R20's close_5_func.odb (round 6 ran; it was clean):
+
+.. code-block:: none
+
+   close round 1: clean in both modes
+     func:  setup 0.200 ns, hold 0.030 ns, 0 drivers over the limits
+     shift: setup 22.727 ns, hold 0.030 ns
+
+`signoff run signoff/epd_decoder_eco.toml --only
+electrical,frozen,goals,slack,antenna,placement -D flow=/work/dev/r20cont`
+on that database after the finish stage (no GDS was streamed, so no check
+that reads it ran):
+
+.. code-block:: none
+
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed   (setup 0.200 ns, hold 0.030 ns)
+   PASS  frozen       7 of 7 items passed     (106 removed cells excepted)
+   ERROR goals        8 of 10 items passed    (the two bench figures: the
+                                               bench did not run)
+   figures: cells_added=122 (goal at most 129) cells_removed=106 (88 to
+            176) cells_resized=0 cells_moved=0 nets_rerouted=399 (at most
+            402)
+
+This is no sign-off: it is a partial run on a database that no single
+make run built. The stage limit is now 8 rounds (mk/eco.mk), and the next
+clean `make signoff` builds that database in one run. The nets rerouted
+figure lies 3 under its goal: each closing round rewires the nets of its
+repair buffers, which the goal's derivation left out.

@@ -65,10 +65,13 @@ What is open:
 
 - **Release 1.1 is not signed off.** R20, the clean `make signoff` with the
   ECO, rebuilt release 1.0 exactly but its ECO closing rounds were still
-  repairing after five rounds: two patch cells stood 380 um from the
-  registers they drive. The patch stage now places such cells at their
-  registers; that stage is tried on R18's build (below), and the next clean
-  `make signoff` and the release run are still to do.
+  repairing after five rounds (9, 3, 2, 2 and 1 drivers), for two patch
+  cells that stood 380 um from the registers they drive. A sixth round from
+  R20's own last database was clean in both modes, and a partial sign-off
+  run on it passed electrical, slack, frozen, antenna and placement, with
+  the frozen figures inside their goals (122 cells added, 106 removed, 399
+  nets rerouted against at most 402). The stage now allows 8 rounds. The
+  next clean `make signoff` and the release run are still to do.
 - runs/signoff.csv has no row for the ECO configuration yet, so its record
   check fails until a `--record` run on a signed-off ECO build.
 - Mutant 8 still survives the bench, since the write-side gate does not

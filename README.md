@@ -232,7 +232,7 @@ On a clean clone with an empty HOME, `bash .ci/run` passed its six steps
 (sign-off with bench, coverage and mutants; the ECO configuration's lock,
 design and bench on the patched sources; the flow through placement; the
 early constraint check; the floorplan and scan check; the model's tests) in
-about seven minutes at commit c477306. Release 1.0's five steps passed at
+about seven minutes at commits c477306 and ef18f1b. Release 1.0's five steps passed at
 495e4f0, the release commit, and at ecb9e96.
 
 `make signoff-base` is what `make signoff` was at release 1.0: on a clean

@@ -18,3 +18,22 @@ epd_decoder,setup_slack_ns,0.154357
 epd_decoder,synth_cells,42663
 epd_decoder,timed_endpoints,41037
 epd_decoder,wire_length_um,2.43305e+06
+epd_decoder_eco,bench_depth,80
+epd_decoder_eco,bench_eof_to_trailer_cycles,25025
+epd_decoder_eco,bench_idle_end_ns,25423
+epd_decoder_eco,bench_idle_start_ns,17423
+epd_decoder_eco,bench_pass_cycles,10253
+epd_decoder_eco,cell_area_um2,787762
+epd_decoder_eco,core_area_um2,3.57701e+06
+epd_decoder_eco,die_area_um2,3.63301e+06
+epd_decoder_eco,excepted_endpoints,76
+epd_decoder_eco,exceptions,9
+epd_decoder_eco,hold_slack_ns,0.029611
+epd_decoder_eco,max_delays_ns,8.333
+epd_decoder_eco,pass_cycles_at_64_pulses,8202.4
+epd_decoder_eco,period_ns,8.333
+epd_decoder_eco,power_mw,59.7551
+epd_decoder_eco,setup_slack_ns,0.199925
+epd_decoder_eco,synth_cells,42580
+epd_decoder_eco,timed_endpoints,41037
+epd_decoder_eco,wire_length_um,2.4471e+06

@@ -281,12 +281,14 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        the assignment's busy flag joins the decode request of those gates
        and the FIFO write-side gate, and the frame memory that assignment
        reads keeps its port until the busy flag clears (eco/s10.patch). The
-       interface specification now gives the outcome. Release 1.1 is not
-       signed off yet (runs/r20_clean_eco.rst).
+       interface specification now gives the outcome. Closed by release
+       1.1, signed off in run R21 (runs/r21_release_1_1.rst).
      - test=config, whose last scenario loads a microprogram that releases
        its frame in the word after the assignment start and checks every
        record, in order, and both trailers. It fails on the release 1.0 RTL
-       and passes on the patched RTL. The project's gate check
+       and final netlist and passes on the patched RTL and on the ECO
+       netlist (gate-level simulation of R21's final netlist, in the
+       sign-off run's gatesim check). The project's gate check
        (scripts/gate_check.py) then counts the write-side gate's edges in a
        quiet stretch after the assignment, on the RTL and on the layout
        netlist.

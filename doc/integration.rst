@@ -519,3 +519,43 @@ The following was not run or not checked for these notes.
   not checked here.
 - The fast SRAM views of the kit are at -55 C while the fast cell library is at
   -40 C. Sign-off and the fast models pair them as one corner.
+
+11 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with the fix of design review case S10, taken as
+a functional ECO on release 1.0's routed database (Release Notes, section
+7). ``make signoff`` builds its views from the ECO's final database
+(build/eco/flow/final.odb, SHA-256 c040598881b431ed, run R21) into
+build/eco/views, with the same steps and read-backs as section 2, and all
+of them passed in R21. The block's outline, ports, pins and pin order and
+the clock tree's cells are those of release 1.0, as the sign-off run's
+frozen check requires, and the placement of every cell that release 1.0
+kept is unchanged.
+
+Against the R18 views of sections 2 to 9, the views of R21 differ as
+follows; every other figure of these notes holds for release 1.1 as
+measured on R18, and was not measured again unless listed here.
+
+- The LEF and the pin table are the same apart from the header line that
+  names the database.
+- The netlist has 42,912 instances (159,090 with fill and decap); the ECO
+  added 122 cells and 13 antenna diodes and removed 106 cells and 8
+  diodes.
+- The reference arrivals of the boundary constraints moved by at most
+  7.2 ps (clk_scan at the slow corner, 2.5000 ns for 2.4928 ns); those of
+  clk_smp and clk_link by at most 0.3 ps. The ECO's routing rerouted the
+  wires of 13 clock nets whose pins did not change (Release Notes, section
+  7.4).
+- Static IR drop of the block (R21 sign-off): 0.72% (8.7 mV) on VSS and
+  0.52% (6.2 mV) on VDD, at the same worst points as section 4; what is
+  left to the chip stays 29.8 mV on VDD and 27.3 mV on VSS.
+- Power at the typical corner (R21 power-ratio): standard cells 5.093 mW
+  idle and 51.564 mW at full load, of which the clock tree 3.009 and
+  27.205 mW; SRAM macros 0.003 and 8.906 mW.
+- Clock insertion at the slow corner in func (R21 skew table): clk_smp
+  2.651 ns, clk_link 2.145 ns; in shift, clk_scan reaches the clk_smp
+  tree's latest pin at 2.792 ns.
+- Scan chains (R21 scan-sim): the same eight chains of 922 and 241 flops;
+  the SRAM test pins: the same 1,359 BIST inputs tied low and 15 delay
+  controls tied high.

@@ -172,40 +172,134 @@ delays, so glitch power is left out. The kit pairs its fast SRAM views
 (-55 C) with the fast cell library (-40 C) as one corner.
 
 
-7 Release 1.1, in Progress
-==========================
+7 Release 1.1
+=============
 
 Release 1.1 is release 1.0 with the fix of design review case S10, taken
-as a functional ECO on release 1.0's routed database. It is **not signed
-off yet**, and release 1.0 above stays as released.
+as a functional ECO on release 1.0's routed database. Its layout is built
+by ``make signoff`` in a clean clone of commit 7269671 with an empty build
+folder (run R21; the clone was fast-forwarded to 5248e61, which changes only
+the recorded figures in runs/signoff.csv, before its sign-off run began).
+The whole run of the ECO configuration, ``signoff run
+signoff/epd_decoder_eco.toml``, gave **SIGNOFF PASS** with 31 checks
+passed, the project's eight own checks passed on the ECO database, and the
+release run ``signoff run signoff/epd_decoder_eco.toml --release`` on the
+same build gave **SIGNOFF PASS** under the release bars. In the same run,
+release 1.0's stages rebuilt release 1.0's final database exactly (SHA-256
+127ea035fb3069c3). Sections 1 to 6 describe release 1.0, which stays as
+released; ``make signoff-base`` signs it off alone.
 
-What changes from 1.0:
+7.1 Changes from 1.0
+--------------------
 
 - RTL (eco/s10.patch, applied by make to a copy of rtl/ and tb/): the
   assignment's busy flag joins the decode request of the clock gates of the
   pointer table, the banks, assignment and the frame memories and of the
   FIFO write-side gate, and the frame memory that assignment reads keeps
-  its port until the flag clears. The interface specification (section 7)
-  now gives the outcome of a release during assignment in place of the rule
+  its port until the flag clears. The Interface Specification (section 7)
+  gives the outcome of a release during assignment in place of the rule
   against it.
 - Bench: the config run adds a microprogram that releases its frame in the
   word after the assignment start and checks every record in order. It
   fails on release 1.0's RTL and final netlist with 0 of 12 records and
   passes on the patched RTL and on the ECO's netlist.
-- Layout: the ECO (mk/eco.mk) compares the patched synthesis's cones with
-  release 1.0's netlist and brings only the changed logic into release
-  1.0's final database, with every cell of release 1.0 locked: 32 changed
-  endpoints, 97 new cells, 106 cells removed, ten fanout buffers, repair
-  buffers and diodes; ports, pins, outline, clock tree and the placement of
-  every remaining cell stay (R19).
+- Layout (mk/eco.mk): the patched synthesis's cones are compared with
+  release 1.0's netlist (32 changed endpoints), and only the changed logic
+  is brought into release 1.0's final database, with every cell of release
+  1.0 locked. The sign-off run's frozen check gives 122 cells added (97
+  patch cells, 10 fanout buffers, 15 repair buffers), 106 removed, none
+  moved or resized, and 399 nets rerouted, within the goals set from the
+  patch before the ECO ran (at most 129, 88 to 176, 0, 0 and 402). Ports,
+  pins, pin order, outline, the clock tree's cells and the placement of
+  every remaining cell are those of release 1.0.
 - Sign-off: signoff/epd_decoder_eco.toml with a [frozen] table and goals on
-  the frozen figures; a gate check of the project's own
-  (scripts/gate_check.py); the mutant proofs with a lemma on assignment in
-  place of release 1.0's rule (Own Checks document, section 5.1).
+  the frozen figures; the project's gate check (scripts/gate_check.py),
+  which counts the FIFO write-side gate's edges in a quiet stretch after an
+  early release; the mutant proofs with a lemma on assignment in place of
+  release 1.0's rule (Own Checks document, section 5.1).
 
-Status: R19 (the ECO on R18's build) passed 29 checks and failed electrical
-and record, and R20 (a clean `make signoff`) rebuilt release 1.0 exactly but
-stopped in the ECO's closing rounds (runs/r19_eco_first.rst,
-runs/r20_clean_eco.rst). The fixes of both are in the flow, and the next
-clean `make signoff` and the release run are still to do.
+7.2 Targets
+-----------
 
+The specification's targets against the results of run R21 are given in
+the following table, at the same corners as in section 2.
+
+.. list-table:: Targets and results of release 1.1
+   :header-rows: 1
+   :widths: 34 14 36 16
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - Setup slack, func and shift
+     - >= 0
+     - +0.200 ns (func, slow corner)
+     - sign-off
+   * - Hold slack, every mode and corner
+     - >= 0
+     - +0.030 ns (func and shift, fast corner)
+     - sign-off
+   * - Skew outside the schedule
+     - <= 0.6 ns
+     - 0.367 ns clk_smp, 0.190 ns clk_link
+     - ``make skew-table``
+   * - Scheduled pins off target
+     - <= 0.15 ns
+     - worst 0.083 ns (u_bank2 write-data loop register)
+     - ``make skew-table``
+   * - Insertion delay clk_smp, clk_link
+     - <= 2.7 ns
+     - 2.651 ns clk_smp, 2.145 ns clk_link
+     - ``make skew-table``
+   * - Hold buffers
+     - < 8% of standard-cell area
+     - 1.21% (585 cells, 9,513 um2 of 787,762 um2)
+     - ``make hold-share``
+   * - Idle over full-load standard-cell power
+     - <= 15%
+     - 9.9% (5.09 mW idle, 51.56 mW full load, typical corner)
+     - ``make power-ratio``
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.72% on VSS, 0.52% on VDD at the chip's TopMetal2 crossings
+     - sign-off
+   * - Pass cycles of a full frame at 64 pulses
+     - <= 8,700
+     - 8,202
+     - testbench
+
+The SRAM macros add 8.906 mW at full load and 0.003 mW idle (typical
+corner), and are kept out of the ratio as in release 1.0.
+
+7.3 Deliverables
+----------------
+
+The views of section 3, built by ``make signoff`` from the ECO's final
+database into build/eco/views and read back (Integration Notes, section 11).
+
+7.4 Open Items
+--------------
+
+No check of the sign-off command and no own check is open, and
+signoff/pending is empty. The open items of section 5 stand, apart from
+case S10, which release 1.1 closes. In addition:
+
+- The ECO's detailed routing rerouted the wires of 13 clock nets whose pins
+  did not change (among them one root net, clknet_0_clk_smp_free_regs, and
+  the leaf net of u_clocks.enable[0]_reg). The frozen check keeps the clock
+  tree's cells and connections, not its wires. The clock checks pass after
+  the ECO, but the clock-pin slew at the typical corner rose from 107.2 ps
+  (release 1.0) to 129.2 ps at u_clocks.enable[0]_reg (limit 150 ps), whose
+  leaf wire the router lengthened around the north-west frame memory.
+- The ECO needed six closing rounds. The patch stage places a new cell at
+  the mean of the cells that it connects to; for two cells that drive
+  frame memory port registers this mean fell inside a macro, and they were
+  legalized 380 um from their registers, whose long output wires the
+  closing rounds then buffered (runs/r20_clean_eco.rst).
+- Mutant 8 (u_clocks.request_fifo stuck at 1) still survives the bench,
+  since the write-side gate does not show at the ports. The project's gate
+  check catches it on the RTL and on the layout netlist.
+- The nets-rerouted figure (399) lies 3 under its goal (402): each closing
+  round rewires the nets of its repair buffers, which the goal's derivation
+  left out.

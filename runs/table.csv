@@ -21,3 +21,4 @@ R17,f2480c3,clean make signoff (S9 fix),0.154,0.000,0.031,0,0,787333,SIGNOFF FAI
 R18,c0dbe21,clean make signoff + release run,0.154,0.000,0.031,0,0,787333,SIGNOFF PASS (30) and release SIGNOFF PASS; own checks and views pass; same database as R17; skew 0.368 insertion 2.653 worst scheduled pin 0.086
 R19,be7ded0,ECO of release 1.1 on the R18 build,0.424,0.000,0.033,0,0,787393,SIGNOFF FAIL on electrical (fanout 5 nets and 1 net at 317 fF) and record (no ECO row); frozen and goals pass; cells added 104 removed 106 nets rerouted 355; own checks pass
 R20,c477306 (ECO stages at 31f179b),clean make signoff with the release 1.1 ECO,0.211,0.000,0.030,0,,,release 1.0 rebuilt exactly (127ea035); ECO closing rounds still repairing after 5 rounds (9 3 2 2 1 drivers: two patch cells legalized 380 um from their registers); no sign-off run
+R21,7269671 (sign-off at 5248e61),clean make signoff with the release 1.1 ECO + release run,0.200,0.000,0.030,0,0,787762,SIGNOFF PASS (31) and release SIGNOFF PASS on the ECO configuration; 8 own checks and views pass; release 1.0 rebuilt exactly (127ea035); 6 closing rounds; cells added 122 removed 106 moved 0 resized 0 nets rerouted 399; skew 0.367 insertion 2.651 worst scheduled pin 0.083; 13 clock nets rerouted (clock-pin slew 129 ps)

@@ -259,7 +259,7 @@ On a clean clone with an empty HOME, `bash .ci/run` passed its six steps
 (sign-off with bench, coverage and mutants; the ECO configuration's lock,
 design and bench on the patched sources; the flow through placement; the
 early constraint check; the floorplan and scan check; the model's tests) in
-about seven minutes at commits c477306 and ef18f1b. Release 1.0's five steps passed at
+about six to seven minutes at commits c477306, ef18f1b and e9782b7 (the commit that declares release 1.1; 371 s). Release 1.0's five steps passed at
 495e4f0, the release commit, and at ecb9e96.
 
 `make signoff` on a clean clone (R21, commit 7269671) took 160 minutes on

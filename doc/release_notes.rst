@@ -291,7 +291,9 @@ case S10, which release 1.1 closes. In addition:
   tree's cells and connections, not its wires. The clock checks pass after
   the ECO, but the clock-pin slew at the typical corner rose from 107.2 ps
   (release 1.0) to 129.2 ps at u_clocks.enable[0]_reg (limit 150 ps), whose
-  leaf wire the router lengthened around the north-west frame memory.
+  leaf wire the router moved in the channel beside the north-west frame
+  memory, where it also took a rewired signal net. Keeping clock wires
+  fixed in the ECO's routing was not tried.
 - The ECO needed six closing rounds. The patch stage places a new cell at
   the mean of the cells that it connects to; for two cells that drive
   frame memory port registers this mean fell inside a macro, and they were

@@ -167,6 +167,17 @@ frozen check's clock_tree item keeps the tree's cells and connections, and
 passed; the wires are not frozen. The skew table moved by at most 7 ps
 (below).
 
+The cause, as far as the DEF shows it for the leaf net: release 1.0 routes
+clkleaf_net_19615 on Metal2 at x = 2.4 um through the channel between the
+die's west edge and the north-west frame memory. The patch gave the signal
+net ecodrive_net_20378 a new load (patch cell eco_5), and the router took
+that net through the same channel on Metal2 at x = 1.92 um; the clock net
+was ripped up and now jogs between x = 0.96 and 2.4 um there. Only three
+changed nets reach that channel (the two named and _05807_). The other 12
+clock nets were not traced one by one. Keeping the clock nets' wires fixed
+in the patch stage's routing is the change that this points to; it was not
+tried, since it would change release 1.1's layout.
+
 Own checks
 ----------
 

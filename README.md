@@ -152,7 +152,9 @@ Open:
   tree's cells and connections, not its wires. The clock checks and the skew
   table pass after the ECO, but the clock-pin slew at the typical corner
   rose from 107 to 129 ps (limit 150) at u_clocks.enable[0]_reg, whose leaf
-  wire now jogs round the north-west frame memory (runs/r21_release_1_1.rst).
+  wire now jogs in the channel beside the north-west frame memory, where
+  the router also took a rewired signal net (runs/r21_release_1_1.rst).
+  Keeping clock wires fixed in the ECO's routing was not tried.
 - The ECO needed six closing rounds (8 allowed): two patch cells were
   legalized 380 um from the registers they drive, because their placement
   estimate, the mean of their connections, fell inside a macro

@@ -17,6 +17,12 @@ GUI       := env QT_QPA_PLATFORM=offscreen openroad -gui -no_init
 
 export THREADS SDC SYNTH_DIR FLOW_DIR NETLIST
 
+# clk_smp's period in the func constraints is 8.333 ns unless
+# CLK_SMP_PERIOD_NS is set. Only the 128 MHz grade's stages set it, on their
+# own command lines (mk/grade.mk), so a value in the caller's environment
+# never reaches the stages of releases 1.0 and 1.1.
+unexport CLK_SMP_PERIOD_NS
+
 .PHONY: synth floorplan pdn gpl place ci-flow clean FORCE
 
 synth:     $(NETLIST)
@@ -71,3 +77,4 @@ FORCE:
 -include mk/views.mk
 -include mk/signoff.mk
 -include mk/eco.mk
+-include mk/grade.mk

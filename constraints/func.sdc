@@ -7,9 +7,23 @@
 # Clocks
 # ----------------------------------------------------------------------------
 # clk_smp is divided from the sample clock outside the block, so it is
-# defined on its port.
-create_clock -name clk_smp  -period 8.333 [get_ports clk_smp]
-create_clock -name clk_link -period 10.0  [get_ports clk_link]
+# defined on its port. Its period is the grade's: 8.333 ns (the 1.92 GHz
+# sample clock divided by 16, 120 MHz) in releases 1.0 and 1.1, unless the
+# caller sets CLK_SMP_PERIOD_NS in the environment. The 128 MHz grade's
+# stages and sign-off modes set it to 7.8125 ns (divided by 15). Every
+# figure below that follows from the period is derived from this setting.
+if {[info exists ::env(CLK_SMP_PERIOD_NS)]} {
+  set smp_period $::env(CLK_SMP_PERIOD_NS)
+  if {![string is double -strict $smp_period] || $smp_period <= 0.0} {
+    error "func.sdc: CLK_SMP_PERIOD_NS is '$smp_period', not a period in ns"
+  }
+} else {
+  set smp_period 8.333
+}
+set link_period 10.0
+
+create_clock -name clk_smp  -period $smp_period  [get_ports clk_smp]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk_smp]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_link]
@@ -85,8 +99,8 @@ set_output_delay {*}$link_edge -min 0.0 [get_ports {ro_data* ro_valid}]
 set smp_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set smp_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set scan_share    0.25
-set smp_scan_ns   [expr {$scan_share * 8.333}]
-set link_scan_ns  [expr {$scan_share * 10.0}]
+set smp_scan_ns   [expr {$scan_share * $smp_period}]
+set link_scan_ns  [expr {$scan_share * $link_period}]
 
 set_input_delay  {*}$smp_edge  -max $smp_scan_ns  $smp_scan_in
 set_input_delay  {*}$smp_edge  -min 0.0           $smp_scan_in
@@ -115,8 +129,9 @@ if {$scan_free} {
 # Crossings between clk_smp and clk_link
 # ----------------------------------------------------------------------------
 # The two clocks are asynchronous but stay timed together, so that every
-# path between them keeps a bound. The bound is the shorter period.
-set crossing_ns 8.333
+# path between them keeps a bound. The bound is the shorter period, that
+# of clk_smp in both grades.
+set crossing_ns [expr {min($smp_period, $link_period)}]
 
 # Gray pointers of the result FIFO
 set pointer_sync [get_pins {u_result_fifo.*.stage1*/D}]

@@ -390,6 +390,9 @@ clk_smp    8.333 ns  0.25 ns      0.05 ns      everything except the FIFO read
 clk_link   10.0 ns   0.30 ns      0.05 ns      FIFO read port, read pointer,
                                                readout
 clk_scan   40.0 ns   0.30 ns      0.05 ns      every flop in shift mode
+clk_smp,   7.8125    0.25 ns      0.05 ns      as clk_smp
+128 MHz    ns
+grade
 =========  ========  ===========  ===========  ==================================
 
 clk_smp (120 MHz) is the 1.92 GHz sample clock divided by 16 in the
@@ -399,6 +402,10 @@ digitizer before it reaches the block, so it is defined on its port. clk_link
 that cross, and each crossing path carries a maximum delay with the hold check
 removed, with its reason written beside it. Generated clocks keep
 their master's name as a prefix (clk_smp_gated, for example).
+
+The 128 MHz grade (release 1.2) takes clk_smp from the sample clock divided
+by 15, 7.8125 ns, with the same uncertainties. Every other clock, mode and
+limit stays, and section 11 gives what the shorter period changes.
 
 The two modes are given in the following table.
 
@@ -787,3 +794,64 @@ standard-cell power, no frame pending       at most 15% of full    ``make power-
                                             load
 static IR drop                              at most 3% per rail    sign-off IR check
 ==========================================  =====================  ====================
+
+
+11 The 128 MHz Grade
+====================
+
+The digitizer can also divide its 1.92 GHz sample clock by 15, which gives
+clk_smp at 128 MHz (7.8125 ns) and shortens every window pass by 6.25% at
+the same cycle count. Release 1.2 is that grade: release 1.1's function,
+outline, pins and pin order, as a timing ECO on release 1.1's routed layout.
+The constraints take clk_smp's period from one setting, and the figures
+below follow from it.
+
+11.1 Budgets at 7.8125 ns
+-------------------------
+
+==================  =========  =========  ==========  ===========  ===========
+Path                Period     External   Inside      Uncertainty  Remaining
+==================  =========  =========  ==========  ===========  ===========
+pk_data, pk_valid   7.8125 ns  3.8 ns     4.01 ns     0.25 ns      3.76 ns
+pk_ready            7.8125 ns  3.8 ns     4.01 ns     0.25 ns      3.76 ns
+ro_data, ro_valid   10.0 ns    5.0 ns     5.0 ns      0.30 ns      4.7 ns
+ro_ready            10.0 ns    5.0 ns     5.0 ns      0.30 ns      4.7 ns
+==================  =========  =========  ==========  ===========  ===========
+
+The scan ports of chains 0 to 6 keep a quarter of their clock's period in
+func mode, 1.953 ns at 7.8125 ns; shift mode keeps its 10 ns of 40 ns.
+
+Memory read paths: a 512-word macro's 6.4 to 6.7 ns of clock to output at
+the slow corner becomes 6.72 to 7.04 ns with the 5% late derate, against the
+7.56 ns that the period leaves after the setup uncertainty. That leaves 0.52
+to 0.84 ns for the wire and the read-data register's setup at zero skew
+(estimate), and the schedule of section 6.6 moves the SRAM clock pins 0.5 ns
+early. On release 1.1's layout at 7.8125 ns the worst read paths out of the
+banks have +0.515 to +0.744 ns and out of the frame memories +0.844 ns (run
+record R22, flow STA on the flow's extraction). The control store's 5.5 ns
+leaves 2.0 ns; the FIFO read port stays on clk_link.
+
+Crossings and resets: the maximum delay on the Gray pointers into their
+synchronizers and on the raw resets is the shorter clock period, 7.8125 ns
+in this grade. A 50 ns reset is 6.4 clk_smp periods, so the clk_smp side
+sees at least ceil(6.4) - 1 = 6 cycles of clear (it needs two), and the
+clk_link side still sees 4: the minimum reset length stays 50 ns.
+
+11.2 Paths that the grade mends
+-------------------------------
+
+Release 1.1's layout at 7.8125 ns fails setup only in func mode at the slow
+corner, at 12 endpoints (run record R22). Hold and shift mode pass at both
+corners.
+
+=========================================  ========  ===================================  ==================
+Path                                       Slack     Fix                                  Expected gain
+=========================================  ========  ===================================  ==================
+u_assign.busy_reg to 11 lane_time          -0.321    8 buffers and inverters of the       0.19 to 0.72 ns
+registers of the pulse table               to        busy flag's tree one size up in
+                                           -0.002    place                                (flow STA)
+control store read data to the group 6     -0.218    sg13g2_buf_8 on the three weak       0.3 to 0.5 ns
+clock-gate enable (u_clocks.enable[6])               nets of release 1.1's patch cells    (estimate)
+=========================================  ========  ===================================  ==================
+
+No register, clock tree cell or macro changes, and no cell moves.

@@ -16,6 +16,17 @@ export ECO_START_CELLS=$4
 flow=$(dirname "$0")
 openroad="openroad -exit -no_init -threads $THREADS"
 
+# A round that changes nothing in a mode ends the repair of that mode; its
+# slack must then be positive, or the stage stops with an error
+settled() {
+  local file=$1 mode=$2 setup hold
+  read -r setup hold < "$file"
+  if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
+    echo "eco_close: round $round changed nothing in $mode mode, but setup is $setup ns and hold $hold ns" >&2
+    exit 1
+  fi
+}
+
 current=$input
 for round in $(seq 1 "$rounds"); do
   prefix=$FLOW_DIR/close_$round
@@ -28,6 +39,7 @@ for round in $(seq 1 "$rounds"); do
     current=${prefix}_func.odb
     continue
   fi
+  settled "${prefix}_func.odb.slack" func
 
   env INPUT_DB="$current" OUTPUT_DB="${prefix}_shift.odb" SPEF_PREFIX="$prefix" \
     SIGNOFF_MODE=shift SDC=constraints/shift.sdc $openroad "$flow/eco_close.tcl"
@@ -36,6 +48,7 @@ for round in $(seq 1 "$rounds"); do
     current=${prefix}_shift.odb
     continue
   fi
+  settled "${prefix}_shift.odb.slack" shift
 
   echo "close round $round: clean in both modes"
   cp "$current" "$output"

@@ -13,6 +13,15 @@ source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] eco_frozen.tcl]
 
+# A timing ECO (ECO_GRADE set, the 128 MHz grade) may also size start cells
+# on the failing paths where the larger cell fits in place, and holds every
+# clock net's wires while it routes (flow/grade_procs.tcl)
+set grade [expr {[info exists ::env(ECO_GRADE)] && $::env(ECO_GRADE) ne ""}]
+if {$grade} {
+  source [file join [file dirname [info script]] grade_procs.tcl]
+  set ::hold_clocks 1
+}
+
 set start [clock seconds]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 set mode  $::env(SIGNOFF_MODE)
@@ -27,6 +36,8 @@ foreach corner {slow fast} {
 
 set setup_margin 0.03
 set hold_margin  0.03
+# The grade's sizing aims at its repair stage's margin (grade_repair.tcl)
+set grade_margin 0.08
 
 report_slack before
 
@@ -79,6 +90,17 @@ if {[dict size $weak] || $setup_miss || $hold_miss || $fanout} {
     puts "fanout buffers: [fanout_buffers $start_cells]"
   }
   set drivers $weak
+  if {$setup_miss && $grade} {
+    grade_row_index
+    set sized [grade_size_paths $grade_margin $hold_margin]
+    puts "start cells sized: [llength $sized]"
+    set handle [open $::env(OUTPUT_DB).sized w]
+    foreach entry $sized {
+      puts $handle [join $entry " "]
+    }
+    close $handle
+    set drivers [dict merge $drivers [grade_weak_drivers $grade_margin]]
+  }
   if {$setup_miss} {
     set drivers [dict merge $drivers [setup_drivers $start_cells $setup_margin]]
   }
@@ -97,6 +119,11 @@ global_connect
 report_slack after
 set handle [open $::env(OUTPUT_DB).changes w]
 puts $handle $rerouted
+close $handle
+# Slack after the round, for eco_close.sh: a round that changes nothing
+# must leave none negative
+set handle [open $::env(OUTPUT_DB).slack w]
+puts $handle [format "%.4f %.4f" [worst_slack -max] [worst_slack -min]]
 close $handle
 
 write_db $::env(OUTPUT_DB)

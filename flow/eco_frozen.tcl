@@ -141,7 +141,14 @@ proc end_frozen_edit {stage} {
 
   set route_args [list -output_drc $::report_dir/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
   set diodes 0
+  # A timing ECO holds every clock net's wires while it routes
+  # (hold_clock_wires, flow/grade_procs.tcl); the functional ECO of
+  # release 1.1 does not
+  set hold [expr {[info exists ::hold_clocks] && $::hold_clocks}]
   if {[llength $touched]} {
+    if {$hold} {
+      hold_clock_wires
+    }
     detailed_route {*}$route_args
     for {set round 1} {$round <= 3} {incr round} {
       set report $::report_dir/${stage}_antennas_$round.rpt
@@ -167,6 +174,9 @@ proc end_frozen_edit {stage} {
       }
       global_route -end_incremental
       detailed_route {*}$route_args
+    }
+    if {$hold} {
+      release_clock_wires
     }
     check_antennas -report_file $::report_dir/${stage}_antennas.rpt
     if {![design_is_routed]} {

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
 OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
 
-.PHONY: ci ci-signoff ci-eco early check-floorplan power-sources model-test
+.PHONY: ci ci-signoff ci-eco ci-grade eco-close-test early check-floorplan power-sources model-test
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need no layout
@@ -48,10 +48,16 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # ----------------------------------------------------------------------------
+# Closing rounds' stop on negative slack
+# ----------------------------------------------------------------------------
+eco-close-test:
+	bash tests/eco_close/test_settled.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, and the tally is the last line
-CI_STEPS := ci-signoff ci-eco ci-flow early check-floorplan model-test
+CI_STEPS := ci-signoff ci-eco ci-grade ci-flow early check-floorplan model-test eco-close-test
 
 ci:
 	@passed=0; failed=0; \

@@ -123,8 +123,9 @@ $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(E
 # Sign-off of release 1.1
 # ----------------------------------------------------------------------------
 # The ECO configuration's full run, the own checks on the ECO's database
-# (with the gate check of the early release) and the views from it.
-# make signoff-base judges release 1.0's layout alone.
+# (with the gate check of the early release) and the views from it run as
+# make signoff-eco (mk/grade.mk). make signoff-base judges release 1.0's
+# layout alone, and make signoff release 1.2.
 ECO_OWN_CHECKS := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check
 ECO_VARS       := SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_BUILD=$(ECO_FLOW_DIR)/final.gds \
                   SYNTH_NETLIST=$(ECO_NETLIST) ROUTED_ODB=$(ECO_FLOW_DIR)/final.odb \
@@ -135,9 +136,6 @@ ECO_VARS       := SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_BUILD=$(ECO_FLOW_DIR)/fin
                   OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
 .PHONY: eco-own eco-image
-
-signoff: $(ECO_FLOW_DIR)/final.gds $(ECO_PATHS)
-	@$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-layout $(ECO_VARS)
 
 eco-own: $(ECO_FLOW_DIR)/final.gds
 	@$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-own $(ECO_VARS)

@@ -12,6 +12,11 @@ REPORT_DIR      ?= build/reports
 OWN_TIMEOUT     ?= 3600
 OPENROAD_OWN    ?= timeout $(OWN_TIMEOUT) openroad -exit -no_init -threads 4
 
+# Variables that the constraints read, such as the 128 MHz grade's
+# CLK_SMP_PERIOD_NS=7.8125; empty for releases 1.0 and 1.1
+SDC_VARS        ?=
+SDC_ENV         := $(if $(strip $(SDC_VARS)),env $(SDC_VARS))
+
 # Layout under test
 FUNC_SDC        ?= constraints/func.sdc
 SYNTH_NETLIST   ?= build/synth/epd_decoder.v
@@ -33,8 +38,10 @@ PARASITICS      ?= $(if $(filter %5_cts.odb,$(ROUTED_ODB)),placement,extract)
 CLOCK_SCHEDULE  ?= flow/clock_schedule.tsv
 HOLD_LIMIT_PCT  ?= 8
 
-# Power at the typical corner, from dumps of the testbench's own runs
+# Power at the typical corner, from dumps of the testbench's own runs. With
+# POWER_DESIGN, the bench runs at that design description's clk_smp period.
 POWER_DIR       ?= $(OWN_DIR)/power_ratio
+POWER_DESIGN    ?=
 POWER_CORNER    ?= typ
 POWER_LIMIT_PCT ?= 15
 IDLE_VCD        ?= $(POWER_DIR)/idle.vcd
@@ -91,7 +98,7 @@ skew-table:
 	  fi; \
 	  OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$$corner OWN_MODE=$$mode OWN_SDC=$$sdc OWN_PARASITICS=$$parasitics \
 	  OWN_WORK=$(OWN_DIR)/skew_table OWN_SCHEDULE=$(CLOCK_SCHEDULE) \
-	    $(OPENROAD_OWN) scripts/skew_table.tcl > $$log 2>&1 \
+	    $(SDC_ENV) $(OPENROAD_OWN) scripts/skew_table.tcl > $$log 2>&1 \
 	  || { echo "skew_table: FAIL $$mode mode at the $$corner corner, $$(grep -m1 -h 'FAIL\|Error' $$log | sed 's/^skew_table: FAIL //' | grep . || tail -n 1 $$log), see $$log"; exit 1; }; \
 	done; done
 	@$(PYTHON) scripts/skew_table.py --work $(OWN_DIR)/skew_table --schedule $(CLOCK_SCHEDULE) \
@@ -113,12 +120,13 @@ hold-share:
 # ----------------------------------------------------------------------------
 power-ratio:
 	@mkdir -p $(REPORT_DIR)
-	@$(PYTHON) scripts/power_ratio.py --odb $(ROUTED_ODB) --out $(POWER_DIR) --timeout $(OWN_TIMEOUT)
+	@$(PYTHON) scripts/power_ratio.py --odb $(ROUTED_ODB) --out $(POWER_DIR) --timeout $(OWN_TIMEOUT) \
+	  $(if $(POWER_DESIGN),--design $(POWER_DESIGN))
 	@OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$(POWER_CORNER) OWN_MODE=func OWN_SDC=$(FUNC_SDC) OWN_PARASITICS=$(PARASITICS) \
 	  OWN_WORK=$(POWER_DIR) OWN_SCOPE=epd_power_tb/bench/dut/netlist OWN_LIMIT_PCT=$(POWER_LIMIT_PCT) \
 	  OWN_IDLE_VCD=$(IDLE_VCD) OWN_WORKLOAD_VCD=$(WORKLOAD_VCD) \
 	  OWN_REPORT=$(REPORT_DIR)/power_ratio.tsv OWN_RUN="$(RUN_NAME)" \
-	  $(OPENROAD_OWN) scripts/power_ratio.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+	  $(SDC_ENV) $(OPENROAD_OWN) scripts/power_ratio.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 	  grep -m1 '^power_ratio: ' $(POWER_DIR)/power.log \
 	  || echo "power_ratio: FAIL no verdict (exit $$status), see $(POWER_DIR)/power.log"; \
 	  exit $$status
@@ -159,8 +167,8 @@ signoff-own:
 
 # Only a SIGNOFF PASS verdict passes, and the own checks run after any
 # verdict. The hand-off views are built and read back after the run.
-# signoff-base judges release 1.0's layout alone; make signoff judges the
-# release 1.1 ECO on it (mk/eco.mk).
+# signoff-base judges release 1.0's layout alone, make signoff-eco release
+# 1.1's and make signoff release 1.2's (mk/grade.mk).
 signoff-base: signoff-layout
 
 signoff-layout: $(SIGNOFF_BUILD)

@@ -16,7 +16,7 @@ VIEWS_BUILD  ?= $(VIEW_FLOW)/final.gds
 VIEW_ODB     := $(VIEW_FLOW)/final.odb
 VIEW_SOURCES ?= signoff/epd_decoder.sources.toml
 VIEW_INPUTS  := $(SETTINGS) flow/corners.tcl flow/views.tcl $(VIEW_ODB)
-VIEW_ENV     := env INPUT_DB=$(VIEW_ODB) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV     := env $(SDC_VARS) INPUT_DB=$(VIEW_ODB) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_LOGS    := $(VIEWS_DIR)/logs
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/epd_decoder_$(corner).spef)
 VIEW_MODELS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -39,6 +39,7 @@ views: $(VIEWS_DIR)/epd_decoder.gds $(VIEWS_DIR)/epd_decoder.lef $(VIEW_SPEFS) $
 $(VIEWS_DIR)/epd_decoder.lef: FORCE | $(VIEWS_BUILD)
 	@$(STAGE) 9_views_abstract $(VIEWS_DIR) \
 	  --inputs $(VIEW_INPUTS) constraints/func.sdc $(VIEW_SOURCES) \
+	  --vars "$(SDC_VARS)" \
 	  --outputs $@ $(VIEWS_DIR)/epd_decoder_pins.tsv $(VIEWS_DIR)/epd_decoder_pins.rst \
 	    $(VIEWS_DIR)/epd_decoder.v $(VIEWS_DIR)/epd_decoder_pg.v $(VIEWS_DIR)/work/netlist_masters.tsv \
 	    $(VIEWS_DIR)/work/netlist_masters_pg.tsv \
@@ -53,12 +54,14 @@ views-netlists: $(VIEWS_DIR)/epd_decoder.v
 	@$(STAGE) 9_views_netlist $(VIEWS_DIR) \
 	  --inputs $(SETTINGS) flow/corners.tcl flow/views.tcl $(VIEWS_DIR)/epd_decoder.v \
 	    $(VIEWS_DIR)/work/netlist_masters.tsv \
+	  --vars "$(SDC_VARS)" \
 	  -- $(VIEW_ENV) VIEW_STEP=check_netlist NETLIST=$(VIEWS_DIR)/epd_decoder.v MASTERS=netlist_masters.tsv SUPPLY=no \
 	    SDC=constraints/func.sdc $(OPENROAD) flow/views.tcl
 	@grep -h '^views: ' $(VIEW_LOGS)/9_views_netlist.log
 	@$(STAGE) 9_views_netlist_pg $(VIEWS_DIR) \
 	  --inputs $(SETTINGS) flow/corners.tcl flow/views.tcl $(VIEWS_DIR)/epd_decoder_pg.v \
 	    $(VIEWS_DIR)/work/netlist_masters_pg.tsv \
+	  --vars "$(SDC_VARS)" \
 	  -- $(VIEW_ENV) VIEW_STEP=check_netlist NETLIST=$(VIEWS_DIR)/epd_decoder_pg.v MASTERS=netlist_masters_pg.tsv SUPPLY=yes \
 	    SDC=constraints/func.sdc $(OPENROAD) flow/views.tcl
 	@grep -h '^views: ' $(VIEW_LOGS)/9_views_netlist_pg.log
@@ -116,6 +119,7 @@ $(VIEWS_DIR)/epd_decoder.gds: $(VIEWS_DIR)/epd_decoder.lef FORCE | $(VIEWS_BUILD
 $(VIEWS_DIR)/%_slow.spef $(VIEWS_DIR)/%_typ.spef $(VIEWS_DIR)/%_fast.spef: FORCE | $(VIEWS_BUILD)
 	@$(STAGE) 9_views_parasitics $(VIEWS_DIR) \
 	  --inputs $(VIEW_INPUTS) constraints/func.sdc \
+	  --vars "$(SDC_VARS)" \
 	  --outputs $(VIEW_SPEFS) \
 	  -- $(VIEW_ENV) VIEW_STEP=parasitics SDC=constraints/func.sdc $(OPENROAD) flow/views.tcl
 
@@ -130,6 +134,7 @@ $(VIEWS_DIR)/epd_decoder_%.lib: $(VIEW_SPEFS) FORCE
 	@$(STAGE) 9_views_model_$* $(VIEWS_DIR) \
 	  --inputs $(VIEW_INPUTS) constraints/$(call view_mode,$*).sdc \
 	    $(VIEWS_DIR)/epd_decoder_$(call view_corner,$*).spef \
+	  --vars "$(SDC_VARS)" \
 	  --outputs $@ $(VIEWS_DIR)/epd_decoder_$*.sdc $(VIEWS_DIR)/work/$*_flat.tsv \
 	  -- $(VIEW_ENV) VIEW_STEP=model MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
 	    SDC=constraints/$(call view_mode,$*).sdc SIGNOFF_MODE=$(call view_mode,$*) $(OPENROAD) flow/views.tcl
@@ -140,6 +145,7 @@ $(VIEWS_DIR)/work/%_model.tsv: $(VIEWS_DIR)/epd_decoder_%.lib $(VIEWS_DIR)/epd_d
 	@$(STAGE) 9_views_check_$* $(VIEWS_DIR) \
 	  --inputs $(SETTINGS) flow/corners.tcl flow/views.tcl $(VIEWS_DIR)/epd_decoder_$*.lib \
 	    $(VIEWS_DIR)/epd_decoder_$*.sdc $(VIEWS_DIR)/epd_decoder.lef $(VIEWS_DIR)/work/$*_flat.tsv \
+	  --vars "$(SDC_VARS)" \
 	  --outputs $@ \
 	  -- $(VIEW_ENV) VIEW_STEP=check_model MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
 	    SDC=constraints/func.sdc $(OPENROAD) flow/views.tcl

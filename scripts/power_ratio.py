@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -25,7 +26,20 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default="build/flow/final.odb")
 parser.add_argument("--out", default="build/own_checks/power_ratio")
 parser.add_argument("--timeout", type=int, default=3600)
+# A design description (a speed grade's) gives the bench and clk_smp's period
+parser.add_argument("--design")
 args = parser.parse_args()
+
+PERIOD_ARGS = []
+if args.design:
+    try:
+        design = json.loads(Path(args.design).read_text())
+        period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_smp"][0]
+        package = [name for name in design["files"] if Path(name).name == "epd_pkg.sv"][0]
+        BENCH = [package] + design["bench"]["files"] + ["tests/epd_power_tb.sv"]
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        fail(f"design description {args.design}: {error!r}")
+    PERIOD_ARGS = [f"+period_ns={period}"]
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -65,7 +79,7 @@ if not program.is_file() or program.stat().st_mtime < newest:
 # Runs
 # ----------------------------------------------------------------------------
 def simulate(test, log, extra=()):
-    command = [str(program), f"+test={test}"] + list(extra)
+    command = [str(program), f"+test={test}"] + PERIOD_ARGS + list(extra)
     try:
         result = gate_netlist.run(command, out / log, args.timeout)
     except NetlistError as error:

@@ -1,6 +1,7 @@
 # ============================================================================
 # epd_decoder.common.toml
-# Sign-off settings that release 1.0 and its ECO share
+# Sign-off settings that every release shares; the modes of each grade are
+# in its own file (epd_decoder.modes.toml for 120 MHz)
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -14,17 +15,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Scan

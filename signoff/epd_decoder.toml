@@ -4,7 +4,7 @@
 # ============================================================================
 
 include  = ["signoff/epd_decoder.limits.toml", "signoff/epd_decoder.sources.toml",
-            "signoff/epd_decoder.common.toml"]
+            "signoff/epd_decoder.common.toml", "signoff/epd_decoder.modes.toml"]
 design   = "design.json"
 patience = 3
 

@@ -9,7 +9,7 @@
 # equiv and rtl compare the ECO's layout with it.
 
 include  = ["signoff/epd_decoder.limits.toml", "signoff/epd_decoder.sources.toml",
-            "signoff/epd_decoder.common.toml", "signoff/epd_decoder_eco.removed.toml"]
+            "signoff/epd_decoder.common.toml", "signoff/epd_decoder.modes.toml", "signoff/epd_decoder_eco.removed.toml"]
 design   = "build/eco/design.json"
 patience = 3
 

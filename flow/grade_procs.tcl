@@ -1,0 +1,395 @@
+# ============================================================================
+# grade_procs.tcl
+# Sizing in place and held clock wires, for the timing ECO of a faster grade
+# ============================================================================
+# The 128 MHz grade is a timing ECO on release 1.1's routed database. Its
+# repair sizes the cells on the failing paths where the larger cell fits in
+# the row without moving (cells_moved stays 0), buffers a weak driver only
+# where no size serves, and routes the changed nets while every clock net
+# keeps the wires it had.
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+# The next size of each cell that the repair may take. Clock tree cells,
+# clock gates and macros never change, and neither do registers: a
+# register of another size has its clock pin elsewhere, so its leaf net
+# would be routed again, and the tree's wires stay as in release 1.1.
+set ::grade_sizes {
+  sg13g2_buf_1 sg13g2_buf_2  sg13g2_buf_2 sg13g2_buf_4  sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_2  sg13g2_inv_2 sg13g2_inv_4  sg13g2_inv_4 sg13g2_inv_8
+  sg13g2_a21o_1 sg13g2_a21o_2  sg13g2_a21oi_1 sg13g2_a21oi_2  sg13g2_and2_1 sg13g2_and2_2
+  sg13g2_and3_1 sg13g2_and3_2  sg13g2_and4_1 sg13g2_and4_2  sg13g2_mux2_1 sg13g2_mux2_2
+  sg13g2_nand2_1 sg13g2_nand2_2  sg13g2_nand2b_1 sg13g2_nand2b_2  sg13g2_nor2_1 sg13g2_nor2_2
+  sg13g2_nor2b_1 sg13g2_nor2b_2  sg13g2_nor3_1 sg13g2_nor3_2  sg13g2_nor4_1 sg13g2_nor4_2
+  sg13g2_or2_1 sg13g2_or2_2  sg13g2_or3_1 sg13g2_or3_2  sg13g2_or4_1 sg13g2_or4_2
+}
+
+# The limits that sizing may not break at the slow corner, 10% inside the
+# cells' own as in release 1.1's closing rounds
+set ::grade_slew_limit 2.25
+
+# ----------------------------------------------------------------------------
+# Room in the row
+# ----------------------------------------------------------------------------
+# With the fillers removed, a cell can grow to the right up to its
+# neighbour in the row and the row's end. Every cell is one row high.
+proc grade_row_index {} {
+  set ::grade_rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend ::grade_rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set ::grade_macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::grade_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::grade_row_ends {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend ::grade_row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc grade_fits {inst master} {
+  set box   [$inst getBBox]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set x0    [$box xMin]
+  set x1    [expr {$x0 + $width}]
+  set y     [$box yMin]
+  set inside 0
+  foreach span [expr {[dict exists $::grade_row_ends $y] ? [dict get $::grade_row_ends $y] : {}}] {
+    lassign $span row_x0 row_x1
+    if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach other [dict get $::grade_rows $y] {
+    lassign $other other_x0 other_x1 name
+    if {$name ne [$inst getName] && $other_x0 < $x1 && $other_x1 > $x0} {
+      return 0
+    }
+  }
+  # Macros stand outside the rows
+  foreach mbox $::grade_macros {
+    lassign $mbox mx0 my0 mx1 my1
+    if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y + [$box getDY] && $my1 > $y} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc grade_resize {inst master} {
+  set box [$inst getBBox]
+  set y   [$box yMin]
+  replace_cell [$inst getName] $master
+  set spans {}
+  foreach other [dict get $::grade_rows $y] {
+    if {[lindex $other 2] eq [$inst getName]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax] [$inst getName]]
+    } else {
+      lappend spans $other
+    }
+  }
+  dict set ::grade_rows $y $spans
+}
+
+# ----------------------------------------------------------------------------
+# Greedy sizing on the failing paths
+# ----------------------------------------------------------------------------
+# Each cell on a path within the margin that has a next size and room for
+# it is tried at that size on the extracted parasitics (a size change keeps
+# the nets' wires). It keeps the size if the endpoints' shortfall against
+# the margin shrinks by more than a picosecond, no hold slack falls below
+# the lesser of its value before and the hold margin, and no input of the
+# cell goes over the slew limit. Passes repeat while a size was kept.
+proc grade_endpoints {margin} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                 -slack_max $margin] {
+    lappend pins [get_full_name [get_property $end endpoint]]
+  }
+  return $pins
+}
+
+proc grade_shortfall {pins margin} {
+  set sum 0.0
+  foreach pin $pins {
+    set slack [get_property [get_pins $pin] slack_max]
+    set sum [expr {$sum + max(0.0, $margin - $slack)}]
+  }
+  return $sum
+}
+
+# Cells on the worst path to each endpoint, in path order, that may grow
+proc grade_path_cells {pins} {
+  set cells {}
+  foreach pin $pins {
+    foreach end [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1] {
+      foreach path_pin [[$end path] pins] {
+        if {[get_property $path_pin direction] ne "output"} {
+          continue
+        }
+        if {[catch {sta::sta_to_db_pin $path_pin} iterm] || $iterm eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $::grade_sizes [[$inst getMaster] getName]]} {
+          dict set cells [$inst getName] 1
+        }
+      }
+    }
+  }
+  dict keys $cells
+}
+
+proc grade_inputs_ok {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+        [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin [get_pins "[plain_name [$inst getName]]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $::grade_slew_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Returns the list of {cell from to} kept
+proc grade_size_paths {margin hold_margin {passes 6}} {
+  set kept {}
+  set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set pins [grade_endpoints $margin]
+    if {![llength $pins]} {
+      break
+    }
+    set before [grade_shortfall $pins $margin]
+    set changed 0
+    foreach name [grade_path_cells $pins] {
+      set inst [[ord::get_db_block] findInst $name]
+      set from [[$inst getMaster] getName]
+      if {![dict exists $::grade_sizes $from]} {
+        continue
+      }
+      set to [dict get $::grade_sizes $from]
+      if {![grade_fits $inst $to]} {
+        puts [format "  %-40s %-18s no room for %s" $name $from $to]
+        continue
+      }
+      grade_resize $inst $to
+      set after [grade_shortfall $pins $margin]
+      if {$after < $before - 0.001 && [worst_slack -min] >= $hold_floor && [grade_inputs_ok $inst]} {
+        puts [format "  %-40s %-18s -> %-18s shortfall %7.3f -> %7.3f ns" $name $from $to $before $after]
+        lappend kept [list $name $from $to]
+        set before $after
+        incr changed
+      } else {
+        grade_resize $inst $from
+      }
+    }
+    puts [format "sizing pass %d: %d cells sized, %d endpoints within %.3f ns, shortfall %.3f ns, setup %.3f ns" \
+      $pass $changed [llength $pins] $margin $before [worst_slack -max]]
+    if {!$changed} {
+      break
+    }
+  }
+  # A cell sized in several passes is one resize from its start master
+  set first {}
+  set last {}
+  foreach entry $kept {
+    lassign $entry name from to
+    if {![dict exists $first $name]} {
+      dict set first $name $from
+    }
+    dict set last $name $to
+  }
+  set result {}
+  dict for {name from} $first {
+    lappend result [list $name $from [dict get $last $name]]
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Weak drivers that no size serves
+# ----------------------------------------------------------------------------
+# A driver on a path still within the margin whose output slew is over the
+# grade's weak slew at the slow corner, with no next size or no room for
+# it: a strong buffer halfway to its loads takes the net (eco_frozen.tcl's
+# strengthen_frozen).
+set ::grade_weak_slew 0.45
+
+proc grade_weak_drivers {margin} {
+  set drivers {}
+  foreach pin [grade_endpoints $margin] {
+    foreach end [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1] {
+      foreach path_pin [[$end path] pins] {
+        if {[get_property $path_pin direction] ne "output" || [get_property $path_pin slew_max] < $::grade_weak_slew} {
+          continue
+        }
+        if {[catch {sta::sta_to_db_pin $path_pin} iterm] || $iterm eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[dict exists $::grade_sizes $master] && [grade_fits $inst [dict get $::grade_sizes $master]]} {
+          continue
+        }
+        dict set drivers [$inst getName] [$net getName]
+      }
+    }
+  }
+  return $drivers
+}
+
+proc grade_buffer_drivers {drivers} {
+  set count 0
+  dict for {name net} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    insert_buffer -net $net -buffer_cell $::drive_cell -location [halfway_point $inst $net] \
+      -buffer_name gradefix_ -net_name gradefix_net_
+    puts [format "  %-40s %-18s buffered: %s" $name [[$inst getMaster] getName] $net]
+    incr count
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets held in routing
+# ----------------------------------------------------------------------------
+# The detailed router rips up and reroutes neighbours of the nets that it
+# routes, clock nets too (release 1.1's ECO changed the wires of 13 clock
+# nets whose pins stayed). While the changed nets are routed, every clock
+# net's wire is detached and its shapes stand as special wires of the net,
+# which the router keeps as they are; afterwards the special wires go and
+# the original wire is attached again. The held nets lose their routing
+# guides, which only the router reads.
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The shapes of a net's wire, one line each, in order
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr   [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set s [$shape cget -shape]
+      set box [$s getBox]
+      if {[$s isVia]} {
+        set via [$s getTechVia]
+        if {$via ne "NULL"} {
+          lassign [$s getViaXY] x y
+          lappend shapes [list techvia [$via getName] $x $y]
+        } else {
+          lassign [$s getViaXY] x y
+          lappend shapes [list via [[$s getVia] getName] $x $y]
+        }
+      } else {
+        lappend shapes [list rect [[$s getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc hold_clock_wires {} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set ::held_clock_wires {}
+  foreach net [clock_nets] {
+    set wire [$net getWire]
+    set shapes [wire_shapes $wire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      switch [lindex $shape 0] {
+        rect {
+          # The router reads a special rectangle as a path along its
+          # longer side and extends it by half its width at both ends
+          # (seen as 0.1 um too long on Metal2), so a segment is given
+          # from centre to centre of its end squares
+          lassign $shape kind layer x0 y0 x1 y1
+          set dx [expr {$x1 - $x0}]
+          set dy [expr {$y1 - $y0}]
+          if {$dx > $dy} {
+            set x0 [expr {$x0 + $dy / 2}]
+            set x1 [expr {$x1 - $dy / 2}]
+          } elseif {$dy > $dx} {
+            set y0 [expr {$y0 + $dx / 2}]
+            set y1 [expr {$y1 - $dx / 2}]
+          }
+          odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        }
+        techvia {
+          lassign $shape kind via x y
+          odb::dbSBox_create $swire [$tech findVia $via] $x $y NONE
+        }
+        via {
+          lassign $shape kind via x y
+          odb::dbSBox_create $swire [$block findVia $via] $x $y NONE
+        }
+      }
+    }
+    # The router reads no guide of a special net (DRT-0218), and a held net
+    # is not routed again, so its guides go
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    dict set ::held_clock_wires [$net getName] [list $wire [llength $shapes]]
+  }
+  puts "clock nets held: [dict size $::held_clock_wires]"
+}
+
+proc release_clock_wires {} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name entry} $::held_clock_wires {
+    lassign $entry wire shapes
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "clock net $name gained a wire while it was held"
+    }
+    $wire attach $net
+    incr count
+  }
+  set ::held_clock_wires {}
+  puts "clock nets released: $count"
+}

@@ -124,6 +124,25 @@ proc add_diode {pin index} {
   return $net
 }
 
+# A timing ECO holds every clock net's wires while it routes
+# (hold_clock_wires, flow/grade_procs.tcl) and gives them back before the
+# antenna check; the functional ECO of release 1.1 does not hold them
+proc frozen_route {route_args} {
+  set hold [expr {[info exists ::hold_clocks] && $::hold_clocks}]
+  if {$hold} {
+    # The router writes back an access point for every pin of a net that it
+    # does not count as a supply, and finds none on a held net's pins
+    # (DRT-0300). So the access points are computed while every net is
+    # regular, and the route reuses them.
+    pin_access
+    hold_clock_wires
+    detailed_route {*}$route_args -no_pin_access
+    release_clock_wires
+  } else {
+    detailed_route {*}$route_args
+  }
+}
+
 proc end_frozen_edit {stage} {
   set block [ord::get_db_block]
   detailed_placement
@@ -141,15 +160,8 @@ proc end_frozen_edit {stage} {
 
   set route_args [list -output_drc $::report_dir/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
   set diodes 0
-  # A timing ECO holds every clock net's wires while it routes
-  # (hold_clock_wires, flow/grade_procs.tcl); the functional ECO of
-  # release 1.1 does not
-  set hold [expr {[info exists ::hold_clocks] && $::hold_clocks}]
   if {[llength $touched]} {
-    if {$hold} {
-      hold_clock_wires
-    }
-    detailed_route {*}$route_args
+    frozen_route $route_args
     for {set round 1} {$round <= 3} {incr round} {
       set report $::report_dir/${stage}_antennas_$round.rpt
       if {![check_antennas -report_file $report]} {
@@ -173,10 +185,7 @@ proc end_frozen_edit {stage} {
         }
       }
       global_route -end_incremental
-      detailed_route {*}$route_args
-    }
-    if {$hold} {
-      release_clock_wires
+      frozen_route $route_args
     }
     check_antennas -report_file $::report_dir/${stage}_antennas.rpt
     if {![design_is_routed]} {

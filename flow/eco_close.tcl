@@ -91,17 +91,18 @@ if {[dict size $weak] || $setup_miss || $hold_miss || $fanout} {
   }
   set drivers $weak
   if {$setup_miss && $grade} {
+    # The grade sizes in place and buffers weak drivers beside them
+    # (grade_procs.tcl), in place of release 1.1's setup rule
     grade_row_index
     set sized [grade_size_paths $grade_margin $hold_margin]
-    puts "start cells sized: [llength $sized]"
+    puts "cells sized: [llength $sized]"
     set handle [open $::env(OUTPUT_DB).sized w]
     foreach entry $sized {
       puts $handle [join $entry " "]
     }
     close $handle
-    set drivers [dict merge $drivers [grade_weak_drivers $grade_margin]]
-  }
-  if {$setup_miss} {
+    puts "weak drivers buffered: [grade_buffer_drivers [grade_weak_drivers $grade_margin]]"
+  } elseif {$setup_miss} {
     set drivers [dict merge $drivers [setup_drivers $start_cells $setup_margin]]
   }
   puts "drivers strengthened: [strengthen_frozen $drivers $start_cells]"

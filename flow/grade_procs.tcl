@@ -233,9 +233,13 @@ proc grade_size_paths {margin hold_margin {passes 6}} {
 # ----------------------------------------------------------------------------
 # A driver on a path still within the margin whose output slew is over the
 # grade's weak slew at the slow corner, with no next size or no room for
-# it: a strong buffer halfway to its loads takes the net (eco_frozen.tcl's
-# strengthen_frozen).
-set ::grade_weak_slew 0.45
+# it, gets an sg13g2_buf_4 beside it that takes the whole net, so that the
+# weak gate drives only the buffer's input. A buffer halfway to the loads
+# (eco_frozen.tcl's strengthen_frozen) left the gate half the wire: on the
+# control-store path of the grade's first try, three such buffers gained
+# 0.11 ns where the plan expected 0.3 to 0.5.
+set ::grade_weak_slew   0.45
+set ::grade_buffer_cell sg13g2_buf_4
 
 proc grade_weak_drivers {margin} {
   set drivers {}
@@ -271,7 +275,7 @@ proc grade_buffer_drivers {drivers} {
   set count 0
   dict for {name net} $drivers {
     set inst [[ord::get_db_block] findInst $name]
-    insert_buffer -net $net -buffer_cell $::drive_cell -location [halfway_point $inst $net] \
+    insert_buffer -net $net -buffer_cell $::grade_buffer_cell -location [driver_point $inst $net] \
       -buffer_name gradefix_ -net_name gradefix_net_
     puts [format "  %-40s %-18s buffered: %s" $name [[$inst getMaster] getName] $net]
     incr count

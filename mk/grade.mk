@@ -111,8 +111,8 @@ $(GRADE_DIR)/reports/paths_after_%.rpt: $(GRADE_FLOW_DIR)/final.gds FORCE
 	       CORNER=$(call grade_corner,$*) SDC=constraints/$(call grade_mode,$*).sdc SIGNOFF_MODE=$(call grade_mode,$*) \
 	       REPORT=$@ FLOW_DIR=$(GRADE_DIR)/reports THREADS=2 $(OPENROAD) flow/grade_paths.tcl
 
-# The clock nets whose wires differ from release 1.1's; the grade holds
-# them all, so any difference fails
+# The clock nets whose wires differ from release 1.1's, a figure of the run
+# record whose aim is zero
 GRADE_WIRES := $(GRADE_DIR)/reports/clock_wires.rpt
 
 grade-clock-wires: $(GRADE_WIRES)

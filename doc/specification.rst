@@ -850,8 +850,13 @@ Path                                       Slack     Fix                        
 u_assign.busy_reg to 11 lane_time          -0.321    8 buffers and inverters of the       0.19 to 0.72 ns
 registers of the pulse table               to        busy flag's tree one size up in
                                            -0.002    place                                (flow STA)
-control store read data to the group 6     -0.218    sg13g2_buf_8 on the three weak       0.3 to 0.5 ns
-clock-gate enable (u_clocks.enable[6])               nets of release 1.1's patch cells    (estimate)
+control store read data to the group 6     -0.218    an sg13g2_buf_4 beside each of the   0.3 to 0.5 ns
+clock-gate enable (u_clocks.enable[6])               three weak gates of release 1.1's    (estimate)
+                                                     patch on the path
 =========================================  ========  ===================================  ==================
 
-No register, clock tree cell or macro changes, and no cell moves.
+No register, clock tree cell or macro changes, and no cell moves. The plan
+first put an sg13g2_buf_8 halfway along each weak gate's net; that gained
+only 0.11 ns, since each gate still drove half of its long wire, and a
+buffer beside the gate replaced it (run record R23, which gives the
+figures of the ECO).

@@ -102,6 +102,7 @@ if {[dict size $weak] || $setup_miss || $hold_miss || $fanout} {
     }
     close $handle
     puts "weak drivers buffered: [grade_buffer_drivers [grade_weak_drivers $grade_margin]]"
+    place_clear_of_clocks
   } elseif {$setup_miss} {
     set drivers [dict merge $drivers [setup_drivers $start_cells $setup_margin]]
   }

@@ -143,6 +143,38 @@ proc frozen_route {route_args} {
   }
 }
 
+# The global router's incremental end destroys the wires of nets that it
+# routes again besides those whose pins changed: 67 more in the grade's
+# repair (R23), which the detailed router then routed afresh. A timing ECO
+# keeps every wire off its nets meanwhile and puts it back afterwards; the
+# functional ECO of release 1.1 does not.
+proc frozen_global_route {args} {
+  set hold [expr {[info exists ::hold_clocks] && $::hold_clocks}]
+  set kept {}
+  if {$hold} {
+    foreach net [[ord::get_db_block] getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        $wire detach
+        lappend kept $net $wire
+      }
+    }
+  }
+  global_route -end_incremental {*}$args
+  if {$hold} {
+    set replaced 0
+    foreach {net wire} $kept {
+      set new [$net getWire]
+      if {$new ne "NULL"} {
+        odb::dbWire_destroy $new
+        incr replaced
+      }
+      $wire attach $net
+    }
+    puts "wires kept through the global route's end: [expr {[llength $kept] / 2}] ($replaced replaced)"
+  }
+}
+
 proc end_frozen_edit {stage} {
   set block [ord::get_db_block]
   detailed_placement
@@ -156,7 +188,7 @@ proc end_frozen_edit {stage} {
     }
   }
   puts "nets rerouted: [llength $touched]"
-  global_route -end_incremental -congestion_report_file $::report_dir/${stage}_congestion.rpt
+  frozen_global_route -congestion_report_file $::report_dir/${stage}_congestion.rpt
 
   set route_args [list -output_drc $::report_dir/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
   set diodes 0
@@ -184,7 +216,7 @@ proc end_frozen_edit {stage} {
           odb::dbWire_destroy $wire
         }
       }
-      global_route -end_incremental
+      frozen_global_route
       frozen_route $route_args
     }
     check_antennas -report_file $::report_dir/${stage}_antennas.rpt

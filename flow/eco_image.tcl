@@ -40,6 +40,8 @@ if {[info exists ::env(IMAGE_CELLS)]} {
                     [expr {max($x1, [$b xMax])}] [expr {max($y1, [$b yMax])}]]
     }
   }
+  # The other cells are drawn dim, so that the changed ones show
+  gui::set_display_controls "Instances/StdCells/*" visible false
   lassign $box x0 y0 x1 y1
   set area [list [expr {max(0.0, $x0 / $scale - 40.0)}] [expr {max(0.0, $y0 / $scale - 40.0)}] \
                  [expr {min([$die xMax] / $scale, $x1 / $scale + 40.0)}] \

@@ -4,9 +4,10 @@
 # ============================================================================
 # INPUT_DB read with the corner's SPEF (SPEF_PREFIX_CORNER.spef) and SDC,
 # one corner loaded, as sign-off times it. REPORT gets a summary line, the
-# failing endpoints of each check (at most 200), and each one's path with
-# cap, slew and fanout. The 128 MHz grade's plan reads it on release 1.1's
-# database with CLK_SMP_PERIOD_NS set.
+# worst setup path out of each macro, the five worst endpoints of each
+# check with its worst path, the failing endpoints of each check (at most
+# 200), and each one's path with cap, slew and fanout. The 128 MHz grade's
+# plan reads it on release 1.1's database with CLK_SMP_PERIOD_NS set.
 
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -36,6 +37,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set end [lindex $ends 0]
   puts [format "  %-40s %-34s %8.3f ns to %s" $name [[$inst getMaster] getName] [get_property $end slack] \
     [get_full_name [get_property $end endpoint]]]
+}
+# The five worst endpoints of each check and its worst path in full, failing
+# or not
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count 5 -format end
+  report_checks -path_delay $delay -fields {cap slew fanout} -digits 3
 }
 foreach delay {max min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]

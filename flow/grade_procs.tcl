@@ -277,10 +277,126 @@ proc grade_buffer_drivers {drivers} {
     set inst [[ord::get_db_block] findInst $name]
     insert_buffer -net $net -buffer_cell $::grade_buffer_cell -location [driver_point $inst $net] \
       -buffer_name gradefix_ -net_name gradefix_net_
-    puts [format "  %-40s %-18s buffered: %s" $name [[$inst getMaster] getName] $net]
+    set buffer [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
+    puts [format "  %-40s %-18s buffered by %s: %s" $name [[$inst getMaster] getName] [$buffer getName] $net]
+    lappend ::grade_new_buffers [list [$buffer getName] $name]
     incr count
   }
   return $count
+}
+set ::grade_new_buffers {}
+
+# ----------------------------------------------------------------------------
+# New buffers clear of the clock wires
+# ----------------------------------------------------------------------------
+# A clock wire on Metal1 or Metal2 over a new cell's pins has to move (the
+# router rerouted a clock leaf net over the buffer beside eco_10, R23). So
+# each new buffer goes to the free sites nearest its driver, within 40 um
+# and three rows, whose cell box with a micron to spare meets no clock
+# shape on Metal1 or Metal2 and no via of a clock net. The legalizer keeps
+# a cell that is already legal.
+proc clock_shapes {} {
+  set shapes {}
+  foreach net [clock_nets] {
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "rect"} {
+        lassign $shape kind layer x0 y0 x1 y1
+        if {$layer in {Metal1 Metal2}} {
+          lappend shapes [list $x0 $y0 $x1 $y1]
+        }
+      } else {
+        lassign $shape kind via x y
+        lappend shapes [list $x $y $x $y]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc clear_of {shapes x0 y0 x1 y1} {
+  foreach shape $shapes {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc place_clear_of_clocks {} {
+  if {![llength $::grade_new_buffers]} {
+    return
+  }
+  set block  [ord::get_db_block]
+  set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+  set halo   $::grade_halo
+  set shapes [clock_shapes]
+  # Every placed cell but the new buffers, by row
+  set rows {}
+  set new {}
+  foreach entry $::grade_new_buffers {
+    dict set new [lindex $entry 0] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $new [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  foreach entry $::grade_new_buffers {
+    lassign $entry name driver_name
+    set buffer [$block findInst $name]
+    set driver [$block findInst $driver_name]
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set dbox   [$driver getBBox]
+    set best {}
+    foreach y [dict keys $row_spans] {
+      if {abs($y - [$dbox yMin]) > 3 * $height} {
+        continue
+      }
+      foreach span [dict get $row_spans $y] {
+        lassign $span row_x0 row_x1 orient
+        set from [expr {max($row_x0, [$dbox xMin] - 40000)}]
+        set from [expr {$row_x0 + (($from - $row_x0 + $site_w - 1) / $site_w) * $site_w}]
+        for {set x $from} {$x + $width <= min($row_x1, [$dbox xMax] + 40000)} {incr x $site_w} {
+          set cost [expr {abs($x - [$dbox xMax]) + abs($y - [$dbox yMin])}]
+          if {[llength $best] && $cost >= [lindex $best 0]} {
+            continue
+          }
+          set free 1
+          foreach cell [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+            if {[lindex $cell 0] < $x + $width && [lindex $cell 1] > $x} {
+              set free 0
+              break
+            }
+          }
+          if {$free && [clear_of $shapes [expr {$x - $halo}] [expr {$y - $halo}] \
+                          [expr {$x + $width + $halo}] [expr {$y + $height + $halo}]]} {
+            set best [list $cost $x $y $orient]
+          }
+        }
+      }
+    }
+    if {![llength $best]} {
+      puts "  $name: no site clear of clock wires near $driver_name, left to the legalizer"
+      continue
+    }
+    lassign $best cost x y orient
+    $buffer setLocation $x $y
+    $buffer setOrient $orient
+    $buffer setPlacementStatus PLACED
+    dict lappend rows $y [list $x [expr {$x + $width}]]
+    puts [format "  %-16s at %.2f %.2f um, clear of clock wires, %.1f um from %s" $name \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$cost / 1000.0}] $driver_name]
+  }
+  set ::grade_new_buffers {}
 }
 
 # ----------------------------------------------------------------------------
@@ -297,6 +413,64 @@ proc clock_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The nets held while the grade routes: every net that keeps its wire, so
+# that only the nets whose pins changed (their wires destroyed) are routed,
+# except those with a wire on Metal1 or Metal2, or a via, within a micron
+# of a cell that changed (sized, added or moved): a grown or new cell's
+# pins can lie under such a wire, and the router must move it. Holding the
+# clock nets alone let the router rip up and route again 102 nets for the
+# 20 that the repair changed; holding every net left it 8 shorts under the
+# sized buffers' new pins that it could not clear (R23).
+set ::grade_halo 1000
+
+proc changed_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[string match sg13g2_fill_* [lindex $place 0]]} {
+      continue
+    }
+    if {![dict exists $::places_before $name] || [dict get $::places_before $name] ne $place} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $::grade_halo}] [expr {[$box yMin] - $::grade_halo}] \
+                          [expr {[$box xMax] + $::grade_halo}] [expr {[$box yMax] + $::grade_halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc near_boxes {shapes boxes} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "rect"} {
+      lassign $shape kind layer x0 y0 x1 y1
+      if {$layer ni {Metal1 Metal2}} {
+        continue
+      }
+    } else {
+      lassign $shape kind via x y
+      set x0 $x; set x1 $x; set y0 $y; set y1 $y
+    }
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc held_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       lappend nets $net
     }
   }
@@ -335,9 +509,23 @@ proc hold_clock_wires {} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
   set ::held_clock_wires {}
-  foreach net [clock_nets] {
+  set boxes [changed_boxes]
+  set freed {}
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend bare [$net getName]
+    }
+  }
+  puts "nets to route (no wire): [llength $bare] ([join $bare { }])"
+  foreach net [held_nets] {
     set wire [$net getWire]
     set shapes [wire_shapes $wire]
+    if {[near_boxes $shapes $boxes]} {
+      lappend freed [$net getName]
+      continue
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
       switch [lindex $shape 0] {
@@ -375,7 +563,8 @@ proc hold_clock_wires {} {
     $net setSpecial
     dict set ::held_clock_wires [$net getName] [list $wire [llength $shapes]]
   }
-  puts "clock nets held: [dict size $::held_clock_wires]"
+  puts "nets held: [dict size $::held_clock_wires]; left free beside [llength $boxes] changed cells:\
+    [llength $freed] ([join $freed { }])"
 }
 
 proc release_clock_wires {} {
@@ -407,6 +596,6 @@ proc release_clock_wires {} {
     incr count
   }
   set ::held_clock_wires {}
-  puts "clock nets released: $count with their wires ($rewritten written back unchanged by the router),\
+  puts "nets released: $count with their wires ($rewritten written back unchanged by the router),\
     [llength $rewired] routed again: [join $rewired { }]"
 }

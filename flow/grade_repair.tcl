@@ -80,6 +80,7 @@ dict for {name net} $weak {
   puts [format "  %-40s %-18s %s, slew %.3f ns" $name [[$inst getMaster] getName] $net [get_property $pin slew_max]]
 }
 set buffered [grade_buffer_drivers $weak]
+place_clear_of_clocks
 
 # ----------------------------------------------------------------------------
 # Route

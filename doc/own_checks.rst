@@ -184,6 +184,12 @@ an energy per clock edge by the state of the enables, an energy per input pin
 toggle, and leakage. Every row of both windows goes to
 build/reports/power_ratio.tsv.
 
+The 128 MHz grade runs the same check with ``POWER_DESIGN`` set to its
+design description (``--design``): the bench then comes from that
+description (release 1.1's patched bench) and runs with +period_ns at the
+grade's clk_smp period, 7.8125 ns, and the report_power session reads the
+func constraints at that period. Releases 1.0 and 1.1 run it as before.
+
 3.6 TopMetal2
 -------------
 
@@ -234,6 +240,20 @@ RTL and, with GATE_NETLIST defined, on the netlist written from the routed
 database, with the same cell and SRAM models as the power check. It passes
 only when both runs pass the bench and the stretch holds clk_smp edges and
 no gate edge.
+
+3.10 Clock wires of the timing ECO
+----------------------------------
+
+Not a check of the requirements but a figure of the 128 MHz grade's run
+record, whose aim is zero. flow/clock_wires.tcl writes, for a routed
+database, every clock net (signal type CLOCK) with its shape count and a
+SHA-1 of its shapes in order, and every cell but fill with its master,
+origin and orientation; scripts/clock_wires.py compares release 1.1's table
+with the grade's and counts the clock nets whose shapes differ, are gone
+or are new (build/grade/reports/clock_wires.rpt), and lists the cells that
+are new or of another master for the picture of the changed cells. A
+table it cannot read fails. The counts of cells are for the picture only:
+the sign-off run's frozen check gives the ECO's figures.
 
 
 4 Failure on Bad Inputs
@@ -361,6 +381,20 @@ following table.
      - ``gate_check: FAIL the config run fails on the rtl: BENCH ERROR at
        348963.1 ns: records of a frame released during its assignment: 922
        of 922 words taken, 0 of 12 records seen after 200000 ns``
+   * - closing rounds' stop (tests/eco_close)
+     - release 1.1's flow/eco_close.sh, which reports a round that changes
+       nothing as clean whatever the slack
+     - ``test_settled: FAIL setup_missed: expected fail, exit 0: close round
+       1: clean in both modes`` and the same for shift_hold; 2 of 4 cases
+       failed (the new script passes all four)
+   * - clock-wire report
+     - a table whose first row is not a net or cell row
+     - ``clock_wires: FAIL .../bad.tsv line 1 is not a net or cell row``
+   * - clock-wire report
+     - release 1.0's final database against release 1.1's (R21), whose ECO
+       is known to have rerouted 13 clock nets
+     - ``clock_wires: 13 clock nets with other wires, 0 gone, 0 new, of
+       1463 (aim: none)``, the 13 of the release 1.1 record
 
 
 5 Surviving Mutants

@@ -215,3 +215,12 @@ Set in signoff/epd_decoder_128.toml from this plan before the ECO ran:
   rips up neighbours while it repairs; that gives 40, and a third again
   covers the closing rounds. The clock nets are held while the grade routes
   (flow/grade_procs.tcl), so none of them should count.
+
+After the plan
+--------------
+
+The ECO (run record R23) kept the plan's sizes and its counts, and changed
+one fix: the control-store path's buffers stand beside the weak gates
+(sg13g2_buf_4) in place of sg13g2_buf_8 halfway along their nets, which
+gained 0.11 ns where the plan expected 0.3 to 0.5. The goals above were not
+changed.

@@ -207,16 +207,17 @@ test), in commit 5887fab. Cells and macros fill 53.0% of the core.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `epd_pkg.sv` holds the schedule depth |
-| tb/ | self-checking top-level testbench (twelve runs) |
+| tb/ | self-checking top-level testbench (twelve runs, locked) and the pending list |
 | model/ | bit-exact Python reference model, microcode assembler and microprogram, case generator |
 | tests/cases/ | generated test cases (stimulus and expected records) |
 | tests/mutants/ | equivalence proofs of surviving mutants and the busy lemma of release 1.1 (`prove.py`) |
+| tests/eco_close/ | test of the closing rounds' stop on negative slack with nothing left to change |
 | eco/ | the release 1.1 patch (design review S10) that make applies to a copy of rtl/ and tb/ |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD Tcl, one script a stage |
-| mk/ | make fragments: checks, back end, views, sign-off, the release 1.1 ECO |
+| mk/ | make fragments: checks, back end, views, sign-off, the release 1.1 ECO, the 128 MHz grade |
 | scripts/ | the project's own checks and flow helpers |
-| signoff/ | sign-off configurations of release 1.0 and of the ECO, locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.0, of the ECO (1.1) and of the 128 MHz grade (1.2), and the locked limits |
 | doc/ | specification, interface, design review, integration notes, skew table, own checks, release notes |
 | runs/ | run table and run records with layout pictures |
 
@@ -236,18 +237,31 @@ The test command, which CI runs through `bash .ci/run`:
     make ci
 
 It runs `signoff run signoff/epd_decoder.toml --only lock,design,bench` with
-mutants and coverage, the flow through global placement, `signoff run --early`
-on the placed database, the floorplan and scan target check, and the model's
-tests.
+mutants and coverage, `signoff run signoff/epd_decoder_eco.toml --only
+lock,design,bench` on release 1.1's patched sources, `signoff run
+signoff/epd_decoder_128.toml --only lock,design` for the 128 MHz grade
+(whose bench is release 1.1's), the flow through global placement, `signoff
+run --early` on the placed database, the floorplan and scan target check,
+the model's tests, and the test of the closing rounds' stop on negative
+slack (tests/eco_close).
 
 `make signoff` builds release 1.0's layout, the release 1.1 ECO on it
 (`make eco-layout`: patched sources, their synthesis, the changed cones, the
 patch stage on release 1.0's final database, closing rounds and GDS in
-build/eco/flow), then runs the ECO configuration's whole sign-off, the own
-checks on the ECO database with the gate check of the early release, and
-the views from it. `make signoff-base` does the same for release 1.0's
-layout alone. CI also runs `signoff run signoff/epd_decoder_eco.toml --only
-lock,design,bench` on the patched sources.
+build/eco/flow), and the 128 MHz grade's timing ECO on release 1.1's layout
+(`make grade-layout`: the repair stage, closing rounds and GDS in
+build/grade/flow, with the clock-wire report and the worst paths before and
+after in build/grade/reports). It then runs the grade configuration's
+whole sign-off, the own checks on the grade's database with clk_smp at
+7.8125 ns, and the views from it. `make signoff-eco` does the same for
+release 1.1's layout and `make signoff-base` for release 1.0's. `make
+grade-plan` reports what the grade's repair would change on release 1.1's
+extraction without routing.
+
+The func constraints time clk_smp at 8.333 ns unless CLK_SMP_PERIOD_NS is
+set. Only the grade's stages and its configuration's func mode set it
+(7.8125 ns); the Makefile unexports it, so that the stages of releases 1.0
+and 1.1 never see a value from the caller's environment.
 
 `make finish` builds the layout: synthesis, floorplan, power grid, placement
 with scan stitching, clock tree, routing with repair on global-route

@@ -127,7 +127,7 @@ $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(E
 # make signoff-eco (mk/grade.mk). make signoff-base judges release 1.0's
 # layout alone, and make signoff release 1.2.
 ECO_OWN_CHECKS := xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check
-ECO_VARS       := SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_BUILD=$(ECO_FLOW_DIR)/final.gds \
+ECO_VARS       := SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_BUILD= VIEWS_BUILD= \
                   SYNTH_NETLIST=$(ECO_NETLIST) ROUTED_ODB=$(ECO_FLOW_DIR)/final.odb \
                   SCAN_ODB=$(ECO_FLOW_DIR)/final.odb FINAL_GDS=$(ECO_FLOW_DIR)/final.gds \
                   OWN_DIR=$(ECO_DIR)/own_checks REPORT_DIR=$(ECO_DIR)/reports \

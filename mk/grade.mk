@@ -135,8 +135,12 @@ $(GRADE_WIRES): $(GRADE_FLOW_DIR)/final.gds FORCE
 # Sign-off of release 1.2
 # ----------------------------------------------------------------------------
 # The grade configuration's full run, the own checks on the grade's database
-# and the views from it, each timed at the grade's period (SDC_VARS)
-GRADE_VARS := SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_BUILD=$(GRADE_FLOW_DIR)/final.gds \
+# and the views from it, each timed at the grade's period (SDC_VARS). The
+# targets below build the layout first, so the sub-make builds nothing
+# (SIGNOFF_BUILD and VIEWS_BUILD empty): in R24 it found stamps written
+# before a fast-forward and rebuilt release 1.1's stages with the
+# environment's 4 routing threads in place of 8.
+GRADE_VARS := SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_BUILD= VIEWS_BUILD= \
               SYNTH_NETLIST=$(ECO_NETLIST) ROUTED_ODB=$(GRADE_FLOW_DIR)/final.odb \
               SCAN_ODB=$(GRADE_FLOW_DIR)/final.odb FINAL_GDS=$(GRADE_FLOW_DIR)/final.gds \
               OWN_DIR=$(GRADE_DIR)/own_checks REPORT_DIR=$(GRADE_DIR)/reports \

@@ -559,3 +559,54 @@ measured on R18, and was not measured again unless listed here.
 - Scan chains (R21 scan-sim): the same eight chains of 922 and 241 flops;
   the SRAM test pins: the same 1,359 BIST inputs tied low and 15 delay
   controls tied high.
+
+
+12 Release 1.2, the 128 MHz Grade
+=================================
+
+Release 1.2 is release 1.1 timed and signed off with clk_smp at 7.8125 ns
+(the sample clock divided by 15), as a timing ECO on release 1.1's routed
+database (Release Notes, section 8). ``make signoff`` builds its views from
+the grade's final database (build/grade/flow/final.odb, run R24) into
+build/grade/views, with the same steps and read-backs as section 2, with
+clk_smp at 7.8125 ns wherever the func constraints are read.
+
+What differs for chip integration:
+
+- Timing views: the six Liberty models, the boundary SDC and the SPEF are
+  the grade's. The func SDC views create clk_smp with a period of 7.8125
+  ns, give the scan ports of chains 0 to 6 a quarter of it (1.953 ns), and
+  bound the Gray pointers into their synchronizers and the raw resets by
+  7.8125 ns. The port budgets of section 6 stand as numbers (pk_* 3.8 ns,
+  ro_* 5.0 ns, 10 ns in shift); inside the block pk_data and pk_valid now
+  have 7.8125 - 3.8 - 0.25 = 3.76 ns (Specification, section 11.1). The
+  shift views are release 1.1's timing, since shift mode does not read the
+  period. Use the grade's views, not release 1.1's, for a chip that runs
+  clk_smp at 128 MHz.
+- Changed cells: 8 cells of release 1.1 changed size in place
+  (place13500 and place15274 sg13g2_buf_2 to _4; place13501, place15236,
+  place15238, place15240 and place15241 sg13g2_buf_1 to _2; _36062_
+  sg13g2_inv_1 to _2), and 3 cells were added (gradefix_20486 to
+  gradefix_20488, sg13g2_buf_4). No cell moved or went, and 23 nets were
+  routed again; no clock net's wires differ from release 1.1's.
+- The LEF is the same as release 1.1's, byte for byte, and so are the
+  pins, the pin order, the outline, the supply pins and the TopMetal2
+  crossings (frozen check of the sign-off run).
+- The netlist has 42,915 instances (159,093 with fill and decap).
+
+Other figures of the grade's database (R24):
+
+- Static IR drop of the block (sign-off): 0.77% (9.3 mV) on VSS and 0.55%
+  (6.6 mV) on VDD.
+- Power at the typical corner with clk_smp at 7.8125 ns (power-ratio):
+  standard cells 5.277 mW idle and 54.858 mW at full load; SRAM macros
+  0.003 and 9.501 mW. The sign-off run's workload power is 63.55 mW.
+- Clock insertion at the slow corner in func (skew table): clk_smp
+  2.651 ns, clk_link 2.145 ns; skew outside the schedule 0.367 and
+  0.190 ns. The clock tree's cells and wires are release 1.1's.
+- Scan chains (scan-sim): the same 8 chains of 922, 922, 922, 922, 922, 922, 922, 241 flops; the SRAM test pins as in
+  release 1.1.
+- View read-back (R24): 22 lines ``views: PASS``, among them::
+
+    views: PASS LEF build/grade/views/epd_decoder.lef: BLOCK 2332.80 x 1557.36 um, 155 signal pins on their sides and layers, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5 over the outline and on TopMetal1 between 30 supply pins (VDD 15, VSS 15), 240 VDD and 225 VSS crossings on their pins
+

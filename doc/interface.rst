@@ -28,7 +28,8 @@ listed in the following table.
      - in
      - 1
      -
-     - main clock, 120 MHz
+     - main clock, 120 MHz (releases 1.0 and 1.1) or 128 MHz (release
+       1.2)
    * - clk_link
      - in
      - 1

@@ -305,3 +305,147 @@ case S10, which release 1.1 closes. In addition:
 - The nets-rerouted figure (399) lies 3 under its goal (402): each closing
   round rewires the nets of its repair buffers, which the goal's derivation
   left out.
+
+
+8 Release 1.2
+=============
+
+Release 1.2 is the 128 MHz grade of the block: clk_smp is the digitizer's
+1.92 GHz sample clock divided by 15 (7.8125 ns) in place of 16, which
+shortens every window pass by 6.25% at the same cycle count. It is release
+1.1's function, outline, pins and pin order, taken as a timing ECO on
+release 1.1's routed database. Its layout is built by ``make signoff`` in
+a clean clone with an empty build folder (run R24), which also rebuilds
+releases 1.0 and 1.1 exactly. Sections 1 to 7 describe releases 1.0 and
+1.1, which stay as released: ``make signoff-base`` signs off release 1.0
+and ``make signoff-eco`` release 1.1.
+
+The whole run of the grade configuration, ``signoff run
+signoff/epd_decoder_128.toml``, gave **SIGNOFF PASS** with 31 checks
+passed, the project's eight own checks passed on the grade's database, the
+views were built and read back, and the release run ``signoff run
+signoff/epd_decoder_128.toml --release`` on the same build gave **SIGNOFF
+PASS** under the release bars. In the same run releases 1.0 and 1.1 were
+rebuilt exactly (final databases 127ea035fb3069c3 and c040598881b431ed).
+
+8.1 Changes from 1.1
+--------------------
+
+- Constraints: the func constraints take clk_smp's period from
+  CLK_SMP_PERIOD_NS, 8.333 ns when it is unset; the scan ports' share
+  (a quarter of the period) and the bound on the crossings and raw resets
+  (the shorter period) follow from it. Only the grade's stages and its
+  configuration's func mode set it, to 7.8125 ns. Release 1.0's
+  constraints as the timer reads them are unchanged (write_sdc of both
+  versions is the same), and R24 rebuilt release 1.0's and 1.1's final
+  databases exactly. Shift mode is unchanged, and every exception keeps its
+  reason.
+- Layout (mk/grade.mk, flow/grade_repair.tcl, flow/grade_procs.tcl): on
+  release 1.1's final database, eight buffers and inverters of the busy
+  flag's tree are one size up in place, and three sg13g2_buf_4 stand
+  beside the weak gates of release 1.1's patch on the control-store path to
+  u_clocks.enable[6]. No register, clock tree cell or macro changes, no
+  cell moves, and only the nets whose pins changed were routed again, with
+  every other net's wires held; the sign-off run's frozen check gives 3
+  cells added, 8 resized, none moved or removed, and 23 nets rerouted,
+  within the goals set from the plan before the ECO ran (at most 6, 16, 0,
+  0 and 60). No clock net's wires differ from release 1.1's.
+- Sign-off: signoff/epd_decoder_128.toml with the locked grade limits,
+  release 1.1's design description with clk_smp at 7.8125 ns (the bench
+  takes it as +period_ns), release 1.1's patched synthesis, and a [frozen]
+  table on release 1.1's final database. The closing rounds now stop with
+  an error when a round changes nothing while slack is negative.
+- Function, RTL and bench: release 1.1's (eco/s10.patch), unchanged.
+
+8.2 Targets
+-----------
+
+.. list-table:: Targets and results of release 1.2 (run R24)
+   :header-rows: 1
+   :widths: 34 14 36 16
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - clk_smp period
+     - 7.8125 ns
+     - 7.8125 ns in func (clk_link 10 ns, clk_scan 40 ns)
+     - sign-off
+   * - Setup slack, func and shift
+     - >= 0
+     - +0.129 ns (func, slow corner)
+     - sign-off
+   * - Hold slack, every mode and corner
+     - >= 0
+     - +0.030 ns (func and shift, fast corner)
+     - sign-off
+   * - Clock-pin slew at typical
+     - <= 150 ps
+     - 129.2 ps (u_clocks.enable[0]_reg, as in 1.1)
+     - sign-off
+   * - Skew outside the schedule
+     - <= 0.6 ns
+     - 0.367 ns clk_smp, 0.190 ns clk_link
+     - ``make skew-table``
+   * - Scheduled pins off target
+     - <= 0.15 ns
+     - worst 0.083 ns
+     - ``make skew-table``
+   * - Insertion delay clk_smp, clk_link
+     - <= 2.7 ns
+     - 2.651 ns clk_smp, 2.145 ns clk_link
+     - ``make skew-table``
+   * - Hold buffers
+     - < 8% of standard-cell area
+     - 1.21% (585 cells, 9,513 um2 of 787,827 um2)
+     - ``make hold-share``
+   * - Idle over full-load standard-cell power
+     - <= 15%
+     - 9.6% (5.277 mW idle, 54.858 mW full load, typical corner, clk_smp at 7.8125 ns)
+     - ``make power-ratio``
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.77% on VSS, 0.55% on VDD at the chip's TopMetal2 crossings
+     - sign-off
+   * - Pass cycles of a full frame at 64 pulses
+     - <= 8,700
+     - 8,202 (80.1 us a full frame at depth 80)
+     - testbench
+   * - ECO frozen goals
+     - set from the plan
+     - 3 added, 0 removed, 8 resized, 0 moved, 23 nets rerouted (at most 6, 0, 16, 0, 60)
+     - sign-off
+
+The SRAM macros add 9.501 mW at full load and 0.003 mW idle (typical
+corner), kept out of the ratio as before. The sign-off run's power on the
+workload is 63.55 mW at 7.8125 ns (59.76 mW for release 1.1 at 8.333 ns).
+
+8.3 Deliverables
+----------------
+
+The views of section 3, built by ``make signoff`` from the grade's final
+database into build/grade/views and read back, with Liberty, SPEF and SDC
+at 128 MHz and the same LEF (Integration Notes, section 12).
+
+8.4 Open Items
+--------------
+
+No check of the sign-off command and no own check is open, and
+tb/pending is empty. The open items of section 7.4 stand for release 1.2,
+apart from the 13 clock nets that release 1.1's ECO rerouted, to which the
+grade added none. In addition:
+
+- The holding of wires rests on how the detailed router treats special
+  nets: it still routes a held net of signal type CLOCK where it must, so
+  the grade leaves free the 34 nets with a wire within 1 um of a changed
+  cell and places its new buffers clear of clock wires (run record R23).
+- The worst setup path (+0.129 ns) and the clock-pin slew at the typical
+  corner (129.2 ps) are release 1.1's, on paths and wires that the grade
+  did not change.
+- The four-state simulation runs release 1.1's patched RTL without delays
+  at the bench's 8.333 ns clock; the gate-level runs are at 7.8125 ns.
+- R24 ran in two invocations of ``make signoff`` in the same clone, since
+  its sign-off sub-make rebuilt a stage whose stamp predated a
+  fast-forward (runs/r24_release_1_2.rst); every database is the same as
+  in R23 and R21.

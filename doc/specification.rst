@@ -19,7 +19,8 @@ every pulse of the schedule, counts the resulting flight-time offsets in
 histograms, and reports each flight time that recurs after enough pulses as one
 species record.
 
-The block is built on IHP SG13G2 with a main clock of 120 MHz. It contains nine
+The block is built on IHP SG13G2 with a main clock of 120 MHz (128 MHz in the
+grade of section 11). It contains nine
 SRAM macros and about 32,000 standard cells (estimate). There is one level.
 The design is implemented flat because it fits one OpenROAD run, and because
 the scheduled clock offsets and the root clock gates are easier to build and

@@ -32,14 +32,14 @@ flow's STA on the flow's own extraction.
 Release 1.1 at 7.8125 ns
 ------------------------
 
-==========  =====  ==============  ===========  ===========  ===========
-Mode        Corner Setup           Setup TNS    Hold         Failing
-==========  =====  ==============  ===========  ===========  ===========
-func        slow   -0.321 ns       -1.968 ns    +0.034 ns    12 setup
-func        fast   +3.016 ns       0            +0.030 ns    none
-shift       slow   +22.716 ns      0            +0.111 ns    none
-shift       fast   +27.152 ns      0            +0.030 ns    none
-==========  =====  ==============  ===========  ===========  ===========
+==========  ======  ==============  ===========  ===========  ===========
+Mode        Corner  Setup           Setup TNS    Hold         Failing
+==========  ======  ==============  ===========  ===========  ===========
+func        slow    -0.321 ns       -1.968 ns    +0.034 ns    12 setup
+func        fast    +3.016 ns       0            +0.030 ns    none
+shift       slow    +22.716 ns      0            +0.111 ns    none
+shift       fast    +27.152 ns      0            +0.030 ns    none
+==========  ======  ==============  ===========  ===========  ===========
 
 Every failing endpoint, by class (func, slow corner)::
 

@@ -22,3 +22,6 @@ R18,c0dbe21,clean make signoff + release run,0.154,0.000,0.031,0,0,787333,SIGNOF
 R19,be7ded0,ECO of release 1.1 on the R18 build,0.424,0.000,0.033,0,0,787393,SIGNOFF FAIL on electrical (fanout 5 nets and 1 net at 317 fF) and record (no ECO row); frozen and goals pass; cells added 104 removed 106 nets rerouted 355; own checks pass
 R20,c477306 (ECO stages at 31f179b),clean make signoff with the release 1.1 ECO,0.211,0.000,0.030,0,,,release 1.0 rebuilt exactly (127ea035); ECO closing rounds still repairing after 5 rounds (9 3 2 2 1 drivers: two patch cells legalized 380 um from their registers); no sign-off run
 R21,7269671 (sign-off at 5248e61),clean make signoff with the release 1.1 ECO + release run,0.200,0.000,0.030,0,0,787762,SIGNOFF PASS (31) and release SIGNOFF PASS on the ECO configuration; 8 own checks and views pass; release 1.0 rebuilt exactly (127ea035); 6 closing rounds; cells added 122 removed 106 moved 0 resized 0 nets rerouted 399; skew 0.367 insertion 2.651 worst scheduled pin 0.083; 13 clock nets rerouted (clock-pin slew 129 ps)
+R22,6ca5f00 (+ plan scripts of 60144ed),release 1.1 timed at 7.8125 ns and the grade plan,-0.321,-1.968,0.030,,,,plan: 12 setup endpoints fail in func at the slow corner (11 busy_reg to lane_time; control store to enable[6]); hold and shift pass; 8 sizes in place and 3 buffers planned; goals set before the ECO
+R23,992f490 (tries from 60144ed),grade ECO on R21's release 1.1 + sign-off --record,0.129,0.000,0.030,0,0,787827,SIGNOFF PASS (30) on the last try; tries: buf_8 halfway stopped at -0.076 ns; clock-only hold rerouted 102 nets and rewired 5 clock nets; wires kept through the global route's end: 23 nets rerouted and 0 clock nets rewired
+R24,303fd81 (grade at 992f490/15c558b; sign-off at b9e8604),clean make signoff with the 128 MHz grade + release run,0.129,0.000,0.030,0,0,787827,SIGNOFF PASS (31) and release SIGNOFF PASS on the grade configuration; 8 own checks and views pass; releases 1.0 (127ea035) and 1.1 (c0405988) rebuilt exactly; grade 0eb9587e as R23; 1 closing round; cells added 3 removed 0 resized 8 moved 0 nets rerouted 23; 0 clock nets rewired; power ratio 9.6% at 128 MHz

@@ -7,13 +7,68 @@ frame with every pulse of the pulser's schedule, histograms the flight-time
 offsets in four SRAM banks, and reports each recurring flight time as a species
 record. It is one flat block on IHP SG13G2 with nine SRAM macros, clocked at
 120 MHz (clk_smp) with a 100 MHz readout clock (clk_link), taken from
-SystemVerilog to GDS with its own Yosys and OpenROAD Tcl flow.
+SystemVerilog to GDS with its own Yosys and OpenROAD Tcl flow. Release 1.2
+is the same block signed off at 128 MHz, with clk_smp from the digitizer's
+1.92 GHz sample clock divided by 15 in place of 16.
 
 ![Routed layout](doc/layout.png)
 
 The routed block, 2332.80 x 1557.36 um, from run R18: the nine SRAM macros in
 a 3x3 grid with the datapath channel between the middle and south rows and
 the control channel under the north row.
+
+## Release 1.2, the 128 MHz grade
+
+Release 1.2 is release 1.1's function, outline, pins and pin order, signed
+off with clk_smp at 7.8125 ns as a timing ECO on release 1.1's routed
+database. Its RTL and bench are release 1.1's (eco/s10.patch); the bench
+takes the period as +period_ns from the grade's design description.
+
+Release 1.2 is signed off. Its layout is the one that `make signoff` built
+in a clean clone with an empty build folder (run R24, started at commit
+303fd81; the grade's stages ran after fast-forwards to 992f490 and 15c558b,
+and the sign-off ran in a second invocation at b9e8604, as the record
+explains):
+
+- release 1.0's and 1.1's stages rebuilt both releases exactly (final.odb
+  SHA-256 127ea035fb3069c3 and c040598881b431ed), and the grade's stages
+  built release 1.2 (0eb9587ea99a3531), closing in one round;
+- the whole sign-off run of the grade configuration
+  (signoff/epd_decoder_128.toml) gave **SIGNOFF PASS** (31 checks passed,
+  frozen and goals among them), in both modes at every corner;
+- all eight own checks passed on the grade's database, and every hand-off
+  view was built from it with clk_smp at 7.8125 ns and read back;
+- the release run `signoff run signoff/epd_decoder_128.toml --release` on
+  the same build gave **SIGNOFF PASS** (runs/r24_release_1_2.rst).
+
+What changed from 1.1:
+
+- Constraints: constraints/func.sdc takes clk_smp's period from
+  CLK_SMP_PERIOD_NS (8.333 ns when unset), and the scan ports' quarter of
+  it and the crossing and reset bound follow. Only the grade's stages and
+  its configuration's func mode set it. Release 1.0's constraints as read
+  are unchanged, and R24 rebuilt release 1.0 (127ea035fb3069c3) and 1.1
+  (c040598881b431ed) exactly.
+- Layout: 8 buffers and inverters of the busy flag's tree one size up in
+  place, and 3 sg13g2_buf_4 beside the weak gates of release 1.1's patch on
+  the control-store path; nothing else. The frozen check gives 3 cells
+  added, 8 resized, none moved or removed and 23 nets rerouted, within the
+  goals set from the plan before the ECO ran (6, 16, 0, 0, 60). Every net
+  but those beside a changed cell keeps its wires while the ECO routes, and
+  no clock net's wires differ from release 1.1's (clock-wire report). The
+  12 endpoints that failed setup at 7.8125 ns on release 1.1's layout
+  (worst -0.321 ns, runs/r22_grade_plan.rst) pass; the worst setup slack is
+  +0.129 ns.
+- Sign-off: signoff/epd_decoder_128.toml (locked grade limits, release
+  1.1's design description with clk_smp at 7.8125 ns, release 1.1's patched
+  synthesis, [frozen] on release 1.1's final database), and the closing
+  rounds stop with an error when a round changes nothing while slack is
+  negative.
+
+runs/r22_grade_plan.rst is the plan, runs/r23_grade_eco.rst the tries that
+decided the ECO, and runs/r24_release_1_2.rst the release run.
+doc/release_notes.rst, section 8, describes the release, and
+doc/integration.rst, section 12, what differs for chip integration.
 
 ## Release 1.1
 
@@ -26,8 +81,8 @@ section 7). The change is the patch eco/s10.patch, which make applies to a
 copy of rtl/ and tb/; rtl/, tb/, constraints/ and the release's flow stay as
 they are, and `make signoff-base` still signs off release 1.0 alone.
 
-Release 1.1 is signed off. Its layout is the one that `make signoff` built
-in a clean clone of commit 7269671 (run R21, build folder empty at the start;
+Release 1.1 is signed off. Its layout is the one that `make signoff` (now
+`make signoff-eco`) built in a clean clone of commit 7269671 (run R21, build folder empty at the start;
 the clone was fast-forwarded to 5248e61, which changes only
 runs/signoff.csv, before its sign-off run began):
 
@@ -86,32 +141,38 @@ the notes for chip integration.
 
 ## Targets and results
 
-Every figure is release 1.1's and comes from run R21 at commit 7269671
-(5248e61 for the sign-off run, which changes only runs/signoff.csv): `make
-signoff` on a clean clone (release 1.0's flow, the ECO, the whole sign-off
-run of the ECO configuration, the project's own checks and the views), then
-the release run on the same build. Release 1.0's figures (R18, commit
-c0dbe21) are in doc/release_notes.rst, section 2. runs/ holds the records
-and runs/signoff.csv the recorded figures of both configurations.
+The 128 MHz grade's figures (release 1.2) come from run R24, `make signoff`
+on a clean clone (started at 303fd81, fast-forwarded to 992f490 and
+15c558b before its grade stages and its sign-off run, see the record),
+and the release run on the same build; release 1.1's from run R21 at
+commit 7269671. Release 1.0's figures (R18, commit c0dbe21) are in
+doc/release_notes.rst, section 2. runs/ holds the records and
+runs/signoff.csv the recorded figures of all three configurations.
 
-| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Result | Run | State |
+| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.2, 128 MHz (R24) | Release 1.1, 120 MHz (R21) | State 1.2 |
 |---|---|---|---|---|
-| Setup slack, func and shift, slow corner | >= 0 | +0.200 ns (func, slow corner) | R21 sign-off | met |
-| Hold slack, every mode and corner | >= 0 | +0.030 ns, func and shift at the fast corner | R21 sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC | no pin over (19 of 19 items) | R21 sign-off | met |
-| Clock-pin slew at typical | <= 150 ps | 129 ps (13 of 13 clock items; 107 ps in release 1.0, see Open) | R21 sign-off | met |
-| Skew outside the schedule | <= 0.6 ns | 0.367 ns clk_smp, 0.190 ns clk_link | R21 `make skew-table` | met |
-| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.083 ns (u_bank2 write-data loop register) | R21 `make skew-table` | met |
-| Insertion delay clk_smp, clk_link | <= 2.7 ns | 2.651 ns, 2.145 ns | R21 `make skew-table` | met |
-| Hold buffers | < 8% of cell area | 1.21% (585 cells, 9,513 um2 of 787,762 um2) | R21 `make hold-share` | met |
-| Idle power over full load, standard cells | <= 15% | 9.9% (5.09 mW idle, 51.56 mW full load, typical corner; the SRAMs add 8.91 mW at full load) | R21 `make power-ratio` | met |
-| Static IR drop per rail | <= 3% | 0.72% (8.7 mV) on VSS, 0.52% (6.2 mV) on VDD, at the chip's TopMetal2 crossings | R21 sign-off | met |
-| Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80) | R21 bench | met |
-| Schedule depth | 48 to 96 | 80 | R01 | met |
-| Starting utilization | 53% | 52.9% (within 53.0 +- 1.0%) | R21 `make check-util` | met |
-| ECO frozen goals | set from the patch | 122 cells added (<= 129), 106 removed (88 to 176), 0 moved, 0 resized, 399 nets rerouted (<= 402) | R21 sign-off | met |
+| clk_smp period | 7.8125 ns (1.2), 8.333 ns (1.1) | 7.8125 ns | 8.333 ns | met |
+| Setup slack, func and shift, slow corner | >= 0 | +0.129 ns (func, slow corner) | +0.200 ns | met |
+| Hold slack, every mode and corner | >= 0 | +0.030 ns, func and shift at the fast corner | +0.030 ns | met |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over (19 of 19 items) | no pin over | met |
+| Clock-pin slew at typical | <= 150 ps | 129.2 ps (u_clocks.enable[0]_reg, as in 1.1) | 129.2 ps | met |
+| Skew outside the schedule | <= 0.6 ns | 0.367 ns clk_smp, 0.190 ns clk_link | 0.367, 0.190 ns | met |
+| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.083 ns (u_bank2.write_data[31]_reg/CLK) | 0.083 ns | met |
+| Insertion delay clk_smp, clk_link | <= 2.7 ns | 2.651 ns, 2.145 ns | 2.651, 2.145 ns | met |
+| Hold buffers | < 8% of cell area | 1.21% (585 cells, 9,513 um2 of 787,827 um2) | 1.21% | met |
+| Idle power over full load, standard cells, clk_smp at the release's period | <= 15% | 9.6% (5.277 mW idle, 54.858 mW full load, typical corner; SRAMs 9.501 mW at full load) | 9.9% (5.09, 51.56 mW) | met |
+| Static IR drop per rail | <= 3% | 0.77% (9.3 mV) on VSS, 0.55% (6.6 mV) on VDD | 0.72%, 0.52% | met |
+| Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80; 80.1 us at 7.8125 ns) | 8,202 (85.4 us at 8.333 ns) | met |
+| Schedule depth | 48 to 96 | 80 | 80 | met |
+| Starting utilization | 53% | 52.9% (within 53.0 +- 1.0%) | 52.9% | met |
+| ECO frozen goals | set from the plan (1.2), the patch (1.1) | 3 added (<= 6), 0 removed (0), 8 resized (<= 16), 0 moved (0), 23 nets rerouted (<= 60) | 122, 106, 0, 0, 399 | met |
+| Clock nets whose wires differ from the start | aim 0 (1.2) | 0 of 1,463 | 13 | met |
 
-The skew table of release 1.1 (doc/skew_table_1_1.rst, which `make
+The skew table of release 1.2 (doc/skew_table_1_2.rst, a copy of what
+`make signoff` wrote to build/grade/reports/skew_table.rst in R24) gives
+the grade's scheduled pins and trees; the grade left the clock tree's
+cells and wires as release 1.1 had them, and its figures equal release
+1.1's. The skew table of release 1.1 (doc/skew_table_1_1.rst, which `make
 signoff` wrote to build/eco/reports/skew_table.rst in R21) gives every
 scheduled pin and both trees at the slow, typical and fast corners in func
 and shift; doc/skew_table.rst is release 1.0's. In shift mode clk_scan
@@ -121,6 +182,43 @@ run in shift mode, so it is judged in func; read as a limit on clk_scan
 too, it would be missed by 0.092 ns.
 
 ## Closed and open
+
+Closed, release 1.2: the whole sign-off run of R24 on the grade
+configuration gave **SIGNOFF PASS** (31 checks passed; rebuilt, levels and
+faults not applicable): lock, design,
+size, bench (twelve runs at 7.8125 ns), coverage, mutants, gate-level
+simulation, structure, crossings, equivalence and RTL match against release
+1.1's patched synthesis, frozen (ports, pins, pin order, outline, clock tree
+and placement of release 1.1), placement, macros, grid, routing, antennas,
+parasitics, corners, slack in both modes at every corner, electrical,
+clocks, sdc, constrained, exceptions, power, static IR drop, DRC (862
+rules of the kit, 0 violations), LVS, goals and record. The eight own checks
+pass on the grade's database: the skew table, the hold share, the idle
+power ratio at 128 MHz, the scan shift simulation through all eight chains,
+the four-state simulation, no TopMetal2, the starting utilization and the
+gate check. Every hand-off view was built from the grade's database and
+read back (22 read-backs passed). The release run on the same build
+gave **SIGNOFF PASS** (31 checks). tb/pending is empty.
+
+Open, release 1.2:
+
+- The holding of wires rests on how the detailed router treats special
+  nets: it still routes a held net of signal type CLOCK where it must, so
+  the grade leaves free the 34 nets with a wire within 1 um of a changed
+  cell (2 of them clock leaves, which it did not move) and places new
+  buffers clear of clock wires; 3 of the free nets were rerouted. With the
+  clock nets held alone it rewired 5 of them and rerouted 102 nets
+  (runs/r23_grade_eco.rst).
+- The worst setup path, +0.129 ns, is release 1.1's own
+  u_ingest.decode_select_reg to u_assign.check_skip_reg, which the grade
+  did not touch; the clock-pin slew at the typical corner, 129.2 ps at
+  u_clocks.enable[0]_reg, is release 1.1's.
+- The four-state simulation (xcheck) runs release 1.1's patched RTL without
+  delays at the bench's 8.333 ns clock; a zero-delay run does not depend on
+  the period, and the grade's gate-level runs (sign-off gatesim, power
+  ratio, gate check) run at 7.8125 ns.
+- Release 1.1's open items below stand for release 1.2, apart from the 13
+  rerouted clock nets, which the grade did not add to.
 
 Closed, release 1.1: the whole sign-off run of R21 on the ECO configuration
 gave **SIGNOFF PASS** (31 checks passed; rebuilt, levels and faults not
@@ -186,7 +284,9 @@ tie cells, which leaves 33,948 standard cells for placement. The routed block
 of R18 holds 42,882 standard cells besides fill (311 of them antenna diodes),
 with 787,333 um2 of cell area. Release 1.1 (R21) synthesizes the patched
 RTL to 42,580 standard cells; its routed block holds 42,903 standard cells
-besides fill (316 of them antenna diodes), with 787,762 um2 of cell area.
+besides fill (316 of them antenna diodes), with 787,762 um2 of cell area. Release 1.2 (R24) keeps release 1.1's
+synthesis; its routed block holds 42,906 standard cells besides fill, with
+787,827 um2 of cell area.
 The locked cells limit
 of 64,000 bounds the synthesized count.
 
@@ -271,14 +371,19 @@ GDS. Each stage reruns when the content of its inputs changes.
 `make views` builds the views alone (GDS, LEF, Liberty per mode and corner,
 netlists, SPEF, SDC at the block boundary) into build/views.
 
-On a clean clone with an empty HOME, `bash .ci/run` passed its six steps
+On a clean clone with an empty HOME, `bash .ci/run` passed its eight steps
 (sign-off with bench, coverage and mutants; the ECO configuration's lock,
-design and bench on the patched sources; the flow through placement; the
-early constraint check; the floorplan and scan check; the model's tests) in
-about six to seven minutes at commits c477306, ef18f1b and e9782b7 (the commit that declares release 1.1; 371 s). Release 1.0's five steps passed at
-495e4f0, the release commit, and at ecb9e96.
+design and bench; the grade configuration's lock and design; the flow
+through placement; the early constraint check; the floorplan and scan
+check; the model's tests; the closing rounds' stop test) in 400 s at
+commit b9e8604 (544 s at 992f490, beside other runs). Its six steps before
+the grade passed in about six to seven minutes at c477306, ef18f1b and
+e9782b7; release 1.0's five steps at 495e4f0 and ecb9e96.
 
-`make signoff` on a clean clone (R21, commit 7269671) took 160 minutes on
+`make signoff` on a clean clone (R24, release 1.2) took 111 minutes of
+stages up to the grade's layout (71 for release 1.0, 35 for release 1.1's
+ECO, 6 for the grade's stages and reports), then in the second invocation (16:53 to 17:51) 10 minutes for the patch stage that its first sign-off sub-make had started again, 34 for the whole sign-off run and 14 for the own checks and the views; the release run beside it took 12 minutes. `make signoff` at release 1.1
+(R21, commit 7269671) took 160 minutes on
 this machine: 67 for release 1.0's flow (with another run beside it), 10
 for the ECO's synthesis, cone comparison and patch stage, 37 for its six
 closing rounds, 30 for the whole sign-off run and 14 for the own checks and

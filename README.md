@@ -375,8 +375,9 @@ On a clean clone with an empty HOME, `bash .ci/run` passed its eight steps
 (sign-off with bench, coverage and mutants; the ECO configuration's lock,
 design and bench; the grade configuration's lock and design; the flow
 through placement; the early constraint check; the floorplan and scan
-check; the model's tests; the closing rounds' stop test) in 400 s at
-commit b9e8604 (544 s at 992f490, beside other runs). Its six steps before
+check; the model's tests; the closing rounds' stop test) in 441 s at
+commit ef45fb0, the commit that declares release 1.2 (400 s at b9e8604,
+544 s at 992f490 beside other runs). Its six steps before
 the grade passed in about six to seven minutes at c477306, ef18f1b and
 e9782b7; release 1.0's five steps at 495e4f0 and ecb9e96.
 

@@ -861,3 +861,144 @@ first put an sg13g2_buf_8 halfway along each weak gate's net; that gained
 only 0.11 ns, since each gate still drove half of its long wire, and a
 buffer beside the gate replaced it (run record R23, which gives the
 figures of the ECO).
+
+
+12 Spare Modules
+================
+
+Release 1.3 adds a designed set of spare cells to release 1.2's routed
+layout, so that a later fix, functional or timing, can be made in the metal
+and via layers alone. The set is placed as a base-layer ECO on free sites,
+with release 1.2's function, outline, pins, pin order, clock tree and
+placement. The figures of this section come from ``make spare-plan`` on
+release 1.2's final database (run record R25).
+
+12.1 Module
+-----------
+
+A module is a cluster of spare cells within about 40 um of its flop. Its
+mix follows the project's own ECOs. Release 1.1's functional patch took 97
+cells, of which 38 were sg13g2_a21oi_1, 15 sg13g2_o21ai_1, 13 sg13g2_inv_1,
+13 sg13g2_a21o_1 and 7 sg13g2_nor2_1, with ten sg13g2_buf_4 for fanout.
+Release 1.2 sized eight buffers and inverters and added three
+sg13g2_buf_4. A metal-only change cannot size a cell, so a stronger buffer
+or inverter must already stand nearby, and it cannot add a diode. The
+module's cells are listed in the following table.
+
+======================  =====  ======  ==============================================
+Cell                    Count  Inputs  Use
+======================  =====  ======  ==============================================
+sg13g2_sdfrbpq_1        1      5       register, the design's own scan flop
+sg13g2_mux2_1           1      3       select, enable with hold
+sg13g2_a21oi_1          3      3       AOI, the patch's commonest gate
+sg13g2_o21ai_1          2      3       OAI
+sg13g2_nand2_1          1      2       NAND
+sg13g2_nor2_1           1      2       NOR
+sg13g2_xor2_1           1      2       XOR, XNOR with an inverter
+sg13g2_inv_1            2      1       inversion, an inverter pair as a delay
+sg13g2_inv_4            1      1       inversion of a loaded net
+sg13g2_buf_1            1      1       buffer
+sg13g2_buf_4            1      1       buffer of a long or loaded net
+sg13g2_dlygate4sd3_1    1      1       hold delay
+sg13g2_antennanp        1      1       antenna diode
+sg13g2_tielo            5      0       ties
+======================  =====  ======  ==============================================
+
+12.2 Ties and spare flops
+-------------------------
+
+Every spare input is tied low through the module's own sg13g2_tielo cells,
+at most eight inputs on each, the Liberty fanout limit. No input floats and
+every output is open. Inputs held low give each gate a fixed state, and the
+flop with its reset held low keeps Q at 0. The spare gates and tie cells
+are marked do-not-touch, so that no repair resizes or removes them. The
+flops are not, because a do-not-touch register stops the clock tree
+builder once it is clocked.
+
+The spare flop is sg13g2_sdfrbpq_1, the design's only register type, so a
+fix that adds state keeps the cell of its neighbours and can join a scan
+chain by a metal change. CLK, RESET_B, D, SCD and SCE are all tied low. The
+flops stand outside the eight scan chains, and the scan shift check traces
+the chains from their ports, so it does not see them. Static timing sees a
+register whose clock is constant and checks none of its pins.
+
+A later fix clocks a spare flop from a leaf of the root clock gate that
+enables the logic the flop joins (the clk_smp free clock behind its scan
+mux and the clk_link mux count as roots). The leaf must have fewer than
+eight loads, so that the fanout limit holds. It must be neither a schedule
+tap nor a leaf of a scheduled register, since the taps drive the SRAM clock
+pins 0.42 to 0.57 ns early and a flop there would widen the skew outside
+the schedule from 0.367 ns to about 0.7 ns. Its latest arrival must lie at
+least 50 ps below the latest register arrival of its clock at the slow
+corner, so that the flop's load cannot raise the latest arrival. The reset
+is then moved to the domain's reset net, and D and Q to the fix's logic.
+
+12.3 Reach and places
+---------------------
+
+A spare gate at distance R from the signal that it joins adds up to 2R of
+wire. The wire budget is 0.25 ns at the slow corner, the setup uncertainty
+of clk_smp, driven by the set's weakest cell (sg13g2_inv_1, 4.33 kohm).
+With 0.173 fF and 2.07 ohm per um, 311 um of wire take 0.25 ns, so R is
+150 um, Manhattan.
+
+The reach rule is stated per root clock gate. Every register of a root
+must lie within R of a module's centre, and that module's flop within R of
+a usable leaf of the same root. The modules are placed by a greedy cover
+of the registers: each place is a run of 35 free sites (the flop's width),
+and a place first must stand clear of every Metal1 and Metal2 wire and
+every via by a micron, then may touch at most eight sites beside signal
+wires, then any site clear of clock wires. The other cells of a module take
+the nearest clear sites around the flop. So the modules are densest where
+the registers are, in the datapath and control channels. The result is
+given in the following table.
+
+===================  =========  ===============  =============
+Root                 Registers  Usable leaves    Covered
+===================  =========  ===============  =============
+u_gate_assign        1112       117              1112
+u_gate_fifo          93         16               93
+u_gate_frame         466        64               458
+u_gate_pointer       810        8                733
+u_gate_pulse         1920       8                1538
+u_gate_sequencer     98         14               98
+u_gate_vote          1729       136              1729
+u_gate_window        25         4                25
+clk_link mux         241        4                239
+clk_smp free mux     201        12               201
+all                  6695       383              6226
+===================  =========  ===============  =============
+
+The set has 150 modules, 3,300 cells (2,550 spares and 750 ties) with
+38,647 um2, 7.1% of the standard cells and 4.7% of their area. The 469
+registers outside the rule belong mostly to the pulse and pointer roots,
+whose leaves were built to eight sinks (569 of the tree's 1,045 leaves have
+eight), so only eight leaves of each have room for a flop.
+
+12.4 Mapping study and leakage
+------------------------------
+
+Release 1.1's 97 patch cells and ten fanout buffers and release 1.2's three
+buffers were matched to spares by type within R of the places that they
+took, a cell of a type that the set lacks by a pair (sg13g2_a21o_1 as an
+AOI and an inverter, for example). The set would have absorbed 38 of the
+110. The patch was concentrated around the assignment unit, where 28 of its
+38 AOI gates would have needed ten modules within R, and nine cells (NOR3,
+NOR4, NAND3, AOI22 and the size-2 and size-8 cells) have no twin in the
+set. A patch of that size is therefore a base-layer change, and the set
+serves fixes of up to a few dozen gates.
+
+The set's leakage at the typical corner is 514.8 nW, 4.8% of the 10.73 uW
+of the standard cells (Liberty figures, an estimate).
+
+12.5 Goals of the ECO
+---------------------
+
+The goals of the frozen check are set from this plan before the ECO runs.
+cells_added is exactly 3,300, the plan's spare and tie cells.
+cells_removed, cells_resized and cells_moved are 0. nets_rerouted is at
+most 1,220: the 750 tie nets, and the 470 nets with a Metal1 or Metal2
+wire or a via within a micron of a new cell, which the ECO frees while the
+router works. The 85 modules on clear places free no net, the 29 on places
+with at most eight marked sites free 51, and the 36 on the remaining places,
+in the dense lanes of the pulse and pointer roots, free 421.

@@ -78,3 +78,4 @@ FORCE:
 -include mk/signoff.mk
 -include mk/eco.mk
 -include mk/grade.mk
+-include mk/spares.mk

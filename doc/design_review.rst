@@ -293,5 +293,55 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        quiet stretch after the assignment, on the RTL and on the layout
        netlist.
 
+   * - H1
+     - The frozen goal of release 1.3 counts only the tie nets. The ECO
+       frees every net with a Metal1 or Metal2 wire or a via within a
+       micron of a new cell, so the router changes more nets than the goal
+       allows, and the check fails on a sound ECO, or a goal with a margin
+       hides nets that the router moved without cause.
+     - medium
+     - The plan counts the freed nets on release 1.2's database by the
+       stage's own rule and sets nets_rerouted to the tie nets plus those
+       (740 + 415 = 1,155); the stage routes exactly those nets afresh and
+       holds every other wire (Specification, section 12.5).
+     - frozen and goals checks of run R27's sign-off run, which also
+       print the figure
+
+   * - H2
+     - A spare flop with its clock pin tied low is a new sink of the clock
+       tree, so the frozen clock_tree check fails release 1.3 although no
+       clock cell, place or wire changed; listing the whole spare set as an
+       exception would hide a spare gate that lands on a clock net.
+     - medium
+     - One pattern, spare_*_dff, names the flops alone under
+       frozen.except. cells_added then leaves the flops out, and its goal is
+       the plan's cells less the 148 flops (3,108).
+     - frozen check of run R27 (clock_tree: the exception allows the 148
+       flops); the clock-wire report of R27 (no clock net's wires differ)
+
+   * - H3
+     - A rehearsal that legalizes, refills or adds a diode changes the base
+       layers, so it cannot show that the spares serve a metal-only fix,
+       and a rehearsal on a net without slack fails for its own reasons.
+     - medium
+     - flow/spare_rehearsal.tcl moves, sizes and adds nothing, keeps the
+       fill, splices the inverter pair into a two-pin net with at least 2 ns
+       of setup slack near the module and stops on any antenna violation;
+       the scratch configuration keeps base_layers.
+     - make spare-rehearsal on R27's build (run R28)
+
+   * - H4
+     - A later fix that hangs a spare flop on a full leaf breaks the fanout
+       limit of 8, on a schedule tap it takes the skew outside the schedule
+       from 0.367 ns to about 0.7 ns, and on one of the latest leaves it
+       raises the insertion delay, now 2.651 of 2.7 ns.
+     - high
+     - Only leaves with fewer than eight loads, no tap or scheduled
+       register, and a latest arrival 50 ps below their clock's latest
+       count as usable; the spare-cell map gives each flop's nearest usable
+       leaf and the roots within reach (Specification, section 12.2).
+     - the rehearsal's skew table and clocks check (run R28), with the flop
+       on its mapped leaf
+
 Later changes to the architecture are checked the same way and added to this
 table.

@@ -126,6 +126,11 @@ assignment, and the clock gate has its own model. The kit's Verilog models
 update Q at once, which loses bits behind a clock tree in a simulation without
 delays.
 
+From release 1.3 the layout holds spare flops (sg13g2_sdfrbpq_1) with every
+input tied low and Q open. They stand outside the chains, and since a flop
+counts as a scan flop only with SCD, SCE and Q connected, the trace neither
+chains nor counts them.
+
 3.3 Skew table
 --------------
 
@@ -159,6 +164,12 @@ kit), or any other delay cell (sg13g2_dlygate*). The second part counts hold
 fixes made by hand, and also the odd delay cell that synthesis maps as a
 buffer. The standard-cell area leaves out macros, fill, decap and taps. The
 figures go to build/reports/hold_share.tsv.
+
+Spare cells (instances named spare_*, release 1.3) are counted apart, their
+delay cells among them, and left out of both the hold area and the
+standard-cell area, so that the share is that of the working logic. The
+report gives the spare area and the number and area of the spare delay
+cells.
 
 3.5 Power ratio
 ---------------

@@ -908,7 +908,8 @@ sg13g2_tielo            5      0       ties
 -------------------------
 
 Every spare input is tied low through the module's own sg13g2_tielo cells,
-at most eight inputs on each, the Liberty fanout limit. No input floats and
+at most eight inputs on each, the Liberty fanout limit. Each tie cell stands
+among the inputs that it ties, so that every tie net is a few microns long. No input floats and
 every output is open. Inputs held low give each gate a fixed state, and the
 flop with its reset held low keeps Q at 0. The spare gates and tie cells
 are marked do-not-touch, so that no repair resizes or removes them. The
@@ -945,35 +946,45 @@ With 0.173 fF and 2.07 ohm per um, 311 um of wire take 0.25 ns, so R is
 The reach rule is stated per root clock gate. Every register of a root
 must lie within R of a module's centre, and that module's flop within R of
 a usable leaf of the same root. The modules are placed by a greedy cover
-of the registers: each place is a run of 35 free sites (the flop's width),
-and a place first must stand clear of every Metal1 and Metal2 wire and
-every via by a micron, then may touch at most eight sites beside signal
-wires, then any site clear of clock wires. The other cells of a module take
-the nearest clear sites around the flop. So the modules are densest where
-the registers are, in the datapath and control channels. The result is
-given in the following table.
+of the registers. Each place is a run of 35 free sites (the flop's width)
+a micron clear of clock wires and of the wires of nets longer than 250 um. A
+place must first stand clear of every Metal1 and Metal2 wire and every via
+by a micron, then may touch at most eight sites beside signal wires, and
+then any number. The other gates of a module take the nearest clear sites
+around the flop, and each tie cell stands among the inputs that it ties.
+So the modules are densest where the registers are, in the datapath and
+control channels.
+
+A net beside a new cell is routed afresh by the ECO, and a long one can
+then break the antenna rule, which the ECO may not mend with a diode. In
+the trials ten freed nets of 315 to 1,190 um did, and one of 297 um once
+longer nets were kept clear, but none shorter (run record R26). So the
+1,670 nets longer than 250 um are kept clear like clock nets. The result
+is given in the following table.
 
 ===================  =========  ===============  =============
 Root                 Registers  Usable leaves    Covered
 ===================  =========  ===============  =============
-u_gate_assign        1112       117              1112
+u_gate_assign        1112       117              1109
 u_gate_fifo          93         16               93
 u_gate_frame         466        64               458
-u_gate_pointer       810        8                733
-u_gate_pulse         1920       8                1538
+u_gate_pointer       810        8                674
+u_gate_pulse         1920       8                1348
 u_gate_sequencer     98         14               98
-u_gate_vote          1729       136              1729
+u_gate_vote          1729       136              1707
 u_gate_window        25         4                25
 clk_link mux         241        4                239
 clk_smp free mux     201        12               201
-all                  6695       383              6226
+all                  6695       383              5952
 ===================  =========  ===============  =============
 
-The set has 150 modules, 3,300 cells (2,550 spares and 750 ties) with
-38,647 um2, 7.1% of the standard cells and 4.7% of their area. The 469
-registers outside the rule belong mostly to the pulse and pointer roots,
-whose leaves were built to eight sinks (569 of the tree's 1,045 leaves have
-eight), so only eight leaves of each have room for a flop.
+The set has 148 modules, 3,256 cells (2,516 spares and 740 ties) with
+38,131 um2, 7.1% of the standard cells and 4.6% of their area. Of the 743
+registers outside the rule, 572 belong to the pulse root and 136 to the
+pointer root. Their leaves were built to eight sinks (569 of the tree's
+1,045 leaves have eight), so only eight leaves of each have room for a
+flop, and the lanes that hold most of their registers are crossed by long
+nets.
 
 12.4 Mapping study and leakage
 ------------------------------
@@ -981,24 +992,25 @@ eight), so only eight leaves of each have room for a flop.
 Release 1.1's 97 patch cells and ten fanout buffers and release 1.2's three
 buffers were matched to spares by type within R of the places that they
 took, a cell of a type that the set lacks by a pair (sg13g2_a21o_1 as an
-AOI and an inverter, for example). The set would have absorbed 38 of the
-110. The patch was concentrated around the assignment unit, where 28 of its
+AOI and an inverter, for example). The set would have absorbed 36 of the
+110. The patch was concentrated around the assignment unit, where 27 of its
 38 AOI gates would have needed ten modules within R, and nine cells (NOR3,
 NOR4, NAND3, AOI22 and the size-2 and size-8 cells) have no twin in the
 set. A patch of that size is therefore a base-layer change, and the set
 serves fixes of up to a few dozen gates.
 
-The set's leakage at the typical corner is 514.8 nW, 4.8% of the 10.73 uW
+The set's leakage at the typical corner is 507.9 nW, 4.7% of the 10.73 uW
 of the standard cells (Liberty figures, an estimate).
 
 12.5 Goals of the ECO
 ---------------------
 
 The goals of the frozen check are set from this plan before the ECO runs.
-cells_added is exactly 3,300, the plan's spare and tie cells.
-cells_removed, cells_resized and cells_moved are 0. nets_rerouted is at
-most 1,220: the 750 tie nets, and the 470 nets with a Metal1 or Metal2
-wire or a via within a micron of a new cell, which the ECO frees while the
-router works. The 85 modules on clear places free no net, the 29 on places
-with at most eight marked sites free 51, and the 36 on the remaining places,
-in the dense lanes of the pulse and pointer roots, free 421.
+cells_added is exactly 3,108: the plan's 3,256 spare and tie cells less
+the 148 spare flops, which the frozen check lists as exceptions and leaves
+out of the figure. cells_removed, cells_resized and cells_moved are 0.
+nets_rerouted is at most 1,155: the 740 tie nets, and the 415 nets with a
+Metal1 or Metal2 wire or a via within a micron of a new cell, which the ECO
+routes afresh. The 91 modules on clear places free no net, the next 20 (at
+most eight marked sites) free 31, and the last 37, in the dense lanes of
+the pulse and pointer roots, free 384.

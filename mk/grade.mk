@@ -148,13 +148,11 @@ GRADE_VARS := SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_BUILD= VIEWS_BUILD= \
               XCHECK_RTL=$(ECO_DIR)/src/rtl GATE_DESIGN=$(GRADE_DESIGN) POWER_DESIGN=$(GRADE_DESIGN) \
               SDC_VARS=$(GRADE_SDC_VARS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
-signoff: $(GRADE_FLOW_DIR)/final.gds $(GRADE_DESIGN) $(GRADE_PATHS) $(GRADE_WIRES)
-	@$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-layout $(GRADE_VARS)
-
 grade-own: $(GRADE_FLOW_DIR)/final.gds $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-own $(GRADE_VARS)
 
-# Release 1.1 alone
+# Release 1.2 alone is make signoff-grade (mk/spares.mk), release 1.1
+# alone make signoff-eco
 signoff-eco: $(ECO_FLOW_DIR)/final.gds $(ECO_PATHS)
 	@$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) signoff-layout $(ECO_VARS)
 

@@ -168,7 +168,8 @@ signoff-own:
 # Only a SIGNOFF PASS verdict passes, and the own checks run after any
 # verdict. The hand-off views are built and read back after the run.
 # signoff-base judges release 1.0's layout alone, make signoff-eco release
-# 1.1's and make signoff release 1.2's (mk/grade.mk).
+# 1.1's, make signoff-grade release 1.2's and make signoff release 1.3's
+# (mk/spares.mk).
 signoff-base: signoff-layout
 
 signoff-layout: $(SIGNOFF_BUILD)

@@ -38,6 +38,9 @@ set cell_area   0.0
 set hold_area   0.0
 set named       0
 set delay_cells 0
+set spare_delay_cells 0
+set spare_delay_area  0.0
+set spare_area        0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -48,6 +51,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  # Spare cells wait unconnected for a later fix, so they are counted
+  # apart, their delay cells too, and the share is that of the logic
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    if {[string match sg13g2_dlygate* $name]} {
+      incr spare_delay_cells
+      set spare_delay_area [expr {$spare_delay_area + $area}]
+    }
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[string match hold* [$inst getName]]} {
     incr named
@@ -71,7 +84,9 @@ set run [expr {[info exists ::env(OWN_RUN)] && $::env(OWN_RUN) ne "" ? $::env(OW
 set handle [open $::env(OWN_REPORT) w]
 puts $handle [join [list figure value] "\t"]
 foreach {figure value} [list run $run database $odb_file hold_instances $named other_delay_cells $delay_cells \
-                          hold_cells [expr {$named + $delay_cells}] hold_area_um2 [format %.0f $hold_area] \
+                          hold_cells [expr {$named + $delay_cells}] spare_delay_cells $spare_delay_cells \
+                          spare_delay_area_um2 [format %.0f $spare_delay_area] \
+                          spare_area_um2 [format %.0f $spare_area] hold_area_um2 [format %.0f $hold_area] \
                           cell_area_um2 [format %.0f $cell_area] share_pct [format %.2f $share] \
                           limit_pct $limit_pct result $verdict] {
   puts $handle [join [list $figure $value] "\t"]
@@ -80,6 +95,10 @@ close $handle
 
 set detail [format "hold buffers %.0f um2 (%d hold* instances, %d other delay cells) of %.0f um2 standard cells, %.2f%%, limit below %g%%, %s" \
   $hold_area $named $delay_cells $cell_area $share $limit_pct $odb_file]
+if {$spare_area > 0.0} {
+  append detail [format "; spare cells (%.0f um2, %d delay cells of %.0f um2) counted apart" $spare_area \
+    $spare_delay_cells $spare_delay_area]
+}
 if {$verdict ne "PASS"} {
   fail $detail
 }

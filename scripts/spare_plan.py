@@ -64,8 +64,10 @@ WIRE_R_KOHM_UM = 2.07259e-3
 WIRE_C_PF_UM = 1.73072e-4
 
 # The ECO frees a net with a Metal1 or Metal2 wire, or a via, within a
-# micron of a new cell (flow/grade_procs.tcl)
+# micron of a new cell (flow/grade_procs.tcl), and keeps clear of nets
+# longer than LONG_NET
 HALO = 1000
+LONG_NET = 250000
 
 # A leaf that a later fix may hang a spare flop on keeps 50 ps below the
 # latest register arrival of its clock, so that the flop's load cannot
@@ -228,7 +230,25 @@ def main():
             if row_overlap(row, x0, x1):
                 mark("used", row, x0, x1, False)
 
-    # Wire shapes, with a spatial index for the freed-net count
+    # Wire shapes, with a spatial index for the freed-net count. A freed
+    # net is routed afresh, and a long one can then break the antenna rule,
+    # which the ECO may not mend with a diode (R26: ten freed nets of 315 to
+    # 1,190 um did, and one of 297 um when longer nets were kept clear; none
+    # shorter). So the wires of nets longer than 250 um, like clock wires,
+    # keep every new cell a micron away.
+    extent = {}
+    with open(dump / "shapes.tsv") as handle:
+        handle.readline()
+        for line in handle:
+            net, clock, layer, x0, y0, x1, y1 = line.rstrip("\n").split("\t")
+            x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
+            box = extent.get(net)
+            if box is None:
+                extent[net] = [x0, y0, x1, y1]
+            else:
+                box[0], box[1] = min(box[0], x0), min(box[1], y0)
+                box[2], box[3] = max(box[2], x1), max(box[3], y1)
+    long_nets = {net for net, box in extent.items() if box[2] - box[0] + box[3] - box[1] > LONG_NET}
     bucket = 20000
     index = defaultdict(list)
     shape_count = 0
@@ -239,15 +259,17 @@ def main():
             x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
             shape_count += 1
             ex0, ey0, ex1, ey1 = x0 - HALO, y0 - HALO, x1 + HALO, y1 + HALO
+            hard = clock == "1" or net in long_nets
             for row in rows_meeting(ey0, ey1, True):
                 if ex0 <= row["x1"] and ex1 >= row["x0"]:
-                    mark("clock" if clock == "1" else "signal", row, ex0, ex1, True)
+                    mark("clock" if hard else "signal", row, ex0, ex1, True)
             for bx in range(x0 // bucket, x1 // bucket + 1):
                 for by in range(y0 // bucket, y1 // bucket + 1):
                     index[(bx, by)].append((net, x0, y0, x1, y1))
     apply_marks()
     say(f"layout: {len(cells)} cells and macros, {len(rows)} rows of {site / 1000:.2f} um sites, "
-        f"{shape_count} wire shapes on Metal1 and Metal2 and vias")
+        f"{shape_count} wire shapes on Metal1 and Metal2 and vias; {len(long_nets)} of {len(extent)} routed "
+        f"nets span more than {LONG_NET // 1000} um and are kept clear like clock nets")
 
     def nets_near(x0, y0, x1, y1):
         found = set()
@@ -416,9 +438,10 @@ def main():
         return best
 
     def try_place(slot):
-        # The flop on its place, then every other cell, the widest first, on
+        # The flop on its place, then every other gate, the widest first, on
         # the nearest sites clear of wires; a cell that finds none looks
-        # further, and then beside signal wires, whose nets the ECO frees
+        # further, and then beside signal wires, whose nets the ECO frees.
+        # Each tie cell then stands among the eight inputs that it ties.
         row, first, marked = slot
         if (row["used"][first:first + flop_sites]).any():
             return None
@@ -426,29 +449,56 @@ def main():
         taken = [(("dff", flop_master, 0), row, first, flop_sites)]
         cx = row["x0"] + (first + flop_sites // 2) * site
         cy = row["y0"]
-        parts = [(kind, master, index) for index, (kind, master) in enumerate(cell_masters) if kind != "dff"]
-        parts += [("tielo", TIE_CELL, index) for index in range(ties)]
-        parts.sort(key=lambda part: -int(masters[part[1]]["width"]))
-        for kind, master, number in parts:
-            width = int(masters[master]["width"]) // site
-            best = None
+
+        def undo():
+            for _, used_row, used_first, used_width in taken:
+                used_row["used"][used_first:used_first + used_width] = False
+
+        def put(part, x, y):
+            width = int(masters[part[1]]["width"]) // site
             for window_x, window_rows, allow_signal in ((20000, 8, False), (40000, 16, False), (60000, 24, False),
                                                         (20000, 8, True)):
-                best = site_choice(cx, cy, width, window_x, window_rows, allow_signal)
+                best = site_choice(x, y, width, window_x, window_rows, allow_signal)
                 if best is not None:
-                    break
-            if best is None:
-                for _, used_row, used_first, used_width in taken:
-                    used_row["used"][used_first:used_first + used_width] = False
+                    _, used_row, used_first = best
+                    used_row["used"][used_first:used_first + width] = True
+                    taken.append((part, used_row, used_first, width))
+                    return True
+            return False
+
+        parts = [(kind, master, index) for index, (kind, master) in enumerate(cell_masters) if kind != "dff"]
+        parts.sort(key=lambda part: -int(masters[part[1]]["width"]))
+        for part in parts:
+            if not put(part, cx, cy):
+                undo()
                 return None
-            _, used_row, used_first = best
-            used_row["used"][used_first:used_first + width] = True
-            taken.append(((kind, master, number), used_row, used_first, width))
+
+        # Inputs in groups of eight, the farthest from the flop first with
+        # its nearest neighbours
+        inputs = []
+        for part, used_row, used_first, width in taken:
+            x = used_row["x0"] + (used_first + width / 2) * site
+            for pin in masters[part[1]]["inputs"].split(","):
+                inputs.append((part, pin, x, used_row["y0"]))
+        groups = []
+        while inputs:
+            seed = max(inputs, key=lambda item: abs(item[2] - cx) + abs(item[3] - cy))
+            inputs.sort(key=lambda item: abs(item[2] - seed[2]) + abs(item[3] - seed[3]))
+            groups.append(inputs[:TIE_LOADS])
+            inputs = inputs[TIE_LOADS:]
+        for number, group in enumerate(groups):
+            gx = sum(item[2] for item in group) / len(group)
+            gy = sum(item[3] for item in group) / len(group)
+            if not put(("tielo", TIE_CELL, number), int(gx), int(gy)):
+                undo()
+                return None
+            tie_groups[id(taken)] = tie_groups.get(id(taken), []) + [[(item[0], item[1]) for item in group]]
         return taken
 
     # Places clear of every wire first; then places beside a few signal
     # wires for the registers that those leave out, then any place
     modules = []
+    tie_groups = {}
     refused_places = set()
     no_room = 0
     no_gain = 0
@@ -484,7 +534,8 @@ def main():
             for position in np.nonzero(fresh)[0]:
                 counts[reg_grids[position]] -= 1
             uncovered &= ~covered
-            modules.append({"centre": (mx, my), "flop": (fx, fy), "cells": taken, "marked": limit})
+            modules.append({"centre": (mx, my), "flop": (fx, fy), "cells": taken, "marked": limit,
+                            "ties": tie_groups[id(taken)]})
         say(f"modules on places with at most {limit} sites beside signal wires: {len(modules)}, "
             f"registers covered {int((~uncovered).sum())}")
 
@@ -532,7 +583,9 @@ def main():
         prefix = f"spare_{number}"
         kinds = defaultdict(int)
         entries = []
-        for (kind, master, _), row, first, width in sorted(module["cells"], key=lambda e: (e[1]["y0"], e[2])):
+        name_of = {}
+        for part, row, first, width in sorted(module["cells"], key=lambda e: (e[1]["y0"], e[2])):
+            kind, master = part[0], part[1]
             x = row["x0"] + first * site
             y = row["y0"]
             if kind == "tielo":
@@ -542,6 +595,7 @@ def main():
             else:
                 name = f"{prefix}_{kind}_{kinds[kind]}"
             kinds[kind] += 1
+            name_of[part] = name
             entries.append([name, master, kind, x, y, row["orient"]])
             area += int(masters[master]["width"]) * (row["y1"] - row["y0"])
             near = nets_near(x, y, x + width * site, row["y1"])
@@ -549,17 +603,17 @@ def main():
             phase_freed[module["marked"]] |= near
             if near:
                 phase_modules[module["marked"]].add(number)
-        pins = [(entry[0], pin) for entry in entries if entry[2] != "tielo"
-                for pin in masters[entry[1]]["inputs"].split(",")]
-        tie_names = [entry[0] for entry in entries if entry[2] == "tielo"]
         connections = defaultdict(list)
-        for position, (name, pin) in enumerate(pins):
-            tie = position // TIE_LOADS
-            connections[name].append(f"{pin}={prefix}_tie_net_{tie}")
-        tie_nets += len(tie_names)
+        tie_net_of = {}
+        for number_in_module, group in enumerate(module["ties"]):
+            tie_name = name_of[("tielo", TIE_CELL, number_in_module)]
+            net = f"{prefix}_tie_net_{tie_name.rsplit('_', 1)[1]}"
+            tie_net_of[tie_name] = net
+            for part, pin in group:
+                connections[name_of[part]].append(f"{pin}={net}")
+        tie_nets += len(module["ties"])
         for name, master, kind, x, y, orient in entries:
-            pins_text = ",".join(connections[name]) if kind != "tielo" else \
-                f"L_LO={prefix}_tie_net_{tie_names.index(name)}"
+            pins_text = ",".join(connections[name]) if kind != "tielo" else f"L_LO={tie_net_of[name]}"
             leaf_fields = ["-", "-", "-", "-"]
             if kind == "dff":
                 leaf_fields = flop_leaves(x + int(masters[master]["width"]) // 2, y + (row_height // 2))

@@ -43,14 +43,15 @@ reason = "release 1.3 adds spare modules on free sites of release 1.2's routed l
 # ----------------------------------------------------------------------------
 # ECO targets, set from the plan before the ECO ran
 # ----------------------------------------------------------------------------
-# The plan (specification section 12, run record R25) places 150 modules
+# The plan (specification section 12, run record R25) places 148 modules
 # of 17 spare cells and 5 tie cells on free sites of release 1.2.
 
-# The plan's 2,550 spare and 750 tie cells, no more and no fewer
+# The plan's 2,516 spare and 740 tie cells, no more and no fewer, less
+# the 148 spare flops that frozen.except lists, which the figure leaves out
 [[goal]]
 figure = "cells_added"
-min    = 3300
-max    = 3300
+min    = 3108
+max    = 3108
 
 [[goal]]
 figure = "cells_removed"
@@ -64,8 +65,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The 750 tie nets and the 470 nets with a Metal1 or Metal2 wire or a via
+# The 740 tie nets and the 415 nets with a Metal1 or Metal2 wire or a via
 # within a micron of a new cell, counted on release 1.2's database
 [[goal]]
 figure = "nets_rerouted"
-max    = 1220
+max    = 1155

@@ -111,6 +111,10 @@ foreach inst [list $first $second $flop] {
 routing_setup
 global_route -start_incremental
 
+# A do-not-touch cell's pins cannot be disconnected (ODB-0370)
+foreach inst [list $first $second] {
+  $inst setDoNotTouch 0
+}
 set ties {}
 foreach iterm [list [$first findITerm A] [$second findITerm A] [$flop findITerm CLK]] {
   lappend ties [[$iterm getNet] getName]
@@ -129,9 +133,6 @@ if {$clock_net eq "NULL"} {
   error "leaf $leaf is not in the layout"
 }
 [$flop findITerm CLK] connect $clock_net
-foreach inst [list $first $second] {
-  $inst setDoNotTouch 0
-}
 puts "flop ${module}_dff on leaf $leaf; pair ${module}_inv_0 and ${module}_inv_1; ties released: [lsort -unique $ties]"
 
 # ----------------------------------------------------------------------------

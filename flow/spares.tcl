@@ -52,8 +52,11 @@ insert_spares $cells
 set rerouted [spare_route $stage]
 release_start_cells $start_cells
 check_spare_places $cells
-set marked [mark_spares $cells]
+
+# global_connect skips the supply pins of a do-not-touch cell, so the
+# spares are joined to the grid before they are marked
 global_connect
+set marked [mark_spares $cells]
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -232,17 +232,23 @@ proc open_nets {names} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    # A do-not-touch cell's pin cannot be moved (ODB-0370), so its flag is
+    # cleared meanwhile
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
-      lappend ::opened_nets $iterm $net
+      lappend ::opened_nets $iterm $net $touch
     }
   }
 }
 
 proc close_nets {} {
-  foreach {iterm net} $::opened_nets {
+  foreach {iterm net touch} $::opened_nets {
     $iterm connect $net
+    [$iterm getInst] setDoNotTouch $touch
   }
   set ::opened_nets {}
 }

@@ -68,4 +68,11 @@ write_report ${stage}_cells.rpt $text
 puts -nonewline $text
 
 write_db $::env(OUTPUT_DB)
+
+# ----------------------------------------------------------------------------
+# Extraction check
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches in the session that runs it, so
+# it runs in sessions of its own (flow/spares_check.sh)
+exec [file join [file dirname [info script]] spares_check.sh] $::env(OUTPUT_DB) >@ stdout 2>@ stderr
 puts "$stage stage took [stage_seconds $start] s"

@@ -44,9 +44,12 @@ spare-plan: $(GRADE_FLOW_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Spares, closing round and finish on release 1.2's final database
 # ----------------------------------------------------------------------------
+# The stage ends with an extraction check, and a net that extraction
+# splits is routed again (flow/spares_check.sh)
 $(SPARE_FLOW_DIR)/13_spares.odb: $(GRADE_FLOW_DIR)/final.gds FORCE
 	@$(STAGE) 13_spares $(SPARE_FLOW_DIR) \
-	  --inputs $(SPARE_TCL) flow/spares.tcl $(SPARE_TABLE) constraints/func.sdc $(GRADE_FLOW_DIR)/final.odb \
+	  --inputs $(SPARE_TCL) flow/spares.tcl flow/spares_check.sh flow/spare_mend.tcl flow/extract.tcl \
+	    scripts/spef_opens.py $(SPARE_TABLE) constraints/func.sdc $(GRADE_FLOW_DIR)/final.odb \
 	    $(GRADE_FLOW_DIR)/12_close_slow.spef $(GRADE_FLOW_DIR)/12_close_fast.spef \
 	  --vars "$(GRADE_SDC_VARS)" \
 	  --outputs $@ $(SPARE_FLOW_DIR)/start_cells.txt \

@@ -73,3 +73,45 @@ structure, crossings, equiv, frozen, constrained and clocks, and showed
 that cells_added leaves out the cells that frozen.except lists (3,213 for
 3,366 cells, 153 of them flops), so the goal was set to the plan's cells
 less its flops. scan-sim and hold-share passed on the same copy.
+
+Dev build and its sign-off run
+------------------------------
+
+``make signoff`` in the working checkout's build folder (R24's build) at
+commit 10eea30 then built the stage (244 s, the same database as trial 8
+by SHA-256, 4ecb8e7c147692ad), one closing round (clean in both modes:
+setup +0.128 ns, hold +0.018 ns in func and +0.031 ns in shift on the
+flow's extraction), the finish, the paths, the clock-wire report (0 of
+1,463 clock nets with other wires) and the spare-cell map, and ran the
+spare configuration's whole sign-off::
+
+    FAIL  grid         6 of 7 items passed
+            fail pins: 6216 supply pins are on no net of their kind (global_connect ties cells that were added late)
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 43693 loaded nets have no or partial parasitics (unrouted or open?): spare_19_tie_net_1
+    ERROR ir           the current of spare_147_inv4_0, ... and 3105 more cannot be counted
+    ERROR record       runs/signoff.csv has no row for epd_decoder_spares
+    PASS  drc, lvs, routing, antenna, equiv, rtl, frozen, goals (11 of 11), slack, electrical, clocks, ...
+    SIGNOFF FAIL epd_decoder_spares (not signed off): 27 passed; failed: grid, ir, parasitics, record
+
+Causes and fixes:
+
+- grid and ir: the stage marked the spares do-not-touch before
+  global_connect, which skips such cells, so the 3,108 marked cells had no
+  supply connection. The stage now connects first (commit 63cacee).
+- parasitics: spare_19_tie_net_1's wire is whole in the layout (routing and
+  LVS pass), but extraction split it where two collinear Metal2 segments
+  of the net overlap at a junction. Routed again alone, and with another
+  router seed, it took the same wires. The stage now extracts its result
+  in a session of its own, lists every net whose resistor network leaves a
+  pin apart (scripts/spef_opens.py, which found exactly the net that
+  sign-off named and none in release 1.2's extraction), and routes such a
+  net again, moving its pins apart to another tie of the module with room
+  (commit 1879a49). On the dev database the four pins moved to
+  spare_19_tie_net_3 and the next extraction split no net.
+- record: the configuration's rows are recorded on the rebuilt dev
+  database.
+
+make spare-rehearsal on the same build stopped at its first edit
+(ODB-0370, a pin of a do-not-touch cell); the rehearsal now clears the
+flag on its inverter pair first.

@@ -56,3 +56,22 @@ epd_decoder_eco,setup_slack_ns,0.199925
 epd_decoder_eco,synth_cells,42580
 epd_decoder_eco,timed_endpoints,41037
 epd_decoder_eco,wire_length_um,2.4471e+06
+epd_decoder_spares,bench_depth,80
+epd_decoder_spares,bench_eof_to_trailer_cycles,25026
+epd_decoder_spares,bench_idle_end_ns,24463
+epd_decoder_spares,bench_idle_start_ns,16463
+epd_decoder_spares,bench_pass_cycles,10253
+epd_decoder_spares,cell_area_um2,825958
+epd_decoder_spares,core_area_um2,3.57701e+06
+epd_decoder_spares,die_area_um2,3.63301e+06
+epd_decoder_spares,excepted_endpoints,76
+epd_decoder_spares,exceptions,9
+epd_decoder_spares,hold_slack_ns,0.018445
+epd_decoder_spares,max_delays_ns,7.8125
+epd_decoder_spares,pass_cycles_at_64_pulses,8202.4
+epd_decoder_spares,period_ns,7.8125
+epd_decoder_spares,power_mw,63.5721
+epd_decoder_spares,setup_slack_ns,0.127651
+epd_decoder_spares,synth_cells,42580
+epd_decoder_spares,timed_endpoints,41037
+epd_decoder_spares,wire_length_um,2.47237e+06

@@ -610,3 +610,42 @@ Other figures of the grade's database (R24):
 
     views: PASS LEF build/grade/views/epd_decoder.lef: BLOCK 2332.80 x 1557.36 um, 155 signal pins on their sides and layers, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5 over the outline and on TopMetal1 between 30 supply pins (VDD 15, VSS 15), 240 VDD and 225 VSS crossings on their pins
 
+
+
+13 Release 1.3, Spare Cells
+===========================
+
+Release 1.3 is release 1.2 with 3,256 spare and tie cells in its base
+layers (Release Notes, section 9). ``make signoff`` builds its views from
+release 1.3's final database (build/spares/flow/final.odb) into
+build/spares/views, with the same steps and read-backs as section 2 and
+clk_smp at 7.8125 ns.
+
+What differs for chip integration:
+
+- Netlist: the two netlists hold the spare cells with their tie nets. A
+  spare gate's output has no net, and every input is on a tie net driven
+  by an sg13g2_tielo of its own module.
+- SPEF: the tie nets and the 415 nets routed afresh beside new cells carry
+  new parasitics; every other net's wires are release 1.2's.
+- Liberty: the models' leakage includes the spare set, 0.51 uW at the
+  typical corner (Liberty figures); the timing arcs are release 1.2's
+  within the variation that the rerouted nets give.
+- LEF: the same pins, pin order, outline, supply pins and obstructions as
+  release 1.2 (frozen check of the sign-off run).
+- Spare-cell map: build/spares/views/epd_decoder_spares.tsv lists every
+  spare and tie cell with its master, its lower-left corner in um, its
+  orientation and its tie nets, and for each flop the nearest clock leaf
+  with room for one more load on the tree, that leaf's root clock gate, its
+  loads, its distance in um, and the root gates with such a leaf within
+  150 um.
+
+A metal-only fix takes spares from the module nearest the logic that it
+changes, cuts the used inputs from their tie net, and clears the
+do-not-touch flag of each cell that it uses. A spare flop is clocked from
+the leaf that the map gives for the right root gate, never from a leaf
+with eight loads, a schedule tap or a leaf of a scheduled register
+(Specification, section 12.2), and its RESET_B then moves to the
+domain's reset. The spares need no legalization, fill change or new
+diode: each module has its own sg13g2_antennanp. The rehearsal of such a
+change is ``make spare-rehearsal`` (Release Notes, section 9).

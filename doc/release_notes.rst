@@ -449,3 +449,41 @@ grade added none. In addition:
   its sign-off sub-make rebuilt a stage whose stamp predated a
   fast-forward (runs/r24_release_1_2.rst); every database is the same as
   in R23 and R21.
+
+
+9 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with a designed set of spare cells in its base
+layers, so that a later fix, functional or timing, can be made in the
+metal and via layers alone. It keeps release 1.2's function, grade
+(clk_smp at 7.8125 ns), outline, pins, pin order, clock tree and placement,
+and was taken as a base-layer ECO on release 1.2's routed database.
+Sections 1 to 8 describe releases 1.0 to 1.2, which stay as released:
+``make signoff-grade`` signs off release 1.2, ``make signoff-eco`` release
+1.1 and ``make signoff-base`` release 1.0.
+
+9.1 Changes from 1.2
+--------------------
+
+- Spare set (Specification, section 12): 148 modules of 17 spare cells
+  (one sg13g2_sdfrbpq_1 flop, a mux, three AOI, two OAI, NAND, NOR, XOR,
+  inverters and buffers at two strengths, a delay cell and an antenna
+  diode) and five sg13g2_tielo each, 3,256 cells and 38,131 um2 on free
+  sites, densest where the registers are. Every input is tied low, at
+  most eight on a tie cell, every output is open, and the spare gates and
+  ties are do-not-touch; the flops are not.
+- Layout (mk/spares.mk, flow/spares.tcl, flow/spare_procs.tcl): the cells
+  stand exactly on the sites of the committed plan (flow/spare_modules.tsv),
+  no cell of release 1.2 moves or changes size, the fill is removed and
+  placed again, and only the 740 tie nets and the 415 nets with a Metal1
+  or Metal2 wire or a via within a micron of a new cell are routed, every
+  other net keeping its wires. An extraction check at the end of the stage
+  routes again any net that extraction would split.
+- Sign-off: signoff/epd_decoder_spares.toml with the locked grade limits,
+  release 1.2's design description and release 1.1's patched synthesis,
+  and a [frozen] table on release 1.2's final database that lists the
+  spare flops (spare_*_dff) as the clock tree's only added sinks.
+- Own checks: the hold share counts spare cells apart; the scan shift
+  check does not see the spare flops, which stand outside the chains.
+- Function, RTL and bench: release 1.2's, unchanged.

@@ -15,7 +15,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 
 select -type Inst -name "spare_*" -highlight 0
-select -type Inst -name "spare_*_dff" -highlight 1
+select -type Inst -name "spare_*_dff" -highlight 3
 
 set area [list 0 0 [expr {[$die xMax] / $scale}] [expr {[$die yMax] / $scale}]]
 save_image -width 1200 -area $area $::env(OUTPUT_PNG)

@@ -101,13 +101,11 @@ puts [format "spliced net: %s into %s, setup slack %.3f ns" [$net getName] $load
 # ----------------------------------------------------------------------------
 # Metal-only edits
 # ----------------------------------------------------------------------------
+# Only the nets whose pins change are routed again: the global router's
+# incremental end takes no other (flow/spare_procs.tcl), and every other
+# wire is held
 set ::pins_before   [net_pins]
 set ::places_before [inst_places]
-# The pair and the flop count as changed cells, so that the nets beside
-# their pins are freed for the router, as release 1.3's stage freed them
-foreach inst [list $first $second $flop] {
-  dict set ::places_before [$inst getName] {}
-}
 routing_setup
 global_route -start_incremental
 

@@ -115,3 +115,14 @@ Causes and fixes:
 make spare-rehearsal on the same build stopped at its first edit
 (ODB-0370, a pin of a do-not-touch cell); the rehearsal now clears the
 flag on its inverter pair first.
+
+On the rebuilt dev database (the extraction check moved the four pins of
+spare_19_tie_net_1 as above), ``make spare-own`` passed all eight own
+checks (skew 0.369 and 0.190 ns, worst scheduled pin 0.084 ns, insertion
+2.655 and 2.145 ns, hold share 1.21% with the spares counted apart, idle
+power 9.6% of full load at 128 MHz, 8 chains of 6,695 flops, xcheck, no
+TopMetal2, utilization 52.9%, gate check), ``make views`` built and read
+back every view (LEF byte for byte release 1.2's), and ``make
+spare-rehearsal`` passed every group that it names (frozen, equiv, lvs,
+drc, antenna, routing, electrical, parasitics, clocks and slack) and the
+skew table. These runs decided nothing new; the release figures are R27's.

@@ -25,3 +25,5 @@ R21,7269671 (sign-off at 5248e61),clean make signoff with the release 1.1 ECO + 
 R22,6ca5f00 (+ plan scripts of 60144ed),release 1.1 timed at 7.8125 ns and the grade plan,-0.321,-1.968,0.030,,,,plan: 12 setup endpoints fail in func at the slow corner (11 busy_reg to lane_time; control store to enable[6]); hold and shift pass; 8 sizes in place and 3 buffers planned; goals set before the ECO
 R23,992f490 (tries from 60144ed),grade ECO on R21's release 1.1 + sign-off --record,0.129,0.000,0.030,0,0,787827,SIGNOFF PASS (30) on the last try; tries: buf_8 halfway stopped at -0.076 ns; clock-only hold rerouted 102 nets and rewired 5 clock nets; wires kept through the global route's end: 23 nets rerouted and 0 clock nets rewired
 R24,303fd81 (grade at 992f490/15c558b; sign-off at b9e8604),clean make signoff with the 128 MHz grade + release run,0.129,0.000,0.030,0,0,787827,SIGNOFF PASS (31) and release SIGNOFF PASS on the grade configuration; 8 own checks and views pass; releases 1.0 (127ea035) and 1.1 (c0405988) rebuilt exactly; grade 0eb9587e as R23; 1 closing round; cells added 3 removed 0 resized 8 moved 0 nets rerouted 23; 0 clock nets rewired; power ratio 9.6% at 128 MHz
+R25,b398448 (revised at 10eea30 and 015ffd9),spare plan on release 1.2's routed database,0.129,0.000,0.030,,,787827,plan: 148 modules of 17 spares and 5 ties (3256 cells 38131 um2 4.6% of cell area); reach 150 um; 5952 of 6695 registers under the per-root leaf rule; 415 nets freed; goals cells_added 3108 and nets_rerouted <= 1155 set before the release build
+R26,10eea30 to 5a12ac2 (scratch and dev builds on R24's),spare stage trials + dev sign-off and rehearsal,0.128,0.000,0.018,0,0,825958,8 stage trials (long tie nets: 116 shorts; freed nets without guides; 10 antenna misses on freed nets over 300 um; one at 297 um); dev sign-off found grid/IR (spares unconnected) and one tie net split by extraction; fixed; record rows taken

@@ -9,13 +9,58 @@ record. It is one flat block on IHP SG13G2 with nine SRAM macros, clocked at
 120 MHz (clk_smp) with a 100 MHz readout clock (clk_link), taken from
 SystemVerilog to GDS with its own Yosys and OpenROAD Tcl flow. Release 1.2
 is the same block signed off at 128 MHz, with clk_smp from the digitizer's
-1.92 GHz sample clock divided by 15 in place of 16.
+1.92 GHz sample clock divided by 15 in place of 16, and release 1.3 is
+release 1.2 with a designed set of spare cells in its base layers, ready
+for fixes in the metal layers alone.
 
 ![Routed layout](doc/layout.png)
 
 The routed block, 2332.80 x 1557.36 um, from run R18: the nine SRAM macros in
 a 3x3 grid with the datapath channel between the middle and south rows and
 the control channel under the north row.
+
+## Release 1.3, spare cells
+
+Release 1.3 is release 1.2 (the 128 MHz grade) with 148 spare modules in
+its base layers, taken as a base-layer ECO on release 1.2's routed
+database: its function, outline, pins, pin order, clock tree and placement
+are release 1.2's. Each module holds a scan flop, a mux, three AOI and two
+OAI gates, a NAND, a NOR, an XOR, inverters and buffers at two strengths, a
+delay cell and an antenna diode, with every input tied low through five
+tie cells of its own (3,256 cells, 38,131 um2, 4.6% of the standard-cell
+area). The modules stand where the registers are, on sites that the plan
+chose on release 1.2's layout (runs/r25_spare_plan.rst, specification
+section 12): 5,952 of the 6,695 registers lie within 150 um of a module
+whose flop lies within 150 um of a clock leaf of the register's root gate
+with room for one more load.
+
+RELEASE_1_3_STATUS
+
+What changed from 1.2:
+
+- Layout: the spare and tie cells on their planned sites; no cell of
+  release 1.2 moved, changed size or went (frozen check: 3,108 cells added,
+  the 148 flops listed apart, 0 removed, resized or moved); only the 740 tie
+  nets and the 415 nets with a Metal1 or Metal2 wire or a via within a
+  micron of a new cell were routed, and no clock net's wires differ from
+  release 1.2's (clock-wire report). The stage ends with an extraction
+  check that routes again any net whose extraction would split.
+- Sign-off: signoff/epd_decoder_spares.toml (locked grade limits, release
+  1.2's design description, release 1.1's patched synthesis, [frozen] on
+  release 1.2's final database with the spare flops as the only added
+  clock sinks), with goals set from the plan before the release build.
+- Hand-off: the netlists and SPEF hold the spares, Liberty's leakage
+  includes them, the LEF is release 1.2's, and a spare-cell map
+  (build/spares/views/epd_decoder_spares.tsv) gives every spare's place,
+  tie nets and, for each flop, the nearest usable clock leaf.
+- Rehearsal, not released: `make spare-rehearsal` splices a module's
+  inverter pair into a signal net and hangs its flop on a clock leaf as a
+  metal-only change, and runs the groups that such a change must pass.
+
+runs/r25_spare_plan.rst is the plan, runs/r26_spare_trials.rst the trials
+that decided the stage, and runs/r27_release_1_3.rst the release run.
+doc/release_notes.rst, section 9, describes the release, and
+doc/integration.rst, section 13, what differs for chip integration.
 
 ## Release 1.2, the 128 MHz grade
 

@@ -34,7 +34,12 @@ section 12): 5,952 of the 6,695 registers lie within 150 um of a module
 whose flop lies within 150 um of a clock leaf of the register's root gate
 with room for one more load.
 
-RELEASE_1_3_STATUS
+Release 1.3 is not signed off yet at this commit: its clean `make signoff`
+(run R27) has not finished. On a build of the same scripts in a working
+folder (run R26) the configuration's sign-off run found the spares'
+supply pins unconnected and one tie net split by extraction, both fixed
+since, and a later run of the affected groups passed; the eight own
+checks, the views and the rehearsal passed there.
 
 What changed from 1.2:
 

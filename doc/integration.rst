@@ -623,9 +623,11 @@ clk_smp at 7.8125 ns.
 
 What differs for chip integration:
 
-- Netlist: the two netlists hold the spare cells with their tie nets. A
-  spare gate's output has no net, and every input is on a tie net driven
-  by an sg13g2_tielo of its own module.
+- Netlist: the two netlists hold the spare cells with their tie nets
+  (46,171 instances in epd_decoder.v, run R27). A spare gate's output has
+  no net, so 2,368 of the 2,662 drivers without a load are spare outputs,
+  and every input is on a tie net driven by an sg13g2_tielo of its own
+  module.
 - SPEF: the tie nets and the 415 nets routed afresh beside new cells carry
   new parasitics; every other net's wires are release 1.2's.
 - Liberty: the models' leakage includes the spare set, 0.51 uW at the

@@ -487,3 +487,111 @@ Sections 1 to 8 describe releases 1.0 to 1.2, which stay as released:
 - Own checks: the hold share counts spare cells apart; the scan shift
   check does not see the spare flops, which stand outside the chains.
 - Function, RTL and bench: release 1.2's, unchanged.
+
+9.2 Targets
+-----------
+
+.. list-table:: Targets and results of release 1.3 (run R27)
+   :header-rows: 1
+   :widths: 34 14 36 16
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - clk_smp period
+     - 7.8125 ns
+     - 7.8125 ns in func (clk_link 10 ns, clk_scan 40 ns)
+     - sign-off
+   * - Setup slack, func and shift
+     - >= 0
+     - +0.128 ns (func, slow corner)
+     - sign-off
+   * - Hold slack, every mode and corner
+     - >= 0
+     - +0.018 ns (func, slow corner); +0.031 ns at the fast corner
+     - sign-off
+   * - Clock-pin slew at typical
+     - <= 150 ps
+     - 129.8 ps
+     - sign-off
+   * - Skew outside the schedule
+     - <= 0.6 ns
+     - 0.369 ns clk_smp, 0.190 ns clk_link
+     - ``make skew-table``
+   * - Scheduled pins off target
+     - <= 0.15 ns
+     - worst 0.084 ns
+     - ``make skew-table``
+   * - Insertion delay clk_smp, clk_link
+     - <= 2.7 ns
+     - 2.655 ns clk_smp, 2.145 ns clk_link
+     - ``make skew-table``
+   * - Hold buffers
+     - < 8% of standard-cell area
+     - 1.21% (585 cells, 9,513 um2 of 787,827 um2; spares counted apart)
+     - ``make hold-share``
+   * - Idle over full-load standard-cell power
+     - <= 15%
+     - 9.6% (5.281 mW idle, 54.876 mW full load, typical corner, clk_smp at 7.8125 ns)
+     - ``make power-ratio``
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.77% (9.2 mV) on the worst rail
+     - sign-off
+   * - Pass cycles of a full frame at 64 pulses
+     - <= 8,700
+     - 8,202
+     - testbench
+   * - ECO frozen goals
+     - set from the plan
+     - 3,108 added (exactly 3,108), 0 removed, 0 resized, 0 moved, 1,084 nets rerouted (at most 1,155)
+     - sign-off
+
+The sign-off run's power on the workload is 63.57 mW (63.55 mW for
+release 1.2); the spares add 0.51 uW of leakage at the typical corner
+(Liberty figures, an estimate).
+
+9.3 Deliverables
+----------------
+
+The views of section 3, built by ``make signoff`` from release 1.3's final
+database into build/spares/views and read back, with the same LEF as
+release 1.2, and the spare-cell map build/spares/views/epd_decoder_spares.tsv
+(Integration Notes, section 13).
+
+9.4 Rehearsal
+-------------
+
+``make spare-rehearsal`` shows on a copy of release 1.3's final database
+that the spares serve a metal-only change: module 33's inverter pair is
+spliced into a two-pin net with 3 ns of setup slack, and its flop is hung
+on the leaf clknet_leaf_281_clk_vote of the vote gate, D and reset still
+tied and Q open. No cell moves, the fill stays and no diode is added; six
+nets are routed again. The scratch configuration
+signoff/epd_decoder_rehearsal.toml keeps release 1.3's base layers, ports,
+pins, pin order and outline, and its clock tree with the flop excepted.
+It is not released.
+
+9.5 Open Items
+--------------
+
+No check of the sign-off command and no own check is open, and
+tb/pending is empty. The open items of section 8.4 stand for release
+1.3. In addition:
+
+- 743 of the 6,695 registers lie outside the plan's reach rule, 572 of the
+  pulse root and 136 of the pointer root, whose leaves were built to
+  eight sinks and whose lanes are crossed by long nets (Specification,
+  section 12.3).
+- The set would have absorbed 36 of the 110 cells of release 1.1's patch
+  and buffers; a patch that dense stays a base-layer change.
+- The 1,084 nets whose wires changed moved the clock arrivals by a few
+  picoseconds through coupling; the worst hold slack at the slow corner
+  fell from +0.034 to +0.018 ns.
+- The spare stage mended one tie net that the extractor split although
+  its wire is whole, by moving four pins to another tie of the module; the
+  cause inside the extractor was not found.
+- R27's clone was fast-forwarded during release 1.0's and 1.1's stages and
+  its spare stage's log was replaced, as its record gives; R28 built the
+  stage again to the same database.

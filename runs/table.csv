@@ -27,3 +27,5 @@ R23,992f490 (tries from 60144ed),grade ECO on R21's release 1.1 + sign-off --rec
 R24,303fd81 (grade at 992f490/15c558b; sign-off at b9e8604),clean make signoff with the 128 MHz grade + release run,0.129,0.000,0.030,0,0,787827,SIGNOFF PASS (31) and release SIGNOFF PASS on the grade configuration; 8 own checks and views pass; releases 1.0 (127ea035) and 1.1 (c0405988) rebuilt exactly; grade 0eb9587e as R23; 1 closing round; cells added 3 removed 0 resized 8 moved 0 nets rerouted 23; 0 clock nets rewired; power ratio 9.6% at 128 MHz
 R25,b398448 (revised at 10eea30 and 015ffd9),spare plan on release 1.2's routed database,0.129,0.000,0.030,,,787827,plan: 148 modules of 17 spares and 5 ties (3256 cells 38131 um2 4.6% of cell area); reach 150 um; 5952 of 6695 registers under the per-root leaf rule; 415 nets freed; goals cells_added 3108 and nets_rerouted <= 1155 set before the release build
 R26,10eea30 to 5a12ac2 (scratch and dev builds on R24's),spare stage trials + dev sign-off and rehearsal,0.128,0.000,0.018,0,0,825958,8 stage trials (long tie nets: 116 shorts; freed nets without guides; 10 antenna misses on freed nets over 300 um; one at 297 um); dev sign-off found grid/IR (spares unconnected) and one tie net split by extraction; fixed; record rows taken
+R27,63cacee (ff to 1879a49/015ffd9/5a12ac2 during release 1.0 and 1.1 stages),clean make signoff with the spare cells + release run,0.128,0.000,0.018,0,0,825958,SIGNOFF PASS (31) and release SIGNOFF PASS on the spare configuration; 8 own checks and views pass; releases 1.0 (127ea035) 1.1 (c0405988) 1.2 (0eb9587e) rebuilt exactly; 1.3 96ee3c86; 1 closing round; cells added 3108 removed 0 resized 0 moved 0 nets rerouted 1084 (goal 1155); 0 clock nets rewired; 1 tie net mended after extraction
+R28,5a12ac2 (copy of R27's build),spare rehearsal: metal-only inverter pair and spare flop on a leaf + scratch sign-off groups,0.128,0.000,0.018,0,0,825958,frozen (base layers kept) equiv lvs drc antenna routing electrical parasitics clocks slack all PASS (SIGNOFF PARTIAL by design); skew table PASS (0.369/0.190; insertion 2.655); 6 nets rerouted; no cell placed moved or added; spare stage rebuilt to the same 96ee3c86

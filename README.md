@@ -34,12 +34,26 @@ section 12): 5,952 of the 6,695 registers lie within 150 um of a module
 whose flop lies within 150 um of a clock leaf of the register's root gate
 with room for one more load.
 
-Release 1.3 is not signed off yet at this commit: its clean `make signoff`
-(run R27) has not finished. On a build of the same scripts in a working
-folder (run R26) the configuration's sign-off run found the spares'
-supply pins unconnected and one tie net split by extraction, both fixed
-since, and a later run of the affected groups passed; the eight own
-checks, the views and the rehearsal passed there.
+Release 1.3 is signed off. Its layout is the one that `make signoff` built
+in a clean clone with an empty build folder, in one invocation (run R27,
+started at commit 63cacee; the clone was fast-forwarded to 1879a49, 015ffd9
+and 5a12ac2 during release 1.0's and 1.1's stages, before any release 1.3
+stage ran, as the record explains):
+
+- releases 1.0, 1.1 and 1.2 were rebuilt exactly (final.odb SHA-256
+  127ea035fb3069c3, c040598881b431ed and 0eb9587ea99a3531), and the spare
+  stage built release 1.3 (96ee3c86a661eb3b), closing in one round;
+- the whole sign-off run of the spare configuration
+  (signoff/epd_decoder_spares.toml) gave **SIGNOFF PASS** (31 checks
+  passed, frozen and goals among them), in both modes at every corner;
+- all eight own checks passed on release 1.3's database, and every
+  hand-off view was built from it with clk_smp at 7.8125 ns and read back,
+  with the spare-cell map;
+- the release run `signoff run signoff/epd_decoder_spares.toml --release`
+  on the same build gave **SIGNOFF PASS** (runs/r27_release_1_3.rst);
+- the rehearsal `make spare-rehearsal`, on a copy of that build whose
+  spare stage was built again to the same database, passed every group
+  that it names and the skew table (runs/r28_spare_rehearsal.rst).
 
 What changed from 1.2:
 
@@ -191,33 +205,40 @@ the notes for chip integration.
 
 ## Targets and results
 
-The 128 MHz grade's figures (release 1.2) come from run R24, `make signoff`
-on a clean clone (started at 303fd81, fast-forwarded to 992f490 and
-15c558b before its grade stages and its sign-off run, see the record),
-and the release run on the same build; release 1.1's from run R21 at
-commit 7269671. Release 1.0's figures (R18, commit c0dbe21) are in
-doc/release_notes.rst, section 2. runs/ holds the records and
-runs/signoff.csv the recorded figures of all three configurations.
+Release 1.3's figures come from run R27, `make signoff` on a clean clone
+(started at 63cacee, fast-forwarded to 5a12ac2 before its release 1.3
+stages, see the record), and the release run on the same build; release
+1.2's from run R24 (started at 303fd81). Release 1.1's figures (R21) are in
+doc/release_notes.rst, section 7, and release 1.0's (R18) in section 2.
+runs/ holds the records and runs/signoff.csv the recorded figures of all
+four configurations.
 
-| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.2, 128 MHz (R24) | Release 1.1, 120 MHz (R21) | State 1.2 |
+| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.3, spares (R27) | Release 1.2, 128 MHz (R24) | State 1.3 |
 |---|---|---|---|---|
-| clk_smp period | 7.8125 ns (1.2), 8.333 ns (1.1) | 7.8125 ns | 8.333 ns | met |
-| Setup slack, func and shift, slow corner | >= 0 | +0.129 ns (func, slow corner) | +0.200 ns | met |
-| Hold slack, every mode and corner | >= 0 | +0.030 ns, func and shift at the fast corner | +0.030 ns | met |
+| clk_smp period | 7.8125 ns | 7.8125 ns | 7.8125 ns | met |
+| Setup slack, func and shift, slow corner | >= 0 | +0.128 ns (func, slow corner) | +0.129 ns | met |
+| Hold slack, every mode and corner | >= 0 | +0.018 ns (func, slow corner); +0.031 ns at the fast corner | +0.030 ns | met |
 | Slew, capacitance, fanout | Liberty and SDC | no pin over (19 of 19 items) | no pin over | met |
-| Clock-pin slew at typical | <= 150 ps | 129.2 ps (u_clocks.enable[0]_reg, as in 1.1) | 129.2 ps | met |
-| Skew outside the schedule | <= 0.6 ns | 0.367 ns clk_smp, 0.190 ns clk_link | 0.367, 0.190 ns | met |
-| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.083 ns (u_bank2.write_data[31]_reg/CLK) | 0.083 ns | met |
-| Insertion delay clk_smp, clk_link | <= 2.7 ns | 2.651 ns, 2.145 ns | 2.651, 2.145 ns | met |
-| Hold buffers | < 8% of cell area | 1.21% (585 cells, 9,513 um2 of 787,827 um2) | 1.21% | met |
-| Idle power over full load, standard cells, clk_smp at the release's period | <= 15% | 9.6% (5.277 mW idle, 54.858 mW full load, typical corner; SRAMs 9.501 mW at full load) | 9.9% (5.09, 51.56 mW) | met |
-| Static IR drop per rail | <= 3% | 0.77% (9.3 mV) on VSS, 0.55% (6.6 mV) on VDD | 0.72%, 0.52% | met |
-| Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80; 80.1 us at 7.8125 ns) | 8,202 (85.4 us at 8.333 ns) | met |
+| Clock-pin slew at typical | <= 150 ps | 129.8 ps | 129.2 ps | met |
+| Skew outside the schedule | <= 0.6 ns | 0.369 ns clk_smp, 0.190 ns clk_link | 0.367, 0.190 ns | met |
+| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.084 ns (u_bank2.write_data[31]_reg/CLK) | 0.083 ns | met |
+| Insertion delay clk_smp, clk_link | <= 2.7 ns | 2.655 ns, 2.145 ns | 2.651, 2.145 ns | met |
+| Hold buffers | < 8% of cell area | 1.21% (585 cells, 9,513 um2 of 787,827 um2; the spares' 38,131 um2 counted apart) | 1.21% | met |
+| Idle power over full load, standard cells, clk_smp at 7.8125 ns | <= 15% | 9.6% (5.281 mW idle, 54.876 mW full load, typical corner; SRAMs 9.501 mW at full load) | 9.6% (5.277, 54.858 mW) | met |
+| Static IR drop per rail | <= 3% | 0.77% (9.2 mV), worst rail | 0.77%, 0.55% | met |
+| Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80; 80.1 us at 7.8125 ns) | 8,202 | met |
 | Schedule depth | 48 to 96 | 80 | 80 | met |
 | Starting utilization | 53% | 52.9% (within 53.0 +- 1.0%) | 52.9% | met |
-| ECO frozen goals | set from the plan (1.2), the patch (1.1) | 3 added (<= 6), 0 removed (0), 8 resized (<= 16), 0 moved (0), 23 nets rerouted (<= 60) | 122, 106, 0, 0, 399 | met |
-| Clock nets whose wires differ from the start | aim 0 (1.2) | 0 of 1,463 | 13 | met |
+| ECO frozen goals | set from the plan | 3,108 added (exactly 3,108), 0 removed, 0 resized, 0 moved, 1,084 nets rerouted (<= 1,155) | 3, 0, 8, 0, 23 | met |
+| Clock nets whose wires differ from the start | aim 0 | 0 of 1,463 | 0 of 1,463 | met |
+| Registers within reach of a spare module with a usable clock leaf | plan's rule, no limit | 5,952 of 6,695 | no spares | open, see below |
 
+The skew table of release 1.3 (doc/skew_table_1_3.rst, a copy of what
+`make signoff` wrote to build/spares/reports/skew_table.rst in R27) gives
+every scheduled pin and both trees at the slow, typical and fast corners in
+func and shift. The spares left the tree's cells and wires as release 1.2
+had them; the arrivals moved by a few picoseconds where rerouted nets
+beside the clock wires changed their coupling.
 The skew table of release 1.2 (doc/skew_table_1_2.rst, a copy of what
 `make signoff` wrote to build/grade/reports/skew_table.rst in R24) gives
 the grade's scheduled pins and trees; the grade left the clock tree's
@@ -226,12 +247,51 @@ cells and wires as release 1.1 had them, and its figures equal release
 signoff` wrote to build/eco/reports/skew_table.rst in R21) gives every
 scheduled pin and both trees at the slow, typical and fast corners in func
 and shift; doc/skew_table.rst is release 1.0's. In shift mode clk_scan
-reaches the clk_smp tree's latest pin at 2.792 ns at the slow corner. The
-specification's insertion limit names clk_smp and clk_link, which do not
-run in shift mode, so it is judged in func; read as a limit on clk_scan
-too, it would be missed by 0.092 ns.
+reaches the clk_smp tree's latest pin at 2.792 ns at the slow corner
+(2.796 ns in release 1.3). The specification's insertion limit names
+clk_smp and clk_link, which do not run in shift mode, so it is judged in
+func; read as a limit on clk_scan too, it would be missed by 0.092 ns
+(0.096 ns in release 1.3).
 
 ## Closed and open
+
+Closed, release 1.3: the whole sign-off run of R27 on the spare
+configuration gave **SIGNOFF PASS** (31 checks passed; rebuilt, levels and
+faults not applicable), in both modes at every corner, with frozen
+(ports, pins, pin order, outline, clock tree and placement of release 1.2,
+the 148 spare flops listed as the only added clock sinks) and the goals
+set from the plan. The eight own checks pass on release 1.3's database,
+every hand-off view was built from it and read back, and the release run
+on the same build gave **SIGNOFF PASS** (31 checks). The rehearsal of a
+metal-only change passed frozen (base layers kept), equiv, lvs, drc,
+antenna, routing, electrical, parasitics, clocks and slack, and the skew
+table (R28). tb/pending is empty.
+
+Open, release 1.3:
+
+- 743 of the 6,695 registers lie outside the plan's reach rule (a module
+  within 150 um whose flop is within 150 um of a clock leaf of the
+  register's root gate with fewer than eight loads): 572 of the pulse root
+  and 136 of the pointer root, whose leaves were built to eight sinks, so
+  that only eight leaves of each have room, and whose lanes are crossed by
+  long nets that the plan keeps clear. A fix there clocks a spare flop from
+  a farther leaf, or from a branch net above the leaves, with its own skew
+  check.
+- The mapping study absorbs 36 of the 110 cells of release 1.1's patch and
+  its buffers: a patch as dense as that one stays a base-layer change.
+- Nets beside new cells are routed afresh, so the spares changed the wires
+  of 1,084 nets, and the clock arrivals moved by up to a few picoseconds
+  through coupling (insertion 2.651 to 2.655 ns, worst hold at the slow
+  corner +0.034 to +0.018 ns). A net longer than 250 um is kept clear,
+  since such a net, routed afresh, broke the antenna rule in the trials.
+- The extraction check of the spare stage mends a net that the extractor
+  splits by moving pins to another tie of the module; the one case seen
+  (spare_19_tie_net_1) has a whole wire in the layout, and why the
+  extractor split it was not found.
+- R27's clone was fast-forwarded three times during release 1.0's and
+  1.1's stages, and its spare stage ran an older make recipe with newer
+  scripts; its log was replaced by a stopped rehearsal make (the record
+  gives the details, and R28 built the stage again to the same database).
 
 Closed, release 1.2: the whole sign-off run of R24 on the grade
 configuration gave **SIGNOFF PASS** (31 checks passed; rebuilt, levels and
@@ -336,7 +396,9 @@ with 787,333 um2 of cell area. Release 1.1 (R21) synthesizes the patched
 RTL to 42,580 standard cells; its routed block holds 42,903 standard cells
 besides fill (316 of them antenna diodes), with 787,762 um2 of cell area. Release 1.2 (R24) keeps release 1.1's
 synthesis; its routed block holds 42,906 standard cells besides fill, with
-787,827 um2 of cell area.
+787,827 um2 of cell area. Release 1.3 (R27) adds 3,256 spare and tie
+cells with 38,131 um2 on free sites: 46,162 standard cells besides fill,
+with 825,958 um2 of cell area.
 The locked cells limit
 of 64,000 bounds the synthesized count.
 
@@ -365,9 +427,9 @@ test), in commit 5887fab. Cells and macros fill 53.0% of the core.
 | eco/ | the release 1.1 patch (design review S10) that make applies to a copy of rtl/ and tb/ |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD Tcl, one script a stage |
-| mk/ | make fragments: checks, back end, views, sign-off, the release 1.1 ECO, the 128 MHz grade |
+| mk/ | make fragments: checks, back end, views, sign-off, the release 1.1 ECO, the 128 MHz grade, the spare cells |
 | scripts/ | the project's own checks and flow helpers |
-| signoff/ | sign-off configurations of release 1.0, of the ECO (1.1) and of the 128 MHz grade (1.2), and the locked limits |
+| signoff/ | sign-off configurations of release 1.0, of the ECO (1.1), of the 128 MHz grade (1.2) and of the spare cells (1.3), the scratch configuration of the spare rehearsal, and the locked limits |
 | doc/ | specification, interface, design review, integration notes, skew table, own checks, release notes |
 | runs/ | run table and run records with layout pictures |
 
@@ -390,7 +452,8 @@ It runs `signoff run signoff/epd_decoder.toml --only lock,design,bench` with
 mutants and coverage, `signoff run signoff/epd_decoder_eco.toml --only
 lock,design,bench` on release 1.1's patched sources, `signoff run
 signoff/epd_decoder_128.toml --only lock,design` for the 128 MHz grade
-(whose bench is release 1.1's), the flow through global placement, `signoff
+(whose bench is release 1.1's), the same for the spare configuration of
+release 1.3, the flow through global placement, `signoff
 run --early` on the placed database, the floorplan and scan target check,
 the model's tests, and the test of the closing rounds' stop on negative
 slack (tests/eco_close).
@@ -401,12 +464,18 @@ patch stage on release 1.0's final database, closing rounds and GDS in
 build/eco/flow), and the 128 MHz grade's timing ECO on release 1.1's layout
 (`make grade-layout`: the repair stage, closing rounds and GDS in
 build/grade/flow, with the clock-wire report and the worst paths before and
-after in build/grade/reports). It then runs the grade configuration's
-whole sign-off, the own checks on the grade's database with clk_smp at
-7.8125 ns, and the views from it. `make signoff-eco` does the same for
-release 1.1's layout and `make signoff-base` for release 1.0's. `make
-grade-plan` reports what the grade's repair would change on release 1.1's
-extraction without routing.
+after in build/grade/reports), and release 1.3's spare cells on release
+1.2's layout (`make spare-layout`: the spare stage with its extraction
+check, a closing round and GDS in build/spares/flow, with the clock-wire
+report, the worst paths and the spare-cell map). It then runs the spare
+configuration's whole sign-off, the own checks on release 1.3's database
+with clk_smp at 7.8125 ns, and the views from it. `make signoff-grade` does
+the same for release 1.2's layout, `make signoff-eco` for release 1.1's and
+`make signoff-base` for release 1.0's. `make grade-plan` reports what the
+grade's repair would change on release 1.1's extraction without routing.
+`make spare-plan` writes the spare table (flow/spare_modules.tsv) from
+release 1.2's layout and its skew table, and `make spare-rehearsal` builds
+and checks the metal-only rehearsal on release 1.3's layout.
 
 The func constraints time clk_smp at 8.333 ns unless CLK_SMP_PERIOD_NS is
 set. Only the grade's stages and its configuration's func mode set it
@@ -431,7 +500,12 @@ commit ef45fb0, the commit that declares release 1.2 (400 s at b9e8604,
 the grade passed in about six to seven minutes at c477306, ef18f1b and
 e9782b7; release 1.0's five steps at 495e4f0 and ecb9e96.
 
-`make signoff` on a clean clone (R24, release 1.2) took 111 minutes of
+`make signoff` on a clean clone (R27, release 1.3) took 2 hours 57
+minutes beside other runs: 127 minutes of stages (67 for release 1.0, 42
+for release 1.1's ECO, 5 for the grade and 13 for the spare stage, its
+closing round, finish and reports), 38 for the whole sign-off run and 11
+for the own checks and the views; the release run beside it took 16
+minutes. `make signoff` on a clean clone (R24, release 1.2) took 111 minutes of
 stages up to the grade's layout (71 for release 1.0, 35 for release 1.1's
 ECO, 6 for the grade's stages and reports), then in the second invocation (16:53 to 17:51) 10 minutes for the patch stage that its first sign-off sub-make had started again, 34 for the whole sign-off run and 14 for the own checks and the views; the release run beside it took 12 minutes. `make signoff` at release 1.1
 (R21, commit 7269671) took 160 minutes on

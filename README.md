@@ -490,15 +490,16 @@ GDS. Each stage reruns when the content of its inputs changes.
 `make views` builds the views alone (GDS, LEF, Liberty per mode and corner,
 netlists, SPEF, SDC at the block boundary) into build/views.
 
-On a clean clone with an empty HOME, `bash .ci/run` passed its eight steps
+On a clean clone with an empty HOME, `bash .ci/run` passed its nine steps
 (sign-off with bench, coverage and mutants; the ECO configuration's lock,
-design and bench; the grade configuration's lock and design; the flow
-through placement; the early constraint check; the floorplan and scan
-check; the model's tests; the closing rounds' stop test) in 441 s at
-commit ef45fb0, the commit that declares release 1.2 (400 s at b9e8604,
-544 s at 992f490 beside other runs). Its six steps before
-the grade passed in about six to seven minutes at c477306, ef18f1b and
-e9782b7; release 1.0's five steps at 495e4f0 and ecb9e96.
+design and bench; the grade's and the spare configuration's lock and
+design; the flow through placement; the early constraint check; the
+floorplan and scan check; the model's tests; the closing rounds' stop
+test) in 424 s at commit f67ffe9, whose code and configurations are those
+of the commit that declares release 1.3 (4ccf5ec). Its eight steps before
+the spares passed in 441 s at ef45fb0 (release 1.2), its six steps before
+the grade in about six to seven minutes at c477306, ef18f1b and e9782b7,
+and release 1.0's five steps at 495e4f0 and ecb9e96.
 
 `make signoff` on a clean clone (R27, release 1.3) took 2 hours 57
 minutes beside other runs: 127 minutes of stages (67 for release 1.0, 42

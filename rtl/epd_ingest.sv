@@ -36,6 +36,7 @@ module epd_ingest
 
   input  logic                  take_frame,
   input  logic                  release_frame,
+  input  logic                  assign_busy,
   output logic                  frame_ready,
   output logic [9:0]            frame_count,
   output logic [9:0]            stat_peaks,
@@ -410,6 +411,7 @@ module epd_ingest
   logic [1:0]           ram_whole;
   logic [WORD_BITS-1:0] ram_word;
   logic [1:0]           fill_hit;
+  logic [1:0]           decode_owner;
   logic [1:0]           decode_hit;
 
   assign decode_request = pass_read | assign_read;
@@ -417,7 +419,12 @@ module epd_ingest
   assign decode_addr    = (assign_read | assign_claim) ? assign_addr : pass_addr;
   assign fill_hit[0]    = peak_write & ~fill_select;
   assign fill_hit[1]    = peak_write & fill_select;
-  assign decode_hit     = {2{decode_any}} & decoding;
+
+  // A frame released while its assignment still runs keeps its memory port
+  // until the assignment ends (design review case S10). Otherwise the frame
+  // in decode owns it, which is the frame that assignment reads.
+  assign decode_owner   = decoding | ({2{assign_busy}} & {decode_select, ~decode_select});
+  assign decode_hit     = {2{decode_any}} & decode_owner;
 
   // Macro input registers
   // A peak writes the whole word with the claim flag clear. A claim writes

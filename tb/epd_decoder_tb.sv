@@ -1274,8 +1274,60 @@ module epd_decoder_tb;
     wait_stream("restart from the window count loop", 100000.0);
   endtask
 
+  // A microprogram that releases its frame in the word after the assignment
+  // start, so that every record of the window is written after the release.
+  // It then waits for the assignment, as the specified microprogram does
+  // before its window trailer, and writes both trailers.
+  function automatic word_queue_t early_release_program();
+    return {micro_word(0, COND_FRAME_NOT_READY),
+            micro_word(0, COND_NEVER, INGEST_TAKE, 0, 0, 0, WINDOW_CLEAR),
+            micro_word(0, COND_NEVER, 0, PASS_START),
+            micro_word(3, COND_PASS_BUSY),
+            micro_word(0, COND_NEVER, 0, 0, ASSIGN_START),
+            micro_word(0, COND_NEVER, INGEST_RELEASE),
+            micro_word(6, COND_ASSIGN_BUSY),
+            micro_word(7, COND_FIFO_FULL),
+            micro_word(0, COND_NEVER, 0, 0, 0, FIFO_WINDOW, WINDOW_INCREASE),
+            micro_word(9, COND_FIFO_FULL),
+            micro_word(0, COND_ALWAYS, 0, 0, 0, FIFO_FRAME)};
+  endfunction
+
+  // Set for a quiet stretch after the records of the early release, while no
+  // frame is pending or in decode and no word is sent. The FIFO write-side
+  // gate must be closed then. The bench sees only the ports, where the gate
+  // does not show, so a check of the project's own counts the gate's clock
+  // edges while this is set.
+  bit after_early_release = 1'b0;
+
+  // Interface specification, section 7: a release while assignment is busy.
+  // One frame of single-vote peaks and no other frame pending. Assignment goes
+  // on after the release and every record reaches the link in bin order,
+  // followed by the window trailer and the frame trailer.
+  task automatic early_release(int serial);
+    word_queue_t words = control_store_load(early_release_program());
+    word_queue_t others = far_pulses();
+    word_queue_t stimulus;
+    word_queue_t results;
+
+    words.push_back(pulse_word(0, 0));
+    foreach (others[index])
+      words.push_back(others[index]);
+    words.push_back(setup_word(1, 1, 0, 1000));
+    words.push_back(start_word());
+    single_vote_frame(1000, 10, 20, serial, stimulus, results);
+    foreach (stimulus[index])
+      words.push_back(stimulus[index]);
+    load_expected(results, close_cycle.size());
+    append_stimulus(words);
+    wait_stream("records of a frame released during its assignment", 200000.0);
+    after_early_release = 1'b1;
+    wait_ns(2000.0);
+    after_early_release = 1'b0;
+  endtask
+
   // The case, then the small case under a microprogram of the bench's own,
-  // then trailers written with no frame pending or in decode and restarts
+  // then trailers written with no frame pending or in decode, restarts, and
+  // a frame released while its assignment writes
   task automatic test_config();
     word_queue_t config_results;
     word_queue_t small_case;
@@ -1301,6 +1353,7 @@ module epd_decoder_tb;
 
     idle_trailers(small_results[$], frames + 1);
     restarts(frames + 3);
+    early_release(frames + 5);
   endtask
 
   // A full frame and the claim case behind ro_ready held low, then released

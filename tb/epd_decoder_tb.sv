@@ -1325,9 +1325,218 @@ module epd_decoder_tb;
     after_early_release = 1'b0;
   endtask
 
+  // ==========================================================================
+  // Release during assignment
+  // ==========================================================================
+
+  // Each program below releases its frame in the word after the assignment
+  // start. The release may take effect only once that assignment has ended,
+  // so the next take, a held configuration word or a frame that would refill
+  // the released memory must all wait for it.
+
+  // Pass and assignment take about 1.6 us for each single-vote peak at D = 80
+  localparam real RELEASE_NS_PER_PEAK = 2000.0;
+  localparam real RELEASE_NS_EXTRA    = 50000.0;
+
+  // Pulse 0 at time 0, the others far beyond every peak, one window at 0
+  function automatic word_queue_t release_configuration(word_queue_t microcode);
+    word_queue_t words = control_store_load(microcode);
+    word_queue_t others = far_pulses();
+
+    words.push_back(pulse_word(0, 0));
+    foreach (others[index])
+      words.push_back(others[index]);
+    words.push_back(setup_word(1, 1, 0, 0));
+    words.push_back(start_word());
+    return words;
+  endfunction
+
+  // Peaks at 4q + bank for q = first to first + count - 1, all in one bank.
+  // With pulse 0 at offset, each peak is a record of its own.
+  task automatic bank_frame(int bank, int count, output word_queue_t stimulus, output word_queue_t records,
+                            input int first = 0, input int offset = 0);
+    int intensity;
+
+    stimulus = {};
+    records = {};
+    for (int q = first; q < first + count; q++) begin
+      intensity = $urandom_range(1, 65535);
+      stimulus.push_back(peak_word(4 * q + bank, intensity, $urandom_range(1, 9)));
+      records.push_back(species_word(0, 4 * q + bank - offset, 1, 1, intensity));
+    end
+    stimulus.push_back(eof_word());
+  endtask
+
+  // Frame trailer, records and window trailer of one bank frame, as the
+  // trailer-first program writes them
+  function automatic word_queue_t trailer_first_results(word_queue_t records, int serial);
+    word_queue_t results = {frame_trailer(serial, records.size())};
+
+    foreach (records[index])
+      results.push_back(records[index]);
+    results.push_back(window_trailer(0, records.size(), 0, pass_cycles((records.size() - 1) * GROUP_COUNT, 0)));
+    return results;
+  endfunction
+
+  // A window trailer that follows its frame trailer takes the peak count and
+  // close time of that frame, not of the next
+  task automatic attach_trailers(int first_frame);
+    int frame = first_frame - 1;
+    int peaks = -1;
+
+    for (int index = expect_next; index < expected.size(); index++) begin
+      if (kind_of(expected[index].word) == KIND_FRAME_TRAILER) begin
+        frame++;
+        peaks = int'(expected[index].word[9:0]);
+      end
+      expected[index].frame = frame;
+      if (kind_of(expected[index].word) == KIND_WINDOW_TRAILER)
+        expected[index].peaks = peaks;
+    end
+  endtask
+
+  // Take of the next frame right after the release
+  function automatic word_queue_t release_take_program();
+    return {micro_word(0, COND_FRAME_NOT_READY),
+            micro_word(0, COND_NEVER, INGEST_TAKE, 0, 0, 0, WINDOW_CLEAR),
+            micro_word(2, COND_ASSIGN_BUSY),
+            micro_word(0, COND_NEVER, 0, PASS_START),
+            micro_word(4, COND_PASS_BUSY),
+            micro_word(0, COND_NEVER, 0, 0, ASSIGN_START),
+            micro_word(0, COND_ALWAYS, INGEST_RELEASE)};
+  endfunction
+
+  // Pass start without a wait for the previous assignment
+  function automatic word_queue_t release_pass_program();
+    return {micro_word(0, COND_FRAME_NOT_READY),
+            micro_word(0, COND_NEVER, INGEST_TAKE, 0, 0, 0, WINDOW_CLEAR),
+            micro_word(0, COND_NEVER),
+            micro_word(0, COND_NEVER, 0, PASS_START),
+            micro_word(4, COND_PASS_BUSY),
+            micro_word(5, COND_ASSIGN_BUSY),
+            micro_word(0, COND_NEVER, 0, 0, ASSIGN_START),
+            micro_word(0, COND_ALWAYS, INGEST_RELEASE)};
+  endfunction
+
+  // Frame trailer before the pass, window trailer after the assignment
+  function automatic word_queue_t trailer_first_program();
+    return {micro_word(0, COND_FRAME_NOT_READY),
+            micro_word(0, COND_NEVER, INGEST_TAKE, 0, 0, 0, WINDOW_CLEAR),
+            micro_word(2, COND_FIFO_FULL),
+            micro_word(0, COND_NEVER, 0, 0, 0, FIFO_FRAME),
+            micro_word(0, COND_NEVER, 0, PASS_START),
+            micro_word(5, COND_PASS_BUSY),
+            micro_word(0, COND_NEVER, 0, 0, ASSIGN_START),
+            micro_word(0, COND_NEVER, INGEST_RELEASE),
+            micro_word(8, COND_ASSIGN_BUSY),
+            micro_word(9, COND_FIFO_FULL),
+            micro_word(0, COND_ALWAYS, 0, 0, 0, FIFO_WINDOW)};
+  endfunction
+
+  // Interface specification, section 7: a release while assignment is busy.
+  // Frame B is pending when A is released, and its take must wait for A's
+  // assignment.
+  task automatic release_take();
+    word_queue_t first_stimulus;
+    word_queue_t first_records;
+    word_queue_t second_stimulus;
+    word_queue_t second_records;
+
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    bank_frame(1, 60, first_stimulus, first_records);
+    bank_frame(2, 60, second_stimulus, second_records);
+    load_expected(first_records, close_cycle.size());
+    append_expected(second_records);
+    append_stimulus(release_configuration(release_take_program()));
+    append_stimulus(first_stimulus);
+    append_stimulus(second_stimulus);
+    wait_stream("take after a release during the assignment",
+                RELEASE_NS_EXTRA + RELEASE_NS_PER_PEAK * expected.size());
+  endtask
+
+  // Frame B's pass would vote into the banks that A's assignment still scans
+  // and clears
+  task automatic release_pass();
+    word_queue_t first_stimulus;
+    word_queue_t first_records;
+    word_queue_t second_stimulus;
+    word_queue_t second_records;
+
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    bank_frame(1, $urandom_range(30, 80), first_stimulus, first_records);
+    bank_frame(2, $urandom_range(30, 80), second_stimulus, second_records);
+    load_expected(first_records, close_cycle.size());
+    append_expected(second_records);
+    append_stimulus(release_configuration(release_pass_program()));
+    append_stimulus(first_stimulus);
+    append_stimulus(second_stimulus);
+    wait_stream("pass after a release during the assignment",
+                RELEASE_NS_EXTRA + RELEASE_NS_PER_PEAK * expected.size());
+  endtask
+
+  // A PULSE word sent once the first record is out meets the assignment of
+  // the released frame. It must be held until that assignment ends, and a
+  // later frame then decodes with the new pulse time.
+  task automatic release_pulse(int serial);
+    word_queue_t stimulus;
+    word_queue_t records;
+    int          pulse_time = $urandom_range(1, 3);
+    int          taken;
+
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    bank_frame(1, 120, stimulus, records);
+    load_expected(trailer_first_results(records, serial), close_cycle.size());
+    attach_trailers(close_cycle.size());
+    taken = records_taken;
+    append_stimulus(release_configuration(trailer_first_program()));
+    append_stimulus(stimulus);
+    wait_records(taken + 2, "before the PULSE word");
+    append_stimulus({pulse_word(0, pulse_time)});
+    wait_stream("PULSE word during the assignment of a released frame",
+                RELEASE_NS_EXTRA + RELEASE_NS_PER_PEAK * expected.size());
+
+    bank_frame(1, 20, stimulus, records, 1, pulse_time);
+    append_expected(trailer_first_results(records, serial + 1));
+    attach_trailers(close_cycle.size());
+    append_stimulus(stimulus);
+    wait_stream("frame after the PULSE word", RELEASE_NS_EXTRA + RELEASE_NS_PER_PEAK * records.size());
+  endtask
+
+  // Frame C is held behind A in decode and B pending, and must not fill A's
+  // memory before A's assignment ends
+  task automatic release_frames(int serial);
+    word_queue_t stimulus;
+    word_queue_t records;
+    word_queue_t words = release_configuration(trailer_first_program());
+    word_queue_t none;
+    int          first_frame = close_cycle.size();
+
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    load_expected(none, first_frame);
+    for (int bank = 1; bank <= 3; bank++) begin
+      case (bank)
+        1:       bank_frame(bank, 100, stimulus, records);
+        2:       bank_frame(bank, $urandom_range(20, 70), stimulus, records);
+        default: bank_frame(bank, $urandom_range(100, 150), stimulus, records);
+      endcase
+      append_expected(trailer_first_results(records, serial + bank - 1));
+      foreach (stimulus[index])
+        words.push_back(stimulus[index]);
+    end
+    attach_trailers(first_frame);
+    append_stimulus(words);
+    wait_stream("frames back to back with a release during the assignment",
+                RELEASE_NS_EXTRA + RELEASE_NS_PER_PEAK * expected.size());
+  endtask
+
   // The case, then the small case under a microprogram of the bench's own,
-  // then trailers written with no frame pending or in decode, restarts, and
-  // a frame released while its assignment writes
+  // then trailers written with no frame pending or in decode, restarts, a
+  // frame released while its assignment writes, and the take, pass, PULSE
+  // word and frames that meet such an assignment
   task automatic test_config();
     word_queue_t config_results;
     word_queue_t small_case;
@@ -1354,6 +1563,10 @@ module epd_decoder_tb;
     idle_trailers(small_results[$], frames + 1);
     restarts(frames + 3);
     early_release(frames + 5);
+    release_take();
+    release_pass();
+    release_pulse(frames + 6);
+    release_frames(frames + 8);
   endtask
 
   // A full frame and the claim case behind ro_ready held low, then released
@@ -1901,18 +2114,22 @@ module epd_decoder_tb;
 
     start_bench();
     case (test_name)
-      "workload":     test_workload();
-      "idle":         test_idle();
-      "random":       test_random();
-      "forward":      test_forward();
-      "overflow":     test_overflow();
-      "claim":        test_claim();
-      "config":       test_config();
-      "backpressure": test_backpressure();
-      "reset_smp":    test_reset_smp();
-      "reset_link":   test_reset_link();
-      "reset_both":   test_reset_both();
-      "test_mode":    test_scan_capture();
+      "workload":       test_workload();
+      "idle":           test_idle();
+      "random":         test_random();
+      "forward":        test_forward();
+      "overflow":       test_overflow();
+      "claim":          test_claim();
+      "config":         test_config();
+      "backpressure":   test_backpressure();
+      "reset_smp":      test_reset_smp();
+      "reset_link":     test_reset_link();
+      "reset_both":     test_reset_both();
+      "test_mode":      test_scan_capture();
+      "release_take":   release_take();
+      "release_pass":   release_pass();
+      "release_pulse":  release_pulse(0);
+      "release_frames": release_frames(0);
       default: begin
         fail({"unknown test ", test_name});
         finish_bench();

@@ -83,6 +83,14 @@ following table. Every limit is the specification's.
      - the bench's config run fails, or the FIFO write-side gate passes a
        clock edge in the quiet stretch after the early release of design
        review case S10, on the RTL or on the layout netlist
+   * - macro-hold (outside signoff-own)
+     - scripts/macro_hold.py, scripts/gate_netlist.py,
+       tests/epd_macro_hold.sv, tests/epd_macro_hold_tb.sv
+     - RTL, synthesized netlist, routed database where one exists
+     - the bench's reset_write run fails, no clk_smp reset falls inside the
+       hold time of a control-store write or of a FIFO write, or an input
+       of such a write port changes after its write edge and within the
+       hold time, on any of the inputs
 
 The routed database is build/flow/final.odb, or else the newest database of
 the ECO and routing stages (make variable ROUTED_ODB). Parasitics are extracted
@@ -252,7 +260,38 @@ database, with the same cell and SRAM models as the power check. It passes
 only when both runs pass the bench and the stretch holds clk_smp edges and
 no gate edge.
 
-3.10 Clock wires of the timing ECO
+3.10 Macro write-port hold around a reset
+-----------------------------------------
+
+Every SRAM input is driven by a register, and a register that clears at
+the assertion of rst_smp_n would change the macro's address, data, mask or
+enables inside their hold time when the reset falls just after a write
+edge. The write could then land at another address or with other data.
+The ports do not show this in a simulation without delays, so
+tests/epd_macro_hold_tb.sv wraps the bench and binds a checker to the
+control store's port A and to port B of the 2P macros, where it watches
+only the two FIFO instances. After every edge at which the port writes
+(MEN and WEN at 1), any change of A_ADDR, A_DIN, A_BM, A_MEN or A_WEN
+(B_ADDR, B_DIN, B_BM, B_MEN or B_WEN) later than the edge and within
+1.3801 ns of it fails. That figure is the largest hold_rising value of
+the write-port inputs (the address pins) in the kit's SRAM Liberty at the
+slow corner, in the libraries RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C
+and RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C. A change at the edge
+itself, in the same time step, is the register's normal update.
+
+The bench's reset_write run asserts rst_smp_n 0.3 ns after each of the 16
+clk_smp edges that follow the take of a START, under a program that writes
+a frame trailer at once, and after each of the 8 edges that follow the take
+of a CSTORE half for address 45. The port does not show the macro's write
+edge, so the sweep covers it, and the check requires at least one reset
+inside the hold time of a write to the control store and to each FIFO
+macro. The run then decodes a frame under the specified microprogram,
+loaded before the CSTORE sweep, which shows at the ports that no word of it
+changed. The check runs on the RTL, on the synthesized netlist and, once a
+routed database exists, on its netlist, with the cell and SRAM models of
+the power check.
+
+3.11 Clock wires of the timing ECO
 ----------------------------------
 
 Not a check of the requirements but a figure of the 128 MHz grade's run

@@ -59,7 +59,7 @@ RUN_NAME        ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/
 
 OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
 
-.PHONY: signoff signoff-base signoff-layout signoff-own gate-check $(OWN_CHECKS)
+.PHONY: signoff signoff-base signoff-layout signoff-own gate-check macro-hold $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset
@@ -74,6 +74,15 @@ xcheck:
 gate-check:
 	@$(PYTHON) scripts/gate_check.py --design $(GATE_DESIGN) --odb $(ROUTED_ODB) --out $(OWN_DIR)/gate_check \
 	  --timeout $(OWN_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Macro write-port hold around clk_smp resets
+# ----------------------------------------------------------------------------
+# The layout netlist joins the RTL and the synthesized netlist once a routed
+# database exists
+macro-hold:
+	@$(PYTHON) scripts/macro_hold.py --design design.json --netlist $(SYNTH_NETLIST) \
+	  $(if $(wildcard $(ROUTED_ODB)),--odb $(ROUTED_ODB)) --out $(OWN_DIR)/macro_hold --timeout $(OWN_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -1789,6 +1789,77 @@ module epd_decoder_tb;
     sweep_resets(1'b0);
     reset_values();
     reset_defaults();
+    reset_write();
+  endtask
+
+  // ==========================================================================
+  // Reset at a macro write
+  // ==========================================================================
+
+  // The reset falls this long after a clk_smp edge, well inside the hold
+  // time of the macro inputs
+  localparam real WRITE_RESET_DELAY = 0.3;
+
+  // Control-store address that no microprogram of the bench uses
+  localparam int SPARE_ADDRESS = 45;
+
+  // Frame trailer at every START, then a park
+  function automatic word_queue_t start_trailer_program();
+    return {micro_word(0, COND_FIFO_FULL),
+            micro_word(0, COND_NEVER, 0, 0, 0, FIFO_FRAME),
+            micro_word(2, COND_ALWAYS)};
+  endfunction
+
+  // Asserts rst_smp_n WRITE_RESET_DELAY after the clk_smp edge that lies
+  // edges after the take of the last stimulus word
+  task automatic reset_after_take(int edges);
+    wait (input_next == input_words.size());
+    repeat (edges) @(posedge clk_smp);
+    #(WRITE_RESET_DELAY);
+    rst_smp_n = 1'b0;
+    clear_tracker();
+    wait_ns(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+  endtask
+
+  // A clk_smp reset just after the edge at which the FIFO takes a trailer,
+  // then just after the edge at which the control store takes a CSTORE half.
+  // The port sees neither edge, so the reset is swept over the edges after
+  // the START or CSTORE word. A check of the project's own watches the macro
+  // inputs in their hold time. Here the specified microprogram, loaded before
+  // the CSTORE sweep, must then decode a frame as if no reset had met it.
+  task automatic reset_write();
+    word_queue_t small_case;
+    word_queue_t stimulus;
+    word_queue_t results;
+    word_queue_t none;
+
+    read_case("small", "stimulus.hex", small_case);
+    gap_mode = GAP_NONE;
+    ready_mode = READY_ALWAYS;
+    checking = 1'b0;
+
+    // FIFO writes
+    append_stimulus(control_store_load(start_trailer_program()));
+    for (int edges = 0; edges < 16; edges++) begin
+      append_stimulus({start_word()});
+      reset_after_take(edges);
+    end
+
+    // Control-store writes
+    append_stimulus(control_store_words(small_case));
+    for (int edges = 0; edges < 8; edges++) begin
+      append_stimulus({{KIND_CSTORE, 19'h0, 1'(edges), 2'h0, 6'(SPARE_ADDRESS), 32'($urandom)}});
+      reset_after_take(edges);
+    end
+
+    // Program kept
+    wait_ns(2000.0);
+    single_vote_frame(1000, 12, 0, 0, stimulus, results);
+    load_expected(results, 0);
+    append_stimulus(single_vote_configuration(none, 1000));
+    append_stimulus(stimulus);
+    wait_stream("frame under the program kept through the resets", 100000.0);
   endtask
 
   // A clk_smp reset meets an open frame over 512 peaks, with every pulse time
@@ -2130,6 +2201,7 @@ module epd_decoder_tb;
       "release_pass":   release_pass();
       "release_pulse":  release_pulse(0);
       "release_frames": release_frames(0);
+      "reset_write":    reset_write();
       default: begin
         fail({"unknown test ", test_name});
         finish_bench();

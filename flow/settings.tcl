@@ -33,9 +33,19 @@ foreach name $macro_names {
 }
 
 # ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The layout is built for the 128 MHz grade, clk_smp from the 1.92 GHz sample
+# clock divided by 15, and so also serves 120 MHz. The func constraints read
+# the period from the environment, where a sign-off mode may set another.
+if {![info exists ::env(CLK_SMP_PERIOD_NS)]} {
+  set ::env(CLK_SMP_PERIOD_NS) 7.8125
+}
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-set clock_period_ps 8333
+set clock_period_ps 7812
 set abc_driver      sg13g2_buf_4
 set abc_load_ff     10
 set tie_high        {sg13g2_tiehi L_HI}

@@ -54,8 +54,6 @@ module epd_decoder
   logic request_fifo;
   logic request_trailer;
   logic bank_clearing;
-  logic request_assignment;
-  logic request_frame_memory;
 
   epd_clocks u_clocks (
     .clk_smp           (clk_smp),
@@ -65,10 +63,10 @@ module epd_decoder
     .rst_link_n        (rst_link_n),
     .test_mode         (test_mode),
     .request_pulse     (request_pulse),
-    .request_pointer   (request_assignment),
-    .request_vote      (request_assignment | bank_clearing),
-    .request_assign    (request_assignment),
-    .request_frame     (request_frame_memory),
+    .request_pointer   (request_decode),
+    .request_vote      (request_decode | bank_clearing),
+    .request_assign    (request_decode),
+    .request_frame     (request_frame),
     .request_sequencer (request_sequencer),
     .request_fifo      (request_fifo | request_trailer),
     .clk_smp_free      (clk_smp_free),
@@ -108,6 +106,7 @@ module epd_decoder
   logic                  restart;
   logic                  take_frame;
   logic                  release_frame;
+  logic                  start_assign;
   logic                  assign_busy;
   logic                  frame_ready;
   logic [9:0]            frame_count;
@@ -164,6 +163,7 @@ module epd_decoder
     .restart           (restart),
     .take_frame        (take_frame),
     .release_frame     (release_frame),
+    .start_assign      (start_assign),
     .assign_busy       (assign_busy),
     .frame_ready       (frame_ready),
     .frame_count       (frame_count),
@@ -223,7 +223,6 @@ module epd_decoder
   // Sequencer
   // --------------------------------------------------------------------------
   logic                  start_pass;
-  logic                  start_assign;
   logic [7:0]            window;
   logic [TIME_BITS:0]    window_low;
   logic                  pass_busy;
@@ -273,14 +272,6 @@ module epd_decoder
     .trailer_data      (trailer_data),
     .request_trailer   (request_trailer)
   );
-
-  // An assignment can outlast the decode of its frame, when a loaded
-  // microprogram releases the frame while assignment still writes records
-  // (design review case S10). Until its busy flag clears, the units that it
-  // reads and writes keep their clocks, and the FIFO write-side gate its
-  // request, as they do in decode.
-  assign request_assignment   = request_decode | assign_busy;
-  assign request_frame_memory = request_frame | assign_busy;
 
   // --------------------------------------------------------------------------
   // Window pass: pass control, pulse table, lanes, crossbar, banks
@@ -526,7 +517,7 @@ module epd_decoder
     .scan_hold      (scan_en),
     .link_reset_smp (link_reset_smp),
     .smp_reset_link (smp_reset_link),
-    .decode_active  (request_assignment),
+    .decode_active  (request_decode),
     .write          (record_write | trailer_write),
     .write_data     (record_write ? record_data : trailer_data),
     .almost_full    (fifo_full),

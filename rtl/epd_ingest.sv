@@ -36,6 +36,7 @@ module epd_ingest
 
   input  logic                  take_frame,
   input  logic                  release_frame,
+  input  logic                  start_assign,
   input  logic                  assign_busy,
   output logic                  frame_ready,
   output logic [9:0]            frame_count,
@@ -354,17 +355,28 @@ module epd_ingest
   // ==========================================================================
   // Ping-pong buffer states
   // ==========================================================================
+  // A release takes effect once assignment is neither busy nor starting.
+  // Assignment reads the frame, its peak count and the configuration until
+  // its busy flag clears, so until then the frame stays in decode and the
+  // other buffer is not offered.
   logic take_next;
+  logic release_asked;
+  logic release_waiting;
+  logic release_now;
 
-  assign frame_ready = pending[~decode_select];
-  assign take_next   = take_frame & frame_ready;
+  assign release_asked = release_frame | release_waiting;
+  assign release_now   = release_asked & ~assign_busy & ~start_assign;
+  assign frame_ready   = pending[~decode_select] & ~release_waiting;
+  assign take_next     = take_frame & frame_ready;
 
   always_ff @(posedge clk_frame or negedge rst_n) begin
     if (!rst_n) begin
-      pending       <= '0;
-      decoding      <= '0;
-      decode_select <= 1'b1;
+      pending         <= '0;
+      decoding        <= '0;
+      decode_select   <= 1'b1;
+      release_waiting <= 1'b0;
     end else begin
+      release_waiting <= release_asked & ~release_now;
       if (close) begin
         pending[fill_select] <= 1'b1;
       end
@@ -373,7 +385,7 @@ module epd_ingest
         decoding[~decode_select] <= 1'b1;
         decode_select            <= ~decode_select;
       end
-      if (release_frame) begin
+      if (release_now) begin
         decoding[decode_select] <= 1'b0;
       end
     end
@@ -411,7 +423,6 @@ module epd_ingest
   logic [1:0]           ram_whole;
   logic [WORD_BITS-1:0] ram_word;
   logic [1:0]           fill_hit;
-  logic [1:0]           decode_owner;
   logic [1:0]           decode_hit;
 
   assign decode_request = pass_read | assign_read;
@@ -419,12 +430,7 @@ module epd_ingest
   assign decode_addr    = (assign_read | assign_claim) ? assign_addr : pass_addr;
   assign fill_hit[0]    = peak_write & ~fill_select;
   assign fill_hit[1]    = peak_write & fill_select;
-
-  // A frame released while its assignment still runs keeps its memory port
-  // until the assignment ends (design review case S10). Otherwise the frame
-  // in decode owns it, which is the frame that assignment reads.
-  assign decode_owner   = decoding | ({2{assign_busy}} & {decode_select, ~decode_select});
-  assign decode_hit     = {2{decode_any}} & decode_owner;
+  assign decode_hit     = {2{decode_any}} & decoding;
 
   // Macro input registers
   // A peak writes the whole word with the claim flag clear. A claim writes

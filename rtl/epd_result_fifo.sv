@@ -51,32 +51,36 @@ module epd_result_fifo
   // The Gray pointer advances at the edge at which the macro takes the write
   always_ff @(posedge clk_fifo or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      write_count  <= '0;
-      write_gray   <= '0;
-      write_enable <= 1'b0;
-      full         <= 1'b0;
+      write_count <= '0;
+      write_gray  <= '0;
+      full        <= 1'b0;
     end else if (link_reset_smp) begin
-      write_count  <= '0;
-      write_gray   <= '0;
-      write_enable <= 1'b0;
-      full         <= 1'b0;
+      write_count <= '0;
+      write_gray  <= '0;
+      full        <= 1'b0;
     end else begin
-      write_count  <= write_count_next;
-      write_gray   <= write_count ^ (write_count >> 1);
-      write_enable <= accept;
-      full         <= used >= 10'(FIFO_ALMOST_FULL);
+      write_count <= write_count_next;
+      write_gray  <= write_count ^ (write_count >> 1);
+      full        <= used >= 10'(FIFO_ALMOST_FULL);
     end
   end
 
-  // Address and data follow every cycle and matter only with write_enable
-  always_ff @(posedge clk_fifo or negedge smp_rst_n) begin
+  // Macro write port
+  // The enable clears at an edge, not when the reset asserts, so that the
+  // macro's inputs hold through its hold time after a write edge. The
+  // write-side clock runs during a reset. Address and data follow every
+  // cycle and matter only with the enable, so they need no reset.
+  always_ff @(posedge clk_fifo) begin
     if (!smp_rst_n) begin
-      write_address <= '0;
-      write_word    <= '0;
+      write_enable <= 1'b0;
     end else begin
-      write_address <= write_count[8:0];
-      write_word    <= write_data;
+      write_enable <= accept;
     end
+  end
+
+  always_ff @(posedge clk_fifo) begin
+    write_address <= write_count[8:0];
+    write_word    <= write_data;
   end
 
   assign almost_full = full | link_reset_smp;

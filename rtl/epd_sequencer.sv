@@ -70,13 +70,12 @@ module epd_sequencer
   // empties the fetch pipeline like a fresh START
   assign hold = ~configured | cstore_write | restart;
 
-  always_ff @(posedge clk_sequencer or negedge rst_n) begin
-    if (!rst_n) begin
-      address        <= '0;
-      fetch          <= 1'b0;
-      control_enable <= 1'b0;
-      control_write  <= 1'b0;
-    end else if (hold) begin
+  // The port registers have no reset, so that the macro's inputs hold through
+  // its hold time after a write edge when rst_smp_n asserts, and the program
+  // survives. In reset the configured flag is clear, so the port goes idle at
+  // the next edge of the clock, which runs during a reset.
+  always_ff @(posedge clk_sequencer) begin
+    if (hold) begin
       address        <= cstore_write ? cstore_addr : 6'd0;
       fetch          <= 1'b0;
       control_enable <= cstore_write;
@@ -94,17 +93,12 @@ module epd_sequencer
     end
   end
 
-  // Write data and half mask follow ingest every cycle
-  always_ff @(posedge clk_sequencer or negedge rst_n) begin
-    if (!rst_n) begin
-      control_data <= '0;
-      mask_high    <= 1'b0;
-      mask_low     <= 1'b0;
-    end else begin
-      control_data <= cstore_data;
-      mask_high    <= cstore_half;
-      mask_low     <= ~cstore_half;
-    end
+  // Write data and half mask follow ingest every cycle and matter only
+  // with a write, so they need no reset
+  always_ff @(posedge clk_sequencer) begin
+    control_data <= cstore_data;
+    mask_high    <= cstore_half;
+    mask_low     <= ~cstore_half;
   end
 
   epd_control_ram u_control (

@@ -17,10 +17,9 @@ GUI       := env QT_QPA_PLATFORM=offscreen openroad -gui -no_init
 
 export THREADS SDC SYNTH_DIR FLOW_DIR NETLIST
 
-# clk_smp's period in the func constraints is 8.333 ns unless
-# CLK_SMP_PERIOD_NS is set. Only the 128 MHz grade's stages set it, on their
-# own command lines (mk/grade.mk), so a value in the caller's environment
-# never reaches the stages of releases 1.0 and 1.1.
+# The flow's stages take clk_smp's period from flow/settings.tcl, and the
+# later stages and checks name it on their own command lines, so a value in
+# the caller's environment never reaches them.
 unexport CLK_SMP_PERIOD_NS
 
 .PHONY: synth floorplan pdn gpl place ci-flow clean FORCE
@@ -76,6 +75,4 @@ FORCE:
 -include mk/backend.mk
 -include mk/views.mk
 -include mk/signoff.mk
--include mk/eco.mk
--include mk/grade.mk
--include mk/spares.mk
+-include mk/release.mk

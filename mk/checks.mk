@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
 OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
 
-.PHONY: ci ci-signoff ci-eco ci-grade ci-spares eco-close-test early check-floorplan power-sources model-test
+.PHONY: ci ci-signoff eco-close-test early check-floorplan power-sources model-test
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need no layout
@@ -57,7 +57,7 @@ eco-close-test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, and the tally is the last line
-CI_STEPS := ci-signoff ci-eco ci-grade ci-spares ci-flow early check-floorplan model-test eco-close-test
+CI_STEPS := ci-signoff ci-grade ci-flow early check-floorplan model-test eco-close-test
 
 ci:
 	@passed=0; failed=0; \

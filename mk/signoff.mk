@@ -57,9 +57,9 @@ GATE_DESIGN     ?= design.json
 # Reports name the run; make signoff RUN_NAME=... gives it
 RUN_NAME        ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
-OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util
+OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check
 
-.PHONY: signoff signoff-base signoff-layout signoff-own gate-check $(OWN_CHECKS)
+.PHONY: signoff-layout signoff-own gate-check $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset
@@ -70,7 +70,6 @@ xcheck:
 # ----------------------------------------------------------------------------
 # FIFO write-side gate after a frame released during its assignment
 # ----------------------------------------------------------------------------
-# Needs the bench of release 1.1, so only the ECO's own checks hold it
 gate-check:
 	@$(PYTHON) scripts/gate_check.py --design $(GATE_DESIGN) --odb $(ROUTED_ODB) --out $(OWN_DIR)/gate_check \
 	  --timeout $(OWN_TIMEOUT)
@@ -167,10 +166,7 @@ signoff-own:
 
 # Only a SIGNOFF PASS verdict passes, and the own checks run after any
 # verdict. The hand-off views are built and read back after the run.
-# signoff-base judges release 1.0's layout alone, make signoff-eco release
-# 1.1's, make signoff-grade release 1.2's and make signoff release 1.3's
-# (mk/spares.mk).
-signoff-base: signoff-layout
+# make signoff judges the released layout (mk/release.mk).
 
 signoff-layout: $(SIGNOFF_BUILD)
 	@mkdir -p $(OWN_DIR)

@@ -18,7 +18,7 @@ proc um {value} {
 # One line a spare cell
 # ----------------------------------------------------------------------------
 # The place is the cell's lower-left corner; a flop's leaf is the nearest
-# clock leaf with room for one more load on release 1.2's tree, and roots
+# clock leaf with room for one more load on the tree, and roots
 # lists the clock gates with such a leaf within the plan's reach
 set lines [list [join {instance cell x_um y_um orient tie_nets leaf leaf_root leaf_loads leaf_um roots} "\t"]]
 set flops 0

@@ -3,8 +3,8 @@
 # Nets of the spare stage routed again where extraction found an open
 # ============================================================================
 # The detailed router can leave a wire that extraction splits although its
-# shapes connect (a tie net in the first release 1.3 build, whose part
-# beside the driver and the rest met on collinear Metal2 segments). Routed
+# shapes connect (a tie net whose part beside the driver and the rest met
+# on collinear Metal2 segments, run record R26). Routed
 # again alone, the net took the same wires, so the pins apart from the
 # driver's part move to another tie cell of the same module with room for
 # them, and both nets are routed afresh while every other wire is held.

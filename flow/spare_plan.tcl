@@ -2,7 +2,7 @@
 # spare_plan.tcl
 # Cells, free rows, wires and clock leaves for the spare plan
 # ============================================================================
-# Reads release 1.2's final database (INPUT_DB) and writes the tables that
+# Reads the flow's final database (INPUT_DB) and writes the tables that
 # scripts/spare_plan.py places the spare modules from, into PLAN_DIR.
 
 source [file join [file dirname [info script]] grade_procs.tcl]

@@ -2,11 +2,11 @@
 # spare_procs.tcl
 # Spare modules placed from the plan's table, inputs tied low
 # ============================================================================
-# The table (flow/spare_modules.tsv, written by scripts/spare_plan.py) gives
-# every spare and tie cell with its master, site, orientation and the tie
-# net of each input. Release 1.3's stage places them exactly there on
-# release 1.2's layout, and the routing of flow/eco_frozen.tcl connects the
-# tie nets while every other net keeps its wires.
+# The table (written by scripts/spare_plan.py) gives every spare and tie
+# cell with its master, site, orientation and the tie net of each input.
+# The spare stage places them exactly there on the flow's routed layout,
+# and the routing of flow/eco_frozen.tcl connects the tie nets while every
+# other net keeps its wires.
 
 proc read_spare_table {file} {
   set cells {}
@@ -193,9 +193,9 @@ proc near_boxes {shapes boxes} {
 # ----------------------------------------------------------------------------
 # As end_frozen_edit (flow/eco_frozen.tcl), but the nets with a Metal1 or
 # Metal2 wire or a via within a micron of a new cell are routed afresh with
-# the tie nets, not only left free: release 1.2's held nets kept no routing
-# guides, so a freed net that crossed a tie cell kept its wire, and 87
-# shorts against tie nets stayed through every iteration (R26). The global
+# the tie nets, not only left free: held nets keep no routing guides, so a
+# freed net that crossed a tie cell would keep its wire and short against
+# the tie nets through every iteration (run record R26). The global
 # router's incremental end routes a net again only when its pin positions
 # changed since the start, so such a net loses its wire and one pin before
 # the start and gets the pin back after it.

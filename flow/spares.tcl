@@ -1,6 +1,6 @@
 # ============================================================================
 # spares.tcl
-# Spare modules added to release 1.2's routed layout
+# Spare modules added to the flow's routed layout
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]

@@ -421,24 +421,21 @@ the following table.
    * - configuration write and fetch on the control store
      - Never meet. CSTORE clears the configured flag, and nothing is fetched
        until START, so a reload is never fetched half-written.
-   * - a pass or assignment start field while that unit is busy
-     - Not allowed. A loaded microprogram must wait until the busy flag of
-       the unit is clear before it starts the unit again, as the wait words
-       of the specified microprogram do. The outcome is not defined.
+   * - a pass or assignment start field while that unit is busy, a pass
+       start while assignment is busy, and an assignment start while the
+       pass is busy
+     - Not allowed. A loaded microprogram must wait until the busy flags of
+       both units are clear before it starts either, as the wait words of
+       the specified microprogram do. The outcome is not defined.
    * - a release frame field while assignment is busy
-     - Allowed from release 1.1. The assignment goes on until its busy flag
-       clears: the units that it uses keep their clocks, the FIFO
-       write-side gate stays requested, and the released frame memory stays
-       readable for it. Every record of the window then reaches the FIFO in
-       bin order, and the write-side gate closes once the assignment has
-       ended and nothing else requests it. The release ends the frame's
-       decode at once, so words sent before the assignment ends are taken
-       as with no frame in decode: a configuration word is applied, and a
-       second frame may fill the released memory, and either changes the
-       records still due. In release 1.0 the release also closed the
-       clock gates of the assignment and the write-side gate, so the
-       assignment stopped, its records were lost and a wait on its busy
-       flag never ended (design review case S10).
+     - Allowed. The release takes effect in the first cycle in which
+       assignment is neither busy nor starting. Until then the frame stays
+       in decode, so configuration words and new frames are held as with a
+       frame in decode (section 4.3), frame not ready stays true and a take
+       waits, and assignment keeps the frame memory, its peak count and the
+       configuration. Every record of the window reaches the FIFO in bin
+       order, and the FIFO write-side gate closes once the assignment has
+       ended and nothing else requests it.
    * - configuration word during decode
      - Held until no frame is pending or in decode (section 4.3).
    * - configuration word inside an open frame

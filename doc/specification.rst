@@ -460,6 +460,11 @@ window of that domain, and the two FIFO pointers never disagree.
 
 A clk_smp reset alone clears ingest, the configuration (the configured flag,
 the setup values and the pulse times), the sequencer, any decode and the FIFO.
+The input registers of the control store and of the FIFO write port are not
+cleared by the assertion. They go idle at the next clk_smp edge, which runs
+during a reset because the gate enables reset open, so a reset never moves a
+macro input inside the macro's hold time after an edge, and the control store
+keeps its program.
 The bank clear runs after the release. The readout keeps a record that it
 already presents until ro_ready takes it, and clears its skid buffer and its
 reads in flight, so nothing else is sent.

@@ -194,7 +194,9 @@ frame sequence number  12      counts frame trailers          0
 =====================  ======  =============================  ==============
 
 The control store is an SRAM. Its contents are undefined after power-up and
-survive a reset, so it must be loaded before the first START.
+survive a reset, so it must be loaded before the first START. A CSTORE word
+that is held or not yet written when rst_smp_n falls is lost, so a load cut
+by a reset is sent again.
 
 4.2 Normal configuration
 ------------------------
@@ -422,8 +424,10 @@ the following table.
      - Never meet. CSTORE clears the configured flag, and nothing is fetched
        until START, so a reload is never fetched half-written.
    * - a pass or assignment start field while that unit is busy, a pass
-       start while assignment is busy, and an assignment start while the
-       pass is busy
+       start while assignment is busy, an assignment start while the pass is
+       busy, a take frame field while frame not ready holds or a frame is in
+       decode, a pass or assignment start with no frame in decode, and a
+       release frame field while the pass is busy
      - Not allowed. A loaded microprogram must wait until the busy flags of
        both units are clear before it starts either, as the wait words of
        the specified microprogram do. The outcome is not defined.
@@ -436,6 +440,9 @@ the following table.
        configuration. Every record of the window reaches the FIFO in bin
        order, and the FIFO write-side gate closes once the assignment has
        ended and nothing else requests it.
+   * - a frame trailer field with no frame in decode
+     - A frame trailer is written and the sequence number advances. N, the
+       counts and the flags are not defined.
    * - configuration word during decode
      - Held until no frame is pending or in decode (section 4.3).
    * - configuration word inside an open frame
@@ -478,6 +485,8 @@ does not depend on the state before the reset.
        held are lost. The configuration returns to its reset values and the
        configured flag is clear. The FIFO is emptied. After the release the
        banks are cleared in 512 cycles before the first frame is taken.
+       Records already read by the readout may still be sent in the first
+       four clk_link edges after the assertion.
    * - rst_smp_n while a record is presented and ro_ready is 0
      - ro_valid stays 1 and ro_data unchanged until ro_ready takes the
        record. Then ro_valid falls, and no other record from before the reset

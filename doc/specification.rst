@@ -155,7 +155,8 @@ the frame trailer and releases the frame. Before each trailer it waits while
 the FIFO is almost full. A start word restarts the program at address 0 with an
 empty fetch pipeline. The lower edge of the window is computed in the cycle
 after w or the configuration changes, so at least one word must separate a
-change of w from a pass start, as the word at address 2 does here.
+change of w from a pass start, as the word at address 2 does here. w must
+not change while the pass or the assignment is busy.
 
 1.5 Result FIFO and readout
 ---------------------------
@@ -357,8 +358,8 @@ control store  [63:0]    microcode word (section 1.4), written in halves
 =============  ========  ====================================================
 
 After every release of the clk_smp reset, each bank writes 0 to all 512 words
-through port B, which takes 512 cycles. No frame is taken for decode before
-that clear ends.
+through port B, which takes 512 cycles from the synchronized release. No frame
+is taken for decode before that clear ends.
 
 The kit figures that set the memory timing are given in the following table.
 Slow is 1.08 V and 125 C, and fast is 1.32 V.
@@ -402,7 +403,8 @@ digitizer before it reaches the block, so it is defined on its port. clk_link
 (25 MHz) comes from the test pad. The two Gray pointers are the only signals
 that cross, and each crossing path carries a maximum delay with the hold check
 removed, with its reason written beside it. Generated clocks keep
-their master's name as a prefix (clk_smp_gated, for example).
+their master's name as a prefix (clk_smp_gated, for example). Outside a reset
+either clock may stop, and the block goes on without loss when it runs again.
 
 The 128 MHz grade (release 1.2) takes clk_smp from the sample clock divided
 by 15, 7.8125 ns, with the same uncertainties. Every other clock, mode and
@@ -465,9 +467,11 @@ cleared by the assertion. They go idle at the next clk_smp edge, which runs
 during a reset because the gate enables reset open, so a reset never moves a
 macro input inside the macro's hold time after an edge, and the control store
 keeps its program.
-The bank clear runs after the release. The readout keeps a record that it
-already presents until ro_ready takes it, and clears its skid buffer and its
-reads in flight, so nothing else is sent.
+The bank clear runs after the release. The readout learns of the reset
+through its two-flop synchronizer, so records that it has already read may
+still be sent in the first four clk_link edges after the assertion. It keeps
+a record that it presents until ro_ready takes it, and clears its skid
+buffer and its reads in flight, so nothing read later is sent.
 
 A clk_link reset alone clears the readout and empties the FIFO, setting both
 pointers to 0. The FIFO write-side clock gate is forced open while the clear
@@ -566,11 +570,12 @@ cycle of the pass, so a frame without conflicts takes at most
 --------------
 
 Assignment has its own budget, outside the pass count. The scan takes 512
-cycles plus a small constant. Each accepted bin adds a constant, which includes
-the rescale divide, plus a bounded number of cycles for each frame read of its
-re-read. The pointers only move forward, so the re-reads of one window take at
-most D x (N + A) frame reads for N stored peaks and A accepted bins. Time spent
-waiting while the FIFO is almost full is not part of the budget.
+cycles plus 5, so with no accepted bin the busy flag is set for 517 cycles.
+Each accepted bin adds at most 2 x D + 50 cycles, which include the rescale
+divide, plus at most 5 cycles for each frame read of its re-read. The pointers
+only move forward, so the re-reads of one window take at most D x (N + A)
+frame reads for N stored peaks and A accepted bins. Time spent waiting while
+the FIFO is almost full is not part of the budget.
 
 6.6 Skew schedule and insertion delay
 -------------------------------------

@@ -1334,8 +1334,9 @@ module epd_decoder_tb;
   // so the next take, a held configuration word or a frame that would refill
   // the released memory must all wait for it.
 
-  // Pass and assignment take about 1.6 us for each single-vote peak at D = 80
-  localparam real RELEASE_NS_PER_PEAK = 2000.0;
+  // Pass and assignment take about 1.6 us for each single-vote peak at
+  // D = 80, and both scale with D
+  localparam real RELEASE_NS_PER_PEAK = 25.0 * PULSE_DEPTH;
   localparam real RELEASE_NS_EXTRA    = 50000.0;
 
   // Pulse 0 at time 0, the others far beyond every peak, one window at 0

@@ -373,7 +373,10 @@ input hold, all inputs                     0.85 to 1.06 ns  0.34 to 0.45 ns
 input hold, data and mask                  0.98 to 1.06 ns
 =========================================  ===============  ===============
 
-The setup time of the macro inputs is negative. The kit provides its fast SRAM
+The hold figures are those at the design's input and clock slews. The kit's
+tables reach 1.38 ns at the slow corner at their largest slews (address
+pins), which is the figure that the project's macro hold check takes. The
+setup time of the macro inputs is negative. The kit provides its fast SRAM
 view at -55 C while the fast cell library is at -40 C. Sign-off pairs the two
 as one fast corner by role, since the kit offers no closer pair.
 

@@ -57,7 +57,7 @@ GATE_DESIGN     ?= design.json
 # Reports name the run; make signoff RUN_NAME=... gives it
 RUN_NAME        ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
-OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check
+OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check macro-hold
 
 .PHONY: signoff-layout signoff-own gate-check macro-hold $(OWN_CHECKS)
 

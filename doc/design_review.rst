@@ -18,8 +18,10 @@ and power plans, and the hazards of the design itself. Only faults that could
 be shown with a failing case were kept. Cases R1 to R11 come from that check.
 Cases S1 to S4 were found when the micro-architecture was worked out in detail,
 cases S5 and S6 when the testbench was checked against the RTL, case S7 from
-the skew table of the routed layout, and cases S8 to S10 from tests and
-proofs written for surviving mutants. They were treated the same way. Every fix is part of the
+the skew table of the routed layout, cases S8 to S10 from tests and
+proofs written for surviving mutants, and cases S11 to S16 from cases worked
+against the interface specification with legal inputs. They were treated
+the same way. Every fix is part of the
 specification.
 
 Severity is high where the case gives wrong or lost results, a hang, or a
@@ -276,22 +278,100 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        specified microprogram waits for assignment in its wasg word before
        every trailer and does not meet the case.
      - medium
-     - Release 1.0: the interface specification did not allow the release
-       (section 7). Release 1.1, by functional ECO on release 1.0's layout:
-       the assignment's busy flag joins the decode request of those gates
-       and the FIFO write-side gate, and the frame memory that assignment
-       reads keeps its port until the busy flag clears (eco/s10.patch). The
-       interface specification now gives the outcome. Closed by release
-       1.1, signed off in run R21 (runs/r21_release_1_1.rst).
-     - test=config, whose last scenario loads a microprogram that releases
-       its frame in the word after the assignment start and checks every
-       record, in order, and both trailers. It fails on the release 1.0 RTL
-       and final netlist and passes on the patched RTL and on the ECO
-       netlist (gate-level simulation of R21's final netlist, in the
-       sign-off run's gatesim check). The project's gate check
+     - The release takes effect only once assignment is neither busy nor
+       starting (case S11), so the frame stays in decode and every request
+       that decode makes stays up until the assignment ends. The interface
+       specification gives the outcome (section 7).
+     - test=config, whose early-release scenario loads a microprogram that
+       releases its frame in the word after the assignment start and checks
+       every record, in order, and both trailers; the project's gate check
        (scripts/gate_check.py) then counts the write-side gate's edges in a
        quiet stretch after the assignment, on the RTL and on the layout
        netlist.
+
+   * - S11
+     - A loaded microprogram releases frame A in the word after its
+       assignment start and branches to the take, while frame B is pending.
+       The take of B flips the decode select, so A's remaining re-reads read
+       B's memory, A's peak count and stats follow B, and A's claim writes
+       land in B's words. A's records are lost and B's can be.
+     - high
+     - The release takes effect in the first cycle in which assignment is
+       neither busy nor starting. Until then the frame stays in decode, frame
+       not ready stays true, so the take waits, and configuration words and
+       new frames are held as with a frame in decode (interface
+       specification, section 7).
+     - test=release_take, run inside test=config (fails before the fix with
+       frame B's record first)
+
+   * - S12
+     - As S11, with B's pass started a few cycles after its take. B's votes
+       enter the banks that A's scan still reads and clears, and its pass
+       rewrites the pointer table from which A's re-reads start, so records
+       with several votes appear where every bin has one.
+     - high
+     - The take of B waits for A's assignment (S11). A pass start while
+       assignment is busy and an assignment start while the pass is busy
+       are not allowed (interface specification, section 7), so no start is
+       held by the logic.
+     - test=release_pass, run inside test=config (fails before the fix with
+       a record of n = 9)
+
+   * - S13
+     - A released frame's assignment still runs when a PULSE word arrives.
+       With no frame pending or in decode the word is applied at once, and
+       the assignment's re-reads use the new pulse time, so the rest of the
+       window's records are lost.
+     - high
+     - The released frame stays in decode until its assignment ends (S11),
+       so the word is held and applies to later frames.
+     - test=release_pulse, run inside test=config (fails before the fix with
+       the window trailer in place of the fourth record)
+
+   * - S14
+     - Three frames sent back to back under a program that releases each
+       frame before its assignment ends. The released memory is filled
+       again by the third frame while the first frame's assignment re-reads
+       it, so the re-reads see the new peaks and the claims mark them.
+     - high
+     - The released memory stays in decode until the assignment ends (S11),
+       so the third frame waits for it.
+     - test=release_frames, run inside test=config (fails before the fix
+       with A's window trailer and none of A's records)
+
+   * - S15
+     - rst_smp_n asserts a fraction of a nanosecond after the clk_smp edge
+       at which the control store or the FIFO takes a write. Its port
+       registers clear asynchronously and drive the macro's address, data,
+       mask and enable inside the macro's hold time (up to 1.38 ns at slow),
+       while the macro clocks run in reset, so the write can land on another
+       address or corrupt the words that it touches. Timing checks do not
+       cover reset-to-macro paths, and the macro models check no hold.
+     - high
+     - The control store's port registers and the FIFO write address and
+       data have no reset, and the FIFO write enable clears synchronously.
+       In reset the configured flag and the write request are clear, so
+       both ports go idle at the next edge (specification, section 5).
+     - test=reset_write, run inside test=reset_smp, which asserts the reset
+       0.3 ns after write edges of both macros and then decodes a frame under
+       the program loaded before; the project's macro hold check
+       (scripts/macro_hold.py) watches the write-port inputs for 1.38 ns
+       after every write edge on the RTL and the netlists (fails before the
+       fix at 0.300 ns on all three macros)
+
+   * - S16
+     - rst_smp_n asserts inside the setup time of the port registers before
+       the edge that registers a control-store or FIFO write. Those
+       registers then take the write's address and data bit by bit from
+       values that the reset is changing, and the write can land on an
+       address with some of its bits cleared.
+     - high
+     - No fix in the logic: the reset's assertion is asynchronous by
+       specification, and the window is the registers' setup time, tens of
+       picoseconds of each cycle. A CSTORE word cut by a reset is lost and
+       the load must be sent again (interface specification, section 4.1),
+       and the FIFO is emptied by the reset.
+     - none; the weakness is listed in the README
 
    * - H1
      - The frozen goal of release 1.3 counts only the tie nets. The ECO

@@ -409,8 +409,8 @@ removed, with its reason written beside it. Generated clocks keep
 their master's name as a prefix (clk_smp_gated, for example). Outside a reset
 either clock may stop, and the block goes on without loss when it runs again.
 
-The 128 MHz grade (release 1.2) takes clk_smp from the sample clock divided
-by 15, 7.8125 ns, with the same uncertainties. Every other clock, mode and
+The 128 MHz grade takes clk_smp from the sample clock divided by 15,
+7.8125 ns, with the same uncertainties, and the layout is built for it. Every other clock, mode and
 limit stays, and section 11 gives what the shorter period changes.
 
 The two modes are given in the following table.
@@ -815,13 +815,16 @@ static IR drop                              at most 3% per rail    sign-off IR c
 
 The digitizer can also divide its 1.92 GHz sample clock by 15, which gives
 clk_smp at 128 MHz (7.8125 ns) and shortens every window pass by 6.25% at
-the same cycle count. Release 1.2 is that grade: release 1.1's function,
-outline, pins and pin order, as a timing ECO on release 1.1's routed layout.
-The constraints take clk_smp's period from one setting, and the figures
-below follow from it.
+the same cycle count. The layout is built for this grade: synthesis,
+placement, the clock tree and every repair time clk_smp at 7.8125 ns
+(flow/settings.tcl), and the finished layout is signed off at 7.8125 ns and
+at 8.333 ns. The constraints take clk_smp's period from one setting, and the
+figures below follow from it.
 
 11.1 Budgets at 7.8125 ns
 -------------------------
+
+The port budgets at this period are given in the following table.
 
 ==================  =========  =========  ==========  ===========  ===========
 Path                Period     External   Inside      Uncertainty  Remaining
@@ -840,40 +843,14 @@ the slow corner becomes 6.72 to 7.04 ns with the 5% late derate, against the
 7.56 ns that the period leaves after the setup uncertainty. That leaves 0.52
 to 0.84 ns for the wire and the read-data register's setup at zero skew
 (estimate), and the schedule of section 6.6 moves the SRAM clock pins 0.5 ns
-early. On release 1.1's layout at 7.8125 ns the worst read paths out of the
-banks have +0.515 to +0.744 ns and out of the frame memories +0.844 ns (run
-record R22, flow STA on the flow's extraction). The control store's 5.5 ns
-leaves 2.0 ns; the FIFO read port stays on clk_link.
+early. The control store's 5.5 ns leaves 2.0 ns; the FIFO read port stays
+on clk_link.
 
 Crossings and resets: the maximum delay on the Gray pointers into their
 synchronizers and on the raw resets is the shorter clock period, 7.8125 ns
 in this grade. A 50 ns reset is 6.4 clk_smp periods, so the clk_smp side
 sees at least ceil(6.4) - 1 = 6 cycles of clear (it needs two), and the
 clk_link side still sees 4: the minimum reset length stays 50 ns.
-
-11.2 Paths that the grade mends
--------------------------------
-
-Release 1.1's layout at 7.8125 ns fails setup only in func mode at the slow
-corner, at 12 endpoints (run record R22). Hold and shift mode pass at both
-corners.
-
-=========================================  ========  ===================================  ==================
-Path                                       Slack     Fix                                  Expected gain
-=========================================  ========  ===================================  ==================
-u_assign.busy_reg to 11 lane_time          -0.321    8 buffers and inverters of the       0.19 to 0.72 ns
-registers of the pulse table               to        busy flag's tree one size up in
-                                           -0.002    place                                (flow STA)
-control store read data to the group 6     -0.218    an sg13g2_buf_4 beside each of the   0.3 to 0.5 ns
-clock-gate enable (u_clocks.enable[6])               three weak gates of release 1.1's    (estimate)
-                                                     patch on the path
-=========================================  ========  ===================================  ==================
-
-No register, clock tree cell or macro changes, and no cell moves. The plan
-first put an sg13g2_buf_8 halfway along each weak gate's net; that gained
-only 0.11 ns, since each gate still drove half of its long wire, and a
-buffer beside the gate replaced it (run record R23, which gives the
-figures of the ECO).
 
 
 12 Spare Modules

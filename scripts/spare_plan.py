@@ -7,6 +7,7 @@
 import argparse
 import bisect
 import hashlib
+import itertools
 import math
 import re
 import sys

@@ -7,7 +7,10 @@
 // With both resets high the lags grow along the path of the read pointer
 // into clk_smp and of the write pointer into clk_link, so no pointer passes
 // the next one. A reset clears each side after a fixed count of edges of the
-// other clock, which the edge counters of the miter give.
+// other clock, which the edge counters of the miter give. The registers of
+// the macro write port clear at a write-side edge, not with the reset, so
+// their invariants hold from the second clk_smp edge of a clk_smp reset. The
+// first edge may still sample the reset high.
 //
 // Without ALMOST_FULL the reset invariants are proved. With it they are
 // assumed, as proved by the run without it, and the order is proved.
@@ -17,6 +20,7 @@ module fifo_order (
   input  logic       past_valid,
   input  logic       rst_smp_n,
   input  logic       rst_link_n,
+  input  logic [3:0] smp_edges_in_smp_reset,
   input  logic [3:0] smp_edges_in_link_reset,
   input  logic [3:0] link_edges_in_smp_reset,
   input  logic       full_before,
@@ -50,6 +54,7 @@ module fifo_order (
 );
 
   logic [9:0] write_written;
+  logic [9:0] write_pointer;
   logic [9:0] shadow_sync_first;
   logic [9:0] shadow_sync;
   logic [9:0] shadow_copy;
@@ -65,8 +70,14 @@ module fifo_order (
   logic       chain_after_first_edge;
   logic       write_side_clear;
   logic       link_side_clear;
+  logic       port_settled;
 
   assign write_written = write_count - {9'd0, write_enable};
+  assign port_settled  = rst_smp_n || smp_edges_in_smp_reset >= 4'd2;
+
+  // Binary value of the Gray write pointer. A clk_smp reset clears the
+  // pointer at once and the write enable only at the next write-side edge.
+  assign write_pointer = smp_rst_n ? write_written : '0;
 
   // Binary shadows of the synchronizer stages, so that no invariant decodes
   // a Gray value
@@ -87,7 +98,7 @@ module fifo_order (
       shadow_write_sync_first <= '0;
       shadow_write_sync       <= '0;
     end else begin
-      shadow_write_sync_first <= write_written;
+      shadow_write_sync_first <= write_pointer;
       shadow_write_sync       <= shadow_write_sync_first;
     end
   end
@@ -121,8 +132,15 @@ module fifo_order (
     if (past_valid) begin
       // Pointer pairs
       `RESET_CHECK (read_gray == (read_count ^ (read_count >> 1)));
-      `RESET_CHECK (write_gray == (write_written ^ (write_written >> 1)));
-      `RESET_CHECK (!write_enable || write_address == write_written[8:0]);
+      `RESET_CHECK (write_gray == (write_pointer ^ (write_pointer >> 1)));
+      if (port_settled) begin
+        `RESET_CHECK (!write_enable || write_address == write_written[8:0]);
+      end
+
+      // Write port idle in a clk_smp reset
+      if (!rst_smp_n && port_settled) begin
+        `RESET_CHECK (!write_enable && write_address == '0);
+      end
 
       // Gate request
       `RESET_CHECK (!smp_rst_n || !request_before || gate_enable);

@@ -180,13 +180,10 @@ module m102_fifo_miter (
   // Sequencer, assignment and ingest leave their reset with no write, no
   // trailer request and no frame in decode for at least four clk_smp edges,
   // and read almost_full only after that. Every write was requested one cycle
-  // ahead, by decode or by the trailer request. As in the mutant 8 miter,
-  // request_decode stands for decode in release 1.0 (under that release's
-  // rule against a release during assignment, design review case S10), and
-  // for decode or the assignment's busy flag in release 1.1, whose request
-  // before every record prove.py busy shows for any microprogram. The busy
-  // flag leaves reset clear and rises only with a start, so it is low in
-  // the first four edges too.
+  // ahead, by decode or by the trailer request, as in the mutant 8 miter. In
+  // release 1.1 request_decode also carries the assignment's busy flag, which
+  // leaves reset clear and rises only with a start, so it is low in the
+  // first four edges too.
   logic [7:0] release_edges;
   logic [3:0] released;
   logic       settled;
@@ -218,6 +215,17 @@ module m102_fifo_miter (
     assume (u_original.u_result_fifo.u_fifo_hi.watch == u_mutant.u_result_fifo.u_fifo_hi.watch);
   end
 
+  // The macro write-port registers have no reset and power up unknown. Both
+  // copies start from the same values, since the miter compares one chip
+  // with and without the mutation.
+  always_comb begin
+    if (!past_valid) begin
+      assume (u_original.u_result_fifo.write_enable == u_mutant.u_result_fifo.write_enable);
+      assume (u_original.u_result_fifo.write_address == u_mutant.u_result_fifo.write_address);
+      assume (u_original.u_result_fifo.write_word == u_mutant.u_result_fifo.write_word);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Reset order of the original
   // --------------------------------------------------------------------------
@@ -227,6 +235,7 @@ module m102_fifo_miter (
     .past_valid              (past_valid),
     .rst_smp_n               (rst_smp_n),
     .rst_link_n              (rst_link_n),
+    .smp_edges_in_smp_reset  (smp_low[3:0]),
     .smp_edges_in_link_reset (link_low[3:0]),
     .link_edges_in_smp_reset (smp_low[7:4]),
     .full_before             (1'b1),

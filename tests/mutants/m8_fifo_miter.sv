@@ -179,12 +179,11 @@ module m8_fifo_miter (
   // only while almost_full is clear. In that cycle decode requests the
   // write-side gate for a record, and the trailer request for a trailer.
   // request_decode stands for what the block wires to the gate's decode
-  // request. In release 1.0 that is decode alone, which is high before a
-  // record only if no microprogram releases its frame while assignment
-  // writes (the interface specification's rule of release 1.0, design
-  // review case S10). In release 1.1 it is decode or the assignment's busy
-  // flag, which prove.py busy shows to be set in the cycle before every
-  // record write, with no such rule.
+  // request. The assignment's busy flag is set in the cycle before every
+  // record write (prove.py busy), an assignment starts only with its frame
+  // in decode, and a release waits until assignment is neither busy nor
+  // starting, so decode is high in that cycle for every allowed
+  // microprogram. In release 1.1 the request is decode or the busy flag.
   logic [7:0] full_sample;
   logic [7:0] before_sample;
   logic       full_before;
@@ -223,6 +222,17 @@ module m8_fifo_miter (
     assume (u_original.u_result_fifo.u_fifo_hi.watch == u_mutant.u_result_fifo.u_fifo_hi.watch);
   end
 
+  // The macro write-port registers have no reset and power up unknown. Both
+  // copies start from the same values, since the miter compares one chip
+  // with and without the mutation.
+  always_comb begin
+    if (!past_valid) begin
+      assume (u_original.u_result_fifo.write_enable == u_mutant.u_result_fifo.write_enable);
+      assume (u_original.u_result_fifo.write_address == u_mutant.u_result_fifo.write_address);
+      assume (u_original.u_result_fifo.write_word == u_mutant.u_result_fifo.write_word);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Reset and pointer order of the original
   // --------------------------------------------------------------------------
@@ -232,6 +242,7 @@ module m8_fifo_miter (
     .past_valid              (past_valid),
     .rst_smp_n               (rst_smp_n),
     .rst_link_n              (rst_link_n),
+    .smp_edges_in_smp_reset  (smp_low[3:0]),
     .smp_edges_in_link_reset (link_low[3:0]),
     .link_edges_in_smp_reset (smp_low[7:4]),
     .full_before             (full_before),

@@ -73,8 +73,10 @@ SYNC_MUTANT = """      stage2 <= RESET_VALUE;
 # before and after), the harness and the proof. A proof in parts runs one SBY
 # task for each define in "parts" and passes only when every part passes.
 MUTANTS = {
-    # Every register of the mutant 8 miter has a reset that its first step
-    # asserts, so zero initial values are set to spare the solver 800 free bits
+    # Every register of the mutant 8 miter but the FIFO write port has a reset
+    # that its first step asserts, so zero initial values are set there to
+    # spare the solver 800 free bits. The write port powers up free, equal in
+    # both copies.
     8: {
         "change":  "rtl/epd_decoder.sv:71: u_clocks.request_fifo stuck at 1",
         "line_1.1": 73,
@@ -88,14 +90,14 @@ MUTANTS = {
         "engine":  "smtbmc z3",
         "parts":   [("ports", None), ("almost_full", "ALMOST_FULL")],
         "before":  ["read_verilog -formal -overwrite global_sample.v"],
-        "after":   ["setundef -zero -init"],
+        "after":   ["setundef -zero -init * w:*.u_result_fifo.write_enable w:*.u_result_fifo.write_address "
+                    "w:*.u_result_fifo.write_word %u %u %ci1:+[Q] %d"],
         "extra":   ["global_sample.v"],
         "bad":     "ANY_WRITE",
     },
-    # Not a mutant: in release 1.1 the write-side gate request holds the
-    # assignment's busy flag, and this proves that the flag is set in the
-    # cycle before every record write for any microprogram, which the
-    # proofs of mutants 8 and 102 assume of the request in that release
+    # Not a mutant: this proves that the assignment's busy flag is set in the
+    # cycle before every record write for any microprogram, on which the
+    # write request assumption of the proofs of mutants 8 and 102 rests
     "busy": {
         "rtl":     ["epd_pkg.sv", "epd_assign.sv"],
         "edits":   [],

@@ -477,14 +477,15 @@ fails.
        (specification, section 4) and records are written only while their
        frame is in decode
      - k-induction, depth 2, smtbmc z3 in two parts: the FIFO contents and
-       every output but almost_full in 3 s, almost_full in 7.0 min.
-       ``--bad`` allows a write without the request and fails at step 25,
-       where the copy takes a write that the closed gate of the RTL drops.
+       every output but almost_full in 5 s, almost_full in 7.1 min.
+       ``--bad`` allows a write without the request and fails at step 25
+       in 94 s, where the copy takes a write that the closed gate of the RTL
+       drops.
    * - 91
      - assignment starts a bin without its empty-queue term
      - equivalent while no start meets a busy assignment (interface
        specification, section 7)
-     - k-induction, depth 6, smtbmc z3, 26 s. ``--bad`` allows the start
+     - k-induction, depth 6, smtbmc z3, 27 s. ``--bad`` allows the start
        and fails on accepted_bins at step 9.
    * - 102
      - first stage of the clk_link-to-clk_smp reset synchronizer without
@@ -492,7 +493,8 @@ fails.
      - equivalent in functional mode from the fifth cycle after a clk_smp
        reset (interface specification, sections 4.3 and 8)
      - k-induction, depth 2, smtbmc z3, 3 s. ``--bad`` compares almost_full
-       in the first four cycles after the release and fails at step 17.
+       in the first four cycles after the release and fails at step 17
+       in 12 s.
    * - 106
      - pointer table writes the pointer in the clear cycle
      - equivalent
@@ -503,9 +505,9 @@ fails.
      - caught
      - claim run, re-read cost of peaks before the window
 
-The proofs of mutants 8 and 102 on the current RTL with abc pdr and without
-invariants gave no verdict, as the following table lists. The runs were made
-side by side, each with a limit of 45 min.
+The proofs of mutants 8 and 102 with abc pdr and without invariants gave no
+verdict, as the following table lists. The runs were made side by side, each
+with a limit of 45 min.
 
 =======  ==========  ==========  ===========================================
 Mutant   Engine      Time        Result
@@ -528,6 +530,20 @@ a fixed count of edges of the other clock. The miter counts those edges from
 the assertion of the reset. With these invariants the induction step of
 depth 2 holds, so no deeper trace is needed.
 
+The registers of the FIFO write port (write_enable, write_address and
+write_word) have no reset. They power up unknown, and a clk_smp reset leaves
+them idle at the next write-side edge (specification, section 5). Both copies
+of a miter start with equal values in them, because a miter compares one chip
+with and without the mutation. fifo_order.sv states the port idle in a
+clk_smp reset, and its address equal to the write pointer, from the second
+clk_smp edge that the miter counts in the reset. In the model the first
+counted edge can fall in the step in which the reset asserts, and it then
+samples the inputs from before the reset. Every other register of the
+mutant 8 miter has a reset that its first step asserts and starts at 0,
+which spares the solver the free initial values. Without the equal start
+both proofs fail at step 1. The ``--bad`` runs start the same way and fail
+at steps 17 and 25, so the equal start leaves traces well past the reset.
+
 Mutant 8 keeps the FIFO write-side gate open in every cycle. The write side
 then updates its registers at edges where the RTL holds them. Every write is
 requested one cycle ahead, so the RTL's gate is open at the edge of each
@@ -549,28 +565,28 @@ change only at clk_smp edges, as register outputs do. It compares
 almost_full, the readout outputs, the other gate clocks and the FIFO contents
 in every step, so the proof also covers the cycle count of decode.
 
-Records are written by assignment, which the specified microprogram runs
-only while its frame is in decode. A loaded microprogram that released the
-frame while its assignment still wrote records would differ: with no other
-frame pending, such a record meets a closed gate in the RTL but not in the
-mutant. Release 1.0's interface specification does not allow that release
-(section 7, design review case S10), so there the request assumption holds
-for every allowed microprogram. In release 1.1 the block wires decode or
-the assignment's busy flag to the gate request, and the miter's decode input
-stands for that. The lemma ``prove.py busy`` shows on epd_assign alone, with
-every input free, that the busy flag is set in the cycle before every record
-write, so in release 1.1 the assumption holds for every microprogram with no
-rule on the release (section 5.1).
+Records are written by assignment. The lemma ``prove.py busy`` shows on
+epd_assign alone, with every input free, that its busy flag is set in the
+cycle before every record write. An assignment start with no frame in decode
+is not allowed, and a release frame field during assignment takes effect only
+in the first cycle in which assignment is neither busy nor starting
+(interface specification, section 7). The frame therefore stays in decode
+until its assignment has written its last record, and the request assumption
+holds for every allowed microprogram. A frame released while its assignment
+still wrote records would make a difference, since with no other frame
+pending such a record would meet a closed gate in the RTL but not in the
+mutant. In release 1.1 the block wires decode or the busy flag to the gate
+request, and the miter's decode input stands for that (section 5.1).
 
 The first part of mutant 8 proves the FIFO contents, every output but
-almost_full and every invariant of the copies by k-induction in 3 s.
+almost_full and every invariant of the copies by k-induction in 5 s.
 almost_full also needs the count to stay below 508 while the flag is clear,
 and that needs the order of the pointers. Each synchronizer stage and the
 binary copy of the read pointer must lie between the read pointer and the
 write pointer, within 509 entries. fifo_order.sv states this order on binary
 shadow registers of the Gray stages, so that no invariant decodes a Gray
 value. The second part assumes what the first part proves and asserts the
-order and almost_full. smtbmc z3 proves it in 7.0 min, while smtbmc yices
+order and almost_full. smtbmc z3 proves it in 7.1 min, while smtbmc yices
 gave no verdict in 15 min and abc pdr none in 18 min. With every invariant
 asserted in one run, neither smtbmc z3 nor smtbmc yices gave a verdict in
 10 min.
@@ -639,10 +655,10 @@ Proof    Engine      Result                              ``--bad``
 =======  ==========  ==================================  ======================
 busy     smtbmc z3   PASS in 1 s (induction depth 10)    FAIL in 1 s
                                                          (NEVER_BUSY)
-8        smtbmc z3   PASS, ports in 4 s and almost_full  FAIL in 43 s
-                     in 479 s                            (ANY_WRITE)
-91       smtbmc z3   PASS in 22 s                        FAIL in 2 s (ANY_START)
-102      smtbmc z3   PASS in 5 s                         FAIL in 5 s (RAW_FULL)
+8        smtbmc z3   PASS, ports in 3 s and almost_full  FAIL in 65 s
+                     in 294 s                            (ANY_WRITE)
+91       smtbmc z3   PASS in 26 s                        FAIL in 2 s (ANY_START)
+102      smtbmc z3   PASS in 4 s                         FAIL in 5 s (RAW_FULL)
 106      abc pdr     PASS in 5 s                         FAIL in 1 s
                                                          (RAW_POINTER)
 =======  ==========  ==================================  ======================

@@ -856,12 +856,13 @@ clk_link side still sees 4: the minimum reset length stays 50 ns.
 12 Spare Modules
 ================
 
-Release 1.3 adds a designed set of spare cells to release 1.2's routed
-layout, so that a later fix, functional or timing, can be made in the metal
-and via layers alone. The set is placed as a base-layer ECO on free sites,
-with release 1.2's function, outline, pins, pin order, clock tree and
-placement. The figures of this section come from ``make spare-plan`` on
-release 1.2's final database (run record R25).
+The block carries a designed set of spare cells in its base layers, so
+that a later fix, functional or timing, can be made in the metal and via
+layers alone. The spare stage places the set on free sites of the flow's
+finished, routed layout, moving no cell of it and routing only the tie nets
+and the nets beside new cells. The plan (``make spare-plan``) is made from
+that layout and its clock arrivals at the slow corner, and the figures of
+this section come from the plan of run R29.
 
 12.1 Module
 -----------
@@ -945,62 +946,52 @@ around the flop, and each tie cell stands among the inputs that it ties.
 So the modules are densest where the registers are, in the datapath and
 control channels.
 
-A net beside a new cell is routed afresh by the ECO, and a long one can
-then break the antenna rule, which the ECO may not mend with a diode. In
-the trials ten freed nets of 315 to 1,190 um did, and one of 297 um once
-longer nets were kept clear, but none shorter (run record R26). So the
-1,670 nets longer than 250 um are kept clear like clock nets. The result
-is given in the following table.
+A net beside a new cell is routed afresh by the spare stage, and a long one
+can then break the antenna rule, which the stage may not mend with a diode.
+In the trials of run record R26 ten freed nets of 315 to 1,190 um did, and
+one of 297 um once longer nets were kept clear, but none shorter. So the
+1,646 nets longer than 250 um are kept clear like clock nets. The result is
+given in the following table.
 
 ===================  =========  ===============  =============
 Root                 Registers  Usable leaves    Covered
 ===================  =========  ===============  =============
-u_gate_assign        1112       117              1109
-u_gate_fifo          93         16               93
-u_gate_frame         466        64               458
-u_gate_pointer       810        8                674
-u_gate_pulse         1920       8                1348
-u_gate_sequencer     98         14               98
-u_gate_vote          1729       136              1707
+u_gate_assign        1112       88               1112
+u_gate_fifo          92         16               92
+u_gate_frame         467        68               460
+u_gate_pointer       810        4                737
+u_gate_pulse         1920       113              1888
+u_gate_sequencer     98         13               98
+u_gate_vote          1729       130              1714
 u_gate_window        25         4                25
-clk_link mux         241        4                239
+clk_link mux         241        3                205
 clk_smp free mux     201        12               201
-all                  6695       383              5952
+all                  6695       451              6532
 ===================  =========  ===============  =============
 
-The set has 148 modules, 3,256 cells (2,516 spares and 740 ties) with
-38,131 um2, 7.1% of the standard cells and 4.6% of their area. Of the 743
-registers outside the rule, 572 belong to the pulse root and 136 to the
-pointer root. Their leaves were built to eight sinks (569 of the tree's
-1,045 leaves have eight), so only eight leaves of each have room for a
-flop, and the lanes that hold most of their registers are crossed by long
-nets.
+The set has 130 modules, 2,860 cells (2,210 spares and 650 ties) with
+33,494 um2, 6.2% of the standard cells and 4.1% of their area. Of the 163
+registers outside the rule, 73 belong to the pointer root and 36 to the
+clk_link mux, whose trees have 4 and 3 usable leaves. Of the tree's 1,066
+leaves, 506 were built to eight sinks and have no room for a flop.
 
-12.4 Mapping study and leakage
+12.4 Leakage and size of a fix
 ------------------------------
 
-Release 1.1's 97 patch cells and ten fanout buffers and release 1.2's three
-buffers were matched to spares by type within R of the places that they
-took, a cell of a type that the set lacks by a pair (sg13g2_a21o_1 as an
-AOI and an inverter, for example). The set would have absorbed 36 of the
-110. The patch was concentrated around the assignment unit, where 27 of its
-38 AOI gates would have needed ten modules within R, and nine cells (NOR3,
-NOR4, NAND3, AOI22 and the size-2 and size-8 cells) have no twin in the
-set. A patch of that size is therefore a base-layer change, and the set
-serves fixes of up to a few dozen gates.
-
-The set's leakage at the typical corner is 507.9 nW, 4.7% of the 10.73 uW
+The set's leakage at the typical corner is 446.1 nW, 4.1% of the 10.77 uW
 of the standard cells (Liberty figures, an estimate).
 
-12.5 Goals of the ECO
----------------------
+A module holds 17 gates, so the set serves fixes of up to a few dozen gates
+near one unit. Release 1.1's functional patch, 97 cells around the
+assignment unit, matched to an earlier set of this kind by type and reach,
+would have found spares for 36 of its 110 cells and buffers (run record
+R25), so a patch of that size is a base-layer change.
 
-The goals of the frozen check are set from this plan before the ECO runs.
-cells_added is exactly 3,108: the plan's 3,256 spare and tie cells less
-the 148 spare flops, which the frozen check lists as exceptions and leaves
-out of the figure. cells_removed, cells_resized and cells_moved are 0.
-nets_rerouted is at most 1,155: the 740 tie nets, and the 415 nets with a
-Metal1 or Metal2 wire or a via within a micron of a new cell, which the ECO
-routes afresh. The 91 modules on clear places free no net, the next 20 (at
-most eight marked sites) free 31, and the last 37, in the dense lanes of
-the pulse and pointer roots, free 384.
+12.5 Nets routed by the stage
+-----------------------------
+
+The stage routes the 650 tie nets and the 325 nets with a Metal1 or Metal2
+wire or a via within a micron of a new cell, 975 in all, and every other
+net keeps its wires. The 74 modules on clear places free no net, the next
+26 (at most eight marked sites) free 40, and the last 30, in the dense
+lanes, free 286.

@@ -18,9 +18,9 @@ REPO_DIR = pathlib.Path(__file__).resolve().parent.parent.parent
 RTL_DIR  = REPO_DIR / "rtl"
 HERE     = pathlib.Path(__file__).resolve().parent
 
-# Release 1.1 is release 1.0's RTL with the patch eco/s10.patch, which make
-# eco-source applies to a copy
-RELEASES = {"1.0": REPO_DIR / "rtl", "1.1": REPO_DIR / "build" / "eco" / "src" / "rtl"}
+# rtl/ is the current RTL. Release 1.1 is release 1.0's RTL with the patch
+# eco/s10.patch, which make eco-source applies to a copy at commit 697a704.
+RELEASES = {"current": REPO_DIR / "rtl", "1.1": REPO_DIR / "build" / "eco" / "src" / "rtl"}
 
 
 # ------------------------------------------------------------------------------
@@ -216,8 +216,8 @@ def proof_script(mutant, sources, extra, bad, part_define, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Prove a surviving mutant equivalent to the RTL.")
     parser.add_argument("mutant", choices=[str(key) for key in MUTANTS])
-    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0",
-                        help="RTL of release 1.0 (rtl/) or of release 1.1 (build/eco/src/rtl, make eco-source)")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="current",
+                        help="the current RTL (rtl/) or release 1.1's (build/eco/src/rtl, make eco-source at commit 697a704)")
     parser.add_argument("--out", default=None, help="work folder (default build/mutant_proofs/NUMBER)")
     parser.add_argument("--bad", action="store_true", help="drop one restriction, which must fail")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -228,8 +228,8 @@ def main():
     mutant = MUTANTS[number]
     RTL_DIR = RELEASES[arguments.release]
     if not RTL_DIR.is_dir():
-        fail(number, f"missing {RTL_DIR}; make eco-source writes it")
-    default_out = REPO_DIR / "build" / "mutant_proofs" / (str(number) if arguments.release == "1.0"
+        fail(number, f"missing {RTL_DIR}; make eco-source at commit 697a704 writes it")
+    default_out = REPO_DIR / "build" / "mutant_proofs" / (str(number) if arguments.release == "current"
                                                           else f"{number}_{arguments.release}")
     out = pathlib.Path(arguments.out or default_out).resolve()
     if out.exists():
@@ -255,7 +255,7 @@ def main():
     if failed:
         fail(number, f"{'; '.join(failed)} ({what})")
     claim = f"mutant {number} equivalent" if "change" in mutant else f"{number} holds"
-    print(f"prove: PASS {claim} on release {arguments.release} ({what}, {'; '.join(results)}): "
+    print(f"prove: PASS {claim} on the {arguments.release} RTL ({what}, {'; '.join(results)}): "
           f"{mutant.get('change', mutant['harness'][-1])}")
 
 

@@ -15,11 +15,12 @@ MACROS       := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
                 RM_IHPSG13_2P_512x32_c2_bm_bist
 BACKEND      := $(SETTINGS) flow/corners.tcl flow/clocks.tcl
 
-.PHONY: cts route eco finish
+.PHONY: cts route eco schedule finish
 
 cts:    $(FLOW_DIR)/5_cts.odb
 route:  $(FLOW_DIR)/6_route.odb
 eco:    $(FLOW_DIR)/8_close.odb
+schedule: $(FLOW_DIR)/8_schedule.odb
 finish: $(FLOW_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -71,6 +72,26 @@ $(FLOW_DIR)/8_close.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	  -- env THREADS=$(ROUTE_THREADS) flow/close.sh $< $@ $(CLOSE_ROUNDS)
 
 # ----------------------------------------------------------------------------
+# Schedule on the routed tree
+# ----------------------------------------------------------------------------
+# Scheduled pins that routing left late with no delay cell to take out get
+# their taps raised, late loop registers a larger group buffer, and closing
+# rounds in a folder of their own judge the result on a fresh extraction
+SCHEDULE_DIR := $(FLOW_DIR)/schedule
+
+$(FLOW_DIR)/8_schedule.odb: $(FLOW_DIR)/8_close.odb FORCE
+	@$(STAGE) 8_schedule $(FLOW_DIR) \
+	  --inputs $(ECO_INPUTS) flow/schedule.tcl flow/close.tcl flow/close.sh flow/extract.tcl constraints/shift.sdc $< \
+	    $(FLOW_DIR)/8_close_slow.spef $(FLOW_DIR)/8_close_fast.spef \
+	  --vars "CLOSE_ROUNDS=$(CLOSE_ROUNDS)" \
+	  --outputs $@ $(FLOW_DIR)/8_schedule_slow.spef $(FLOW_DIR)/8_schedule_fast.spef \
+	  -- sh -c 'mkdir -p $(SCHEDULE_DIR) \
+	    && env INPUT_DB=$< OUTPUT_DB=$(SCHEDULE_DIR)/8_schedule_edit.odb SPEF_PREFIX=$(FLOW_DIR)/8_close \
+	         THREADS=$(ROUTE_THREADS) FLOW_DIR=$(SCHEDULE_DIR) $(OPENROAD_ROUTE) flow/schedule.tcl \
+	    && env THREADS=$(ROUTE_THREADS) FLOW_DIR=$(SCHEDULE_DIR) \
+	         flow/close.sh $(SCHEDULE_DIR)/8_schedule_edit.odb $@ $(CLOSE_ROUNDS)'
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # The SRAM layouts come from the kit, whose single-port cells differ from the
@@ -81,7 +102,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS  := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/8_close.odb FORCE
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/8_schedule.odb FORCE
 	@$(STAGE) 8_finish $(FLOW_DIR) \
 	  --inputs $(BACKEND) flow/finish.tcl flow/stream.py flow/image.tcl $< $(SDC) \
 	  --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $@ $(FLOW_DIR)/final.png \

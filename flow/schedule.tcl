@@ -9,8 +9,9 @@
 # the net that feeds its driver, while that net has room under the fanout
 # limit and the pin comes nearer its target. A loop register scheduled at
 # the mean that arrives late under a group or leaf buffer of its own gets a
-# larger one. Only the touched nets are routed again, and the closing
-# rounds that follow judge the result on a fresh extraction.
+# larger one, or loses it to the net above when a larger one is no faster.
+# Only the touched nets are routed again, and the closing rounds that
+# follow judge the result on a fresh extraction.
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
@@ -80,8 +81,21 @@ proc raise_tap {pin offset} {
 # ----------------------------------------------------------------------------
 # Driver of a late loop register
 # ----------------------------------------------------------------------------
+# {error earliest}: the register's arrival after the mean, and the earliest
+# arrival after the mean below the buffer
+proc register_timing {pin sinks mean} {
+  set earliest 1e9
+  foreach iterm $sinks {
+    set sink [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set earliest [expr {min($earliest, [pin_arrival $sink slow] - $mean)}]
+  }
+  list [expr {[pin_arrival $pin slow] - $mean}] $earliest
+}
+
 # The next larger buffer is kept while the register comes nearer the mean
-# and no register below the buffer then arrives before its early floor
+# and no register below the buffer then arrives before its early floor. A
+# larger buffer loads the net above more, so when none is faster the
+# registers move to that net, if it has room and the same rules hold.
 proc speed_loop_register {pin} {
   set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
   set name   [$driver getName]
@@ -89,23 +103,41 @@ proc speed_loop_register {pin} {
     return
   }
   set mean  [dict get $::means [clock_of_pin $pin]]
-  set error [expr {[pin_arrival $pin slow] - $mean}]
+  set sinks [leaf_sinks $driver]
+  set error [lindex [register_timing $pin $sinks $mean] 0]
   set index [lsearch $::group_sizes [[$driver getMaster] getName]]
   while {$error > $::schedule_tol && $index >= 0 && $index < [llength $::group_sizes] - 1} {
     set master [[$driver getMaster] getName]
     incr index
     replace_cell $name [lindex $::group_sizes $index]
-    set trial   [expr {[pin_arrival $pin slow] - $mean}]
-    set earliest 1e9
-    foreach iterm [leaf_sinks $driver] {
-      set sink [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set earliest [expr {min($earliest, [pin_arrival $sink slow] - $mean)}]
-    }
+    lassign [register_timing $pin $sinks $mean] trial earliest
     if {$trial >= $error || $earliest < -$::early_window} {
       replace_cell $name $master
       break
     }
     set error $trial
+  }
+
+  set input  [[$driver findITerm A] getNet]
+  set output [[$driver findITerm X] getNet]
+  set loads  [expr {[llength [$input getITerms]] - 2 + [llength $sinks]}]
+  if {$error > $::schedule_tol && $loads <= $::fanout_limit} {
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    lassign [register_timing $pin $sinks $mean] trial earliest
+    if {$trial >= $error || $earliest < -$::early_window} {
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    } else {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+      puts [format "%-40s %6.3f ns after the mean, driver %s bypassed" [get_full_name $pin] $trial $name]
+      return
+    }
   }
   puts [format "%-40s %6.3f ns after the mean, driver %s %s" [get_full_name $pin] $error $name \
     [[$driver getMaster] getName]]

@@ -413,8 +413,8 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
    * - H4
      - A later fix that hangs a spare flop on a full leaf breaks the fanout
        limit of 8, on a schedule tap it takes the skew outside the schedule
-       from 0.367 ns to about 0.7 ns, and on one of the latest leaves it
-       raises the insertion delay, now 2.651 of 2.7 ns.
+       from 0.461 ns to about 0.8 ns, and on one of the latest leaves it
+       raises the insertion delay, now 2.655 of 2.7 ns (run R29).
      - high
      - Only leaves with fewer than eight loads, no tap or scheduled
        register, and a latest arrival 50 ps below their clock's latest

@@ -619,7 +619,11 @@ while none passes its late limit. The wire of a new cell is only estimated
 until the next extraction, so the closing rounds repeat both steps on each
 extraction until neither changes anything. A scheduled macro
 pin that ends up early gets delay cells on its own leaf, and one that ends up
-late loses some.
+late loses some. A late pin with no delay cell of its own has its tap moved
+up the tree, one level at a time while the net above has room under the
+fanout limit, and a loop register that arrives more than 0.10 ns after the
+mean under a group buffer of its own moves to the net above that buffer
+(the schedule stage, after the closing rounds).
 
 An early macro clock also eases hold at the macro inputs by the same amount.
 Against a hold requirement of up to 1.06 ns this still leaves every
@@ -919,11 +923,12 @@ enables the logic the flop joins (the clk_smp free clock behind its scan
 mux and the clk_link mux count as roots). The leaf must have fewer than
 eight loads, so that the fanout limit holds. It must be neither a schedule
 tap nor a leaf of a scheduled register, since the taps drive the SRAM clock
-pins 0.42 to 0.57 ns early and a flop there would widen the skew outside
-the schedule from 0.367 ns to about 0.7 ns. Its latest arrival must lie at
-least 50 ps below the latest register arrival of its clock at the slow
-corner, so that the flop's load cannot raise the latest arrival. The reset
-is then moved to the domain's reset net, and D and Q to the fix's logic.
+pins 0.40 to 0.54 ns early and a flop there would widen the skew outside the
+schedule from 0.461 ns to about 0.8 ns (estimate). Its latest arrival must
+lie at least 50 ps below the latest register arrival of its clock at the
+slow corner, so that the flop's load cannot raise the latest arrival. The
+reset is then moved to the domain's reset net, and D and Q to the fix's
+logic.
 
 12.3 Reach and places
 ---------------------
@@ -956,29 +961,29 @@ given in the following table.
 ===================  =========  ===============  =============
 Root                 Registers  Usable leaves    Covered
 ===================  =========  ===============  =============
-u_gate_assign        1112       88               1112
+u_gate_assign        1112       89               1112
 u_gate_fifo          92         16               92
 u_gate_frame         467        68               460
-u_gate_pointer       810        4                737
-u_gate_pulse         1920       113              1888
+u_gate_pointer       810        5                743
+u_gate_pulse         1920       113              1893
 u_gate_sequencer     98         13               98
-u_gate_vote          1729       130              1714
+u_gate_vote          1729       138              1713
 u_gate_window        25         4                25
 clk_link mux         241        3                205
 clk_smp free mux     201        12               201
-all                  6695       451              6532
+all                  6695       461              6542
 ===================  =========  ===============  =============
 
-The set has 130 modules, 2,860 cells (2,210 spares and 650 ties) with
-33,494 um2, 6.2% of the standard cells and 4.1% of their area. Of the 163
-registers outside the rule, 73 belong to the pointer root and 36 to the
-clk_link mux, whose trees have 4 and 3 usable leaves. Of the tree's 1,066
-leaves, 506 were built to eight sinks and have no room for a flop.
+The set has 132 modules, 2,904 cells (2,244 spares and 660 ties) with
+34,009 um2, 6.3% of the standard cells and 4.1% of their area. Of the 153
+registers outside the rule, 67 belong to the pointer root and 36 to the
+clk_link mux, whose trees have 5 and 3 usable leaves. Of the tree's 1,058
+leaves, 505 were built to eight sinks and have no room for a flop.
 
 12.4 Leakage and size of a fix
 ------------------------------
 
-The set's leakage at the typical corner is 446.1 nW, 4.1% of the 10.77 uW
+The set's leakage at the typical corner is 453.0 nW, 4.2% of the 10.77 uW
 of the standard cells (Liberty figures, an estimate).
 
 A module holds 17 gates, so the set serves fixes of up to a few dozen gates
@@ -990,8 +995,8 @@ R25), so a patch of that size is a base-layer change.
 12.5 Nets routed by the stage
 -----------------------------
 
-The stage routes the 650 tie nets and the 325 nets with a Metal1 or Metal2
-wire or a via within a micron of a new cell, 975 in all, and every other
-net keeps its wires. The 74 modules on clear places free no net, the next
-26 (at most eight marked sites) free 40, and the last 30, in the dense
-lanes, free 286.
+The stage routes the 660 tie nets and the 316 nets with a Metal1 or Metal2
+wire or a via within a micron of a new cell, 976 in all, and every other
+net keeps its wires. The 76 modules on clear places free no net, the next
+27 (at most eight marked sites) free 42, and the last 29, in the dense
+lanes, free 275.

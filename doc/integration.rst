@@ -20,10 +20,12 @@ The block's power grid uses Metal1 rails, Metal5 straps and TopMetal1 pins,
 with no Metal4 straps (section 4.1). TopMetal2 above the block belongs
 to the chip.
 
-Every figure in these notes comes from the R18 database (the routed database
-of run R18, SHA-256 127ea035fb3069c3) unless a figure names another run. R18
-is a clean ``make signoff`` that gave SIGNOFF PASS, and what it and these
-notes leave unchecked stands in section 10.
+The current layout is release 1.4's (run R29), and section 14 gives what
+it changes for integration with its own figures. Every other figure in
+these notes comes from the R18 database (the routed database of run R18,
+SHA-256 127ea035fb3069c3) unless a figure names another run. R18 is a clean
+``make signoff`` that gave SIGNOFF PASS, and what it and these notes leave
+unchecked stands in section 10.
 
 2 Views
 =======
@@ -651,3 +653,42 @@ with eight loads, a schedule tap or a leaf of a scheduled register
 domain's reset. The spares need no legalization, fill change or new
 diode: each module has its own sg13g2_antennanp. The rehearsal of such a
 change is ``make spare-rehearsal`` (Release Notes, section 9).
+
+
+14 Release 1.4
+==============
+
+Release 1.4 is a new layout of new RTL (Release Notes, section 10), built
+for the 128 MHz grade and signed off at 7.8125 and 8.333 ns. ``make
+signoff`` builds its views from release 1.4's final database
+(build/spares/flow/final.odb) into build/spares/views, with the same steps
+and read-backs as section 2 and clk_smp at 7.8125 ns. Figures in this
+section come from run R29.
+
+What differs for chip integration:
+
+- Function: a release frame field during the assignment takes effect when
+  the assignment ends, and the control store and the FIFO keep their
+  contents through a clk_smp reset asserted at any point of a write cycle
+  except the port registers' setup time before an edge that registers a
+  write (Design Review, case S16). A CSTORE load cut by a reset is sent
+  again whole.
+- Pins, pin order and outline: those of the earlier releases (the same
+  floorplan script and settings); the read-back of the LEF gives the same
+  155 signal pins and 30 supply pins on their sides and layers.
+- Netlist: new, with the spare set of 132 modules (2,904 spare and tie
+  cells) on new sites; the spare-cell map lists them as in section 13.
+- Liberty and SPEF: new; every arc and parasitic comes from release 1.4's
+  layout.
+- Clock insertion at the slow corner in func (skew table): clk_smp
+  2.655 ns, clk_link 2.122 ns; skew outside the schedule 0.461 and 0.309
+  ns; worst scheduled pin 0.096 ns from its target. The clock-pin slew at
+  the typical corner is 79.1 ps.
+- Hold buffers: 590 cells, 9,618 um2, 1.22% of the standard-cell area
+  without the spares.
+- Power at the typical corner (power-ratio): standard cells 5.064 mW idle
+  and 54.519 mW at full load at 7.8125 ns (4.886 and 51.240 mW at 8.333
+  ns); SRAM macros 0.003 and 9.501 mW. The sign-off runs' workload power is
+  63.23 mW at 7.8125 ns and 59.44 mW at 8.333 ns. Static IR drop: 0.69% (8.3 mV) on VSS, 0.49% on VDD.
+- Scan chains (scan-sim): 8 chains of 922, 922, 922, 922, 922, 922, 922 and
+  241 flops, 6,695 scan flops.

@@ -12,19 +12,23 @@ epd_decoder Own Checks
 =========
 
 The sign-off command judges the decoder's function, logic, timing, layout and
-decks. Seven short scripts cover the targets of the specification that it does
-not measure. Each one runs from make, prints one line that starts with its name
+decks. Nine short scripts cover the targets of the specification that it does
+not measure and the two behaviours that the ports do not show (the FIFO
+write-side gate after an early release, and the macro inputs around a
+reset). Each one runs from make, prints one line that starts with its name
 and PASS or FAIL, and exits non-zero when its check fails or cannot run. A
 missing file, a missing report section, an unparsed line, a crash or a time-out
-is a failure. ``make signoff-own`` runs all seven and reports how many failed.
-``make signoff`` runs the full sign-off command and then the seven checks, and
-passes only when the command's verdict is SIGNOFF PASS and every check passes.
-Work files go to build/own_checks/ and reports to build/reports/. A run name
+is a failure. ``make signoff-own`` runs all nine and reports how many failed.
+``make signoff`` runs the full sign-off command and then the nine checks on
+the released layout, and passes only when the command's verdict is SIGNOFF
+PASS and every check passes. Work files go to build/spares/own_checks/ and
+reports to build/spares/reports/ there (build/own_checks/ and build/reports/
+when a check is run alone). A run name
 given as RUN_NAME (``make skew-table RUN_NAME=R12``, for example) is written
 into the reports of skew-table, hold-share and power-ratio.
 
 ``make views`` reads back every hand-off view that it builds (section 3.8).
-Those read-backs belong to the views and are not among the seven checks.
+Those read-backs belong to the views and are not among the nine checks.
 
 
 2 Checks and Limits
@@ -83,7 +87,7 @@ following table. Every limit is the specification's.
      - the bench's config run fails, or the FIFO write-side gate passes a
        clock edge in the quiet stretch after the early release of design
        review case S10, on the RTL or on the layout netlist
-   * - macro-hold (outside signoff-own)
+   * - macro-hold
      - scripts/macro_hold.py, scripts/gate_netlist.py,
        tests/epd_macro_hold.sv, tests/epd_macro_hold_tb.sv
      - RTL, synthesized netlist, routed database where one exists
@@ -92,8 +96,9 @@ following table. Every limit is the specification's.
        of such a write port changes after its write edge and within the
        hold time, on any of the inputs
 
-The routed database is build/flow/final.odb, or else the newest database of
-the ECO and routing stages (make variable ROUTED_ODB). Parasitics are extracted
+The routed database is build/spares/flow/final.odb in ``make signoff``, and
+build/flow/final.odb, or else the newest database of the ECO and routing
+stages, when a check is run alone (make variable ROUTED_ODB). Parasitics are extracted
 with the platform's OpenRCX rules, and capacitance is scaled by 1.12 at the
 slow corner, 1.00 at the typical one and 0.88 at the fast one to match the
 spread of the kit's maximum and minimum rule sets. The rules hold no via

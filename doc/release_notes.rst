@@ -595,3 +595,144 @@ tb/pending is empty. The open items of section 8.4 stand for release
 - R27's clone was fast-forwarded during release 1.0's and 1.1's stages and
   its spare stage's log was replaced, as its record gives; R28 built the
   stage again to the same database.
+
+
+10 Release 1.4
+==============
+
+Release 1.4 is a new layout of new RTL, built for the 128 MHz grade and
+signed off at 7.8125 ns and at 8.333 ns, with the spare modules of release
+1.3's kind placed on its finished layout. It mends five cases in which
+release 1.3 lost or corrupted results under inputs that the interface
+specification allows (design review cases S11 to S15). Sections 1 to 9
+describe releases 1.0 to 1.3, which were built as ECOs, one on the other;
+their scripts stay in the tree and build at commit 697a704.
+
+10.1 Changes from 1.3
+---------------------
+
+- Function (rtl/epd_ingest.sv): a release frame field takes effect in the
+  first cycle in which assignment is neither busy nor starting. Until then
+  the frame stays in decode, so configuration words and new frames are
+  held as with a frame in decode, frame not ready stays true and a take
+  waits, and the assignment keeps the frame memory, its peak count and the
+  configuration. Release 1.1's hand-over of the memory port (case S10) is
+  replaced by this rule. A pass start while assignment is busy, an
+  assignment start while the pass is busy, a take while a frame is in
+  decode, a start with no frame in decode and a release during the pass
+  are not allowed (Interface Specification, section 7).
+- Reset (rtl/epd_sequencer.sv, rtl/epd_result_fifo.sv): the input
+  registers of the control store and of the FIFO write port have no
+  asynchronous reset; the FIFO write enable clears synchronously. Both
+  ports go idle at the first clk_smp edge in reset, so no macro input
+  changes inside the macro's hold time after a write edge, and the control
+  store keeps its program (Specification, section 5).
+- Bench: the config run adds four scenarios of a release during the
+  assignment (a take, a pass start, a PULSE word, frames back to back) and
+  the reset_smp run a sweep of resets 0.3 ns after write edges of the
+  control store and the FIFO. Each scenario fails on release 1.3's RTL.
+- Own checks: the macro hold check (scripts/macro_hold.py) watches the
+  write-port inputs of the control store and the FIFO macros for 1.38 ns
+  after every write edge on the RTL and the netlists; the FIFO write-side
+  gate check joins the set.
+- Layout: one run of the flow at 7.8125 ns, with a new schedule stage after
+  the closing rounds (taps of late scheduled pins raised, late loop
+  registers moved off their group buffers), then the spare plan made from
+  that layout and the spare stage. The outline, pin order, floorplan,
+  power grid and clock schedule are those of the earlier releases.
+- Sign-off: signoff/epd_decoder.toml (120 MHz) and
+  signoff/epd_decoder_128.toml (128 MHz) both judge the released layout;
+  neither has a [frozen] table, since the layout is a new run.
+
+10.2 Targets
+------------
+
+.. list-table:: Targets and results of release 1.4 (run R29)
+   :header-rows: 1
+   :widths: 34 14 36 16
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - clk_smp period
+     - 7.8125 ns and 8.333 ns
+     - both configurations signed off (clk_link 10 ns, clk_scan 40 ns)
+     - sign-off
+   * - Setup slack, func and shift
+     - >= 0
+     - +0.276 ns at 7.8125 ns, +0.797 ns at 8.333 ns (func, slow corner)
+     - sign-off
+   * - Hold slack, every mode and corner
+     - >= 0
+     - +0.027 ns (func, slow corner); +0.033 ns at the fast corner
+     - sign-off
+   * - Clock-pin slew at typical
+     - <= 150 ps
+     - 79.1 ps
+     - sign-off
+   * - Skew outside the schedule
+     - <= 0.6 ns
+     - 0.461 ns clk_smp, 0.309 ns clk_link
+     - ``make skew-table``
+   * - Scheduled pins off target
+     - <= 0.15 ns
+     - worst 0.096 ns
+     - ``make skew-table``
+   * - Insertion delay clk_smp, clk_link
+     - <= 2.7 ns
+     - 2.655 ns clk_smp, 2.122 ns clk_link
+     - ``make skew-table``
+   * - Hold buffers
+     - < 8% of standard-cell area
+     - 1.22% (590 cells, 9,618 um2 of 789,828 um2; spares counted apart)
+     - ``make hold-share``
+   * - Idle over full-load standard-cell power
+     - <= 15%
+     - 9.3% at 7.8125 ns (5.064 mW idle, 54.519 mW full load) and 9.5% at 8.333 ns (4.886, 51.240 mW), typical corner
+     - ``make power-ratio``
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.69% (8.3 mV) on VSS, 0.49% on VDD
+     - sign-off
+   * - Pass cycles of a full frame at 64 pulses
+     - <= 8,700
+     - 8,202
+     - testbench
+
+The sign-off runs' power on the workload is 63.23 mW at 7.8125 ns and
+59.44 mW at 8.333 ns (typical corner).
+
+10.3 Deliverables
+-----------------
+
+The views of section 3, built by ``make signoff`` from release 1.4's final
+database into build/spares/views and read back, with clk_smp at 7.8125 ns,
+and the spare-cell map build/spares/views/epd_decoder_spares.tsv
+(Integration Notes, section 14).
+
+10.4 Open Items
+---------------
+
+No check of the sign-off command and no own check is open, and
+tb/pending is empty. Open:
+
+- A clk_smp reset that asserts inside the setup time of the control store's
+  or the FIFO's port registers before the edge that registers a write can
+  leave that write's address and data unresolved (Design Review, case
+  S16). The window is tens of picoseconds of each cycle; a CSTORE load cut
+  by a reset must be sent again whole.
+- 153 of the 6,695 registers lie outside the spare plan's reach rule, 67 of
+  the pointer root and 36 of the clk_link mux, whose trees have 5 and 3
+  leaves with room for a flop (Specification, section 12.3).
+- The spare rehearsal (a metal-only change checked by the groups that it
+  must pass) ran on release 1.3 (run R28) and was not run on release 1.4.
+- In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.805 ns
+  at the slow corner. The insertion limit names clk_smp and clk_link, which
+  do not run in shift mode, so it is judged in func; read as a limit on
+  clk_scan it would be missed by 0.105 ns.
+- Mutants 8, 91, 102 and 106 survive the bench and are proved equivalent by
+  tests/mutants/prove.py on the current RTL (Own Checks, section 5).
+- R29's build folder was filled by several make invocations as the record
+  gives; R30, a second clean build of the final layout commit, rebuilt the
+  same databases.

@@ -29,3 +29,5 @@ R25,b398448 (revised at 10eea30 and 015ffd9),spare plan on release 1.2's routed 
 R26,10eea30 to 5a12ac2 (scratch and dev builds on R24's),spare stage trials + dev sign-off and rehearsal,0.128,0.000,0.018,0,0,825958,8 stage trials (long tie nets: 116 shorts; freed nets without guides; 10 antenna misses on freed nets over 300 um; one at 297 um); dev sign-off found grid/IR (spares unconnected) and one tie net split by extraction; fixed; record rows taken
 R27,63cacee (ff to 1879a49/015ffd9/5a12ac2 during release 1.0 and 1.1 stages),clean make signoff with the spare cells + release run,0.128,0.000,0.018,0,0,825958,SIGNOFF PASS (31) and release SIGNOFF PASS on the spare configuration; 8 own checks and views pass; releases 1.0 (127ea035) 1.1 (c0405988) 1.2 (0eb9587e) rebuilt exactly; 1.3 96ee3c86; 1 closing round; cells added 3108 removed 0 resized 0 moved 0 nets rerouted 1084 (goal 1155); 0 clock nets rewired; 1 tie net mended after extraction
 R28,5a12ac2 (copy of R27's build),spare rehearsal: metal-only inverter pair and spare flop on a leaf + scratch sign-off groups,0.128,0.000,0.018,0,0,825958,frozen (base layers kept) equiv lvs drc antenna routing electrical parasitics clocks slack all PASS (SIGNOFF PARTIAL by design); skew table PASS (0.369/0.190; insertion 2.655); 6 nets rerouted; no cell placed moved or added; spare stage rebuilt to the same 96ee3c86
+R29,5d87a9f to 310c8bc (first layout),flow at 7.8125 ns + spare plan and stage + both sign-off runs + own checks,0.157,0.000,0.032,0,0,823410,new RTL (S11 to S15) and one flow run for the 128 MHz grade; both configurations passed every check but record (figures of the old releases); skew table FAIL at 5 bank 0 pins (A_CLK 0.209 B_CLK 0.183 write_data 0.153 off target) whose taps hang on a routed-slow tree node; own checks otherwise pass (hold 1.22% power 9.3% macro hold and gate check pass)
+R29,4145c00 to 4465195 (released layout),schedule stage + spare plan and stage + records + make signoff + release runs,0.276,0.000,0.027,0,0,823837,schedule stage raised 2 taps and bypassed 8 group buffers (10 nets); SIGNOFF PASS (30) at 128 MHz and at 120 MHz (setup 0.797); skew 0.461/0.309 worst scheduled pin 0.096 insertion 2.655/2.122; 132 spare modules 2904 cells 6542 of 6695 registers within reach; 0 clock nets rewired by the spares

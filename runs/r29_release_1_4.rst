@@ -160,7 +160,7 @@ Figure                              First        Released
 ==================================  ===========  ===========
 bank 0 A_CLK off target             0.209 ns     0.086 ns
 bank 0 B_CLK off target             0.183 ns     0.061 ns
-worst loop register after mean      0.153 ns     within 0.10
+worst loop register after mean      0.153 ns     0.088 ns
 worst scheduled pin                 0.209 ns     0.096 ns
 skew outside the schedule clk_smp   0.447 ns     0.461 ns
 insertion delay clk_smp             2.641 ns     2.655 ns
@@ -171,7 +171,26 @@ hold slack (func, slow)             +0.032 ns    +0.027 ns
 Reproduction
 ------------
 
-R30CHECK
+R30 is ``make spare-layout RUN_NAME=R30`` in a second clone of commit
+4145c00 (the last commit that changes a stage input) with an empty build
+folder, run beside R29's sign-off. Its stages took 4,575 s in all (5_cts
+959, 6_route 811, 8_close 1,151, 8_schedule 732, the spare stages 330).
+Every database equals R29's (SHA-256, first 16 digits):
+
+==================================  ==================  ==================
+Database                            R29                 R30
+==================================  ==================  ==================
+build/synth/epd_decoder.v           67e5124ea6ff6fd9    67e5124ea6ff6fd9
+build/flow/5_cts.odb                a33d2090d0475504    a33d2090d0475504
+build/flow/8_close.odb              932170c413a73b60    932170c413a73b60
+build/flow/final.odb                ecfb003afb6f860f    ecfb003afb6f860f
+build/spares/plan/spare_modules.tsv f8e3d2974e6a338a    f8e3d2974e6a338a
+build/spares/flow/final.odb         35c81d62bee92d2f    35c81d62bee92d2f
+==================================  ==================  ==================
+
+The GDS files differ only in the dates of their BGNLIB and BGNSTR records:
+with those blanked, both flows' final.gds hash to 2ba179847899e9e0 and
+both released GDS to 0c114a3ca0c8286b.
 
 Not run or open
 ---------------

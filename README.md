@@ -56,9 +56,10 @@ stage up to date or ran it from committed files, see the record), and R30,
 - the release runs of both configurations (`--release`) on the same build
   gave **SIGNOFF PASS** (30 checks each) under the release bars.
 
-Databases (SHA-256, first 16 digits): the flow's final.odb ecfb003afb6f860f
-(after the schedule stage), the released build/spares/flow/final.odb
-35c81d62bee92d2f and its GDS ee56482d2c6f9ae8.
+Databases (SHA-256, first 16 digits), the same in R29 and R30: the flow's
+final.odb ecfb003afb6f860f (after the schedule stage) and the released
+build/spares/flow/final.odb 35c81d62bee92d2f. The two GDS files differ only
+in the library and structure dates that the stream writer records.
 
 doc/release_notes.rst, section 10, describes the release, and
 doc/integration.rst, section 14, what differs for chip integration.
@@ -231,4 +232,5 @@ this release.
 `make signoff` in R29's clone (its last invocation, every stage up to date)
 took 50 minutes: the two sign-off runs side by side (drc 27 minutes of
 each), the nine own checks, the views and the power ratio at 120 MHz. The
-stages of a clean build took R30STAGES.
+stages of a clean build took 76 minutes in R30 (71 for the flow with the
+schedule stage, 5 for the spare plan and stage), beside other runs.

@@ -226,8 +226,8 @@ content of its inputs changes. `make release-own` runs the own checks
 alone.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in 362 s at commit 045dcbd, whose code and configurations are those of
-this release.
+in 316 s at commit 9a28f9f, whose code and configurations are those of
+this release (and in 362 s at 045dcbd).
 
 `make signoff` in R29's clone (its last invocation, every stage up to date)
 took 50 minutes: the two sign-off runs side by side (drc 27 minutes of

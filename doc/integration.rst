@@ -668,11 +668,12 @@ section come from run R29.
 What differs for chip integration:
 
 - Function: a release frame field during the assignment takes effect when
-  the assignment ends, and the control store and the FIFO keep their
-  contents through a clk_smp reset asserted at any point of a write cycle
-  except the port registers' setup time before an edge that registers a
-  write (Design Review, case S16). A CSTORE load cut by a reset is sent
-  again whole.
+  the assignment ends. When rst_smp_n asserts, no input of the control
+  store or of the FIFO write port changes inside the macro's hold time
+  after an edge, so the control store keeps its program, except after a
+  reset inside the port registers' setup time before an edge that
+  registers a write (Design Review, case S16). A CSTORE load cut by a
+  reset is sent again whole.
 - Pins, pin order and outline: those of the earlier releases (the same
   floorplan script and settings); the read-back of the LEF gives the same
   155 signal pins and 30 supply pins on their sides and layers.

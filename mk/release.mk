@@ -23,7 +23,7 @@ SPARE_LIBS     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SPARE_ROUNDS   := 2
 
 .PHONY: grade-source spare-plan spare-insert spare-close spare-layout spare-clock-wires spare-map spare-image \
-        release-own signoff ci-grade
+        spare-rehearsal release-own signoff ci-grade
 
 grade-source: $(GRADE_DESIGN)
 spare-plan:   $(SPARE_TABLE)
@@ -179,3 +179,52 @@ release-own: $(SPARE_FLOW_DIR)/final.gds $(GRADE_DESIGN)
 # Sign-off groups that need no layout, for CI
 ci-grade: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design --out build/signoff/epd_decoder_128_ci
+
+# ----------------------------------------------------------------------------
+# Rehearsal of a metal-only change, not released
+# ----------------------------------------------------------------------------
+# On a copy of the released database, module REHEARSAL_MODULE's inverter
+# pair is spliced into a signal net and its flop hung on a clock leaf
+# (flow/spare_rehearsal.tcl). The scratch configuration keeps the released
+# base layers; its --only run must read PASS on every group it names.
+REHEARSAL_DIR    := $(SPARE_DIR)/rehearsal
+REHEARSAL_CONFIG := signoff/epd_decoder_rehearsal.toml
+REHEARSAL_MODULE := 33
+COMMA            := ,
+REHEARSAL_GROUPS := frozen,equiv,lvs,drc,antenna,routing,electrical,parasitics,clocks,slack
+
+$(REHEARSAL_DIR)/14_rehearsal.odb: $(SPARE_FLOW_DIR)/final.gds FORCE
+	@$(STAGE) 14_rehearsal $(REHEARSAL_DIR) \
+	  --inputs $(SPARE_TCL) flow/spare_rehearsal.tcl $(SPARE_TABLE) constraints/func.sdc \
+	    $(SPARE_FLOW_DIR)/final.odb $(SPARE_FLOW_DIR)/13_close_slow.spef $(SPARE_FLOW_DIR)/13_close_fast.spef \
+	  --vars "$(GRADE_SDC_VARS) SPARE_MODULE=$(REHEARSAL_MODULE)" \
+	  --outputs $@ \
+	  -- env $(GRADE_SDC_VARS) INPUT_DB=$(SPARE_FLOW_DIR)/final.odb OUTPUT_DB=$@ SPEF_PREFIX=$(SPARE_FLOW_DIR)/13_close \
+	       SIGNOFF_MODE=func SDC=constraints/func.sdc SPARE_TABLE=$(SPARE_TABLE) SPARE_MODULE=$(REHEARSAL_MODULE) \
+	       FLOW_DIR=$(REHEARSAL_DIR) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/spare_rehearsal.tcl
+
+$(REHEARSAL_DIR)/final.gds: $(REHEARSAL_DIR)/14_rehearsal.odb FORCE
+	@$(STAGE) 14_finish $(REHEARSAL_DIR) \
+	  --inputs $(BACKEND) flow/finish.tcl flow/stream.py $< constraints/func.sdc \
+	  --vars "$(GRADE_SDC_VARS)" \
+	  --outputs $(REHEARSAL_DIR)/final.odb $(REHEARSAL_DIR)/final.def $(REHEARSAL_DIR)/final.v $@ \
+	  -- sh -c 'env $(GRADE_SDC_VARS) INPUT_DB=$< FLOW_DIR=$(REHEARSAL_DIR) SDC=constraints/func.sdc \
+	         $(OPENROAD) flow/finish.tcl \
+	    && $(KLAYOUT_PYTHON) flow/stream.py --def $(REHEARSAL_DIR)/final.def --top epd_decoder \
+	         --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	         --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --allow-empty "$(EMPTY_CELLS)" --out $@'
+
+REHEARSAL_VARS := ROUTED_ODB=$(REHEARSAL_DIR)/final.odb OWN_DIR=$(REHEARSAL_DIR)/own_checks \
+                  REPORT_DIR=$(REHEARSAL_DIR)/reports SDC_VARS=$(GRADE_SDC_VARS) RUN_NAME="spare rehearsal"
+
+spare-rehearsal: $(REHEARSAL_DIR)/final.gds
+	@mkdir -p $(REHEARSAL_DIR)/own_checks
+	@signoff run $(REHEARSAL_CONFIG) --only $(REHEARSAL_GROUPS) --out build/signoff/epd_decoder_rehearsal -j 8 2>&1 \
+	  | tee $(REHEARSAL_DIR)/own_checks/signoff_run.log; \
+	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) skew-table $(REHEARSAL_VARS); skew=$$?; \
+	failed=0; for group in $(subst $(COMMA), ,$(REHEARSAL_GROUPS)); do \
+	  grep -q "^PASS  $$group " $(REHEARSAL_DIR)/own_checks/signoff_run.log \
+	    || { echo "spare-rehearsal: $$group did not pass"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "spare-rehearsal: $$failed of the named groups did not pass, skew table exit $$skew"; \
+	test "$$failed" -eq 0 -a $$skew -eq 0

@@ -1,8 +1,8 @@
 # ============================================================================
 # epd_decoder_rehearsal.toml
-# Scratch configuration of the spare rehearsal on release 1.3, not released
+# Scratch configuration of the spare rehearsal, not released
 # ============================================================================
-# make spare-rehearsal builds the layout (mk/spares.mk) and runs the groups
+# make spare-rehearsal builds the layout (mk/release.mk) and runs the groups
 # that a metal-only change must pass. Module 33's inverter pair is spliced
 # into a signal net and its flop hangs on a clock leaf, so the flop is the
 # clock tree's one added sink.
@@ -16,7 +16,7 @@ patience = 3
 flow = "build/spares/rehearsal"
 
 [files]
-synth = "build/eco/synth/epd_decoder.v"
+synth = "build/synth/epd_decoder.v"
 odb   = "$flow/final.odb"
 gds   = "$flow/final.gds"
 
@@ -33,4 +33,4 @@ sdc  = ["constraints/shift.sdc"]
 start  = "build/spares/flow/final.odb"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_33_dff"]
-reason = "a metal-only change on release 1.3: the same cells stand on the same sites with the same fill, and only wires and vias change. The spare flop spare_33_dff now takes its clock from a leaf of the tree, which the clock tree check counts as an added sink"
+reason = "a metal-only change on the released layout: the same cells stand on the same sites with the same fill, and only wires and vias change. The spare flop spare_33_dff now takes its clock from a leaf of the tree, which the clock tree check counts as an added sink"

@@ -693,3 +693,6 @@ What differs for chip integration:
   63.23 mW at 7.8125 ns and 59.44 mW at 8.333 ns. Static IR drop: 0.69% (8.3 mV) on VSS, 0.49% on VDD.
 - Scan chains (scan-sim): 8 chains of 922, 922, 922, 922, 922, 922, 922 and
   241 flops, 6,695 scan flops.
+
+A metal-only fix uses the spares as in section 13; the rehearsal on
+release 1.4's layout is run R31.

@@ -711,7 +711,18 @@ database into build/spares/views and read back, with clk_smp at 7.8125 ns,
 and the spare-cell map build/spares/views/epd_decoder_spares.tsv
 (Integration Notes, section 14).
 
-10.4 Open Items
+10.4 Rehearsal
+--------------
+
+``make spare-rehearsal`` splices module 33's inverter pair into a two-pin
+net with 6.6 ns of setup slack on a copy of release 1.4's final database
+and hangs its flop on the leaf that the spare-cell map gives, as a
+metal-only change (run R31). The scratch configuration keeps the base
+layers, ports, pins, pin order, outline and clock tree with the flop
+excepted, and every group that it names passed, with the skew table. It
+is not released.
+
+10.5 Open Items
 ---------------
 
 No check of the sign-off command and no own check is open, and
@@ -725,8 +736,6 @@ tb/pending is empty. Open:
 - 153 of the 6,695 registers lie outside the spare plan's reach rule, 67 of
   the pointer root and 36 of the clk_link mux, whose trees have 5 and 3
   leaves with room for a flop (Specification, section 12.3).
-- The spare rehearsal (a metal-only change checked by the groups that it
-  must pass) ran on release 1.3 (run R28) and was not run on release 1.4.
 - In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.805 ns
   at the slow corner. The insertion limit names clk_smp and clk_link, which
   do not run in shift mode, so it is judged in func; read as a limit on

@@ -32,3 +32,4 @@ R28,5a12ac2 (copy of R27's build),spare rehearsal: metal-only inverter pair and 
 R29,5d87a9f to 310c8bc (first layout),flow at 7.8125 ns + spare plan and stage + both sign-off runs + own checks,0.157,0.000,0.032,0,0,823410,new RTL (S11 to S15) and one flow run for the 128 MHz grade; both configurations passed every check but record (figures of the old releases); skew table FAIL at 5 bank 0 pins (A_CLK 0.209 B_CLK 0.183 write_data 0.153 off target) whose taps hang on a routed-slow tree node; own checks otherwise pass (hold 1.22% power 9.3% macro hold and gate check pass)
 R29,4145c00 to 4465195 (released layout),schedule stage + spare plan and stage + records + make signoff + release runs,0.276,0.000,0.027,0,0,823837,schedule stage raised 2 taps and bypassed 8 group buffers (10 nets); SIGNOFF PASS (30) at 128 MHz and at 120 MHz (setup 0.797); skew 0.461/0.309 worst scheduled pin 0.096 insertion 2.655/2.122; 132 spare modules 2904 cells 6542 of 6695 registers within reach; 0 clock nets rewired by the spares
 R30,4145c00,clean make spare-layout (reproduction of R29's layout),0.276,0.000,0.027,0,0,823837,every database equal to R29's (flow final ecfb003a; released 35c81d62); GDS equal but for the stream dates; 4575 s of stages beside R29's sign-off
+R31,9739f74 (R29's build),spare rehearsal on release 1.4: metal-only inverter pair and spare flop on a leaf + scratch sign-off groups,0.276,0.000,0.027,0,0,823837,frozen (base layers kept) equiv lvs drc antenna routing electrical parasitics clocks slack all PASS (SIGNOFF PARTIAL by design); skew table PASS (0.461/0.309; worst scheduled 0.096; insertion 2.655); 7 nets rerouted; no cell placed moved or added

@@ -104,8 +104,12 @@ routing, antennas, parasitics, corners, slack in both modes at every corner,
 electrical, clocks, sdc, constrained, exceptions, power, static IR drop, DRC
 with the kit's rules, LVS, goals and record). The nine own checks pass, the
 views read back, and design review cases S11 to S15 are closed with the
-tests that failed on release 1.3's RTL. tb/pending and signoff/pending are
-empty, and no check is open on the command's side ('tool:').
+tests that failed on release 1.3's RTL. The rehearsal of a metal-only
+change on release 1.4's layout (`make spare-rehearsal`, run R31) passed
+frozen with the base layers kept, equiv, lvs, drc, antenna, routing,
+electrical, parasitics, clocks and slack, and the skew table.
+tb/pending and signoff/pending are empty, and no check is open on the
+command's side ('tool:').
 
 Open:
 
@@ -119,8 +123,6 @@ Open:
   module within 150 um whose flop is within 150 um of a clock leaf of the
   register's root gate with fewer than eight loads): 67 of the pointer root
   and 36 of the clk_link mux, whose trees have 5 and 3 such leaves.
-- The spare rehearsal of a metal-only change ran on release 1.3 (R28) and
-  was not run on release 1.4.
 - In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.805 ns
   at the slow corner. The specification's insertion limit names clk_smp and
   clk_link, which do not run in shift mode, so it is judged in func; read
@@ -223,7 +225,8 @@ sign-off with the nine own checks and the views (build/spares/views, with
 the spare-cell map), beside it the 120 MHz configuration's whole sign-off,
 and then the idle power ratio at 120 MHz. Each stage reruns when the
 content of its inputs changes. `make release-own` runs the own checks
-alone.
+alone, and `make spare-rehearsal` builds and checks a metal-only change
+with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
 in 316 s at commit 9a28f9f, whose code and configurations are those of

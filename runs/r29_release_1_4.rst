@@ -195,6 +195,6 @@ both released GDS to 0c114a3ca0c8286b.
 Not run or open
 ---------------
 
-The spare rehearsal was not run on this layout. Design review case S16
-(a reset inside the port registers' setup time) has no fix in the logic.
-The README and the release notes list what else stays open.
+The spare rehearsal ran on this layout afterwards (run R31). Design review
+case S16 (a reset inside the port registers' setup time) has no fix in the
+logic. The README and the release notes list what else stays open.

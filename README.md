@@ -229,8 +229,8 @@ alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in 316 s at commit 9a28f9f, whose code and configurations are those of
-this release (and in 362 s at 045dcbd).
+in 313 s at commit bb7c728, whose code and configurations are those of
+this release (and in 316 s at 9a28f9f).
 
 `make signoff` in R29's clone (its last invocation, every stage up to date)
 took 50 minutes: the two sign-off runs side by side (drc 27 minutes of

@@ -81,9 +81,9 @@ following table. Every limit is the specification's.
      - scripts/check_floorplan.tcl (its utilization item)
      - floorplan database, synthesized netlist
      - synthesized cells and macros fill the core outside 53% +- 1 point
-   * - gate-check (release 1.1 only)
+   * - gate-check
      - scripts/gate_check.py, scripts/gate_netlist.py, tests/epd_gate_tb.sv
-     - the patched RTL and bench (build/eco/design.json), routed database
+     - RTL and bench of the design description, routed database
      - the bench's config run fails, or the FIFO write-side gate passes a
        clock edge in the quiet stretch after the early release of design
        review case S10, on the RTL or on the layout netlist
@@ -208,11 +208,10 @@ an energy per clock edge by the state of the enables, an energy per input pin
 toggle, and leakage. Every row of both windows goes to
 build/reports/power_ratio.tsv.
 
-The 128 MHz grade runs the same check with ``POWER_DESIGN`` set to its
-design description (``--design``): the bench then comes from that
-description (release 1.1's patched bench) and runs with +period_ns at the
-grade's clk_smp period, 7.8125 ns, and the report_power session reads the
-func constraints at that period. Releases 1.0 and 1.1 run it as before.
+At the 128 MHz grade the check runs with ``POWER_DESIGN`` set to the
+grade's design description (``--design``): the bench then runs with
++period_ns at 7.8125 ns, and the report_power session reads the func
+constraints at that period. ``make signoff`` runs it at both periods.
 
 3.6 TopMetal2
 -------------

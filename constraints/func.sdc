@@ -157,3 +157,17 @@ set_input_delay {*}$link_edge 0.0 [get_ports rst_link_n]
 set_max_delay $crossing_ns -ignore_clock_latency -from $raw_resets
 # An asynchronous input has no hold relation to either clock
 set_false_path -hold -from $raw_resets
+
+# Reset tap to the macro write enables
+# When rst_smp_n asserts, the control-store and FIFO write enables must clear
+# through the tap of the clk_smp synchronizer before the reset tree reaches
+# any register that feeds the address, data or mask of the same macro ports
+# (specification, section 5). The project's reset order check times both
+# sides of that race from the assertion at every corner. The assertion takes
+# the same cells after the synchronizer's second stage as its release does,
+# so the release path through the tap is held here to a bound well under the
+# tree's insertion, so that the flow buffers it. This only tightens the
+# paths' own setup check.
+set write_tap     [get_pins u_clocks.u_smp_reset.g_tap.u_cell/X]
+set write_enables [get_pins {u_sequencer.control_enable_reg/D u_sequencer.control_write_reg/D u_result_fifo.write_enable_reg/D}]
+set_max_delay 2.0 -from [get_cells u_clocks.u_smp_reset.stage2_reg] -through $write_tap -to $write_enables

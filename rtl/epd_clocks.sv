@@ -32,6 +32,7 @@ module epd_clocks (
   output logic frame_open,
 
   output logic smp_rst_n,
+  output logic smp_write_rst_n,
   output logic link_rst_n,
   output logic link_reset_smp,
   output logic smp_reset_link
@@ -53,18 +54,24 @@ module epd_clocks (
   );
 
   // Reset release synchronizers
-  epd_reset_sync u_smp_reset (
+  // The clk_smp synchronizer also drives smp_write_rst_n, the clear of the
+  // control-store and FIFO write enables
+  epd_reset_sync #(
+    .TAP (1'b1)
+  ) u_smp_reset (
     .clk       (clk_smp_free),
     .rst_in_n  (rst_smp_n),
     .test_mode (test_mode),
-    .rst_out_n (smp_rst_n)
+    .rst_out_n (smp_rst_n),
+    .rst_tap_n (smp_write_rst_n)
   );
 
   epd_reset_sync u_link_reset (
     .clk       (clk_link_free),
     .rst_in_n  (rst_link_n),
     .test_mode (test_mode),
-    .rst_out_n (link_rst_n)
+    .rst_out_n (link_rst_n),
+    .rst_tap_n ()
   );
 
   // Other domain's reset, both edges synchronized

@@ -43,6 +43,7 @@ module epd_decoder
   logic clk_fifo;
   logic frame_open;
   logic smp_rst_n;
+  logic smp_write_rst_n;
   logic link_rst_n;
   logic link_reset_smp;
   logic smp_reset_link;
@@ -81,6 +82,7 @@ module epd_decoder
     .clk_fifo          (clk_fifo),
     .frame_open        (frame_open),
     .smp_rst_n         (smp_rst_n),
+    .smp_write_rst_n   (smp_write_rst_n),
     .link_rst_n        (link_rst_n),
     .link_reset_smp    (link_reset_smp),
     .smp_reset_link    (smp_reset_link)
@@ -237,6 +239,7 @@ module epd_decoder
     .clk_sequencer     (clk_sequencer),
     .clk_window        (clk_window),
     .rst_n             (smp_rst_n),
+    .write_rst_n       (smp_write_rst_n),
     .scan_hold         (scan_en),
     .configured        (configured),
     .request_cstore    (request_cstore),
@@ -513,6 +516,7 @@ module epd_decoder
     .clk_smp_free   (clk_smp_free),
     .clk_link       (clk_link_free),
     .smp_rst_n      (smp_rst_n),
+    .write_rst_n    (smp_write_rst_n),
     .link_rst_n     (link_rst_n),
     .scan_hold      (scan_en),
     .link_reset_smp (link_reset_smp),

@@ -3,11 +3,14 @@
 // Reset release synchronizer with test bypass
 // ============================================================================
 
-module epd_reset_sync (
+module epd_reset_sync #(
+  parameter bit TAP = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_tap_n
 );
 
   logic stage1;
@@ -25,5 +28,24 @@ module epd_reset_sync (
 
   // The tester holds the reset directly in test mode
   assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+  // The tap is a second driver of the same reset, on a kit cell that
+  // synthesis cannot merge with the first. The flow buffers rst_out_n into a
+  // tree of many levels; the tap drives only the synchronous clears of the
+  // macro write enables, so that the assertion reaches those clears before
+  // the tree reaches any register that feeds the same macro port
+  // (specification, section 5).
+  generate
+    if (TAP) begin : g_tap
+      sg13g2_mux2_2 u_cell (
+        .A0 (stage2),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_tap_n)
+      );
+    end else begin : g_no_tap
+      assign rst_tap_n = rst_out_n;
+    end
+  endgenerate
 
 endmodule

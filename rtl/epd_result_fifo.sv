@@ -10,6 +10,7 @@ module epd_result_fifo
   input  logic        clk_smp_free,
   input  logic        clk_link,
   input  logic        smp_rst_n,
+  input  logic        write_rst_n,
   input  logic        link_rst_n,
   input  logic        scan_hold,
   input  logic        link_reset_smp,
@@ -40,7 +41,8 @@ module epd_result_fifo
   logic [9:0]  read_gray_smp;
   logic [9:0]  read_count_smp;
   logic [9:0]  used;
-  logic        accept;
+  // Kept as a net, so that the clear is the last gate ahead of the enable
+  (* keep *) logic accept;
   logic        full;
 
   // A write while the link side is in reset is dropped
@@ -67,15 +69,14 @@ module epd_result_fifo
 
   // Macro write port
   // The enable clears at an edge, not when the reset asserts, so that the
-  // macro's inputs hold through its hold time after a write edge. The
-  // write-side clock runs during a reset. Address and data follow every
-  // cycle and matter only with the enable, so they need no reset.
+  // macro's inputs hold through its hold time after a write edge. It clears
+  // under write_rst_n, the reset's tap, which the assertion reaches before
+  // the reset tree reaches write_count or the record path, so a write edge
+  // sees either the enable cleared or the address and data of the record
+  // being written. The write-side clock runs during a reset. Address and data
+  // follow every cycle and matter only with the enable, so they need no reset.
   always_ff @(posedge clk_fifo) begin
-    if (!smp_rst_n) begin
-      write_enable <= 1'b0;
-    end else begin
-      write_enable <= accept;
-    end
+    write_enable <= write_rst_n & accept;
   end
 
   always_ff @(posedge clk_fifo) begin

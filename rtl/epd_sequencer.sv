@@ -9,6 +9,7 @@ module epd_sequencer
   input  logic                 clk_sequencer,
   input  logic                 clk_window,
   input  logic                 rst_n,
+  input  logic                 write_rst_n,
   input  logic                 scan_hold,
 
   input  logic                 configured,
@@ -72,25 +73,37 @@ module epd_sequencer
 
   // The port registers have no reset, so that the macro's inputs hold through
   // its hold time after a write edge when rst_smp_n asserts, and the program
-  // survives. In reset the configured flag is clear, so the port goes idle at
-  // the next edge of the clock, which runs during a reset.
+  // survives. The enable and the write enable clear at the next edge under
+  // write_rst_n, the reset's tap, which the assertion reaches before the reset
+  // tree reaches any register that feeds the address, data or mask. A write
+  // edge of the macro therefore sees either the enables cleared or the
+  // address, data and mask of the word being written. Address and fetch go
+  // idle at the next edge after that under hold, since in reset the
+  // configured flag is clear; the clock runs during a reset.
   always_ff @(posedge clk_sequencer) begin
     if (hold) begin
-      address        <= cstore_write ? cstore_addr : 6'd0;
-      fetch          <= 1'b0;
-      control_enable <= cstore_write;
-      control_write  <= cstore_write;
+      address <= cstore_write ? cstore_addr : 6'd0;
+      fetch   <= 1'b0;
     end else if (taken) begin
-      address        <= word_target;
-      fetch          <= 1'b1;
-      control_enable <= 1'b1;
-      control_write  <= 1'b0;
+      address <= word_target;
+      fetch   <= 1'b1;
     end else begin
-      address        <= fetch ? address + 6'd1 : 6'd0;
-      fetch          <= 1'b1;
-      control_enable <= 1'b1;
-      control_write  <= 1'b0;
+      address <= fetch ? address + 6'd1 : 6'd0;
+      fetch   <= 1'b1;
     end
+  end
+
+  // The next enables are kept as nets, so that the clear is the last gate
+  // ahead of each register
+  (* keep *) logic enable_next;
+  (* keep *) logic write_next;
+
+  assign enable_next = hold ? cstore_write : 1'b1;
+  assign write_next  = hold & cstore_write;
+
+  always_ff @(posedge clk_sequencer) begin
+    control_enable <= write_rst_n & enable_next;
+    control_write  <= write_rst_n & write_next;
   end
 
   // Write data and half mask follow ingest every cycle and matter only

@@ -40,6 +40,7 @@ module fifo_side #(
   logic clk_fifo;
   logic link_reset_smp;
   logic request_fifo;
+  logic smp_write_rst_n;
 
   if (CLOCKS_MUTANT) begin : g_mutant
     epd_clocks_mutant u_clocks (
@@ -68,6 +69,7 @@ module fifo_side #(
       .clk_fifo          (clk_fifo),
       .frame_open        (frame_open),
       .smp_rst_n         (smp_rst_n),
+      .smp_write_rst_n   (smp_write_rst_n),
       .link_rst_n        (link_rst_n),
       .link_reset_smp    (link_reset_smp),
       .smp_reset_link    (smp_reset_link)
@@ -99,6 +101,7 @@ module fifo_side #(
       .clk_fifo          (clk_fifo),
       .frame_open        (frame_open),
       .smp_rst_n         (smp_rst_n),
+      .smp_write_rst_n   (smp_write_rst_n),
       .link_rst_n        (link_rst_n),
       .link_reset_smp    (link_reset_smp),
       .smp_reset_link    (smp_reset_link)
@@ -115,6 +118,7 @@ module fifo_side #(
     .clk_smp_free    (clk_smp_free),
     .clk_link        (clk_link_free),
     .smp_rst_n       (smp_rst_n),
+    .write_rst_n     (smp_write_rst_n),
     .link_rst_n      (link_rst_n),
     .scan_hold       (scan_en),
     .link_reset_smp  (link_reset_smp),

@@ -78,7 +78,7 @@ MUTANTS = {
     # spare the solver 800 free bits. The write port powers up free, equal in
     # both copies.
     8: {
-        "change":  "rtl/epd_decoder.sv:71: u_clocks.request_fifo stuck at 1",
+        "change":  "rtl/epd_decoder.sv:72: u_clocks.request_fifo stuck at 1",
         "line_1.1": 73,
         "site":    ".request_fifo      (request_fifo | request_trailer),",
         "rtl":     ["epd_pkg.sv", "epd_sync.sv", "epd_reset_sync.sv", "epd_clock_gate.sv", "epd_clock_mux.sv",

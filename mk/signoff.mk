@@ -57,9 +57,10 @@ GATE_DESIGN     ?= design.json
 # Reports name the run; make signoff RUN_NAME=... gives it
 RUN_NAME        ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
-OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check macro-hold
+OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check macro-hold \
+                   reset-order
 
-.PHONY: signoff-layout signoff-own gate-check macro-hold $(OWN_CHECKS)
+.PHONY: signoff-layout signoff-own gate-check macro-hold reset-order $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset
@@ -111,6 +112,30 @@ skew-table:
 	done; done
 	@$(PYTHON) scripts/skew_table.py --work $(OWN_DIR)/skew_table --schedule $(CLOCK_SCHEDULE) \
 	  --table $(REPORT_DIR)/skew_table.tsv --quote $(REPORT_DIR)/skew_table.rst --run "$(RUN_NAME)"
+
+# ----------------------------------------------------------------------------
+# Order of a clk_smp reset's assertion at the macro write ports
+# ----------------------------------------------------------------------------
+# One openroad session for each corner, in func mode. A database before
+# routing is timed with placement estimates and, without a tree, ideal clocks.
+RESET_ORDER_DIR ?= $(OWN_DIR)/reset_order
+
+reset-order:
+	@mkdir -p $(RESET_ORDER_DIR) $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/reset_order.tsv
+	@failed=0; \
+	for corner in slow typ fast; do \
+	  log=$(RESET_ORDER_DIR)/$$corner.log; \
+	  OWN_ODB=$(ROUTED_ODB) OWN_CORNER=$$corner OWN_MODE=func OWN_SDC=$(FUNC_SDC) OWN_PARASITICS=$(PARASITICS) \
+	  OWN_WORK=$(RESET_ORDER_DIR)/$$corner OWN_REPORT=$(REPORT_DIR)/reset_order.tsv OWN_RUN="$(RUN_NAME)" \
+	    $(SDC_ENV) $(OPENROAD_OWN) scripts/reset_order.tcl > $$log 2>&1; status=$$?; \
+	  grep -h '^reset_order: [a-z_]*: [PF]A[SI][SL] ' $$log; \
+	  grep -m1 -h '^reset_order: \(PASS\|FAIL\) ' $$log \
+	  || echo "reset_order: FAIL no verdict at the $$corner corner (exit $$status), see $$log"; \
+	  [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "reset_order: $$failed of 3 corners failed ($(ROUTED_ODB), $(PARASITICS) parasitics), table $(REPORT_DIR)/reset_order.tsv"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Hold buffer share

@@ -360,18 +360,29 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        fix at 0.300 ns on all three macros)
 
    * - S16
-     - rst_smp_n asserts inside the setup time of the port registers before
-       the edge that registers a control-store or FIFO write. Those
-       registers then take the write's address and data bit by bit from
-       values that the reset is changing, and the write can land on an
-       address with some of its bits cleared.
+     - rst_smp_n asserts a few nanoseconds before the clk_smp edge that
+       registers a control-store or FIFO write. The port registers have no
+       reset, but their address, data and mask inputs come from registers
+       that the reset tree clears, along paths of other delays than the
+       write enable's. On release 1.4's placed database at the slow corner
+       an address input changed 3.6 ns after the assertion and the write
+       enable's only 5.3 ns after it, so in about 1.4 ns of every write
+       cycle the write was registered with some address, data or mask bits
+       already cleared and landed on another word or half.
      - high
-     - No fix in the logic: the reset's assertion is asynchronous by
-       specification, and the window is the registers' setup time, tens of
-       picoseconds of each cycle. A CSTORE word cut by a reset is lost and
-       the load must be sent again (interface specification, section 4.1),
-       and the FIFO is emptied by the reset.
-     - none; the weakness is listed in the README
+     - The control store's enable and write enable and the FIFO write
+       enable clear at the next edge under the tap of the clk_smp release
+       synchronizer, a second driver of the synchronized reset on a kit
+       cell that drives only those clears; each clear is the last gate
+       ahead of its register. The func constraints bound the tap's path to
+       2.0 ns from the synchronizer, so that the flow buffers it
+       (specification, section 5).
+     - the project's reset order check (scripts/reset_order.tcl), which
+       times the latest clear of each port's enables against the earliest
+       change of its other registers' inputs from the assertion at the
+       slow, typical and fast corners; it fails on release 1.4's placed and
+       final databases (control store) and passes on release 1.5's final
+       layout
 
    * - H1
      - The frozen goal of release 1.3 counts only the tie nets. The ECO

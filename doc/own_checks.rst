@@ -12,14 +12,14 @@ epd_decoder Own Checks
 =========
 
 The sign-off command judges the decoder's function, logic, timing, layout and
-decks. Nine short scripts cover the targets of the specification that it does
-not measure and the two behaviours that the ports do not show (the FIFO
-write-side gate after an early release, and the macro inputs around a
-reset). Each one runs from make, prints one line that starts with its name
+decks. Ten short scripts cover the targets of the specification that it does
+not measure and the three behaviours that the ports do not show (the FIFO
+write-side gate after an early release, the macro inputs around a reset,
+and the order in which a reset's assertion reaches the macro write ports). Each one runs from make, prints one line that starts with its name
 and PASS or FAIL, and exits non-zero when its check fails or cannot run. A
 missing file, a missing report section, an unparsed line, a crash or a time-out
-is a failure. ``make signoff-own`` runs all nine and reports how many failed.
-``make signoff`` runs the full sign-off command and then the nine checks on
+is a failure. ``make signoff-own`` runs all ten and reports how many failed.
+``make signoff`` runs the full sign-off command and then the ten checks on
 the released layout, and passes only when the command's verdict is SIGNOFF
 PASS and every check passes. Work files go to build/spares/own_checks/ and
 reports to build/spares/reports/ there (build/own_checks/ and build/reports/
@@ -28,7 +28,7 @@ given as RUN_NAME (``make skew-table RUN_NAME=R12``, for example) is written
 into the reports of skew-table, hold-share and power-ratio.
 
 ``make views`` reads back every hand-off view that it builds (section 3.8).
-Those read-backs belong to the views and are not among the nine checks.
+Those read-backs belong to the views and are not among the ten checks.
 
 
 2 Checks and Limits
@@ -95,6 +95,14 @@ following table. Every limit is the specification's.
        hold time of a control-store write or of a FIFO write, or an input
        of such a write port changes after its write edge and within the
        hold time, on any of the inputs
+   * - reset-order
+     - scripts/reset_order.tcl, scripts/corner_load.tcl
+     - routed database, func mode, slow, typical and fast corners
+     - at any corner, for the control store's port A or the FIFO macros'
+       port B, a clk_smp reset's assertion can change the input of a
+       register that feeds the port's address, data, mask or read enable
+       before it has forced the inputs of the port's enable registers to 0,
+       with setup, hold and clock uncertainty counted (section 3.12)
 
 The routed database is build/spares/flow/final.odb in ``make signoff``, and
 build/flow/final.odb, or else the newest database of the ECO and routing
@@ -310,6 +318,55 @@ table it cannot read fails. The counts of cells are for the picture only:
 the sign-off run's frozen check gives the ECO's figures.
 
 
+3.12 Reset order at the macro write ports
+-----------------------------------------
+
+The control store and the FIFO macros keep their contents through a
+clk_smp reset, so a write that a reset cuts must land whole on its own word
+or not at all. The assertion is asynchronous, and it reaches the inputs of
+the port registers along paths of different delay: the enables through the
+synchronizer's tap, the address, data and mask registers through the reset
+tree and the registers that it clears. A simulation without delays cannot
+show the race, so scripts/reset_order.tcl times it in OpenSTA, one session
+for each of the slow, typical and fast corners, in func mode.
+
+For each port (u_sequencer.u_control.u_macro port A, and port B of
+u_result_fifo.u_fifo_lo.u_macro and u_result_fifo.u_fifo_hi.u_macro) the
+script finds the registers behind the MEN and WEN pins (the enables) and
+the registers behind the ADDR, DIN, BM and REN pins (the others). It reads
+the func constraints without the raw-reset bound and hold exception, whose
+checks it replaces, lets rst_smp_n fall at the clk_smp edge, and times
+paths through the registers' clear arcs (OpenSTA's preset and clear arcs
+switched on).
+
+- Enables: an enable's D input counts as cleared once a net that forces it
+  to 0 on its own has settled. A net forces D when its value in the reset
+  state (rst_smp_n low and every register with a connected RESET_B at 0),
+  set by case analysis with every other input unknown, makes the logic
+  simulation give 0 at D. Settling at 0 in three-valued simulation with the
+  other inputs unknown also shows that D cannot pulse while they change.
+  Through each such net the latest arrival at D is timed; paths that leave
+  the net through the clear arc of a register that feeds D again are cut,
+  since they arrive after D is held. The enable's time is T minus the
+  setup slack of its earliest forcing net, the latest register counts.
+- Others: the earliest change is the smallest hold slack over every path
+  from the assertion to the D inputs of the other registers.
+
+The port passes when the others' earliest change is no earlier than the
+enables' clear (margin >= 0). Both times are counted from the assertion
+relative to the clock edge as it reaches the registers, with setup or hold
+time, clock uncertainty (0.25 ns setup, 0.05 ns hold) and the 5% derates on
+the side that they tighten, which makes the figure pessimistic by at least
+0.3 ns. A database without a clock tree is timed with ideal clocks and
+placement estimates, and the result line says so. Results go to
+build/spares/reports/reset_order.tsv.
+
+The check does not simulate. It times the order for the three ports that
+it names; the frame and bank macros are rewritten after every reset and are
+not checked. Forcing is tested one net at a time, which can only leave an
+enable's clear later than it is, never earlier.
+
+
 4 Failure on Bad Inputs
 =======================
 
@@ -435,6 +492,20 @@ following table.
      - ``gate_check: FAIL the config run fails on the rtl: BENCH ERROR at
        348963.1 ns: records of a frame released during its assignment: 922
        of 922 words taken, 0 of 12 records seen after 200000 ns``
+   * - reset-order
+     - release 1.4's placed database (build of R29's layout, placement
+       estimates, ideal clocks), whose control-store enables clear only
+       through the registers that the reset tree clears
+     - ``reset_order: control_store: FAIL enable cleared by 6.243 ns
+       (u_sequencer.control_enable_reg through _71294_/Y), earliest port
+       change u_sequencer.address[1]_reg/D from 3.611 ns, margin -2.632
+       ns`` at the slow corner, -1.748 ns at typical and -1.263 ns at fast
+   * - reset-order
+     - release 1.4's released database (R29), extracted
+     - ``reset_order: control_store: FAIL ... earliest port change
+       u_sequencer.address[4]_reg/D from 0.317 ns, margin -2.625 ns`` at
+       the slow corner, -1.705 ns at typical and -1.216 ns at fast; its
+       FIFO ports pass, by 0.030 and 0.089 ns at fast
    * - closing rounds' stop (tests/eco_close)
      - release 1.1's flow/eco_close.sh, which reports a round that changes
        nothing as clean whatever the slack

@@ -465,11 +465,25 @@ window of that domain, and the two FIFO pointers never disagree.
 
 A clk_smp reset alone clears ingest, the configuration (the configured flag,
 the setup values and the pulse times), the sequencer, any decode and the FIFO.
-The input registers of the control store and of the FIFO write port are not
-cleared by the assertion. They go idle at the next clk_smp edge, which runs
-during a reset because the gate enables reset open, so a reset never moves a
-macro input inside the macro's hold time after an edge, and the control store
-keeps its program.
+The control store and the two FIFO macros keep their contents through it:
+the program survives, and no FIFO word that the readout may still read
+(below) is overwritten. The input registers of their write ports are not
+cleared by the assertion, so a reset never moves a macro input inside the
+macro's hold time after an edge. Their enables (the control store's enable
+and write enable, the FIFO's write enable) clear at the next clk_smp edge,
+which runs during a reset because the gate enables reset open. They clear
+under the tap of the clk_smp release synchronizer, a second driver of the
+synchronized reset on a cell of its own that drives only those three
+clears. The address, data and mask registers have no reset and follow the
+logic that the reset tree clears. At every corner the assertion reaches the
+enables' inputs through the tap before the reset tree reaches the input of
+any register that feeds the address, data or mask of the same port, with
+the registers' setup and hold times and the clock uncertainties between
+(the project's reset order check, which times both from the assertion).
+Whatever the time of the assertion, a write edge of these macros therefore
+sees either its enables cleared or the address, data and mask of the word
+being written. The half that a CSTORE word writes, or the record being
+written, is written whole or not at all, and no other word or half changes.
 The bank clear runs after the release. The readout learns of the reset
 through its two-flop synchronizer, so records that it has already read may
 still be sent in the first four clk_link edges after the assertion. It keeps

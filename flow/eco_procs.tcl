@@ -712,9 +712,14 @@ proc limit_drivers {} {
       continue
     }
     set slash [string last / $name]
-    set inst  [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$slash < 0 || $inst eq "NULL"} {
+    if {$slash < 0} {
       continue
+    }
+    # The timer's names leave out the escapes that the database keeps
+    set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "limit_drivers: $name is over a limit, and the database has no instance $inst_name"
     }
     set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {

@@ -55,7 +55,7 @@ $(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb FORCE
 # closing rounds that extract again after each change until nothing is over
 # a limit and no slack is negative in either mode
 ECO_INPUTS   = $(BACKEND) flow/eco_procs.tcl flow/clock_schedule.tsv $(SDC)
-CLOSE_ROUNDS = 5
+CLOSE_ROUNDS = 8
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route_slow.spef FORCE
 	@$(STAGE) 7_eco $(FLOW_DIR) \

@@ -361,14 +361,16 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
 
    * - S16
      - rst_smp_n asserts a few nanoseconds before the clk_smp edge that
-       registers a control-store or FIFO write. The port registers have no
+       registers a control-store write. The port registers have no
        reset, but their address, data and mask inputs come from registers
        that the reset tree clears, along paths of other delays than the
        write enable's. On release 1.4's placed database at the slow corner
-       an address input changed 3.6 ns after the assertion and the write
-       enable's only 5.3 ns after it, so in about 1.4 ns of every write
-       cycle the write was registered with some address, data or mask bits
-       already cleared and landed on another word or half.
+       an address input changed 3.4 ns after the assertion and the write
+       enable's input only 5.3 ns after it, so an assertion in the span
+       between, before the edge, registered the write with some address,
+       data or mask bits already cleared, and it landed on another word or
+       half. The FIFO write port is built the same way and kept the order
+       only through its placement.
      - high
      - The control store's enable and write enable and the FIFO write
        enable clear at the next edge under the tap of the clk_smp release

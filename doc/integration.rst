@@ -670,9 +670,9 @@ What differs for chip integration:
 - Function: a release frame field during the assignment takes effect when
   the assignment ends. When rst_smp_n asserts, no input of the control
   store or of the FIFO write port changes inside the macro's hold time
-  after an edge, so the control store keeps its program, except after a
-  reset inside the port registers' setup time before an edge that
-  registers a write (Design Review, case S16). A CSTORE load cut by a
+  after an edge. A reset a few nanoseconds before the edge that registers
+  a control-store write can still land it on another word (Design Review,
+  case S16), which release 1.5 mends (section 15). A CSTORE load cut by a
   reset is sent again whole.
 - Pins, pin order and outline: those of the earlier releases (the same
   floorplan script and settings); the read-back of the LEF gives the same

@@ -728,11 +728,12 @@ is not released.
 No check of the sign-off command and no own check is open, and
 tb/pending is empty. Open:
 
-- A clk_smp reset that asserts inside the setup time of the control store's
-  or the FIFO's port registers before the edge that registers a write can
-  leave that write's address and data unresolved (Design Review, case
-  S16). The window is tens of picoseconds of each cycle; a CSTORE load cut
-  by a reset must be sent again whole.
+- A clk_smp reset that asserts a few nanoseconds before the edge that
+  registers a control-store write can land that write, partly cleared, on
+  another word or half, since the port registers' inputs clear along other
+  paths than the write enable's (Design Review, case S16; the reset order
+  check gives a margin of -2.632 ns at the slow corner on the placed
+  database). Release 1.5 mends it.
 - 153 of the 6,695 registers lie outside the spare plan's reach rule, 67 of
   the pointer root and 36 of the clk_link mux, whose trees have 5 and 3
   leaves with room for a flop (Specification, section 12.3).

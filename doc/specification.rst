@@ -880,7 +880,7 @@ layers alone. The spare stage places the set on free sites of the flow's
 finished, routed layout, moving no cell of it and routing only the tie nets
 and the nets beside new cells. The plan (``make spare-plan``) is made from
 that layout and its clock arrivals at the slow corner, and the figures of
-this section come from the plan of run R29.
+this section come from the plan of run R33.
 
 12.1 Module
 -----------
@@ -969,35 +969,37 @@ A net beside a new cell is routed afresh by the spare stage, and a long one
 can then break the antenna rule, which the stage may not mend with a diode.
 In the trials of run record R26 ten freed nets of 315 to 1,190 um did, and
 one of 297 um once longer nets were kept clear, but none shorter. So the
-1,646 nets longer than 250 um are kept clear like clock nets. The result is
+1,685 nets longer than 250 um are kept clear like clock nets. The result is
 given in the following table.
 
 ===================  =========  ===============  =============
 Root                 Registers  Usable leaves    Covered
 ===================  =========  ===============  =============
-u_gate_assign        1112       89               1112
+u_gate_assign        1112       95               1112
 u_gate_fifo          92         16               92
-u_gate_frame         467        68               460
-u_gate_pointer       810        5                743
-u_gate_pulse         1920       113              1893
-u_gate_sequencer     98         13               98
-u_gate_vote          1729       138              1713
+u_gate_frame         467        69               467
+u_gate_pointer       810        1                193
+u_gate_pulse         1920       132              1916
+u_gate_sequencer     98         18               98
+u_gate_vote          1729       131              1660
 u_gate_window        25         4                25
-clk_link mux         241        3                205
-clk_smp free mux     201        12               201
-all                  6695       461              6542
+clk_link mux         241        2                236
+clk_smp free mux     201        21               201
+all                  6695       489              6000
 ===================  =========  ===============  =============
 
-The set has 132 modules, 2,904 cells (2,244 spares and 660 ties) with
-34,009 um2, 6.3% of the standard cells and 4.1% of their area. Of the 153
-registers outside the rule, 67 belong to the pointer root and 36 to the
-clk_link mux, whose trees have 5 and 3 usable leaves. Of the tree's 1,058
-leaves, 505 were built to eight sinks and have no room for a flop.
+The set has 138 modules, 3,036 cells (2,346 spares and 690 ties) with
+35,555 um2, 6.6% of the standard cells and 4.3% of their area. Of the 695
+registers outside the rule, 617 belong to the pointer root, 101 of whose
+102 leaves were built to eight sinks, so that one leaf serves it. The
+other 78 are vote, pulse and clk_link registers, for which no place within
+reach of a usable leaf was found. Of the tree's 1,068 leaves, 484 were
+built to eight sinks and have no room for a flop.
 
 12.4 Leakage and size of a fix
 ------------------------------
 
-The set's leakage at the typical corner is 453.0 nW, 4.2% of the 10.77 uW
+The set's leakage at the typical corner is 473.6 nW, 4.4% of the 10.79 uW
 of the standard cells (Liberty figures, an estimate).
 
 A module holds 17 gates, so the set serves fixes of up to a few dozen gates
@@ -1009,8 +1011,8 @@ R25), so a patch of that size is a base-layer change.
 12.5 Nets routed by the stage
 -----------------------------
 
-The stage routes the 660 tie nets and the 316 nets with a Metal1 or Metal2
-wire or a via within a micron of a new cell, 976 in all, and every other
-net keeps its wires. The 76 modules on clear places free no net, the next
-27 (at most eight marked sites) free 42, and the last 29, in the dense
-lanes, free 275.
+The stage routes the 690 tie nets and the 374 nets with a Metal1 or Metal2
+wire or a via within a micron of a new cell, 1,064 in all, and every other
+net keeps its wires. The 82 modules on clear places free no net, the next
+26 (at most eight marked sites) free 38, and the last 30, in the dense
+lanes, free 336.

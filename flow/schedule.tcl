@@ -162,12 +162,61 @@ foreach row [read_schedule] {
 puts "late pins without a delay cell: [llength $late_pins]"
 puts "late loop registers:            [llength $late_registers]"
 
+# Tree buffers far from their loads
+# A tree buffer that stands far from the loads of its output net leaves the
+# whole wire behind it, and can take its registers past the insertion
+# target with no balance cell above them for the closing rounds to take
+# out. Each such buffer above a register past the target moves halfway
+# towards the centroid of its loads, so that the wire is split in two.
+set node_reach 150.0
+
+proc load_distance {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  lassign [$inst getLocation] x y
+  set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  list [expr {(abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])) / [dbu 1.0]}] $centre
+}
+
+set far_nodes {}
+dict for {clock pins} [register_arrivals slow] {
+  dict for {name time} $pins {
+    if {$time <= $::insertion_target} {
+      continue
+    }
+    set inst [[[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst]
+    while {[string match clkbuf_* [$inst getName]]} {
+      if {[lindex [load_distance $inst] 0] > $node_reach} {
+        dict set far_nodes [$inst getName] 1
+      }
+      set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    }
+  }
+}
+puts "tree buffers far from their loads above late registers: [dict size $far_nodes]"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set rerouted 0
-if {[llength $late_pins] || [llength $late_registers]} {
+if {[llength $late_pins] || [llength $late_registers] || [dict size $far_nodes]} {
   begin_edit
+  foreach name [dict keys $far_nodes] {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [load_distance $inst] distance centre
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {int(($x + [lindex $centre 0]) / 2)}] [expr {int(($y + [lindex $centre 1]) / 2)}]
+    puts [format "%-40s %6.1f um from its loads, moved halfway" $name $distance]
+  }
   foreach entry $late_pins {
     raise_tap {*}$entry
   }

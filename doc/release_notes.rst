@@ -746,3 +746,140 @@ tb/pending is empty. Open:
 - R29's build folder was filled by several make invocations as the record
   gives; R30, a second clean build of the final layout commit, rebuilt the
   same databases.
+
+
+11 Release 1.5
+==============
+
+Release 1.5 is a new layout of new RTL, built for the 128 MHz grade, with
+the spare modules placed on its finished layout as in release 1.4. Both
+sign-off runs of its layout (R33) give SIGNOFF PASS at 7.8125 ns and at
+8.333 ns, but the own skew table misses clk_smp's insertion limit, so the
+release is not signed off. It mends the order in which a
+clk_smp reset reaches the control store's and the FIFO's write ports
+(design review case S16).
+
+11.1 Changes from 1.4
+---------------------
+
+- Reset (rtl/epd_reset_sync.sv, rtl/epd_clocks.sv, rtl/epd_sequencer.sv,
+  rtl/epd_result_fifo.sv): the clk_smp release synchronizer drives a second
+  copy of the synchronized reset on a kit mux, smp_write_rst_n, which
+  drives only the synchronous clears of the control store's enable and
+  write enable and of the FIFO write enable. The address, data and mask
+  registers keep no reset. A write edge of these macros therefore sees
+  either its enables cleared or the address, data and mask of the word
+  being written, whatever the time of the assertion (Specification,
+  section 5).
+- Constraints (constraints/func.sdc): the path from the synchronizer's
+  second stage through the tap to the three enables is held to 2.0 ns, so
+  that the flow buffers it.
+- Own checks: the reset order check (scripts/reset_order.tcl, ``make
+  reset-order``) times, at the slow, typical and fast corners, the latest
+  clear of each port's enables against the earliest change of its other
+  registers' inputs from the assertion (Own Checks, section 3.12). It
+  fails on release 1.4's placed and released databases.
+- Flow (flow/eco_procs.tcl): the closing rounds looked up a driver over a
+  limit without the escapes of a bracketed instance name and skipped it;
+  release 1.5's first layout (run R32) kept one flop output at 336.1 fF
+  against 300 fF that way. Such a driver is now repaired.
+- Layout: one run of the flow at 7.8125 ns with the schedule stage, then
+  the spare plan made from that layout and the spare stage. The outline,
+  pin order, floorplan, power grid and clock schedule are those of the
+  earlier releases.
+
+11.2 Targets
+------------
+
+.. list-table:: Targets and results of release 1.5 (run R33)
+   :header-rows: 1
+   :widths: 34 14 36 16
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - clk_smp period
+     - 7.8125 ns and 8.333 ns
+     - both configurations signed off (clk_link 10 ns, clk_scan 40 ns)
+     - sign-off
+   * - Setup slack, func and shift
+     - >= 0
+     - +0.116 ns at 7.8125 ns, +0.153 ns at 8.333 ns (func, slow corner)
+     - sign-off
+   * - Hold slack, every mode and corner
+     - >= 0
+     - +0.020 ns (func, fast corner); +0.032 ns at the slow corner
+     - sign-off
+   * - Clock-pin slew at typical
+     - <= 150 ps
+     - 125.5 ps
+     - sign-off
+   * - Skew outside the schedule
+     - <= 0.6 ns
+     - 0.500 ns clk_smp, 0.222 ns clk_link
+     - ``make skew-table``
+   * - Scheduled pins within 0.15 ns of target
+     - <= 0.15 ns
+     - worst 0.090 ns (u_bank0.write_data[22]_reg/CLK)
+     - ``make skew-table``
+   * - Insertion delay of clk_smp and clk_link
+     - <= 2.7 ns
+     - clk_smp 2.739 ns (missed), clk_link 2.018 ns
+     - ``make skew-table``
+   * - Hold buffers
+     - < 8% of the standard-cell area
+     - 1.22% (578 cells and 14 other delay cells, 9,644 um2)
+     - ``make hold-share``
+   * - Idle power over full load, standard cells
+     - <= 15%
+     - 9.5% at 7.8125 ns (5.181 mW idle, 54.423 mW full load) and 9.8% at 8.333 ns (4.999, 51.154 mW), typical corner
+     - ``make power-ratio``
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.63% (7.5 mV) on the worse rail
+     - sign-off
+   * - Pass cycles of a full frame at 64 pulses
+     - <= 8,700
+     - 8,202
+     - testbench
+   * - Reset order at the macro write ports
+     - margin >= 0 at every corner
+     - control store +0.721, +0.279 and +0.070 ns at the slow, typical and fast corners; FIFO halves +0.413 ns or more
+     - ``make reset-order``
+
+The sign-off runs' workload power is 63.14 mW at 7.8125 ns and
+59.36 mW at 8.333 ns (typical corner).
+
+11.3 Deliverables
+-----------------
+
+The views of section 3, built by ``make signoff`` from release 1.5's final
+database into build/spares/views and read back, with clk_smp at 7.8125 ns,
+and the spare-cell map build/spares/views/epd_decoder_spares.tsv
+(Integration Notes, section 15).
+
+11.4 Open Items
+---------------
+
+No check of the sign-off command is open, and tb/pending is empty. Open:
+
+- clk_smp's insertion delay is 2.739 ns at the slow corner in func, over
+  the 2.7 ns limit (signoff/pending). The late registers of u_pass and the
+  lanes hang under clk_vote tree buffers that stand 300 to 510 um from
+  their loads, with no balance cell above them for the closing rounds to
+  take out. The schedule stage's move of such buffers (run R34) is not yet
+  signed off.
+- 695 of the 6,695 registers lie outside the spare plan's reach rule, 617
+  of them of the pointer root, whose tree has one usable leaf
+  (Specification, section 12.3).
+- In shift mode clk_scan reaches the clk_smp tree's latest pin at
+  2.888 ns at the slow corner. The insertion limit names clk_smp and
+  clk_link, which do not run in shift mode, so it is judged in func; read
+  as a limit on clk_scan it would be missed by 0.188 ns.
+- Mutants 8, 91, 102 and 106 survive the bench and are proved equivalent by
+  tests/mutants/prove.py on the current RTL (Own Checks, section 5).
+- The reset order is timed statically; no gate-level simulation with the
+  layout's delays sweeps the assertion across a write cycle.
+- The spare rehearsal (``make spare-rehearsal``) was not run on release
+  1.5's layout.

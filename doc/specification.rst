@@ -938,7 +938,7 @@ mux and the clk_link mux count as roots). The leaf must have fewer than
 eight loads, so that the fanout limit holds. It must be neither a schedule
 tap nor a leaf of a scheduled register, since the taps drive the SRAM clock
 pins 0.40 to 0.54 ns early and a flop there would widen the skew outside the
-schedule from 0.461 ns to about 0.8 ns (estimate). Its latest arrival must
+schedule from 0.500 ns to about 0.8 ns (estimate). Its latest arrival must
 lie at least 50 ps below the latest register arrival of its clock at the
 slow corner, so that the flop's load cannot raise the latest arrival. The
 reset is then moved to the domain's reset net, and D and Q to the fix's

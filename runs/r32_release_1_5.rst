@@ -93,3 +93,83 @@ escapes the name, and a name that the database lacks stops the round
 R33: released layout
 --------------------
 
+R33 ran in a second clone with a copy of R32's build folder, in which
+every stage up to routing was up to date.
+
+==========================  =========  ==================================================
+Invocation                  Commit     Result
+==========================  =========  ==================================================
+make spare-layout           4b9cecb    7_eco and the closing rounds; stopped after five
+                                       rounds without a clean one
+make spare-layout           56fe481    8_close to 13_finish with up to eight rounds
+signoff --record (twice)    56fe481    the figures of both configurations, committed
+                                       at 5d141a9
+make signoff RUN_NAME=R33   5d141a9    both sign-off runs, the ten own checks and views
+==========================  =========  ==================================================
+
+Stage times (s): 7_eco 540, 8_close 1214, 8_schedule 424, 8_finish 14,
+13_plan 39, 13_spares 379, 13_close 48, 13_finish 15. The ECO round now
+strengthened 35 drivers over a limit (40 found). The closing rounds took
+four functional rounds, one of shift hold (209 nets) and a clean sixth;
+the schedule stage raised two taps (bank 1's A_CLK and B_CLK).
+
+Both sign-off runs gave SIGNOFF PASS (30 checks), and nine own checks
+passed; the skew table failed the insertion limit::
+
+    skew_table: FAIL 1 misses: skew outside the schedule clk_smp 0.500, clk_link 0.222 ns (limit 0.6),
+      worst scheduled pin u_bank0.write_data[22]_reg/CLK 0.090 ns off target (limit 0.15),
+      insertion clk_smp 2.739, clk_link 2.018 ns (limit 2.7), func mode at the slow corner
+
+The latest registers, of u_pass and of the lanes, hang under the clk_vote
+subtree, whose buffers clkbuf_6_20__f, 6_21__f and 6_22__f stand 380 to
+510 um from their loads. The wire behind clkbuf_leaf_72_clk_vote gave it
+0.32 ns; no balance cell lies above those registers, so the closing rounds
+had nothing to take out. R32's tree was the same, and its routing met the
+limit at 2.680 ns.
+
+The reset order check on R33::
+
+    run  corner  port           enable_cleared_ns  port_changes_ns  margin_ns  verdict
+    R33  slow    control_store  0.259              0.980            0.721      PASS
+    R33  typ     control_store  0.171              0.450            0.279      PASS
+    R33  fast    control_store  0.139              0.209            0.070      PASS
+    R33  fast    fifo_hi        0.071              0.484            0.413      PASS
+
+Results
+-------
+
+=======================================  ==========  ==========  ============
+Figure                                   R29 (1.4)   R32         R33
+=======================================  ==========  ==========  ============
+Setup slack at 7.8125 ns (ns)            +0.276      +0.078      +0.116
+Setup slack at 8.333 ns (ns)             +0.797      +0.295      +0.153
+Hold slack (ns)                          +0.027      +0.031      +0.020
+Electrical check                         PASS        FAIL        PASS
+clk_smp insertion, slow (ns)             2.655       2.680       2.739
+Skew outside the schedule clk_smp (ns)   0.461       0.482       0.500
+Hold buffers (% of area)                 1.22        1.17        1.22
+Idle power ratio at 7.8125 ns (%)        9.3         9.5         9.5
+Reset order, control store, fast (ns)    -1.216      +0.050      +0.070
+Registers within spare reach             6,542       5,780       6,000
+Cell area (um2)                          823,837     826,528     826,329
+=======================================  ==========  ==========  ============
+
+The spare plan's reach fell because the pointer root's tree kept one
+usable leaf (five in R29).
+
+R34
+---
+
+flow/schedule.tcl now moves every tree buffer more than 150 um from the
+centroid of its loads, above a register past the insertion target, halfway
+towards them. On R33's database it moved seven clk_vote buffers and
+rerouted 68 nets, and the flow's extraction then gave a latest clk_smp
+arrival of 2.691 ns at the slow corner. R34's sign-off had not ended when
+this record was written.
+
+Not run
+-------
+
+The spare rehearsal (make spare-rehearsal) was not run on release 1.5. No
+gate-level simulation with the layout's delays sweeps a reset across a
+write cycle; the reset order rests on static timing.

@@ -15,126 +15,129 @@ metal layers alone.
 
 ![Routed layout](doc/layout.png)
 
-The routed block, 2332.80 x 1557.36 um, from run R29: the nine SRAM macros in
+The routed block, 2332.80 x 1557.36 um, from run R33: the nine SRAM macros in
 a 3x3 grid with the datapath channel between the middle and south rows and
 the control channel under the north row.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is a new layout of new RTL. A release frame field during the
-assignment now takes effect only when the assignment is neither busy nor
-starting, so that a take, a pass start, a configuration word or a new frame
-in that time no longer loses or corrupts the released frame's records
-(design review cases S11 to S14), and the input registers of the control
-store and of the FIFO write port no longer clear when rst_smp_n asserts, so
-that a reset just after a write edge cannot move a macro input inside its
-hold time (case S15). Release 1.1's fix (case S10) is folded into the RTL.
-Interface specification section 7 gives the outcomes, and the starts that a
-microprogram must not issue.
+Release 1.5 is a new layout of new RTL. When rst_smp_n asserts, the write
+enables of the control store and of the FIFO write port now clear at the
+next clk_smp edge under a tap of the clk_smp release synchronizer, a second
+driver of the synchronized reset that drives only those clears. The
+assertion reaches them through the tap before the reset tree reaches any
+register that feeds the address, data or mask of the same port, so
+whatever the time of the assertion a write lands whole on its own word or
+not at all (design review case S16; specification, section 5). The project's
+reset order check (`make reset-order`) times that race at every corner; it
+fails on release 1.4's databases and passes on this layout. The closing
+rounds now also repair a driver over a limit whose instance name holds
+brackets, which they had skipped.
 
-The layout is the flow's own run at 7.8125 ns, with a schedule stage after
-the closing rounds and the spare modules placed on its finished layout from
-a plan made at build time. The schedule stage is new: R29's first build
-left bank 0's SRAM clock pins 0.21 and 0.18 ns later than their target
-because their taps hung on a tree net that routing made slow, which the
-closing rounds could not mend (runs/r29_release_1_4.rst).
+Release 1.5 is not signed off. Run R33 built it in a clone whose build
+folder held the stages of R32 up to routing (R32 had built them from
+committed files in an empty folder), and `make signoff RUN_NAME=R33` at
+commit 5d141a9, every stage up to date, gave:
 
-Release 1.4 is signed off. Its layout is the one that run R29 built in a
-clone with an empty build folder (several make invocations as the layout's
-commits landed; the last, `make signoff` at commit 4465195, found every
-stage up to date or ran it from committed files, see the record), and R30,
-`make spare-layout` in a second clean clone, rebuilt the same databases:
-
-- both sign-off runs gave **SIGNOFF PASS** (30 checks passed; frozen,
-  rebuilt, levels and faults not applicable), the 128 MHz configuration
+- **SIGNOFF PASS** in both configurations (30 checks passed; frozen,
+  rebuilt, levels and faults not applicable), the 128 MHz one
   (signoff/epd_decoder_128.toml) and the 120 MHz one
   (signoff/epd_decoder.toml), in both modes at every corner;
-- all nine own checks passed on the released database (the macro hold
-  check and the gate check on the RTL and the netlists among them), the
-  idle power ratio also at 120 MHz, and every hand-off view was built with
-  clk_smp at 7.8125 ns and read back;
-- the release runs of both configurations (`--release`) on the same build
-  gave **SIGNOFF PASS** (30 checks each) under the release bars.
+- nine of the ten own checks passed on the released database, and every
+  hand-off view was built with clk_smp at 7.8125 ns and read back;
+- the skew table failed one target: clk_smp's insertion delay is 2.739 ns
+  at the slow corner in func, over the 2.7 ns limit, at the registers of
+  u_pass under the clk_vote subtree, whose tree buffers stand 300 to 510 um
+  from their loads (signoff/pending).
 
-Databases (SHA-256, first 16 digits), the same in R29 and R30: the flow's
-final.odb ecfb003afb6f860f (after the schedule stage) and the released
-build/spares/flow/final.odb 35c81d62bee92d2f. The two GDS files differ only
-in the library and structure dates that the stream writer records.
+Databases (SHA-256, first 16 digits): the flow's final.odb 89c59e1a03c2ddcd
+and the released build/spares/flow/final.odb c9a0db2605112594.
 
-doc/release_notes.rst, section 10, describes the release, and
-doc/integration.rst, section 14, what differs for chip integration.
+R32, the first layout of the same RTL, failed only sign-off's electrical
+check (u_ingest.ram_addr[9]_reg/Q at 336.1 fF against 300 fF), which the
+closing rounds had skipped, and met the insertion limit (2.680 ns);
+runs/r32_release_1_5.rst gives both runs. flow/schedule.tcl at the head of
+main also moves such far tree buffers halfway towards their loads; that
+build (R34) is not yet signed off. doc/release_notes.rst, section 11,
+describes the release, and doc/integration.rst, section 15, what differs
+for chip integration.
 
 ## Targets and results
 
-The figures come from run R29 (runs/r29_release_1_4.rst), `make signoff`
-in a clone of commit 4465195, and its release runs. runs/signoff.csv holds
-the recorded figures of both configurations.
+The figures come from run R33 (runs/r32_release_1_5.rst), `make signoff` at
+commit 5d141a9. runs/signoff.csv holds the recorded figures of both
+configurations.
 
-| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.4 at 128 MHz (R29) | At 120 MHz (R29) | State |
+| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.5 at 128 MHz (R33) | At 120 MHz (R33) | State |
 |---|---|---|---|---|
 | clk_smp period | 7.8125 ns (grade), 8.333 ns | 7.8125 ns | 8.333 ns | met |
-| Setup slack, func and shift | >= 0 | +0.276 ns (func, slow corner) | +0.797 ns | met |
-| Hold slack, every mode and corner | >= 0 | +0.027 ns (func, slow corner); +0.033 ns at the fast corner | the same | met |
+| Setup slack, func and shift | >= 0 | +0.116 ns (func, slow corner) | +0.153 ns | met |
+| Hold slack, every mode and corner | >= 0 | +0.020 ns (func, fast corner); +0.032 ns at the slow corner | the same | met |
 | Slew, capacitance, fanout | Liberty and SDC | no pin over (electrical check) | no pin over | met |
-| Clock-pin slew at typical | <= 150 ps | 79.1 ps | 79.1 ps | met |
-| Skew outside the schedule | <= 0.6 ns | 0.461 ns clk_smp, 0.309 ns clk_link | the same tree | met |
-| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.096 ns (u_result_fifo.u_fifo_hi.u_macro/A_CLK) | the same tree | met |
-| Insertion delay clk_smp, clk_link | <= 2.7 ns | 2.655 ns, 2.122 ns | the same tree | met |
-| Hold buffers | < 8% of cell area | 1.22% (590 cells, 9,618 um2 of 789,828 um2; the spares' 34,009 um2 counted apart) | the same layout | met |
-| Idle power over full load, standard cells | <= 15% | 9.3% (5.064 mW idle, 54.519 mW full load, typical corner) | 9.5% (4.886, 51.240 mW) | met |
-| Static IR drop per rail | <= 3% | 0.69% (8.3 mV) VSS, 0.49% VDD | the same layout | met |
+| Clock-pin slew at typical | <= 150 ps | 125.5 ps | 125.5 ps | met |
+| Skew outside the schedule | <= 0.6 ns | 0.500 ns clk_smp, 0.222 ns clk_link | the same tree | met |
+| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.090 ns (u_bank0.write_data[22]_reg/CLK) | the same tree | met |
+| Insertion delay clk_smp, clk_link | <= 2.7 ns | **2.739 ns**, 2.018 ns | the same tree | **missed** (clk_smp) |
+| Hold buffers | < 8% of cell area | 1.22% (578 cells and 14 other delay cells, 9,644 um2 of 790,774 um2; the spares' 35,555 um2 counted apart) | the same layout | met |
+| Idle power over full load, standard cells | <= 15% | 9.5% (5.181 mW idle, 54.423 mW full load, typical corner) | 9.8% (4.999, 51.154 mW) | met |
+| Static IR drop per rail | <= 3% | 0.63% (7.5 mV), the worse rail | the same layout | met |
 | Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80) | 8,202 | met |
 | Schedule depth | 48 to 96 | 80 | 80 | met |
-| Starting utilization | 53% | 52.9% (within 53.0 +- 1.0%) | | met |
+| Starting utilization | 53% | 53.0% (within 53.0 +- 1.0%) | | met |
 | Macro inputs unchanged in their hold time after a write edge when rst_smp_n asserts | 1.38 ns (kit's largest hold) | 0 changes (RTL, synthesized and layout netlists) | | met |
+| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.721, +0.279, +0.070 ns at slow, typical, fast; FIFO halves +0.413 ns or more | | met |
 
-The skew table of release 1.4 (doc/skew_table_1_4.rst, a copy of what
-`make signoff` wrote to build/spares/reports/skew_table.rst in R29) gives
+The reset order margins count the registers' setup and hold times and the
+clock uncertainties of the constraints (0.3 ns together) against the
+design, so the smallest of them, the control store's at the fast corner, is
+a bound with that much in hand rather than a measured gap.
+
+The skew table of release 1.5 (doc/skew_table_1_5.rst, a copy of what
+`make signoff` wrote to build/spares/reports/skew_table.rst in R33) gives
 every scheduled pin and both trees at the slow, typical and fast corners in
-func and shift. The skew tables of releases 1.0 to 1.3 stay in doc/ for
+func and shift. The skew tables of releases 1.0 to 1.4 stay in doc/ for
 those releases.
 
 ## Closed and open
 
-Closed, release 1.4: both whole sign-off runs of R29 gave **SIGNOFF PASS**
-(30 checks each: lock, design, size, bench with the new scenarios, coverage,
-mutants, gate-level simulation of the synthesized and final netlists,
-structure, crossings, equivalence, RTL match, placement, macros, grid,
-routing, antennas, parasitics, corners, slack in both modes at every corner,
-electrical, clocks, sdc, constrained, exceptions, power, static IR drop, DRC
-with the kit's rules, LVS, goals and record). The nine own checks pass, the
-views read back, and design review cases S11 to S15 are closed with the
-tests that failed on release 1.3's RTL. The rehearsal of a metal-only
-change on release 1.4's layout (`make spare-rehearsal`, run R31) passed
-frozen with the base layers kept, equiv, lvs, drc, antenna, routing,
-electrical, parasitics, clocks and slack, and the skew table.
-tb/pending and signoff/pending are empty, and no check is open on the
-command's side ('tool:').
+Closed, release 1.5: both whole sign-off runs of R33 gave **SIGNOFF PASS**
+(30 checks each: lock, design, size, bench, coverage, mutants, gate-level
+simulation of the synthesized and final netlists, structure, crossings,
+equivalence, RTL match, placement, macros, grid, routing, antennas,
+parasitics, corners, slack in both modes at every corner, electrical,
+clocks, sdc, constrained, exceptions, power, static IR drop, DRC with the
+kit's rules, LVS, goals and record). Nine own checks pass and the views
+read back. Design review case S16 is closed by the tap and the reset order
+check, which fails on release 1.4's placed and released databases.
+tb/pending is empty, and no check is open on the command's side ('tool:').
 
 Open:
 
-- A clk_smp reset that asserts inside the setup time of the control
-  store's or the FIFO's port registers before the edge that registers a
-  write can leave that write's address and data unresolved, since the
-  reset's assertion is asynchronous by specification (design review case
-  S16). The window is tens of picoseconds of each cycle, and a CSTORE load
-  cut by a reset must be sent again whole.
-- 153 of the 6,695 registers lie outside the spare plan's reach rule (a
-  module within 150 um whose flop is within 150 um of a clock leaf of the
-  register's root gate with fewer than eight loads): 67 of the pointer root
-  and 36 of the clk_link mux, whose trees have 5 and 3 such leaves.
-- In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.805 ns
+- clk_smp's insertion delay, 2.739 ns at the slow corner in func against
+  the 2.7 ns limit (signoff/pending). The closing rounds take out balance
+  cells above late registers, but the late registers of u_pass and the
+  lanes hang under tree buffers of the clk_vote subtree that stand 300 to
+  510 um from their loads, with no balance cell above them. R32's layout,
+  before the closing rounds' fix, met the limit at 2.680 ns.
+- 695 of the 6,695 registers lie outside the spare plan's reach rule: 617
+  of the pointer root, whose tree has one usable leaf (101 of its 102
+  leaves were built to eight sinks), and 78 vote, pulse and clk_link
+  registers (specification, section 12.3).
+- In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.888 ns
   at the slow corner. The specification's insertion limit names clk_smp and
   clk_link, which do not run in shift mode, so it is judged in func; read
-  as a limit on clk_scan it would be missed by 0.105 ns.
+  as a limit on clk_scan it would be missed by 0.188 ns.
 - Mutants 8, 91, 102 and 106 survive the bench (the write-side gate and
   three redundant conditions do not show at the ports); tests/mutants/prove.py
   proves each equivalent on the current RTL, mutants 8 and 102 with the
   FIFO write port's power-up state equal in both copies (doc/own_checks.rst,
   section 5). The project's gate check catches mutant 8 in simulation.
+- The reset order check times the race statically from the constraints'
+  setup and hold checks. No gate-level simulation with the layout's delays
+  sweeps the assertion across a write cycle.
 - The closing rounds hasten a late scheduled pin only through a delay cell
   of its own; the schedule stage after them covers a tap that hangs too low
-  in the tree, which R29's first layout showed at bank 0.
+  in the tree.
 - In shift mode the ro_data outputs miss their hold budget by up to
   0.050 ns when timed without a load, and meet it with the 50 fF of the
   block's constraints, as sign-off times them (doc/integration.rst, section
@@ -142,33 +145,36 @@ Open:
 
 ## Earlier releases
 
-Releases 1.0 to 1.3 were layouts of the RTL before these fixes, each taken
-as an ECO on the one before (1.1 the functional ECO of case S10, 1.2 the
-128 MHz grade as a timing ECO, 1.3 the spare cells as a base-layer ECO).
-Their make fragments (mk/eco.mk, mk/grade.mk, mk/spares.mk), ECO scripts,
-patch (eco/s10.patch) and sign-off configurations stay in the tree outside
-the build and CI. They build and sign off at commit 697a704, where `make
-signoff` rebuilds releases 1.0 to 1.3 and signs off 1.3, and `make
-signoff-grade`, `make signoff-eco` and `make signoff-base` sign off 1.2, 1.1
-and 1.0 (runs/r18_release.rst, r21_release_1_1.rst, r24_release_1_2.rst,
-r27_release_1_3.rst). doc/release_notes.rst describes every release.
+Releases 1.0 to 1.3 were layouts of the RTL before the fixes of release
+1.4, each taken as an ECO on the one before (1.1 the functional ECO of case
+S10, 1.2 the 128 MHz grade as a timing ECO, 1.3 the spare cells as a
+base-layer ECO). Their make fragments (mk/eco.mk, mk/grade.mk,
+mk/spares.mk), ECO scripts, patch (eco/s10.patch) and sign-off
+configurations stay in the tree outside the build and CI. They build and
+sign off at commit 697a704, where `make signoff` rebuilds releases 1.0 to
+1.3 and signs off 1.3, and `make signoff-grade`, `make signoff-eco` and
+`make signoff-base` sign off 1.2, 1.1 and 1.0 (runs/r18_release.rst,
+r21_release_1_1.rst, r24_release_1_2.rst, r27_release_1_3.rst). Release
+1.4, a new layout like this one, builds and signs off with `make signoff`
+at commit 263a50b (runs/r29_release_1_4.rst). doc/release_notes.rst
+describes every release.
 
 ## Design size
 
-Synthesis of the RTL (R29) gives 42,600 standard cells (31,954 without
+Synthesis of the RTL (R32) gives 42,621 standard cells (31,968 without
 synthesis buffers and ties, as the sign-off size check counts them). The
-routed block of R29 holds 43,093 standard cells and macros besides fill
-before the spares, and 45,997 instances in the hand-off netlist with the
-2,904 spare and tie cells, with 823,837 um2 of cell area (789,828 um2
-without the spares). The locked cells limit of 64,000 bounds the
-synthesized count.
+routed block of R33 holds 43,195 standard cells and macros besides
+fill before the spares, and 46,231 instances in the hand-off netlist
+with the 3,036 spare and tie cells, with 826,329 um2 of cell area
+(790,774 um2 without the spares). The locked cells limit of 64,000
+bounds the synthesized count.
 
 ## Outline
 
 The outline is a fixed design value since RTL freeze: a die of
 2332.80 x 1557.36 um (3.633 mm2) with a core of 2319.36 x 1542.24 um
 (3.577 mm2), derived in section 7.1 of the specification and set as numbers
-in flow/settings.tcl. Cells and macros fill 52.9% of the core at the
+in flow/settings.tcl. Cells and macros fill 53.0% of the core at the
 floorplan.
 
 ## Layout of the repository
@@ -211,7 +217,9 @@ lock,design,bench,coverage,mutants`, `signoff run
 signoff/epd_decoder_128.toml --only lock,design` for the 128 MHz grade, the
 flow through global placement, `signoff run --early` on the placed
 database, the floorplan and scan target check, the model's tests, and the
-test of the closing rounds' stop on negative slack (tests/eco_close).
+test of the closing rounds' stop on negative slack (tests/eco_close). The
+reset order check is not among them: at placement the tap is not yet
+buffered, since the flow repairs its bound after the clock tree.
 
 `make finish` builds the flow's layout in build/flow: synthesis, floorplan,
 power grid, placement with scan stitching, clock tree, routing with repair
@@ -221,7 +229,7 @@ limit in either mode, the schedule stage, and GDS. `make spare-layout`
 adds the spare plan (build/spares/plan), the spare stage with its
 extraction check, a closing round and GDS in build/spares/flow. `make
 signoff` builds all of it, then runs the 128 MHz configuration's whole
-sign-off with the nine own checks and the views (build/spares/views, with
+sign-off with the ten own checks and the views (build/spares/views, with
 the spare-cell map), beside it the 120 MHz configuration's whole sign-off,
 and then the idle power ratio at 120 MHz. Each stage reruns when the
 content of its inputs changes. `make release-own` runs the own checks
@@ -229,11 +237,10 @@ alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in 313 s at commit bb7c728, whose code and configurations are those of
-this release (and in 316 s at 9a28f9f).
+in {CI_S} s at commit {CI_C}.
 
-`make signoff` in R29's clone (its last invocation, every stage up to date)
-took 50 minutes: the two sign-off runs side by side (drc 27 minutes of
-each), the nine own checks, the views and the power ratio at 120 MHz. The
-stages of a clean build took 76 minutes in R30 (71 for the flow with the
-schedule stage, 5 for the spare plan and stage), beside other runs.
+`make signoff` in R33's clone (every stage up to date) took 50 minutes:
+the two sign-off runs side by side (drc 25 minutes of each), the ten own
+checks, the views and the power ratio at 120 MHz. The stages of R32's
+clean build took 60 minutes, beside other runs; R33's rebuild from the ECO
+round on took 38 minutes.

@@ -862,7 +862,8 @@ and the spare-cell map build/spares/views/epd_decoder_spares.tsv
 11.4 Open Items
 ---------------
 
-No check of the sign-off command is open, and tb/pending is empty. Open:
+No check of the sign-off command is open. signoff/pending lists the
+insertion miss. Open:
 
 - clk_smp's insertion delay is 2.739 ns at the slow corner in func, over
   the 2.7 ns limit (signoff/pending). The late registers of u_pass and the

@@ -109,7 +109,8 @@ clocks, sdc, constrained, exceptions, power, static IR drop, DRC with the
 kit's rules, LVS, goals and record). Nine own checks pass and the views
 read back. Design review case S16 is closed by the tap and the reset order
 check, which fails on release 1.4's placed and released databases.
-tb/pending is empty, and no check is open on the command's side ('tool:').
+signoff/pending lists the insertion miss, and no check is open on the
+command's side ('tool:').
 
 Open:
 
@@ -182,7 +183,7 @@ floorplan.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `epd_pkg.sv` holds the schedule depth |
-| tb/ | self-checking top-level testbench (twelve runs) and the pending list |
+| tb/ | self-checking top-level testbench (twelve runs) |
 | model/ | bit-exact Python reference model, microcode assembler and microprogram, case generator |
 | tests/cases/ | generated test cases (stimulus and expected records) |
 | tests/mutants/ | equivalence proofs of surviving mutants and the busy lemma (`prove.py`) |
@@ -193,7 +194,7 @@ floorplan.
 | flow/ | Yosys and OpenROAD Tcl, one script a stage |
 | mk/ | make fragments: checks, back end, views, sign-off, the released layout (release.mk); eco.mk, grade.mk and spares.mk of releases 1.1 to 1.3 are not included |
 | scripts/ | the project's own checks and flow helpers |
-| signoff/ | sign-off configurations at 120 MHz (epd_decoder.toml) and 128 MHz (epd_decoder_128.toml), those of releases 1.1 and 1.3 and the spare rehearsal, and the locked limits |
+| signoff/ | sign-off configurations at 120 MHz (epd_decoder.toml) and 128 MHz (epd_decoder_128.toml), those of releases 1.1 and 1.3 and the spare rehearsal, the locked limits and the open list (pending) |
 | doc/ | specification, interface, design review, integration notes, skew tables, own checks, release notes |
 | runs/ | run table and run records with layout pictures |
 

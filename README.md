@@ -238,7 +238,7 @@ alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in {CI_S} s at commit {CI_C}.
+in 349 s at commit 0724282.
 
 `make signoff` in R33's clone (every stage up to date) took 50 minutes:
 the two sign-off runs side by side (drc 25 minutes of each), the ten own

@@ -702,12 +702,11 @@ release 1.4's layout is run R31.
 ==============
 
 Release 1.5 is a new layout of new RTL (Release Notes, section 11), built
-for the 128 MHz grade; both sign-off runs pass at 7.8125 and 8.333 ns, and
-the own skew table misses clk_smp's insertion limit. ``make
+for the 128 MHz grade and signed off at 7.8125 and 8.333 ns. ``make
 signoff`` builds its views from release 1.5's final database
 (build/spares/flow/final.odb) into build/spares/views, with the same steps
 and read-backs as section 2 and clk_smp at 7.8125 ns. Figures in this
-section come from run R33.
+section come from run R34.
 
 What differs for chip integration:
 
@@ -721,20 +720,20 @@ What differs for chip integration:
 - Pins, pin order and outline: those of the earlier releases; the read-back
   of the LEF gives the same 155 signal pins and 30 supply pins on their
   sides and layers.
-- Netlist: new, with the spare set of 138 modules (3,036 spare
+- Netlist: new, with the spare set of 141 modules (3,102 spare
   and tie cells) on new sites; the spare-cell map lists them as in
   section 13.
 - Liberty and SPEF: new; every arc and parasitic comes from release 1.5's
   layout.
-- Clock insertion at the slow corner in func (skew table): clk_smp 2.739 ns (over the 2.7 ns limit), clk_link 2.018 ns;
-  skew outside the schedule 0.500 and 0.222
-  ns; worst scheduled pin 0.090 ns
-  from its target. The clock-pin slew at the typical corner is 125.5 ps.
+- Clock insertion at the slow corner in func (skew table): clk_smp 2.696 ns, clk_link 2.005 ns;
+  skew outside the schedule 0.458 and 0.222
+  ns; worst scheduled pin 0.104 ns
+  from its target. The clock-pin slew at the typical corner is 125.6 ps.
 - Hold buffers: 578 cells and 14 other delay cells, 9,644 um2, 1.22% of the
   standard-cell area without the spares.
-- Power at the typical corner (power-ratio): standard cells 5.181 mW idle and 54.423 mW at full load at
-  7.8125 ns (4.999 and 51.154 mW at 8.333 ns); SRAM macros 0.003 and 9.501 mW. The sign-off
-  runs' workload power is 63.14 mW at 7.8125 ns and 59.36 mW at 8.333 ns. Static IR drop: 0.63% (7.5 mV) on the worse rail.
+- Power at the typical corner (power-ratio): standard cells 5.176 mW idle and 54.381 mW at full load at
+  7.8125 ns (4.995 and 51.115 mW at 8.333 ns); SRAM macros 0.003 and 9.501 mW. The sign-off
+  runs' workload power is 63.10 mW at 7.8125 ns and 59.32 mW at 8.333 ns. Static IR drop: 0.52% (6.3 mV) on the worse rail.
 - Scan chains (scan-sim): 8 chains of 922, 922, 922, 922, 922, 922, 922 and
   241 flops, 6,695 scan flops.
 

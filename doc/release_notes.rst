@@ -751,11 +751,9 @@ tb/pending is empty. Open:
 11 Release 1.5
 ==============
 
-Release 1.5 is a new layout of new RTL, built for the 128 MHz grade, with
-the spare modules placed on its finished layout as in release 1.4. Both
-sign-off runs of its layout (R33) give SIGNOFF PASS at 7.8125 ns and at
-8.333 ns, but the own skew table misses clk_smp's insertion limit, so the
-release is not signed off. It mends the order in which a
+Release 1.5 is a new layout of new RTL, built for the 128 MHz grade and
+signed off at 7.8125 ns and at 8.333 ns (run R34), with the spare modules
+placed on its finished layout as in release 1.4. It mends the order in which a
 clk_smp reset reaches the control store's and the FIFO's write ports
 (design review case S16).
 
@@ -783,6 +781,12 @@ clk_smp reset reaches the control store's and the FIFO's write ports
   limit without the escapes of a bracketed instance name and skipped it;
   release 1.5's first layout (run R32) kept one flop output at 336.1 fF
   against 300 fF that way. Such a driver is now repaired.
+- Flow (flow/schedule.tcl): the schedule stage moves a tree buffer that
+  stands more than 150 um from the centroid of its loads, above a register
+  past the insertion target, halfway towards them. In run R33 seven
+  clk_vote buffers 160 to 510 um from their loads had taken clk_smp's
+  insertion to 2.739 ns; in R34 it is 2.696 ns.
+- Flow (mk/backend.mk): the closing rounds may take up to eight rounds.
 - Layout: one run of the flow at 7.8125 ns with the schedule stage, then
   the spare plan made from that layout and the spare stage. The outline,
   pin order, floorplan, power grid and clock schedule are those of the
@@ -791,7 +795,7 @@ clk_smp reset reaches the control store's and the FIFO's write ports
 11.2 Targets
 ------------
 
-.. list-table:: Targets and results of release 1.5 (run R33)
+.. list-table:: Targets and results of release 1.5 (run R34)
    :header-rows: 1
    :widths: 34 14 36 16
 
@@ -805,7 +809,7 @@ clk_smp reset reaches the control store's and the FIFO's write ports
      - sign-off
    * - Setup slack, func and shift
      - >= 0
-     - +0.116 ns at 7.8125 ns, +0.153 ns at 8.333 ns (func, slow corner)
+     - +0.113 ns at 7.8125 ns, +0.161 ns at 8.333 ns (func, slow corner)
      - sign-off
    * - Hold slack, every mode and corner
      - >= 0
@@ -813,19 +817,19 @@ clk_smp reset reaches the control store's and the FIFO's write ports
      - sign-off
    * - Clock-pin slew at typical
      - <= 150 ps
-     - 125.5 ps
+     - 125.6 ps
      - sign-off
    * - Skew outside the schedule
      - <= 0.6 ns
-     - 0.500 ns clk_smp, 0.222 ns clk_link
+     - 0.458 ns clk_smp, 0.222 ns clk_link
      - ``make skew-table``
    * - Scheduled pins within 0.15 ns of target
      - <= 0.15 ns
-     - worst 0.090 ns (u_bank0.write_data[22]_reg/CLK)
+     - worst 0.104 ns (u_bank0.write_data[8]_reg/CLK)
      - ``make skew-table``
    * - Insertion delay of clk_smp and clk_link
      - <= 2.7 ns
-     - clk_smp 2.739 ns (missed), clk_link 2.018 ns
+     - clk_smp 2.696 ns, clk_link 2.005 ns
      - ``make skew-table``
    * - Hold buffers
      - < 8% of the standard-cell area
@@ -833,11 +837,11 @@ clk_smp reset reaches the control store's and the FIFO's write ports
      - ``make hold-share``
    * - Idle power over full load, standard cells
      - <= 15%
-     - 9.5% at 7.8125 ns (5.181 mW idle, 54.423 mW full load) and 9.8% at 8.333 ns (4.999, 51.154 mW), typical corner
+     - 9.5% at 7.8125 ns (5.176 mW idle, 54.381 mW full load) and 9.8% at 8.333 ns (4.995, 51.115 mW), typical corner
      - ``make power-ratio``
    * - Static IR drop per rail
      - <= 3%
-     - 0.63% (7.5 mV) on the worse rail
+     - 0.52% (6.3 mV) on the worse rail
      - sign-off
    * - Pass cycles of a full frame at 64 pulses
      - <= 8,700
@@ -845,11 +849,11 @@ clk_smp reset reaches the control store's and the FIFO's write ports
      - testbench
    * - Reset order at the macro write ports
      - margin >= 0 at every corner
-     - control store +0.721, +0.279 and +0.070 ns at the slow, typical and fast corners; FIFO halves +0.413 ns or more
+     - control store +0.721, +0.279 and +0.070 ns at the slow, typical and fast corners; FIFO halves +0.386 ns or more
      - ``make reset-order``
 
-The sign-off runs' workload power is 63.14 mW at 7.8125 ns and
-59.36 mW at 8.333 ns (typical corner).
+The sign-off runs' workload power is 63.10 mW at 7.8125 ns and
+59.32 mW at 8.333 ns (typical corner).
 
 11.3 Deliverables
 -----------------
@@ -862,22 +866,18 @@ and the spare-cell map build/spares/views/epd_decoder_spares.tsv
 11.4 Open Items
 ---------------
 
-No check of the sign-off command is open. signoff/pending lists the
-insertion miss. Open:
+No check of the sign-off command and no own check is open, and
+tb/pending is empty. Open:
 
-- clk_smp's insertion delay is 2.739 ns at the slow corner in func, over
-  the 2.7 ns limit (signoff/pending). The late registers of u_pass and the
-  lanes hang under clk_vote tree buffers that stand 300 to 510 um from
-  their loads, with no balance cell above them for the closing rounds to
-  take out. The schedule stage's move of such buffers (run R34) is not yet
-  signed off.
-- 695 of the 6,695 registers lie outside the spare plan's reach rule, 617
+- clk_smp's insertion delay, 2.696 ns at the slow corner against the
+  2.7 ns limit, leaves 4 ps in hand.
+- 648 of the 6,695 registers lie outside the spare plan's reach rule, 617
   of them of the pointer root, whose tree has one usable leaf
   (Specification, section 12.3).
 - In shift mode clk_scan reaches the clk_smp tree's latest pin at
-  2.888 ns at the slow corner. The insertion limit names clk_smp and
+  2.844 ns at the slow corner. The insertion limit names clk_smp and
   clk_link, which do not run in shift mode, so it is judged in func; read
-  as a limit on clk_scan it would be missed by 0.188 ns.
+  as a limit on clk_scan it would be missed by 0.144 ns.
 - Mutants 8, 91, 102 and 106 survive the bench and are proved equivalent by
   tests/mutants/prove.py on the current RTL (Own Checks, section 5).
 - The reset order is timed statically; no gate-level simulation with the

@@ -880,7 +880,7 @@ layers alone. The spare stage places the set on free sites of the flow's
 finished, routed layout, moving no cell of it and routing only the tie nets
 and the nets beside new cells. The plan (``make spare-plan``) is made from
 that layout and its clock arrivals at the slow corner, and the figures of
-this section come from the plan of run R33.
+this section come from the plan of run R34.
 
 12.1 Module
 -----------
@@ -938,7 +938,7 @@ mux and the clk_link mux count as roots). The leaf must have fewer than
 eight loads, so that the fanout limit holds. It must be neither a schedule
 tap nor a leaf of a scheduled register, since the taps drive the SRAM clock
 pins 0.40 to 0.54 ns early and a flop there would widen the skew outside the
-schedule from 0.500 ns to about 0.8 ns (estimate). Its latest arrival must
+schedule from 0.458 ns to about 0.8 ns (estimate). Its latest arrival must
 lie at least 50 ps below the latest register arrival of its clock at the
 slow corner, so that the flop's load cannot raise the latest arrival. The
 reset is then moved to the domain's reset net, and D and Q to the fix's
@@ -975,31 +975,31 @@ given in the following table.
 ===================  =========  ===============  =============
 Root                 Registers  Usable leaves    Covered
 ===================  =========  ===============  =============
-u_gate_assign        1112       95               1112
+u_gate_assign        1112       92               1112
 u_gate_fifo          92         16               92
 u_gate_frame         467        69               467
 u_gate_pointer       810        1                193
-u_gate_pulse         1920       132              1916
+u_gate_pulse         1920       132              1896
 u_gate_sequencer     98         18               98
-u_gate_vote          1729       131              1660
+u_gate_vote          1729       131              1727
 u_gate_window        25         4                25
 clk_link mux         241        2                236
 clk_smp free mux     201        21               201
-all                  6695       489              6000
+all                  6695       486              6047
 ===================  =========  ===============  =============
 
-The set has 138 modules, 3,036 cells (2,346 spares and 690 ties) with
-35,555 um2, 6.6% of the standard cells and 4.3% of their area. Of the 695
+The set has 141 modules, 3,102 cells (2,397 spares and 705 ties) with
+36,328 um2, 6.7% of the standard cells and 4.4% of their area. Of the 648
 registers outside the rule, 617 belong to the pointer root, 101 of whose
 102 leaves were built to eight sinks, so that one leaf serves it. The
-other 78 are vote, pulse and clk_link registers, for which no place within
+other 31 are pulse, vote and clk_link registers, for which no place within
 reach of a usable leaf was found. Of the tree's 1,068 leaves, 484 were
 built to eight sinks and have no room for a flop.
 
 12.4 Leakage and size of a fix
 ------------------------------
 
-The set's leakage at the typical corner is 473.6 nW, 4.4% of the 10.79 uW
+The set's leakage at the typical corner is 483.9 nW, 4.5% of the 10.79 uW
 of the standard cells (Liberty figures, an estimate).
 
 A module holds 17 gates, so the set serves fixes of up to a few dozen gates
@@ -1011,8 +1011,8 @@ R25), so a patch of that size is a base-layer change.
 12.5 Nets routed by the stage
 -----------------------------
 
-The stage routes the 690 tie nets and the 374 nets with a Metal1 or Metal2
-wire or a via within a micron of a new cell, 1,064 in all, and every other
-net keeps its wires. The 82 modules on clear places free no net, the next
+The stage routes the 705 tie nets and the 372 nets with a Metal1 or Metal2
+wire or a via within a micron of a new cell, 1,077 in all, and every other
+net keeps its wires. The 85 modules on clear places free no net, the next
 26 (at most eight marked sites) free 38, and the last 30, in the dense
-lanes, free 336.
+lanes, free 334.

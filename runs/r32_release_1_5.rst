@@ -4,16 +4,18 @@
    Release 1.5: reset order at the macro write ports
    ===========================================================================
 
-R32 and R33 Release 1.5
-=======================
+R32 to R34 Release 1.5
+======================
 
 R32 is the first layout of the RTL in which the control-store and FIFO
 write enables clear from a tap of the clk_smp release synchronizer (design
 review case S16), built for the 128 MHz grade from committed files in an
 empty build folder. It failed sign-off's electrical check on one pin that
 the closing rounds had skipped. R33 is the same RTL after the closing
-rounds' fix, built on a copy of R32's stages up to routing, and signed off
-at 7.8125 and 8.333 ns; it is release 1.5.
+rounds' fix, built on a copy of R32's stages up to routing; both sign-off
+runs passed, but it missed clk_smp's insertion limit. R34 is R33 with a
+schedule stage that moves far tree buffers, signed off at 7.8125 and 8.333
+ns; it is release 1.5.
 
 Cause
 -----
@@ -90,8 +92,8 @@ u_ingest.ram_addr[9]_reg came back empty and was skipped. The lookup now
 escapes the name, and a name that the database lacks stops the round
 (4b9cecb).
 
-R33: released layout
---------------------
+R33: insertion miss
+-------------------
 
 R33 ran in a second clone with a copy of R32's build folder, in which
 every stage up to routing was up to date.
@@ -135,37 +137,64 @@ The reset order check on R33::
     R33  fast    control_store  0.139              0.209            0.070      PASS
     R33  fast    fifo_hi        0.071              0.484            0.413      PASS
 
-Results
--------
-
-=======================================  ==========  ==========  ============
-Figure                                   R29 (1.4)   R32         R33
-=======================================  ==========  ==========  ============
-Setup slack at 7.8125 ns (ns)            +0.276      +0.078      +0.116
-Setup slack at 8.333 ns (ns)             +0.797      +0.295      +0.153
-Hold slack (ns)                          +0.027      +0.031      +0.020
-Electrical check                         PASS        FAIL        PASS
-clk_smp insertion, slow (ns)             2.655       2.680       2.739
-Skew outside the schedule clk_smp (ns)   0.461       0.482       0.500
-Hold buffers (% of area)                 1.22        1.17        1.22
-Idle power ratio at 7.8125 ns (%)        9.3         9.5         9.5
-Reset order, control store, fast (ns)    -1.216      +0.050      +0.070
-Registers within spare reach             6,542       5,780       6,000
-Cell area (um2)                          823,837     826,528     826,329
-=======================================  ==========  ==========  ============
-
-The spare plan's reach fell because the pointer root's tree kept one
-usable leaf (five in R29).
-
-R34
----
+R34: released layout
+--------------------
 
 flow/schedule.tcl now moves every tree buffer more than 150 um from the
 centroid of its loads, above a register past the insertion target, halfway
-towards them. On R33's database it moved seven clk_vote buffers and
-rerouted 68 nets, and the flow's extraction then gave a latest clk_smp
-arrival of 2.691 ns at the slow corner. R34's sign-off had not ended when
-this record was written.
+towards them (cdebbd2)::
+
+    tree buffers far from their loads above late registers: 7
+    clkbuf_6_21__f_clk_vote                   450.1 um from its loads, moved halfway
+    clkbuf_6_22__f_clk_vote                   509.9 um from its loads, moved halfway
+    nets rerouted by the schedule stage: 68
+    close round 2: clean in both modes
+
+R34 ran in a third clone with a copy of R33's build folder up to 8_close.
+
+==========================  =========  ==================================================
+Invocation                  Commit     Result
+==========================  =========  ==================================================
+make spare-layout           cdebbd2    8_schedule to 13_finish
+signoff --record (twice)    cdebbd2    the figures of both configurations, committed
+                                       at cce4910
+make signoff RUN_NAME=R34   cdebbd2    both sign-off runs, the ten own checks and views,
+                                       with the records of cce4910 in place
+==========================  =========  ==================================================
+
+Stage times (s): 8_schedule 419, 8_finish 20, 13_plan 44, 13_spares 431,
+13_close 58, 13_finish 16. Both sign-off runs gave SIGNOFF PASS (30
+checks), and all ten own checks passed::
+
+    skew_table: PASS skew outside the schedule clk_smp 0.458, clk_link 0.222 ns (limit 0.6),
+      worst scheduled pin u_bank0.write_data[8]_reg/CLK 0.104 ns off target (limit 0.15),
+      insertion clk_smp 2.696, clk_link 2.005 ns (limit 2.7), func mode at the slow corner
+    reset_order: control_store: PASS enable cleared by 0.139 ns (u_sequencer.control_enable_reg through _71366_/Y),
+      earliest port change u_sequencer.control_data[25]_reg/D from 0.209 ns, margin 0.070 ns   (fast corner)
+
+The insertion delay leaves 4 ps below its limit.
+
+Results
+-------
+
+=======================================  ==========  ==========  ==========  ==========
+Figure                                   R29 (1.4)   R32         R33         R34
+=======================================  ==========  ==========  ==========  ==========
+Setup slack at 7.8125 ns (ns)            +0.276      +0.078      +0.116      +0.113
+Setup slack at 8.333 ns (ns)             +0.797      +0.295      +0.153      +0.161
+Hold slack (ns)                          +0.027      +0.031      +0.020      +0.020
+Electrical check                         PASS        FAIL        PASS        PASS
+clk_smp insertion, slow (ns)             2.655       2.680       2.739       2.696
+Skew outside the schedule clk_smp (ns)   0.461       0.482       0.500       0.458
+Hold buffers (% of area)                 1.22        1.17        1.22        1.22
+Idle power ratio at 7.8125 ns (%)        9.3         9.5         9.5         9.5
+Reset order, control store, fast (ns)    -1.216      +0.050      +0.070      +0.070
+Registers within spare reach             6,542       5,780       6,000       6,047
+Cell area (um2)                          823,837     826,528     826,329     827,101
+=======================================  ==========  ==========  ==========  ==========
+
+The spare plan's reach fell because the pointer root's tree kept one
+usable leaf (five in R29).
 
 Not run
 -------

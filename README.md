@@ -15,7 +15,7 @@ metal layers alone.
 
 ![Routed layout](doc/layout.png)
 
-The routed block, 2332.80 x 1557.36 um, from run R33: the nine SRAM macros in
+The routed block, 2332.80 x 1557.36 um, from run R34: the nine SRAM macros in
 a 3x3 grid with the datapath channel between the middle and south rows and
 the control channel under the north row.
 
@@ -34,58 +34,58 @@ fails on release 1.4's databases and passes on this layout. The closing
 rounds now also repair a driver over a limit whose instance name holds
 brackets, which they had skipped.
 
-Release 1.5 is not signed off. Run R33 built it in a clone whose build
-folder held the stages of R32 up to routing (R32 had built them from
-committed files in an empty folder), and `make signoff RUN_NAME=R33` at
-commit 5d141a9, every stage up to date, gave:
+Release 1.5 is signed off. Run R34 built it in a clone whose build
+folder held R33's stages up to the closing rounds (R32 had built the stages
+up to routing from committed files in an empty folder, and R33 the ECO
+round and the closing rounds), and `make signoff RUN_NAME=R34` in a clone
+of commit cdebbd2, every stage up to date and runs/signoff.csv as committed
+at cce4910, gave:
 
 - **SIGNOFF PASS** in both configurations (30 checks passed; frozen,
   rebuilt, levels and faults not applicable), the 128 MHz one
   (signoff/epd_decoder_128.toml) and the 120 MHz one
   (signoff/epd_decoder.toml), in both modes at every corner;
-- nine of the ten own checks passed on the released database, and every
-  hand-off view was built with clk_smp at 7.8125 ns and read back;
-- the skew table failed one target: clk_smp's insertion delay is 2.739 ns
-  at the slow corner in func, over the 2.7 ns limit, at the registers of
-  u_pass under the clk_vote subtree, whose tree buffers stand 300 to 510 um
-  from their loads (signoff/pending).
+- all ten own checks passed on the released database, the idle power ratio
+  also at 120 MHz, and every hand-off view was built with clk_smp at
+  7.8125 ns and read back.
 
-Databases (SHA-256, first 16 digits): the flow's final.odb 89c59e1a03c2ddcd
-and the released build/spares/flow/final.odb c9a0db2605112594.
+Databases (SHA-256, first 16 digits): the flow's final.odb 8dd038c9e2ee1e6f
+and the released build/spares/flow/final.odb b46c56440601537a.
 
-R32, the first layout of the same RTL, failed only sign-off's electrical
-check (u_ingest.ram_addr[9]_reg/Q at 336.1 fF against 300 fF), which the
-closing rounds had skipped, and met the insertion limit (2.680 ns);
-runs/r32_release_1_5.rst gives both runs. flow/schedule.tcl at the head of
-main also moves such far tree buffers halfway towards their loads; that
-build (R34) is not yet signed off. doc/release_notes.rst, section 11,
-describes the release, and doc/integration.rst, section 15, what differs
-for chip integration.
+R32, the first layout of the RTL, failed sign-off's electrical check on one
+pin that the closing rounds had skipped (u_ingest.ram_addr[9]_reg/Q,
+336.1 fF against 300 fF). R33, after that fix, passed both sign-off runs
+but missed clk_smp's insertion limit (2.739 ns against 2.7) under clk_vote
+tree buffers that stood far from their loads. The schedule stage now moves
+such buffers halfway towards their loads, and R34 is R33 with that stage;
+runs/r32_release_1_5.rst gives the three runs. doc/release_notes.rst,
+section 11, describes the release, and doc/integration.rst, section 15,
+what differs for chip integration.
 
 ## Targets and results
 
-The figures come from run R33 (runs/r32_release_1_5.rst), `make signoff` at
-commit 5d141a9. runs/signoff.csv holds the recorded figures of both
+The figures come from run R34 (runs/r32_release_1_5.rst), `make signoff` in
+a clone of commit cdebbd2. runs/signoff.csv holds the recorded figures of both
 configurations.
 
-| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.5 at 128 MHz (R33) | At 120 MHz (R33) | State |
+| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.5 at 128 MHz (R34) | At 120 MHz (R34) | State |
 |---|---|---|---|---|
 | clk_smp period | 7.8125 ns (grade), 8.333 ns | 7.8125 ns | 8.333 ns | met |
-| Setup slack, func and shift | >= 0 | +0.116 ns (func, slow corner) | +0.153 ns | met |
+| Setup slack, func and shift | >= 0 | +0.113 ns (func, slow corner) | +0.161 ns | met |
 | Hold slack, every mode and corner | >= 0 | +0.020 ns (func, fast corner); +0.032 ns at the slow corner | the same | met |
 | Slew, capacitance, fanout | Liberty and SDC | no pin over (electrical check) | no pin over | met |
-| Clock-pin slew at typical | <= 150 ps | 125.5 ps | 125.5 ps | met |
-| Skew outside the schedule | <= 0.6 ns | 0.500 ns clk_smp, 0.222 ns clk_link | the same tree | met |
-| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.090 ns (u_bank0.write_data[22]_reg/CLK) | the same tree | met |
-| Insertion delay clk_smp, clk_link | <= 2.7 ns | **2.739 ns**, 2.018 ns | the same tree | **missed** (clk_smp) |
-| Hold buffers | < 8% of cell area | 1.22% (578 cells and 14 other delay cells, 9,644 um2 of 790,774 um2; the spares' 35,555 um2 counted apart) | the same layout | met |
-| Idle power over full load, standard cells | <= 15% | 9.5% (5.181 mW idle, 54.423 mW full load, typical corner) | 9.8% (4.999, 51.154 mW) | met |
-| Static IR drop per rail | <= 3% | 0.63% (7.5 mV), the worse rail | the same layout | met |
+| Clock-pin slew at typical | <= 150 ps | 125.6 ps | 125.6 ps | met |
+| Skew outside the schedule | <= 0.6 ns | 0.458 ns clk_smp, 0.222 ns clk_link | the same tree | met |
+| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.104 ns (u_bank0.write_data[8]_reg/CLK) | the same tree | met |
+| Insertion delay clk_smp, clk_link | <= 2.7 ns | 2.696 ns, 2.005 ns | the same tree | met |
+| Hold buffers | < 8% of cell area | 1.22% (578 cells and 14 other delay cells, 9,644 um2 of 790,774 um2; the spares' 36,328 um2 counted apart) | the same layout | met |
+| Idle power over full load, standard cells | <= 15% | 9.5% (5.176 mW idle, 54.381 mW full load, typical corner) | 9.8% (4.995, 51.115 mW) | met |
+| Static IR drop per rail | <= 3% | 0.52% (6.3 mV), the worse rail | the same layout | met |
 | Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80) | 8,202 | met |
 | Schedule depth | 48 to 96 | 80 | 80 | met |
 | Starting utilization | 53% | 53.0% (within 53.0 +- 1.0%) | | met |
 | Macro inputs unchanged in their hold time after a write edge when rst_smp_n asserts | 1.38 ns (kit's largest hold) | 0 changes (RTL, synthesized and layout netlists) | | met |
-| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.721, +0.279, +0.070 ns at slow, typical, fast; FIFO halves +0.413 ns or more | | met |
+| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.721, +0.279, +0.070 ns at slow, typical, fast; FIFO halves +0.386 ns or more | | met |
 
 The reset order margins count the registers' setup and hold times and the
 clock uncertainties of the constraints (0.3 ns together) against the
@@ -93,41 +93,37 @@ design, so the smallest of them, the control store's at the fast corner, is
 a bound with that much in hand rather than a measured gap.
 
 The skew table of release 1.5 (doc/skew_table_1_5.rst, a copy of what
-`make signoff` wrote to build/spares/reports/skew_table.rst in R33) gives
+`make signoff` wrote to build/spares/reports/skew_table.rst in R34) gives
 every scheduled pin and both trees at the slow, typical and fast corners in
 func and shift. The skew tables of releases 1.0 to 1.4 stay in doc/ for
 those releases.
 
 ## Closed and open
 
-Closed, release 1.5: both whole sign-off runs of R33 gave **SIGNOFF PASS**
+Closed, release 1.5: both whole sign-off runs of R34 gave **SIGNOFF PASS**
 (30 checks each: lock, design, size, bench, coverage, mutants, gate-level
 simulation of the synthesized and final netlists, structure, crossings,
 equivalence, RTL match, placement, macros, grid, routing, antennas,
 parasitics, corners, slack in both modes at every corner, electrical,
 clocks, sdc, constrained, exceptions, power, static IR drop, DRC with the
-kit's rules, LVS, goals and record). Nine own checks pass and the views
+kit's rules, LVS, goals and record). The ten own checks pass and the views
 read back. Design review case S16 is closed by the tap and the reset order
 check, which fails on release 1.4's placed and released databases.
-signoff/pending lists the insertion miss, and no check is open on the
+tb/pending is empty, and no check is open on the
 command's side ('tool:').
 
 Open:
 
-- clk_smp's insertion delay, 2.739 ns at the slow corner in func against
-  the 2.7 ns limit (signoff/pending). The closing rounds take out balance
-  cells above late registers, but the late registers of u_pass and the
-  lanes hang under tree buffers of the clk_vote subtree that stand 300 to
-  510 um from their loads, with no balance cell above them. R32's layout,
-  before the closing rounds' fix, met the limit at 2.680 ns.
-- 695 of the 6,695 registers lie outside the spare plan's reach rule: 617
+- clk_smp's insertion delay, 2.696 ns at the slow corner in func, leaves
+  4 ps below the 2.7 ns limit.
+- 648 of the 6,695 registers lie outside the spare plan's reach rule: 617
   of the pointer root, whose tree has one usable leaf (101 of its 102
-  leaves were built to eight sinks), and 78 vote, pulse and clk_link
+  leaves were built to eight sinks), and 31 pulse, vote and clk_link
   registers (specification, section 12.3).
-- In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.888 ns
+- In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.844 ns
   at the slow corner. The specification's insertion limit names clk_smp and
   clk_link, which do not run in shift mode, so it is judged in func; read
-  as a limit on clk_scan it would be missed by 0.188 ns.
+  as a limit on clk_scan it would be missed by 0.144 ns.
 - Mutants 8, 91, 102 and 106 survive the bench (the write-side gate and
   three redundant conditions do not show at the ports); tests/mutants/prove.py
   proves each equivalent on the current RTL, mutants 8 and 102 with the
@@ -164,9 +160,9 @@ describes every release.
 
 Synthesis of the RTL (R32) gives 42,621 standard cells (31,968 without
 synthesis buffers and ties, as the sign-off size check counts them). The
-routed block of R33 holds 43,195 standard cells and macros besides
-fill before the spares, and 46,231 instances in the hand-off netlist
-with the 3,036 spare and tie cells, with 826,329 um2 of cell area
+routed block of R34 holds 43,195 standard cells and macros besides
+fill before the spares, and 46,297 instances in the hand-off netlist
+with the 3,102 spare and tie cells, with 827,101 um2 of cell area
 (790,774 um2 without the spares). The locked cells limit of 64,000
 bounds the synthesized count.
 
@@ -183,7 +179,7 @@ floorplan.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `epd_pkg.sv` holds the schedule depth |
-| tb/ | self-checking top-level testbench (twelve runs) |
+| tb/ | self-checking top-level testbench (twelve runs) and the pending list |
 | model/ | bit-exact Python reference model, microcode assembler and microprogram, case generator |
 | tests/cases/ | generated test cases (stimulus and expected records) |
 | tests/mutants/ | equivalence proofs of surviving mutants and the busy lemma (`prove.py`) |
@@ -194,7 +190,7 @@ floorplan.
 | flow/ | Yosys and OpenROAD Tcl, one script a stage |
 | mk/ | make fragments: checks, back end, views, sign-off, the released layout (release.mk); eco.mk, grade.mk and spares.mk of releases 1.1 to 1.3 are not included |
 | scripts/ | the project's own checks and flow helpers |
-| signoff/ | sign-off configurations at 120 MHz (epd_decoder.toml) and 128 MHz (epd_decoder_128.toml), those of releases 1.1 and 1.3 and the spare rehearsal, the locked limits and the open list (pending) |
+| signoff/ | sign-off configurations at 120 MHz (epd_decoder.toml) and 128 MHz (epd_decoder_128.toml), those of releases 1.1 and 1.3 and the spare rehearsal, and the locked limits |
 | doc/ | specification, interface, design review, integration notes, skew tables, own checks, release notes |
 | runs/ | run table and run records with layout pictures |
 
@@ -238,10 +234,11 @@ alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in 349 s at commit 0724282.
+in 349 s at commit 0724282, whose code and configurations are those of this
+release.
 
-`make signoff` in R33's clone (every stage up to date) took 50 minutes:
+`make signoff` in R34's clone (every stage up to date) took 56 minutes:
 the two sign-off runs side by side (drc 25 minutes of each), the ten own
 checks, the views and the power ratio at 120 MHz. The stages of R32's
-clean build took 60 minutes, beside other runs; R33's rebuild from the ECO
-round on took 38 minutes.
+clean build took 60 minutes; R33's rebuild from the ECO round on took 38
+minutes and R34's from the schedule stage on 16, beside other runs.

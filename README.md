@@ -234,7 +234,8 @@ alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in 382 s at commit 9783134, the commit of this README's figures.
+in 382 s at commit 9783134, which holds this release's code, configurations
+and records.
 
 `make signoff` in R34's clone (every stage up to date) took 56 minutes:
 the two sign-off runs side by side (drc 25 minutes of each), the ten own

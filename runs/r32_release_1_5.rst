@@ -199,6 +199,10 @@ usable leaf (five in R29).
 Not run
 -------
 
-The spare rehearsal (make spare-rehearsal) was not run on release 1.5. No
+No clean build of the final commit was run to show that it rebuilds R34's
+databases; R34's stages were built in three steps (R32 to routing, R33 to
+the closing rounds, R34 from the schedule stage), each from the committed
+inputs of its stages. The spare rehearsal (make spare-rehearsal) was not
+run on release 1.5. No
 gate-level simulation with the layout's delays sweeps a reset across a
 write cycle; the reset order rests on static timing.

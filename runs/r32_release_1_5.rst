@@ -174,6 +174,14 @@ checks), and all ten own checks passed::
 
 The insertion delay leaves 4 ps below its limit.
 
+R35: clean rebuild
+------------------
+
+R34's stages were built in three steps, so R35 ran ``make spare-layout`` in
+a clean clone of 745fcf6 with an empty build folder. It rebuilt the flow's
+final.odb (8dd038c9e2ee1e6f) and the released final.odb (b46c56440601537a)
+exactly. Its sign-off was not run again.
+
 Results
 -------
 
@@ -199,10 +207,7 @@ usable leaf (five in R29).
 Not run
 -------
 
-No clean build of the final commit was run to show that it rebuilds R34's
-databases; R34's stages were built in three steps (R32 to routing, R33 to
-the closing rounds, R34 from the schedule stage), each from the committed
-inputs of its stages. The spare rehearsal (make spare-rehearsal) was not
+The spare rehearsal (make spare-rehearsal) was not
 run on release 1.5. No
 gate-level simulation with the layout's delays sweeps a reset across a
 write cycle; the reset order rests on static timing.

@@ -36,3 +36,4 @@ R31,9739f74 (R29's build),spare rehearsal on release 1.4: metal-only inverter pa
 R32,347a586 to bf86fb8,release 1.5 first layout: reset tap + flow at 7.8125 ns + spare plan and stage + records + make signoff,0.078,0.000,0.031,0,0,826528,both configurations 29 of 30: electrical FAIL u_ingest.ram_addr[9]_reg/Q 336.1 fF (limit 300) that the closing rounds skipped (bracketed name); own checks all pass (insertion 2.680 skew 0.482 reset order control store +0.050 at fast); a first start without the tap's 2.0 ns bound was stopped in routing
 R33,4b9cecb to 5d141a9,closing-round fix: 7_eco to 13_finish on R32's stages + records + make signoff,0.116,0.000,0.020,0,0,826329,SIGNOFF PASS (30) at 128 MHz and at 120 MHz (setup 0.153); own skew table FAIL insertion clk_smp 2.739 (limit 2.7) under far clk_vote tree buffers; other nine own checks pass (reset order control store +0.721/+0.279/+0.070); 8_close needed six rounds (limit raised to 8)
 R34,cdebbd2 (records at cce4910),schedule stage moves far tree buffers: 8_schedule to 13_finish on R33's stages + records + make signoff,0.113,0.000,0.020,0,0,827101,SIGNOFF PASS (30) at 128 MHz and at 120 MHz (setup 0.161); ten own checks pass: insertion clk_smp 2.696 (limit 2.7) skew 0.458/0.222 worst scheduled 0.104 hold 1.22% power 9.5%/9.8% reset order control store +0.721/+0.279/+0.070; 7 clk_vote buffers moved and 68 nets rerouted; released layout of release 1.5
+R35,745fcf6,clean make spare-layout (reproduction of R34),0.113,0.000,0.020,0,0,827101,flow final 8dd038c9e2ee1e6f and released b46c56440601537a equal to R34; stages in one invocation from an empty build folder; sign-off not run again

@@ -58,8 +58,9 @@ pin that the closing rounds had skipped (u_ingest.ram_addr[9]_reg/Q,
 but missed clk_smp's insertion limit (2.739 ns against 2.7) under clk_vote
 tree buffers that stood far from their loads. The schedule stage now moves
 such buffers halfway towards their loads, and R34 is R33 with that stage;
-runs/r32_release_1_5.rst gives the three runs. No clean build of the final
-commit has yet shown that it rebuilds R34's databases. doc/release_notes.rst,
+runs/r32_release_1_5.rst gives the three runs. R35, `make spare-layout` in
+a clean clone of 745fcf6 with an empty build folder, rebuilt both databases
+exactly (the same SHA-256). doc/release_notes.rst,
 section 11, describes the release, and doc/integration.rst, section 15,
 what differs for chip integration.
 

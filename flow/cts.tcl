@@ -164,6 +164,41 @@ foreach inst [$block getInsts] {
 puts "root clock gates: [llength $gates]"
 
 # ----------------------------------------------------------------------------
+# Test clock port
+# ----------------------------------------------------------------------------
+# func mode defines no clock on clk_scan, so buffer_ports gave that port a
+# size-1 buffer, which made both trees 0.13 ns later in shift than in func.
+# The port drives both test muxes directly, as clk_smp and clk_link drive
+# their own.
+set scan_net [[$block findBTerm clk_scan] getNet]
+foreach iterm [input_loads $scan_net] {
+  set buffer [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffered [[output_iterm $buffer] getNet]
+  foreach load [input_loads $buffered] {
+    $load disconnect
+    $load connect $scan_net
+  }
+  puts "clk_scan port buffer [$buffer getName] removed"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffered
+}
+
+set scan_loads {}
+foreach iterm [input_loads $scan_net] {
+  lappend scan_loads [iterm_name $iterm]
+}
+set mux_inputs {}
+foreach port $clock_ports {
+  lappend mux_inputs [$mux($port) getName]/A1
+}
+if {[lsort $scan_loads] ne [lsort $mux_inputs]} {
+  error "clk_scan reaches {$scan_loads}, expected the test mux inputs {$mux_inputs}"
+}
+
+# ----------------------------------------------------------------------------
 # Test muxes at their pins
 # ----------------------------------------------------------------------------
 foreach port $clock_ports {
@@ -246,11 +281,14 @@ foreach port $clock_ports {
   set leg_x [clear_track $mux_x 5.0 [list apply {{y0 y1 x} {segment_clear $x $y0 $x $y1}} $mux_y $tap_y]]
   set tap_y [clear_track $tap_y 5.0 [list apply {{x0 x1 y} {segment_clear $x0 $y $x1 $y}} $leg_x $tap_x]]
 
-  # The first buffer stands next to the mux, which is too weak for a long wire
+  # The first buffer stands next to the mux, which is too weak for a long
+  # wire. No buffer stands at the tap itself: the tree builder puts its root
+  # buffer at the centre of the tap net's sinks, and a trunk buffer at the tap
+  # only added a stage of 0.13 ns in front of it.
   set points [list [list $leg_x [expr {$mux_y + 10.0}]]]
   set length [expr {abs($tap_y - $mux_y) + abs($tap_x - $leg_x)}]
   set count  [expr {max(1, int(ceil($length / $trunk_step)))}]
-  for {set index 1} {$index <= $count} {incr index} {
+  for {set index 1} {$index < $count} {incr index} {
     set along [expr {$length * $index / $count}]
     set north [expr {abs($tap_y - $mux_y)}]
     set north_sign [expr {$tap_y > $mux_y ? 1 : -1}]
@@ -272,6 +310,7 @@ foreach port $clock_ports {
     puts [format "%-24s at %7.1f %7.1f" [[[$net getFirstOutput] getInst] getName] {*}$point]
   }
   set tap_net($port) [$net getName]
+  set trunk_end($port) [lindex $points end]
 }
 
 # ----------------------------------------------------------------------------
@@ -326,9 +365,15 @@ clock_tree_synthesis \
 
 # The tree builder moves the driver of each net to its tree root, which left
 # the gate to drive the long wire again, so the drivers go back to the gates.
+# The last trunk buffer goes back to its trunk point for the same reason:
+# moved to the root, it left the buffer before it a stretch twice as long.
 foreach gate $gates {
   set driver [[lindex [input_loads [[output_iterm $gate] getNet]] 0] getInst]
   place_center $driver {*}[inst_center $gate]
+}
+foreach port $clock_ports {
+  set driver [[[$block findNet $tap_net($port)] getFirstOutput] getInst]
+  place_center $driver {*}$trunk_end($port)
 }
 
 # ----------------------------------------------------------------------------

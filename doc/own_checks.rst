@@ -62,7 +62,7 @@ following table. Every limit is the specification's.
      - routed database, flow/clock_schedule.tsv, both modes
      - skew outside the schedule is over 0.6 ns, a scheduled pin is more
        than 0.15 ns from its target, or the insertion delay of clk_smp or
-       clk_link is over 2.7 ns, all in func at the slow corner
+       clk_link is over 2.7 ns, in either mode at the slow corner
    * - hold-share
      - scripts/hold_share.tcl
      - routed database
@@ -169,8 +169,8 @@ keeps the tree that carries it in func at the same corner. The offset of a
 scheduled pin is its arrival less the mean arrival of the registers of its
 tree. Skew is the spread of the registers that no schedule row names, macros
 left out. Insertion delay is the latest late arrival at any clock pin of the
-tree, macros included. The limits apply in func at the slow corner only, and
-the other five columns are given for integration. The table goes to
+tree, macros included. The limits apply at the slow corner in both modes, and
+the typical and fast columns are given for integration. The table goes to
 build/reports/skew_table.tsv, one row per pin, and build/reports/skew_table.rst,
 one row per schedule entry. The latter is a whole document, which names the
 database, its SHA-256 and the run, and is committed as the Skew Table document
@@ -443,6 +443,12 @@ following table.
      - the R12 windows swapped
      - ``power_ratio: FAIL idle 54.277 mW ..., full load 5.615 mW ..., idle
        at 966.6% of full load, limit 15%``
+   * - skew-table, shift mode
+     - the six sessions of run R34, release 1.5's routed database, whose
+       shift-mode insertion the check did not judge before
+     - ``skew_table: FAIL 1 misses: ... insertion clk_smp 2.696 in func,
+       clk_smp 2.844 in shift, clk_link 2.005 in func, clk_link 2.151 in
+       shift ns (limit 2.7), slow corner``
    * - views, LEF
      - R12 database copy with pk_data[0] moved to the east edge
      - ``views: FAIL abstract: 1 pins off their side or layer, first

@@ -16,7 +16,7 @@ INSERTION_LIMIT_NS = 2.7
 TREES = ("clk_smp", "clk_link")
 MODES = ("func", "shift")
 CORNERS = ("slow", "typ", "fast")
-JUDGED = ("func", "slow")
+JUDGED = (("func", "slow"), ("shift", "slow"))
 
 
 def fail(reason):
@@ -61,10 +61,10 @@ for line in Path(args.schedule).read_text().splitlines()[1:]:
     if line.strip():
         pattern, target, reason = line.split("\t")
         reasons[pattern] = reason
-scheduled = sessions[JUDGED]["scheduled"]
+scheduled = sessions[JUDGED[0]]["scheduled"]
 for key, session in sessions.items():
     if set(session["scheduled"]) != set(scheduled):
-        fail(f"{' '.join(key)} measured other scheduled pins than {' '.join(JUDGED)}")
+        fail(f"{' '.join(key)} measured other scheduled pins than {' '.join(JUDGED[0])}")
 
 
 # ----------------------------------------------------------------------------
@@ -100,50 +100,63 @@ for (mode, corner), session in sessions.items():
         tree = tree_of(mode, corner, pin)
         result["offset"][pin] = session["sinks"][pin][1] - result["mean"][tree]
     figures[(mode, corner)] = result
-for tree in TREES:
-    if tree not in figures[JUDGED]["skew"]:
-        fail(f"no {tree} register measured")
+for key in JUDGED:
+    for tree in TREES:
+        if tree not in figures[key]["skew"]:
+            fail(f"no {tree} register measured in {' '.join(key)}")
 
 # ----------------------------------------------------------------------------
-# Limits in func at the slow corner
+# Limits at the slow corner in both modes
 # ----------------------------------------------------------------------------
-judged = figures[JUDGED]
+judged = figures[JUDGED[0]]
+
+
+def error_of(pin, key):
+    return abs(figures[key]["offset"][pin] - scheduled[pin][1])
+
+
+def worst(values):
+    return max(values(key) for key in JUDGED)
+
+
 misses = []
 worst_pin, worst_error = "", 0.0
-for pin, (pattern, target) in scheduled.items():
-    error = abs(judged["offset"][pin] - target)
+for pin in scheduled:
+    error = worst(lambda key: error_of(pin, key))
     if error >= worst_error:
         worst_pin, worst_error = pin, error
     if error > OFFSET_LIMIT_NS:
         misses.append(pin)
-for tree in TREES:
-    if judged["skew"][tree][0] > SKEW_LIMIT_NS:
-        misses.append(f"{tree} skew")
-    if judged["insertion"][tree][0] > INSERTION_LIMIT_NS:
-        misses.append(f"{tree} insertion")
+for key in JUDGED:
+    for tree in TREES:
+        if figures[key]["skew"][tree][0] > SKEW_LIMIT_NS:
+            misses.append(f"{tree} skew in {key[0]}")
+        if figures[key]["insertion"][tree][0] > INSERTION_LIMIT_NS:
+            misses.append(f"{tree} insertion in {key[0]}")
 
 # ----------------------------------------------------------------------------
 # Pin table
 # ----------------------------------------------------------------------------
 columns = [(mode, corner) for mode in MODES for corner in CORNERS]
 header = ["item", "tree", "target_ns"] + [f"{mode}_{corner}_ns" for mode, corner in columns] + \
-         ["func_slow_error_ns", "limit_ns", "result"]
+         [f"{mode}_{corner}_error_ns" for mode, corner in JUDGED] + ["limit_ns", "result"]
 rows = []
 for pin in sorted(scheduled):
     pattern, target = scheduled[pin]
-    error = abs(judged["offset"][pin] - target)
+    error = worst(lambda key: error_of(pin, key))
     rows.append([pin, tree_of("shift", "slow", pin), f"{target:.3f}"] +
                 [f"{figures[key]['offset'][pin]:.3f}" for key in columns] +
-                [f"{error:.3f}", f"{OFFSET_LIMIT_NS}", "PASS" if error <= OFFSET_LIMIT_NS else "FAIL"])
+                [f"{error_of(pin, key):.3f}" for key in JUDGED] +
+                [f"{OFFSET_LIMIT_NS}", "PASS" if error <= OFFSET_LIMIT_NS else "FAIL"])
 for tree in TREES:
-    skew = judged["skew"][tree][0]
+    skew = worst(lambda key: figures[key]["skew"][tree][0])
     rows.append([f"skew outside the schedule", tree, ""] + [f"{figures[key]['skew'][tree][0]:.3f}" for key in columns] +
-                ["", f"{SKEW_LIMIT_NS}", "PASS" if skew <= SKEW_LIMIT_NS else "FAIL"])
+                [""] * len(JUDGED) + [f"{SKEW_LIMIT_NS}", "PASS" if skew <= SKEW_LIMIT_NS else "FAIL"])
     rows.append([f"mean register arrival", tree, ""] + [f"{figures[key]['mean'][tree]:.3f}" for key in columns] +
-                ["", "", ""])
-    insertion = judged["insertion"][tree][0]
+                [""] * len(JUDGED) + ["", ""])
+    insertion = worst(lambda key: figures[key]["insertion"][tree][0])
     rows.append([f"insertion delay", tree, ""] + [f"{figures[key]['insertion'][tree][0]:.3f}" for key in columns] +
-                ["", f"{INSERTION_LIMIT_NS}", "PASS" if insertion <= INSERTION_LIMIT_NS else "FAIL"])
+                [""] * len(JUDGED) + [f"{INSERTION_LIMIT_NS}", "PASS" if insertion <= INSERTION_LIMIT_NS else "FAIL"])
 table = Path(args.table)
 table.parent.mkdir(parents=True, exist_ok=True)
 table.write_text("\n".join("\t".join(row) for row in [header] + rows) + "\n")
@@ -160,7 +173,7 @@ def simple_table(titles, entries):
     return lines + [rule]
 
 
-source = sessions[JUDGED]["source"]
+source = sessions[JUDGED[0]]["source"]
 database = Path(source[0])
 digest = hashlib.sha256(database.read_bytes()).hexdigest()[:16] if database.is_file() else "unread"
 run = f"run {args.run}" if args.run else "an unnamed run"
@@ -174,8 +187,8 @@ introduction = (
     "with the committed SDC, propagated clocks and the SDC's derates. An arrival is taken midway between the "
     "early and the late clock path. The offset of a pin is its arrival less the mean arrival of the registers "
     "of its tree. In shift mode both trees run on clk_scan, and each pin keeps the tree that carries it in "
-    "func. The limits of the specification apply in func at the slow corner, and the other columns are given "
-    "for integration.")
+    "func. The limits of the specification apply at the slow corner in both modes, and the other columns are "
+    "given for integration.")
 quote = ["..",
          "   " + "=" * 75,
          "   skew_table.rst",
@@ -193,7 +206,7 @@ quote = ["..",
          "================",
          "",
          textwrap.fill("The offsets of the scheduled pins (ns) are given in the following table. A row that "
-                       "names several pins gives the pin furthest from its target at the slow corner in func.", 79),
+                       "names several pins gives the pin furthest from its target at the slow corner in either mode.", 79),
          ""]
 titles = ["Pin", "Target", "Func slow", "Func typ", "Func fast", "Shift slow", "Shift typ", "Shift fast",
           "Pins", "Reason"]
@@ -202,7 +215,7 @@ for pattern, reason in reasons.items():
     members = [pin for pin, (entry, target) in scheduled.items() if entry == pattern]
     if not members:
         fail(f"schedule entry {pattern} was not measured")
-    pin = max(members, key=lambda member: abs(judged["offset"][member] - scheduled[member][1]))
+    pin = max(members, key=lambda member: worst(lambda key: error_of(member, key)))
     entries.append([pattern, f"{scheduled[pin][1]:.2f}"] + [f"{figures[key]['offset'][pin]:.3f}" for key in columns] +
                    [str(len(members)), reason])
 quote += simple_table(titles, entries)
@@ -223,26 +236,28 @@ for tree in TREES:
             ("skew outside the schedule", lambda key: figures[key]["skew"][tree][0], SKEW_LIMIT_NS),
             ("mean register arrival", lambda key: figures[key]["mean"][tree], None),
             ("insertion delay", lambda key: figures[key]["insertion"][tree][0], INSERTION_LIMIT_NS)):
-        result = "" if limit is None else ("met" if values(JUDGED) <= limit else "missed")
+        result = "" if limit is None else ("met" if worst(values) <= limit else "missed")
         entries.append([tree, figure] + [f"{values(key):.3f}" for key in columns] +
                        ["" if limit is None else f"{limit}", result])
 quote += simple_table(titles, entries)
+latest = " ".join(
+    f"The latest clock pin at the slow corner in {key[0]} is {figures[key]['insertion']['clk_smp'][1]} on the "
+    f"clk_smp tree and {figures[key]['insertion']['clk_link'][1]} on the clk_link tree." for key in JUDGED)
 quote += ["",
           textwrap.fill(f"The registers outside the schedule number {judged['skew']['clk_smp'][1]} on the "
-                        f"clk_smp tree and {judged['skew']['clk_link'][1]} on the clk_link tree. The latest clock "
-                        f"pin at the slow corner in func is {judged['insertion']['clk_smp'][1]} on the clk_smp tree "
-                        f"and {judged['insertion']['clk_link'][1]} on the clk_link tree.", 79)]
+                        f"clk_smp tree and {judged['skew']['clk_link'][1]} on the clk_link tree. {latest}", 79)]
 Path(args.quote).parent.mkdir(parents=True, exist_ok=True)
 Path(args.quote).write_text("\n".join(quote) + "\n")
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-skews = ", ".join(f"{tree} {judged['skew'][tree][0]:.3f}" for tree in TREES)
-insertions = ", ".join(f"{tree} {judged['insertion'][tree][0]:.3f}" for tree in TREES)
+skews = ", ".join(f"{tree} {figures[key]['skew'][tree][0]:.3f} in {key[0]}" for tree in TREES for key in JUDGED)
+insertions = ", ".join(f"{tree} {figures[key]['insertion'][tree][0]:.3f} in {key[0]}"
+                       for tree in TREES for key in JUDGED)
 detail = (f"skew outside the schedule {skews} ns (limit {SKEW_LIMIT_NS}), worst scheduled pin {worst_pin} "
           f"{worst_error:.3f} ns off target (limit {OFFSET_LIMIT_NS}), insertion {insertions} ns "
-          f"(limit {INSERTION_LIMIT_NS}), func mode at the slow corner, {database} {' '.join(source[1:])}; "
+          f"(limit {INSERTION_LIMIT_NS}), slow corner, {database} {' '.join(source[1:])}; "
           f"table in {table}")
 if misses:
     fail(f"{len(misses)} misses: {detail}")

@@ -15,11 +15,13 @@ The sign-off command judges the decoder's function, logic, timing, layout and
 decks. Ten short scripts cover the targets of the specification that it does
 not measure and the three behaviours that the ports do not show (the FIFO
 write-side gate after an early release, the macro inputs around a reset,
-and the order in which a reset's assertion reaches the macro write ports). Each one runs from make, prints one line that starts with its name
+and the order in which a reset's assertion reaches the macro write ports).
+An eleventh stands in for one item of the command that cannot serve the
+design (port buffers, section 3.13). Each one runs from make, prints one line that starts with its name
 and PASS or FAIL, and exits non-zero when its check fails or cannot run. A
 missing file, a missing report section, an unparsed line, a crash or a time-out
-is a failure. ``make signoff-own`` runs all ten and reports how many failed.
-``make signoff`` runs the full sign-off command and then the ten checks on
+is a failure. ``make signoff-own`` runs all eleven and reports how many failed.
+``make signoff`` runs the full sign-off command and then the eleven checks on
 the released layout, and passes only when the command's verdict is SIGNOFF
 PASS and every check passes. Work files go to build/spares/own_checks/ and
 reports to build/spares/reports/ there (build/own_checks/ and build/reports/
@@ -28,7 +30,7 @@ given as RUN_NAME (``make skew-table RUN_NAME=R12``, for example) is written
 into the reports of skew-table, hold-share and power-ratio.
 
 ``make views`` reads back every hand-off view that it builds (section 3.8).
-Those read-backs belong to the views and are not among the ten checks.
+Those read-backs belong to the views and are not among the eleven checks.
 
 
 2 Checks and Limits
@@ -103,6 +105,12 @@ following table. Every limit is the specification's.
        register that feeds the port's address, data, mask or read enable
        before it has forced the inputs of the port's enable registers to 0,
        with setup, hold and clock uncertainty counted (section 3.12)
+   * - port-buffers
+     - scripts/port_buffers.tcl, scripts/port_buffers.py,
+       scripts/corner_load.tcl
+     - routed database, func and shift modes
+     - a port that is a clock in neither mode and is not held constant in
+       both meets any cell other than a buffer or an inverter (section 3.13)
 
 The routed database is build/spares/flow/final.odb in ``make signoff``, and
 build/flow/final.odb, or else the newest database of the ECO and routing
@@ -367,6 +375,25 @@ not checked. Forcing is tested one net at a time, which can only leave an
 enable's clear later than it is, never earlier.
 
 
+3.13 Port buffers
+-----------------
+
+The sign-off command's electrical check wants a buffer or pad at each port
+that switches, and lets the clock ports of the main mode (func) meet logic
+directly. clk_scan is the clock of shift mode, and it drives the two test
+muxes directly as clk_smp and clk_link do, so the command's item fails on
+it. The pending list holds that item with a reason that starts with
+'tool:', and this check stands in.
+
+scripts/port_buffers.tcl reads the routed database with the func and then
+the shift constraints, one openroad session each, and lists for every port
+whether it is a clock source, whether case analysis holds it constant, and
+each cell pin on its net, as a buffer (Liberty's buffer or inverter) or as
+logic. Cells without timing arcs (antenna diodes) are left out.
+scripts/port_buffers.py passes a port that is a clock in either mode, or
+that is constant in both, and otherwise wants every pin on its net to be a
+buffer.
+
 4 Failure on Bad Inputs
 =======================
 
@@ -512,6 +539,12 @@ following table.
        u_sequencer.address[4]_reg/D from 0.317 ns, margin -2.625 ns`` at
        the slow corner, -1.705 ns at typical and -1.216 ns at fast; its
        FIFO ports pass, by 0.030 and 0.089 ns at fast
+   * - port-buffers
+     - copy of release 1.6's released database (R36) in which the port
+       buffer of rst_smp_n (input2177) is removed and its loads joined to
+       the port
+     - ``port_buffers: FAIL 1 switching ports meet logic with no buffer,
+       first rst_smp_n meets _45502_/B``
    * - closing rounds' stop (tests/eco_close)
      - release 1.1's flow/eco_close.sh, which reports a round that changes
        nothing as clean whatever the slack

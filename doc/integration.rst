@@ -298,10 +298,11 @@ clk_smp   shift   insertion delay (clk_scan)   2.794  1.808  1.261
 clk_link  shift   insertion delay (clk_scan)   2.279  1.455  1.004
 ========  ======  ===========================  =====  =====  =====
 
-The insertion delays of clk_smp and clk_link at the slow corner are within the
-specification's 2.7 ns. In shift mode clk_scan reaches the latest pin of the
-clk_smp tree at 2.794 ns. The limit names clk_smp and clk_link, which do not
-run in shift mode, so it is judged in func. The scheduled offsets of the SRAM
+The insertion delays of clk_smp and clk_link at the slow corner in func are
+within the specification's 2.7 ns. The limit holds in both modes, and in shift
+mode clk_scan reached the latest pin of this clk_smp tree at 2.794 ns, over
+it. Release 1.6 (section 16) is the first layout that meets it in shift
+mode. The scheduled offsets of the SRAM
 and loop-register clock pins, with their reasons, and the skew of each tree
 stand in the Skew Table document, which ``make skew-table`` generates.
 
@@ -734,6 +735,48 @@ What differs for chip integration:
 - Power at the typical corner (power-ratio): standard cells 5.176 mW idle and 54.381 mW at full load at
   7.8125 ns (4.995 and 51.115 mW at 8.333 ns); SRAM macros 0.003 and 9.501 mW. The sign-off
   runs' workload power is 63.10 mW at 7.8125 ns and 59.32 mW at 8.333 ns. Static IR drop: 0.52% (6.3 mV) on the worse rail.
+- Scan chains (scan-sim): 8 chains of 922, 922, 922, 922, 922, 922, 922 and
+  241 flops, 6,695 scan flops.
+
+A metal-only fix uses the spares as in section 13.
+
+
+16 Release 1.6
+==============
+
+Release 1.6 is a new layout of release 1.5's RTL (Release Notes, section
+12), built for the 128 MHz grade. Both sign-off runs pass every check but the
+port-buffer item on clk_scan, which is held open as a fault of the sign-off
+command, so release 1.6 is not signed off.
+``make signoff`` builds its views from release 1.6's final database
+(build/spares/flow/final.odb) into build/spares/views, with the same steps
+and read-backs as section 2 and clk_smp at 7.8125 ns. Figures in this
+section come from run R36.
+
+What differs for chip integration:
+
+- clk_scan: the port drives the two test muxes directly, with no port
+  buffer, so its pin capacitance and the shift-mode latency of both trees
+  in the timing views change. In shift mode clk_scan now reaches each tree
+  at most 5 ps later than clk_smp and clk_link do in func.
+- Clock insertion at the slow corner (skew table): clk_smp 2.629 ns in func
+  and 2.633 ns in shift, clk_link 1.944 and 1.945 ns; skew outside the
+  schedule 0.373 and 0.233 ns; worst scheduled pin 0.098 ns from its
+  target. The clock-pin slew at the typical corner is 118.1 ps.
+- Function, constraints, pins, pin order and outline: those of release
+  1.5; the read-back of the LEF gives the same 155 signal pins and 30
+  supply pins on their sides and layers.
+- Netlist: new, with the spare set of 139 modules (3,058 spare and tie
+  cells) on new sites; the spare-cell map lists them as in section 13.
+- Liberty and SPEF: new; every arc and parasitic comes from release 1.6's
+  layout.
+- Hold buffers: 494 cells and 10 other delay cells, 8,216 um2, 1.04% of the
+  standard-cell area without the spares.
+- Power at the typical corner (power-ratio): standard cells 5.113 mW idle
+  and 54.263 mW at full load at 7.8125 ns (4.934 and 51.003 mW at
+  8.333 ns); SRAM macros 0.003 and 9.501 mW (8.906 mW at 8.333 ns). The
+  sign-off runs' workload power is 62.98 mW at 7.8125 ns and 59.21 mW at
+  8.333 ns. Static IR drop: 0.71% (8.5 mV) on the worse rail.
 - Scan chains (scan-sim): 8 chains of 922, 922, 922, 922, 922, 922, 922 and
   241 flops, 6,695 scan flops.
 

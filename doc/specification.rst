@@ -662,7 +662,15 @@ total at the SRAM clock pins                about 1.8 ns
 The limit of 2.7 ns leaves 0.4 ns for on-chip variation (5% of 2.3 ns is
 0.12 ns) and for late offsets. Skew outside the schedule must stay at or below
 0.6 ns, and each scheduled pin must land within 0.15 ns of its target at the
-slow corner.
+slow corner. The limits hold in both modes.
+
+In shift mode clk_scan reaches both trees through the multiplexers' test
+inputs. The port drives both multiplexers directly, without the port buffer
+that the flow gives the data inputs, so each tree is later in shift than in
+func only by the difference between the multiplexer's two input arcs (about
+0.02 ns at the slow corner). Each trunk ends in the buffer before its tap,
+whose wire reaches the root buffers of the tree, so that no trunk buffer
+stands beside a root buffer.
 
 
 7 Floorplan
@@ -880,7 +888,7 @@ layers alone. The spare stage places the set on free sites of the flow's
 finished, routed layout, moving no cell of it and routing only the tie nets
 and the nets beside new cells. The plan (``make spare-plan``) is made from
 that layout and its clock arrivals at the slow corner, and the figures of
-this section come from the plan of run R34.
+this section come from the plan of run R36.
 
 12.1 Module
 -----------
@@ -938,7 +946,7 @@ mux and the clk_link mux count as roots). The leaf must have fewer than
 eight loads, so that the fanout limit holds. It must be neither a schedule
 tap nor a leaf of a scheduled register, since the taps drive the SRAM clock
 pins 0.40 to 0.54 ns early and a flop there would widen the skew outside the
-schedule from 0.458 ns to about 0.8 ns (estimate). Its latest arrival must
+schedule from 0.373 ns to about 0.7 ns (estimate). Its latest arrival must
 lie at least 50 ps below the latest register arrival of its clock at the
 slow corner, so that the flop's load cannot raise the latest arrival. The
 reset is then moved to the domain's reset net, and D and Q to the fix's
@@ -969,37 +977,37 @@ A net beside a new cell is routed afresh by the spare stage, and a long one
 can then break the antenna rule, which the stage may not mend with a diode.
 In the trials of run record R26 ten freed nets of 315 to 1,190 um did, and
 one of 297 um once longer nets were kept clear, but none shorter. So the
-1,685 nets longer than 250 um are kept clear like clock nets. The result is
+1,683 nets longer than 250 um are kept clear like clock nets. The result is
 given in the following table.
 
 ===================  =========  ===============  =============
 Root                 Registers  Usable leaves    Covered
 ===================  =========  ===============  =============
-u_gate_assign        1112       92               1112
+u_gate_assign        1112       94               1110
 u_gate_fifo          92         16               92
-u_gate_frame         467        69               467
-u_gate_pointer       810        1                193
-u_gate_pulse         1920       132              1896
-u_gate_sequencer     98         18               98
-u_gate_vote          1729       131              1727
+u_gate_frame         467        69               463
+u_gate_pointer       810        1                141
+u_gate_pulse         1920       132              1875
+u_gate_sequencer     98         12               98
+u_gate_vote          1729       123              1658
 u_gate_window        25         4                25
 clk_link mux         241        2                236
 clk_smp free mux     201        21               201
-all                  6695       486              6047
+all                  6695       474              5899
 ===================  =========  ===============  =============
 
-The set has 141 modules, 3,102 cells (2,397 spares and 705 ties) with
-36,328 um2, 6.7% of the standard cells and 4.4% of their area. Of the 648
-registers outside the rule, 617 belong to the pointer root, 101 of whose
+The set has 139 modules, 3,058 cells (2,363 spares and 695 ties) with
+35,813 um2, 6.6% of the standard cells and 4.3% of their area. Of the 796
+registers outside the rule, 669 belong to the pointer root, 101 of whose
 102 leaves were built to eight sinks, so that one leaf serves it. The
-other 31 are pulse, vote and clk_link registers, for which no place within
-reach of a usable leaf was found. Of the tree's 1,068 leaves, 484 were
-built to eight sinks and have no room for a flop.
+other 127 are assignment, frame, pulse, vote and clk_link registers, for
+which no place within reach of a usable leaf was found. Of the tree's
+1,064 leaves, 484 were built to eight sinks and have no room for a flop.
 
 12.4 Leakage and size of a fix
 ------------------------------
 
-The set's leakage at the typical corner is 483.9 nW, 4.5% of the 10.79 uW
+The set's leakage at the typical corner is 477.0 nW, 4.4% of the 10.75 uW
 of the standard cells (Liberty figures, an estimate).
 
 A module holds 17 gates, so the set serves fixes of up to a few dozen gates
@@ -1011,8 +1019,8 @@ R25), so a patch of that size is a base-layer change.
 12.5 Nets routed by the stage
 -----------------------------
 
-The stage routes the 705 tie nets and the 372 nets with a Metal1 or Metal2
-wire or a via within a micron of a new cell, 1,077 in all, and every other
-net keeps its wires. The 85 modules on clear places free no net, the next
-26 (at most eight marked sites) free 38, and the last 30, in the dense
-lanes, free 334.
+The stage routes the 695 tie nets and the 421 nets with a Metal1 or Metal2
+wire or a via within a micron of a new cell, 1,116 in all, and every other
+net keeps its wires. The 81 modules on clear places free no net, the next
+26 (at most eight marked sites) free 43, and the last 32, in the dense
+lanes, free 379.

@@ -9,123 +9,111 @@ record. It is one flat block on IHP SG13G2 with nine SRAM macros, clocked at
 120 MHz (clk_smp) with a 100 MHz readout clock (clk_link), taken from
 SystemVerilog to GDS with its own Yosys and OpenROAD Tcl flow. The layout is
 built for the 128 MHz grade (clk_smp from the digitizer's 1.92 GHz sample
-clock divided by 15 in place of 16), signed off at both frequencies, and
-carries a designed set of spare cells in its base layers for fixes in the
-metal layers alone.
+clock divided by 15 in place of 16), judged by sign-off at both
+frequencies, and carries a designed set of spare cells in its base layers
+for fixes in the metal layers alone.
 
 ![Routed layout](doc/layout.png)
 
-The routed block, 2332.80 x 1557.36 um, from run R34: the nine SRAM macros in
+The routed block, 2332.80 x 1557.36 um, from run R36: the nine SRAM macros in
 a 3x3 grid with the datapath channel between the middle and south rows and
 the control channel under the north row.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is a new layout of new RTL. When rst_smp_n asserts, the write
-enables of the control store and of the FIFO write port now clear at the
-next clk_smp edge under a tap of the clk_smp release synchronizer, a second
-driver of the synchronized reset that drives only those clears. The
-assertion reaches them through the tap before the reset tree reaches any
-register that feeds the address, data or mask of the same port, so
-whatever the time of the assertion a write lands whole on its own word or
-not at all (design review case S16; specification, section 5). The project's
-reset order check (`make reset-order`) times that race at every corner; it
-fails on release 1.4's databases and passes on this layout. The closing
-rounds now also repair a driver over a limit whose instance name holds
-brackets, which they had skipped.
+Release 1.6 is a new layout of release 1.5's RTL. clk_scan drives the two
+test muxes without a port buffer, and each clock trunk ends in the buffer
+before its tap, where the tree builder's root buffer takes over. In shift
+mode clk_scan now reaches the clk_smp tree's latest pin at 2.633 ns at the
+slow corner (2.844 ns in release 1.5), within the specification's 2.7 ns,
+which holds in both modes; in func clk_smp's insertion is 2.629 ns. The
+skew-table check (`make skew-table`) judges its limits in both modes, and
+fails on release 1.5's database.
 
-Release 1.5 is signed off. Run R34 built it in a clone whose build
-folder held R33's stages up to the closing rounds (R32 had built the stages
-up to routing from committed files in an empty folder, and R33 the ECO
-round and the closing rounds), and `make signoff RUN_NAME=R34` in a clone
-of commit cdebbd2, every stage up to date and runs/signoff.csv as committed
-at cce4910, gave:
+Release 1.6 is not signed off. `make signoff RUN_NAME=R36` in a clone of
+commit 061d3ff, with every stage built by `make spare-layout` at 0999127
+and runs/signoff.csv as committed at 8caf195, gave:
 
-- **SIGNOFF PASS** in both configurations (30 checks passed; frozen,
-  rebuilt, levels and faults not applicable), the 128 MHz one
+- **SIGNOFF OPEN** in both configurations, the 128 MHz one
   (signoff/epd_decoder_128.toml) and the 120 MHz one
-  (signoff/epd_decoder.toml), in both modes at every corner;
-- all ten own checks passed on the released database, the idle power ratio
-  also at 120 MHz, and every hand-off view was built with clk_smp at
+  (signoff/epd_decoder.toml): 29 checks passed, and the electrical check
+  passed 18 of its 19 items. Its item port_buffers fails on clk_scan
+  ('1 ports meet logic with no buffer or pad between: clk_scan'). It lets
+  the clock ports of func meet logic with no buffer, as clk_smp and
+  clk_link do at the same test muxes, but holds clk_scan, the clock of
+  shift mode, to the rule of the data ports, and the port buffer that it
+  asks for is what took shift mode over the insertion limit. tb/pending
+  holds the item as a fault of the command ('tool:'), and `make
+  port-buffers` stands in and passes;
+- all eleven own checks passed on the released database, the idle power
+  ratio also at 120 MHz, and every hand-off view was built with clk_smp at
   7.8125 ns and read back.
 
-Databases (SHA-256, first 16 digits): the flow's final.odb 8dd038c9e2ee1e6f
-and the released build/spares/flow/final.odb b46c56440601537a.
-
-R32, the first layout of the RTL, failed sign-off's electrical check on one
-pin that the closing rounds had skipped (u_ingest.ram_addr[9]_reg/Q,
-336.1 fF against 300 fF). R33, after that fix, passed both sign-off runs
-but missed clk_smp's insertion limit (2.739 ns against 2.7) under clk_vote
-tree buffers that stood far from their loads. The schedule stage now moves
-such buffers halfway towards their loads, and R34 is R33 with that stage;
-runs/r32_release_1_5.rst gives the three runs. R35, `make spare-layout` in
-a clean clone of 745fcf6 with an empty build folder, rebuilt both databases
-exactly (the same SHA-256). doc/release_notes.rst,
-section 11, describes the release, and doc/integration.rst, section 15,
-what differs for chip integration.
+Databases (SHA-256, first 16 digits): the flow's final.odb 1c52c120d53a9fab
+and the released build/spares/flow/final.odb 62165306ae26174a.
+runs/r36_release_1_6.rst gives the run, doc/release_notes.rst, section 12,
+describes the release, and doc/integration.rst, section 16, what differs
+for chip integration.
 
 ## Targets and results
 
-The figures come from run R34 (runs/r32_release_1_5.rst), `make signoff` in
-a clone of commit cdebbd2. runs/signoff.csv holds the recorded figures of both
-configurations.
+The figures come from run R36 (runs/r36_release_1_6.rst). runs/signoff.csv
+holds the recorded figures of both configurations. Every clock figure holds
+in func and in shift mode.
 
-| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.5 at 128 MHz (R34) | At 120 MHz (R34) | State |
+| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.6 at 128 MHz (R36) | At 120 MHz (R36) | State |
 |---|---|---|---|---|
 | clk_smp period | 7.8125 ns (grade), 8.333 ns | 7.8125 ns | 8.333 ns | met |
-| Setup slack, func and shift | >= 0 | +0.113 ns (func, slow corner) | +0.161 ns | met |
-| Hold slack, every mode and corner | >= 0 | +0.020 ns (func, fast corner); +0.032 ns at the slow corner | the same | met |
+| Setup slack, func and shift | >= 0 | +0.051 ns (func, slow corner, the reset tap's 2.0 ns bound) | +0.051 ns | met |
+| Hold slack, every mode and corner | >= 0 | +0.037 ns (func, at the slow and at the fast corner) | the same | met |
 | Slew, capacitance, fanout | Liberty and SDC | no pin over (electrical check) | no pin over | met |
-| Clock-pin slew at typical | <= 150 ps | 125.6 ps | 125.6 ps | met |
-| Skew outside the schedule | <= 0.6 ns | 0.458 ns clk_smp, 0.222 ns clk_link | the same tree | met |
-| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.104 ns (u_bank0.write_data[8]_reg/CLK) | the same tree | met |
-| Insertion delay clk_smp, clk_link | <= 2.7 ns | 2.696 ns, 2.005 ns | the same tree | met |
-| Hold buffers | < 8% of cell area | 1.22% (578 cells and 14 other delay cells, 9,644 um2 of 790,774 um2; the spares' 36,328 um2 counted apart) | the same layout | met |
-| Idle power over full load, standard cells | <= 15% | 9.5% (5.176 mW idle, 54.381 mW full load, typical corner) | 9.8% (4.995, 51.115 mW) | met |
-| Static IR drop per rail | <= 3% | 0.52% (6.3 mV), the worse rail | the same layout | met |
+| Port buffers | a buffer or pad at each port that switches | every port but clk_scan, which meets the test muxes as clk_smp and clk_link do | the same | open ('tool:', see above) |
+| Clock-pin slew at typical | <= 150 ps | 118.1 ps | 118.1 ps | met |
+| Skew outside the schedule | <= 0.6 ns | 0.373 ns clk_smp, 0.233 ns clk_link, both modes | the same tree | met |
+| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.098 ns (u_result_fifo.u_fifo_lo.u_macro/A_CLK) | the same tree | met |
+| Insertion delay clk_smp, clk_link | <= 2.7 ns | func 2.629 ns, 1.944 ns; shift (clk_scan) 2.633 ns, 1.945 ns | the same tree | met |
+| Hold buffers | < 8% of cell area | 1.04% (494 cells and 10 other delay cells, 8,216 um2 of 789,077 um2; the spares' 35,813 um2 counted apart) | the same layout | met |
+| Idle power over full load, standard cells | <= 15% | 9.4% (5.113 mW idle, 54.263 mW full load, typical corner) | 9.7% (4.934, 51.003 mW) | met |
+| Static IR drop per rail | <= 3% | 0.71% (8.5 mV), the worse rail | the same layout | met |
 | Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80) | 8,202 | met |
 | Schedule depth | 48 to 96 | 80 | 80 | met |
 | Starting utilization | 53% | 53.0% (within 53.0 +- 1.0%) | | met |
 | Macro inputs unchanged in their hold time after a write edge when rst_smp_n asserts | 1.38 ns (kit's largest hold) | 0 changes (RTL, synthesized and layout netlists) | | met |
-| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.721, +0.279, +0.070 ns at slow, typical, fast; FIFO halves +0.386 ns or more | | met |
+| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.802, +0.326, +0.097 ns at slow, typical, fast; FIFO halves +0.312 ns or more | | met |
 
 The reset order margins count the registers' setup and hold times and the
 clock uncertainties of the constraints (0.3 ns together) against the
 design, so the smallest of them, the control store's at the fast corner, is
 a bound with that much in hand rather than a measured gap.
 
-The skew table of release 1.5 (doc/skew_table_1_5.rst, a copy of what
-`make signoff` wrote to build/spares/reports/skew_table.rst in R34) gives
+The skew table of release 1.6 (doc/skew_table_1_6.rst, a copy of what
+`make signoff` wrote to build/spares/reports/skew_table.rst in R36) gives
 every scheduled pin and both trees at the slow, typical and fast corners in
-func and shift. The skew tables of releases 1.0 to 1.4 stay in doc/ for
+func and shift. The skew tables of releases 1.0 to 1.5 stay in doc/ for
 those releases.
 
 ## Closed and open
 
-Closed, release 1.5: both whole sign-off runs of R34 gave **SIGNOFF PASS**
-(30 checks each: lock, design, size, bench, coverage, mutants, gate-level
+Closed, release 1.6 (R36): every target of the specification holds in both
+modes, clk_smp's insertion in shift mode included. Both whole sign-off runs
+passed 29 checks (lock, design, size, bench, coverage, mutants, gate-level
 simulation of the synthesized and final netlists, structure, crossings,
 equivalence, RTL match, placement, macros, grid, routing, antennas,
-parasitics, corners, slack in both modes at every corner, electrical,
-clocks, sdc, constrained, exceptions, power, static IR drop, DRC with the
-kit's rules, LVS, goals and record). The ten own checks pass and the views
-read back. Design review case S16 is closed by the tap and the reset order
-check, which fails on release 1.4's placed and released databases.
-tb/pending is empty, and no check is open on the
-command's side ('tool:').
+parasitics, corners, slack in both modes at every corner, clocks, sdc,
+constrained, exceptions, power, static IR drop, DRC with the kit's rules,
+LVS, goals and record), and 18 of the 19 items of the electrical check. The
+eleven own checks pass and the views read back.
 
 Open:
 
-- clk_smp's insertion delay, 2.696 ns at the slow corner in func, leaves
-  4 ps below the 2.7 ns limit.
-- 648 of the 6,695 registers lie outside the spare plan's reach rule: 617
-  of the pointer root, whose tree has one usable leaf (101 of its 102
-  leaves were built to eight sinks), and 31 pulse, vote and clk_link
-  registers (specification, section 12.3).
-- In shift mode clk_scan reaches the clk_smp tree's latest pin at 2.844 ns
-  at the slow corner. The specification's insertion limit names clk_smp and
-  clk_link, which do not run in shift mode, so it is judged in func; read
-  as a limit on clk_scan it would be missed by 0.144 ns.
+- The sign-off command's electrical item port_buffers on clk_scan, held in
+  tb/pending as a fault of the command (Release 1.6 above). Until the
+  command judges the clock of shift mode as it judges those of func, the
+  release is not signed off.
+- 796 of the 6,695 registers lie outside the spare plan's reach rule (648
+  in release 1.5): 669 of the pointer root, whose tree has one usable leaf
+  (101 of its 102 leaves were built to eight sinks), and 127 assignment,
+  frame, pulse, vote and clk_link registers (specification, section 12.3).
 - Mutants 8, 91, 102 and 106 survive the bench (the write-side gate and
   three redundant conditions do not show at the ports); tests/mutants/prove.py
   proves each equivalent on the current RTL, mutants 8 and 102 with the
@@ -141,6 +129,8 @@ Open:
   0.050 ns when timed without a load, and meet it with the 50 fF of the
   block's constraints, as sign-off times them (doc/integration.rst, section
   6.3; release 1.0's figure).
+- The spare rehearsal was not run on release 1.6's layout, and no clean
+  rebuild of release 1.6 from an empty build folder was run.
 
 ## Earlier releases
 
@@ -153,19 +143,21 @@ configurations stay in the tree outside the build and CI. They build and
 sign off at commit 697a704, where `make signoff` rebuilds releases 1.0 to
 1.3 and signs off 1.3, and `make signoff-grade`, `make signoff-eco` and
 `make signoff-base` sign off 1.2, 1.1 and 1.0 (runs/r18_release.rst,
-r21_release_1_1.rst, r24_release_1_2.rst, r27_release_1_3.rst). Release
-1.4, a new layout like this one, builds and signs off with `make signoff`
-at commit 263a50b (runs/r29_release_1_4.rst). doc/release_notes.rst
-describes every release.
+r21_release_1_1.rst, r24_release_1_2.rst, r27_release_1_3.rst). Releases
+1.4 and 1.5, new layouts like this one, build with `make signoff` at
+commits 263a50b and ed84a09 (runs/r29_release_1_4.rst,
+r32_release_1_5.rst). Every one of them misses clk_smp's insertion limit
+in shift mode (2.792 to 2.844 ns), which the skew table then judged in func
+only. doc/release_notes.rst describes every release.
 
 ## Design size
 
 Synthesis of the RTL (R32) gives 42,621 standard cells (31,968 without
 synthesis buffers and ties, as the sign-off size check counts them). The
-routed block of R34 holds 43,195 standard cells and macros besides
-fill before the spares, and 46,297 instances in the hand-off netlist
-with the 3,102 spare and tie cells, with 827,101 um2 of cell area
-(790,774 um2 without the spares). The locked cells limit of 64,000
+routed block of R36 holds 43,090 standard cells and macros besides
+fill before the spares, and 46,148 instances in the hand-off netlist
+with the 3,058 spare and tie cells, with 824,890 um2 of cell area
+(789,077 um2 without the spares). The locked cells limit of 64,000
 bounds the synthesized count.
 
 ## Outline
@@ -228,7 +220,7 @@ limit in either mode, the schedule stage, and GDS. `make spare-layout`
 adds the spare plan (build/spares/plan), the spare stage with its
 extraction check, a closing round and GDS in build/spares/flow. `make
 signoff` builds all of it, then runs the 128 MHz configuration's whole
-sign-off with the ten own checks and the views (build/spares/views, with
+sign-off with the eleven own checks and the views (build/spares/views, with
 the spare-cell map), beside it the 120 MHz configuration's whole sign-off,
 and then the idle power ratio at 120 MHz. Each stage reruns when the
 content of its inputs changes. `make release-own` runs the own checks
@@ -239,8 +231,7 @@ On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
 in 382 s at commit 9783134, which holds this release's code, configurations
 and records.
 
-`make signoff` in R34's clone (every stage up to date) took 56 minutes:
-the two sign-off runs side by side (drc 25 minutes of each), the ten own
-checks, the views and the power ratio at 120 MHz. The stages of R32's
-clean build took 60 minutes; R33's rebuild from the ECO round on took 38
-minutes and R34's from the schedule stage on 16, beside other runs.
+`make signoff` in R36's clone (every stage up to date) took 59 minutes:
+the two sign-off runs side by side (drc 29 and 33 minutes), the eleven own
+checks, the views and the power ratio at 120 MHz. R36's stages from the
+clock tree on took 64 minutes.

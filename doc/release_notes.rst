@@ -1000,8 +1000,9 @@ Every own check passes. Open:
   configurations. It lets the clock ports of func meet logic with no
   buffer, as clk_smp and clk_link do at the same test muxes, but holds
   clk_scan, the clock of shift mode, to the rule of the data ports. A port
-  buffer on clk_scan (0.130 ns in release 1.5) would take clk_smp's
-  insertion in shift over the limit again. tb/pending holds the item with
+  buffer on clk_scan (0.130 ns in release 1.5; the kit's fastest buffer
+  takes 0.098 ns at the slow corner with 10 fF, Liberty figure) would take
+  clk_smp's insertion in shift over the limit again. tb/pending holds the item with
   a reason that starts with 'tool:', and ``make port-buffers`` (Own
   Checks, section 3.13) stands in and passes.
 - 796 of the 6,695 registers lie outside the spare plan's reach rule (648

@@ -42,7 +42,9 @@ and runs/signoff.csv as committed at 8caf195, gave:
   the clock ports of func meet logic with no buffer, as clk_smp and
   clk_link do at the same test muxes, but holds clk_scan, the clock of
   shift mode, to the rule of the data ports, and the port buffer that it
-  asks for is what took shift mode over the insertion limit. tb/pending
+  asks for is what took shift mode over the insertion limit: the kit's
+  fastest buffer takes 0.098 ns there at the slow corner (Liberty, 10 fF),
+  which would put clk_scan's insertion near 2.73 ns. tb/pending
   holds the item as a fault of the command ('tool:'), and `make
   port-buffers` stands in and passes;
 - all eleven own checks passed on the released database, the idle power
@@ -228,7 +230,7 @@ alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in 382 s at commit 9783134, which holds this release's code, configurations
+in 385 s at commit 7fc0fa9, which holds this release's code, configurations
 and records.
 
 `make signoff` in R36's clone (every stage up to date) took 59 minutes:

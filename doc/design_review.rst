@@ -19,8 +19,9 @@ be shown with a failing case were kept. Cases R1 to R11 come from that check.
 Cases S1 to S4 were found when the micro-architecture was worked out in detail,
 cases S5 and S6 when the testbench was checked against the RTL, case S7 from
 the skew table of the routed layout, cases S8 to S10 from tests and
-proofs written for surviving mutants, and cases S11 to S16 from cases worked
-against the interface specification with legal inputs. They were treated
+proofs written for surviving mutants, cases S11 to S16 from cases worked
+against the interface specification with legal inputs, and case S17 from the
+skew table's shift-mode columns. They were treated
 the same way. Every fix is part of the
 specification.
 
@@ -385,6 +386,19 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        slow, typical and fast corners; it fails on release 1.4's placed and
        final databases (control store) and passes on release 1.5's final
        layout
+   * - S17
+     - In shift mode clk_scan reaches both trees through the test muxes.
+       The flow gave the clk_scan port a size-1 buffer, since func defines
+       no clock on it, and the trunk's last buffer stood beside the tree
+       builder's root buffer. Release 1.5's clk_smp tree was reached by
+       clk_scan at 2.844 ns at the slow corner, over the 2.7 ns limit that
+       holds in both modes, while the skew table judged func only
+       (2.696 ns). Releases 1.0 to 1.4 missed it the same way.
+     - high
+     - The tree stage removes the clk_scan port buffer and ends each trunk
+       in the buffer before its tap (specification, section 6.6).
+     - the skew-table check, which judges both modes and fails on release
+       1.5's database; run R36 (2.629 ns in func, 2.633 ns in shift)
 
    * - H1
      - The frozen goal of release 1.3 counts only the tie nets. The ECO

@@ -44,7 +44,7 @@ and runs/signoff.csv as committed at 8caf195, gave:
   shift mode, to the rule of the data ports, and the port buffer that it
   asks for is what took shift mode over the insertion limit: the kit's
   fastest buffer takes 0.098 ns there at the slow corner (Liberty, 10 fF),
-  which would put clk_scan's insertion near 2.73 ns. tb/pending
+  which would put clk_scan's insertion near 2.73 ns (an estimate). tb/pending
   holds the item as a fault of the command ('tool:'), and `make
   port-buffers` stands in and passes;
 - all eleven own checks passed on the released database, the idle power

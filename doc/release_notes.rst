@@ -916,6 +916,9 @@ is not signed off.
   and the clk_link trunk seven.
 - Own checks (scripts/skew_table.py): the skew table judges skew,
   scheduled offsets and insertion delay at the slow corner in both modes.
+- Own checks (scripts/port_buffers.tcl, scripts/port_buffers.py): ``make
+  port-buffers`` wants a buffer on every switching port that is a clock in
+  neither mode, and stands in for the sign-off item of section 12.4.
 - RTL, constraints, outline, pins, floorplan, power grid and clock schedule
   are those of release 1.5.
 

@@ -1016,5 +1016,6 @@ Every own check passes. Open:
 - The reset order is timed statically; no gate-level simulation with the
   layout's delays sweeps the assertion across a write cycle.
 - The spare rehearsal (``make spare-rehearsal``) was not run on release
-  1.6's layout, and no clean rebuild of it from an empty build folder was
-  run.
+  1.6's layout. R37, ``make spare-layout`` from an empty build folder at
+  commit 7fc0fa9, rebuilt release 1.6's databases exactly; its sign-off was
+  not run again.

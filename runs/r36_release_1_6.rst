@@ -194,4 +194,15 @@ Not run or unchanged
   6,047 in R34. The pointer root again has one usable leaf, which now
   covers 141 of its 810 registers (193 in R34).
 - The spare rehearsal was not run on this layout.
-- No clean rebuild of release 1.6 from an empty build folder was run.
+
+R37: clean rebuild
+------------------
+
+R37 is ``make spare-layout`` in a clean clone of 7fc0fa9 with an empty
+build folder. Every stage was built from committed files in one
+invocation (stage times in s: 1_synth 21, 2_floorplan 2, 3_pdn 5, 4_gpl
+102, 4_place 113, 5_cts 947, 6_route 857, 7_eco 406, 8_close 1486,
+8_schedule 100, 8_finish 16, 13_plan 48, 13_spares 259, 13_close 65,
+13_finish 17), and the flow's final.odb (1c52c120d53a9fab) and the
+released final.odb (62165306ae26174a) are equal to R36's. Its sign-off was
+not run again.

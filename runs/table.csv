@@ -38,3 +38,4 @@ R33,4b9cecb to 5d141a9,closing-round fix: 7_eco to 13_finish on R32's stages + r
 R34,cdebbd2 (records at cce4910),schedule stage moves far tree buffers: 8_schedule to 13_finish on R33's stages + records + make signoff,0.113,0.000,0.020,0,0,827101,SIGNOFF PASS (30) at 128 MHz and at 120 MHz (setup 0.161); ten own checks pass: insertion clk_smp 2.696 (limit 2.7) skew 0.458/0.222 worst scheduled 0.104 hold 1.22% power 9.5%/9.8% reset order control store +0.721/+0.279/+0.070; 7 clk_vote buffers moved and 68 nets rerouted; released layout of release 1.5
 R35,745fcf6,clean make spare-layout (reproduction of R34),0.113,0.000,0.020,0,0,827101,flow final 8dd038c9e2ee1e6f and released b46c56440601537a equal to R34; stages in one invocation from an empty build folder; sign-off not run again
 R36,0999127 to 061d3ff,release 1.6: clk_scan without its port buffer + trunks end before the tap: 5_cts to 13_finish on R34's placement + records + make signoff twice,0.051,0.000,0.037,0,0,824890,SIGNOFF FAIL then OPEN (29 passed) at 128 and 120 MHz: electrical item port_buffers fails on clk_scan (tool: row in tb/pending); eleven own checks pass: insertion clk_smp 2.629 func and 2.633 shift (R34 2.696 and 2.844) skew 0.373/0.233 worst scheduled 0.098 hold 1.04% power 9.4%/9.7% reset order control store +0.802/+0.326/+0.097; spare reach 5899 of 6695; a first start without the trunk end put back was stopped in routing
+R37,7fc0fa9,clean make spare-layout (reproduction of R36),0.051,0.000,0.037,0,0,824890,flow final 1c52c120d53a9fab and released 62165306ae26174a equal to R36; stages in one invocation from an empty build folder (4460 s); sign-off not run again

@@ -52,7 +52,9 @@ and runs/signoff.csv as committed at 8caf195, gave:
   7.8125 ns and read back.
 
 Databases (SHA-256, first 16 digits): the flow's final.odb 1c52c120d53a9fab
-and the released build/spares/flow/final.odb 62165306ae26174a.
+and the released build/spares/flow/final.odb 62165306ae26174a. R37, `make
+spare-layout` in a clean clone of 7fc0fa9 with an empty build folder,
+rebuilt both exactly; its sign-off was not run again.
 runs/r36_release_1_6.rst gives the run, doc/release_notes.rst, section 12,
 describes the release, and doc/integration.rst, section 16, what differs
 for chip integration.
@@ -131,8 +133,7 @@ Open:
   0.050 ns when timed without a load, and meet it with the 50 fF of the
   block's constraints, as sign-off times them (doc/integration.rst, section
   6.3; release 1.0's figure).
-- The spare rehearsal was not run on release 1.6's layout, and no clean
-  rebuild of release 1.6 from an empty build folder was run.
+- The spare rehearsal was not run on release 1.6's layout.
 
 ## Earlier releases
 
@@ -236,4 +237,5 @@ and records.
 `make signoff` in R36's clone (every stage up to date) took 59 minutes:
 the two sign-off runs side by side (drc 29 and 33 minutes), the eleven own
 checks, the views and the power ratio at 120 MHz. R36's stages from the
-clock tree on took 64 minutes.
+clock tree on took 64 minutes, and R37's stages from an empty build folder
+74 minutes.

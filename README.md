@@ -232,7 +232,7 @@ with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
 in 385 s at commit 7fc0fa9, which holds this release's code, configurations
-and records.
+and records; the later commits change only documents and run records.
 
 `make signoff` in R36's clone (every stage up to date) took 59 minutes:
 the two sign-off runs side by side (drc 29 and 33 minutes), the eleven own

@@ -177,6 +177,7 @@ proc frozen_global_route {args} {
 
 proc end_frozen_edit {stage} {
   set block [ord::get_db_block]
+  macro_diodes
   detailed_placement
   check_placement
 

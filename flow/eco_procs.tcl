@@ -74,6 +74,7 @@ proc begin_edit {} {
 # Returns the number of rerouted nets
 proc end_edit {stage} {
   set block [ord::get_db_block]
+  macro_diodes
   detailed_placement
   check_placement
 
@@ -105,6 +106,121 @@ proc end_edit {stage} {
   check_placement
   return [llength $touched]
 }
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the macros
+# ----------------------------------------------------------------------------
+# The router's antenna check does not see the metal and gates inside a
+# macro. Measured on the GDS, an SRAM's own wire takes up to 41% of the
+# antenna limit of a gate behind one of its inputs, and the output drivers
+# of a macro join its nets only on Metal2, the pin layer, so the gates that
+# they drive see their lower wires with no diffusion. Each signal input of
+# a macro therefore has a diode beside its pin, just outside the halo, and
+# each cell input that a macro output drives has a diode beside its cell.
+# Every edit of the netlist ends by giving a diode to whatever lacks one,
+# such as a buffer that a repair put in front of a macro pin, before
+# legalization; a diode that an edit leaves on another net stays. Returns
+# the number of diodes added.
+set ::macro_diode_cell  sg13g2_antennanp
+# A diode counts as beside a macro pin within this distance (um) of the
+# pin, which leaves room past the halo for a full row of pins, and beside a
+# cell within the second one of the cell's origin
+set ::macro_pin_reach   30.0
+set ::macro_gate_reach  15.0
+
+proc diode_near {net x y reach} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::macro_diode_cell} {
+      continue
+    }
+    lassign [$inst getLocation] dx dy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($dx - $x) + abs($dy - $y) <= $reach * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc new_macro_diode {net x y orient} {
+  set block [ord::get_db_block]
+  while {[$block findInst macro_diode_$::macro_diode_index] ne "NULL"} {
+    incr ::macro_diode_index
+  }
+  set master [[ord::get_db] findMaster $::macro_diode_cell]
+  set diode [odb::dbInst_create $block $master macro_diode_$::macro_diode_index]
+  incr ::macro_diode_index
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $diode setOrient $orient
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+proc macro_diodes {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set halo  [expr {round((([info exists ::macro_halo] ? $::macro_halo : 10.0) + 0.5) * $dbu)}]
+  set row   [[[ord::get_db] findMaster $::macro_diode_cell] getHeight]
+  set pins  0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        # Beside the pin, on the far side of the halo of the edge it is on
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {[diode_near $net $x $y $::macro_pin_reach]} {
+          continue
+        }
+        set below [expr {$y - [$box yMin]}]
+        set above [expr {[$box yMax] - $y}]
+        set left  [expr {$x - [$box xMin]}]
+        set right [expr {[$box xMax] - $x}]
+        set edge  [lindex [lsort -integer -index 1 [list [list south $below] [list north $above] \
+                                                      [list west $left] [list east $right]]] 0 0]
+        switch $edge {
+          south { set y [expr {[$box yMin] - $halo - $row}] }
+          north { set y [expr {[$box yMax] + $halo}] }
+          west  { set x [expr {[$box xMin] - $halo}] }
+          east  { set x [expr {[$box xMax] + $halo}] }
+        }
+        new_macro_diode $net $x $y R0
+        incr pins
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || [[$cell getMaster] isBlock]
+              || [[$cell getMaster] getName] eq $::macro_diode_cell} {
+            continue
+          }
+          lassign [$cell getLocation] x y
+          if {[diode_near $net $x $y $::macro_gate_reach]} {
+            continue
+          }
+          new_macro_diode $net $x $y [$cell getOrient]
+          incr gates
+        }
+      }
+    }
+  }
+  if {$pins + $gates} {
+    global_connect
+  }
+  puts "macro diodes added: $pins beside macro inputs, $gates beside cells that macros drive"
+  return [expr {$pins + $gates}]
+}
+set ::macro_diode_index 0
 
 # ----------------------------------------------------------------------------
 # Leaf buffers on long wires

@@ -14,6 +14,15 @@ open_stage $out_dir/5_cts.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at the macros
+# ----------------------------------------------------------------------------
+# Placed before the first global route (macro_diodes, flow/eco_procs.tcl),
+# so that their wires stay short and low from the start
+macro_diodes
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # The layers and adjustments are the ones that placement judged its
@@ -52,6 +61,7 @@ repair_timing -setup -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 global_route -start_incremental
+macro_diodes
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt

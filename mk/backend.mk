@@ -37,7 +37,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb FORCE
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb FORCE
 	@$(STAGE) 6_route $(FLOW_DIR) \
-	  --inputs $(BACKEND) flow/route.tcl $< $(SDC) \
+	  --inputs $(BACKEND) flow/route.tcl flow/eco_procs.tcl $< $(SDC) \
 	  --outputs $@ $(FLOW_DIR)/6_route.guide \
 	  -- env THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/route.tcl
 

@@ -58,9 +58,9 @@ GATE_DESIGN     ?= design.json
 RUN_NAME        ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check macro-hold \
-                   reset-order port-buffers
+                   reset-order port-buffers antenna-strict
 
-.PHONY: signoff-layout signoff-own gate-check macro-hold reset-order $(OWN_CHECKS)
+.PHONY: signoff-layout signoff-own gate-check macro-hold reset-order antenna-strict $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset
@@ -188,6 +188,18 @@ port-buffers:
 # ----------------------------------------------------------------------------
 check-tm2:
 	@timeout $(OWN_TIMEOUT) $(PYTHON_KLAYOUT) scripts/check_tm2.py --gds $(FINAL_GDS) --straps $(REPORT_DIR)/tm1_straps.tsv
+
+# ----------------------------------------------------------------------------
+# Antenna ratios with the macros' own metal and gates
+# ----------------------------------------------------------------------------
+# A stricter copy of the kit's antenna deck on the whole GDS; it takes over
+# half an hour
+ANTENNA_THREADS ?= 8
+ANTENNA_TIMEOUT ?= 5400
+
+antenna-strict:
+	@$(PYTHON_KLAYOUT) scripts/antenna_strict.py --gds $(FINAL_GDS) --def $(FINAL_GDS:.gds=.def) \
+	  --out $(OWN_DIR)/antenna_strict --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Utilization at the floorplan

@@ -34,6 +34,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
 
+# The port budgets take their reference pins (at_mean_arrival) when the SDC
+# is read, so it is read again on the extraction, as sign-off reads it
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 set setup_margin 0.03
 set hold_margin  0.03
 # The grade's sizing aims at its repair stage's margin (grade_repair.tcl)

@@ -78,9 +78,9 @@ def read_markers(lyrdb):
         ratio = None
         name = STEP_RATIO.get(category)
         if name:
-            # Properties are written as 'name: value' or as a dictionary
+            # Properties are written as '[#name] float: value'
             for value in values:
-                match = re.search(rf"(?:^|[^\w]){name}['\"]?\s*(?:=>|:|=)\s*([-+0-9.eE]+)", value)
+                match = re.match(rf"^\[#?{name}\]\s*\w*:\s*([-+0-9.eE]+)$", value)
                 if match:
                     ratio = float(match.group(1))
                     break
@@ -145,8 +145,10 @@ def name_markers(gds, top, markers, def_file):
                 named = [n for n, x, y in by_master.get(child.name, []) if ibox.contains(db.DPoint(x + 0.01, y + 0.01))]
             if named:
                 label = f"{named[0]} ({child.name})"
-            hits.append(label)
-        found.append(", ".join(hits[:3]) or "top cell")
+            hits.append((bool(named), label))
+        # Instances that the DEF names come first; via cells only when nothing else is there
+        labels = [label for named, label in hits if named] or [label for _, label in hits]
+        found.append(", ".join(labels[:3]) or "top cell")
     return found
 
 
@@ -161,9 +163,10 @@ def main():
     parser.add_argument("--lyrdb", default="", help="judge this report instead of running the deck")
     args = parser.parse_args()
 
-    out = Path(args.out)
+    # klayout takes relative paths from the GDS's folder
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    gds = Path(args.gds)
+    gds = Path(args.gds).resolve()
     if not gds.is_file():
         fail(f"no GDS at {gds}")
 
@@ -219,7 +222,8 @@ def main():
         print(f"antenna_strict: miss  {line}")
     for line in stands:
         print(f"antenna_strict: stands {line}")
-    summary = (f"{len(markers)} markers on {gds} ({len(misses)} over {ALLOWED_RATIO:.0f} or not a ratio, "
+    gates = len({box for _, _, box, _ in markers})
+    summary = (f"{len(markers)} markers on {gates} gates of {gds} ({len(misses)} over {ALLOWED_RATIO:.0f} or not a ratio, "
                f"{len(stands)} over {LIMIT_RATIO:.0f} up to {ALLOWED_RATIO:.0f}), deck {seconds:.0f} s, see {table}")
     if misses:
         fail(summary)

@@ -20,8 +20,9 @@ Cases S1 to S4 were found when the micro-architecture was worked out in detail,
 cases S5 and S6 when the testbench was checked against the RTL, case S7 from
 the skew table of the routed layout, cases S8 to S10 from tests and
 proofs written for surviving mutants, cases S11 to S16 from cases worked
-against the interface specification with legal inputs, and case S17 from the
-skew table's shift-mode columns. They were treated
+against the interface specification with legal inputs, case S17 from the
+skew table's shift-mode columns, and case S18 from a stricter antenna deck
+run on the GDS. They were treated
 the same way. Every fix is part of the
 specification.
 
@@ -399,6 +400,19 @@ Runs named ``test=...`` are testbench runs selected by plusarg.
        in the buffer before its tap (specification, section 6.6).
      - the skew-table check, which judges both modes and fails on release
        1.5's database; run R36 (2.629 ns in func, 2.633 ns in shift)
+   * - S18
+     - The router's antenna check reads the SRAMs as abstracts, and the
+       kit's deck counts a driver's diffusion for metal that only a higher
+       layer joins. Measured on the GDS with the SRAM layouts, two gates
+       inside the FIFO's low macro behind A_ADDR[8] reached a cumulative
+       ratio of 235.3, and two gates that an SRAM output drives 200.3,
+       against 200. Releases 1.0 to 1.6 were not measured so.
+     - high
+     - A diode beside each SRAM input and beside each cell that an SRAM
+       output drives, kept by every later edit (specification, section
+       7.4).
+     - the antenna-strict check, which fails on release 1.6's GDS; run R40
+       (no gate over 200)
 
    * - H1
      - The frozen goal of release 1.3 counts only the tie nets. The ECO

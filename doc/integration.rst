@@ -781,3 +781,45 @@ What differs for chip integration:
   241 flops, 6,695 scan flops.
 
 A metal-only fix uses the spares as in section 13.
+
+17 Release 1.7
+==============
+
+Release 1.7 is a new layout of release 1.6's RTL (Release Notes, section
+13), built for the 128 MHz grade, with an antenna diode beside each SRAM
+input and beside each cell that an SRAM output drives. Both sign-off runs read SIGNOFF OPEN (29 checks passed; the electrical item port_buffers on clk_scan stays open as in release 1.6, as a fault of the command), so release 1.7 is not signed off.
+``make signoff`` builds its views from release 1.7's final database
+(build/spares/flow/final.odb) into build/spares/views, with the same steps
+and read-backs as section 2 and clk_smp at 7.8125 ns. Figures in this
+section come from run R40.
+
+What differs for chip integration:
+
+- Antennas: measured on the block's GDS with the SRAM layouts and a
+  stricter copy of the kit's antenna deck (``make antenna-strict``), no
+  gate is over the ratio of 200. The block's own ports are unchanged, so
+  the chip's antenna check at the block's pins sees the same pin diffusion
+  and gate areas as in release 1.6.
+- Netlist: new, with 3,693 sg13g2_antennanp (397 in release 1.6) and a
+  spare set of 131 modules (2,882 spare and tie cells) on new sites; the
+  spare-cell map lists them as in section 13.
+- Liberty and SPEF: new; every arc and parasitic comes from release 1.7's
+  layout. The ro_data outputs' hold in shift mode is +0.015 ns or more with
+  the constraints' 50 fF load at the fast corner.
+- Clock insertion at the slow corner (skew table): clk_smp 2.642 ns in func
+  and 2.645 ns in shift, clk_link 1.942 and 1.923 ns; skew outside the
+  schedule 0.402 and 0.205 ns; worst scheduled pin 0.083 ns from its
+  target. The clock-pin slew at the typical corner is 112.5 ps.
+- Hold buffers: 425 cells and 11 other delay cells, 7,103 um2, 0.88% of the
+  standard-cell area without the spares.
+- Power at the typical corner (power-ratio): standard cells 5.110 mW idle
+  and 54.365 mW at full load at 7.8125 ns (4.931 and 51.098 mW at
+  8.333 ns); SRAM macros 0.003 and 9.501 mW (8.906 mW at 8.333 ns). The
+  sign-off runs' workload power is 63.08 mW at 7.8125 ns and 59.31 mW at
+  8.333 ns. Static IR drop: 0.73% (8.7 mV) on the worse rail.
+- Scan chains (scan-sim): 8 chains of 922, 922, 922, 922, 922, 922, 922 and
+  241 flops, 6,695 scan flops.
+- Function, constraints, pins, pin order, outline and clock tree: those of
+  release 1.6.
+
+A metal-only fix uses the spares as in section 13.

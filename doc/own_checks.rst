@@ -17,11 +17,14 @@ not measure and the three behaviours that the ports do not show (the FIFO
 write-side gate after an early release, the macro inputs around a reset,
 and the order in which a reset's assertion reaches the macro write ports).
 An eleventh stands in for one item of the command that cannot serve the
-design (port buffers, section 3.13). Each one runs from make, prints one line that starts with its name
+design (port buffers, section 3.13), and a twelfth measures the antenna
+ratios that the command's antenna check does not see, those of the gates
+inside the SRAM macros and of gates whose protecting diffusion joins them
+only on a higher metal (section 3.14). Each one runs from make, prints one line that starts with its name
 and PASS or FAIL, and exits non-zero when its check fails or cannot run. A
 missing file, a missing report section, an unparsed line, a crash or a time-out
-is a failure. ``make signoff-own`` runs all eleven and reports how many failed.
-``make signoff`` runs the full sign-off command and then the eleven checks on
+is a failure. ``make signoff-own`` runs all twelve and reports how many failed.
+``make signoff`` runs the full sign-off command and then the twelve checks on
 the released layout, and passes only when the command's verdict is SIGNOFF
 PASS and every check passes. Work files go to build/spares/own_checks/ and
 reports to build/spares/reports/ there (build/own_checks/ and build/reports/
@@ -30,7 +33,7 @@ given as RUN_NAME (``make skew-table RUN_NAME=R12``, for example) is written
 into the reports of skew-table, hold-share and power-ratio.
 
 ``make views`` reads back every hand-off view that it builds (section 3.8).
-Those read-backs belong to the views and are not among the eleven checks.
+Those read-backs belong to the views and are not among the twelve checks.
 
 
 2 Checks and Limits
@@ -111,6 +114,12 @@ following table. Every limit is the specification's.
      - routed database, func and shift modes
      - a port that is a clock in neither mode and is not held constant in
        both meets any cell other than a buffer or an inverter (section 3.13)
+   * - antenna-strict
+     - scripts/antenna_strict.py
+     - GDS, with the SRAM layouts
+     - a gate's cumulative metal or via ratio is over 220 where no
+       diffusion joins it at that metal step, or the stricter deck reports
+       any other antenna marker (section 3.14)
 
 The routed database is build/spares/flow/final.odb in ``make signoff``, and
 build/flow/final.odb, or else the newest database of the ECO and routing
@@ -394,6 +403,31 @@ scripts/port_buffers.py passes a port that is a clock in either mode, or
 that is constant in both, and otherwise wants every pin on its net to be a
 buffer.
 
+3.14 Antennas with the macros
+-----------------------------
+
+The router's antenna check reads the SRAM macros as abstracts, and the
+kit's antenna deck counts any contacted diffusion on a net as protection for
+all of its metal, even a driver that only a higher metal joins. A gate
+inside an SRAM takes up to 41% of the limit of 200 from the macro's own
+wire, and a gate that a macro output drives sees its lower wires with no
+diffusion, since the output driver joins the net only on Metal2. The flow
+therefore puts a diode beside each macro input and beside each cell that a
+macro output drives (Specification, section 7.4), and this check measures
+the result.
+
+scripts/antenna_strict.py writes a copy of the kit's antenna deck to the
+work folder with three edits: no net counts as holding a protection diode,
+so the limit without one applies everywhere, and at each metal step a
+layer's area counts only where no diffusion of over 0.16 um2 joins the
+gate through the layers made so far. An edit that finds nothing to change
+in the kit's deck fails the check. klayout runs the copy on the whole GDS
+with eight threads (make variable ANTENNA_THREADS), which took 16 minutes
+in runs R38 and R39. Each marker is listed with its step, its cumulative ratio and
+the instance under it, named from the DEF. A cumulative ratio over 200 and
+up to 220 may stand, the tolerance that goes with this stricter reading, and
+is listed; any other marker fails.
+
 4 Failure on Bad Inputs
 =======================
 
@@ -545,6 +579,15 @@ following table.
        the port
      - ``port_buffers: FAIL 1 switching ports meet logic with no buffer,
        first rst_smp_n meets _45502_/B``
+   * - antenna-strict
+     - release 1.6's GDS (run R38, a clean rebuild of R36's databases)
+     - ``antenna_strict: FAIL 18 markers on 4 gates ... (8 over 220 or not
+       a ratio, 10 over 200 up to 220)``: two gates inside
+       u_result_fifo.u_fifo_lo.u_macro, 51 um above the pin of its input
+       A_ADDR[8] (net18804), at a cumulative ratio of 235.3 from Metal4 up,
+       and two of u_result_fifo.read_data[40]_reg, whose D input
+       u_result_fifo.u_fifo_hi.u_macro/A_DOUT[8] drives, at 200.3 from
+       Metal3 up
    * - closing rounds' stop (tests/eco_close)
      - release 1.1's flow/eco_close.sh, which reports a round that changes
        nothing as clean whatever the slack

@@ -1019,3 +1019,132 @@ Every own check passes. Open:
   1.6's layout. R37, ``make spare-layout`` from an empty build folder at
   commit 7fc0fa9, rebuilt release 1.6's databases exactly; its sign-off was
   not run again.
+
+13 Release 1.7
+==============
+
+Release 1.7 is a new layout of release 1.6's RTL, built from the routing
+stage on, with an antenna diode beside each SRAM input and beside each cell
+that an SRAM output drives (run R40). Release 1.6's GDS breaks the kit's
+antenna rule on four gates once the macros' own metal and gates are counted
+and a diffusion protects only from the metal that joins it: two inside the
+FIFO macro behind its input A_ADDR[8], at a cumulative ratio of 235.3
+against 200, and two of a register that a macro output drives, at 200.3.
+Release 1.7's GDS has no such gate. Both sign-off runs read SIGNOFF OPEN (29 checks passed; the electrical item port_buffers on clk_scan stays open as in release 1.6, as a fault of the command), so release 1.7 is not signed off. Every own check passes.
+
+13.1 Changes from 1.6
+---------------------
+
+- Flow (flow/eco_procs.tcl, flow/route.tcl): the routing stage puts an
+  sg13g2_antennanp beside each signal input of a macro and beside each cell
+  input that a macro output drives before the first global route, and
+  every later edit gives a diode to such a pin that lacks one within reach
+  (Specification, section 7.4). The layout holds 3,693 diodes (397 in
+  release 1.6).
+- Flow (flow/close.tcl, flow/eco_close.tcl): the closing rounds read the
+  constraints again after the extraction, so that the output budgets'
+  reference pins are picked on extracted wires, as sign-off picks them.
+  Picked on estimated wires, they hid a hold miss of ro_data in shift mode
+  at the fast corner (-0.016 ns at sign-off in run R39).
+- Own checks (scripts/antenna_strict.py): ``make antenna-strict`` runs a
+  stricter copy of the kit's antenna deck on the GDS (Own Checks, section
+  3.14).
+- RTL, constraints, outline, pins, floorplan, power grid, clock tree and
+  clock schedule are those of release 1.6.
+
+13.2 Targets
+------------
+
+.. list-table:: Targets and results of release 1.7 (run R40)
+   :header-rows: 1
+   :widths: 34 14 36 16
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - clk_smp period
+     - 7.8125 ns and 8.333 ns
+     - both timed at their period (clk_link 10 ns, clk_scan 40 ns); sign-off OPEN on the port-buffer item
+     - sign-off
+   * - Setup slack, func and shift
+     - >= 0
+     - +0.009 ns at 7.8125 ns, +0.021 ns at 8.333 ns (func, slow corner)
+     - sign-off
+   * - Hold slack, every mode and corner
+     - >= 0
+     - +0.015 ns (ro_data[56] output hold, shift, fast corner)
+     - sign-off
+   * - Antenna ratio with the macros' metal and gates
+     - <= 200 (up to 220 may stand)
+     - no gate over 200
+     - ``make antenna-strict``
+   * - Clock-pin slew at typical
+     - <= 150 ps
+     - 112.5 ps
+     - sign-off
+   * - Skew outside the schedule
+     - <= 0.6 ns
+     - 0.402 ns clk_smp, 0.205 ns clk_link, in both modes
+     - ``make skew-table``
+   * - Scheduled pins within 0.15 ns of target
+     - <= 0.15 ns
+     - worst 0.083 ns (u_bank0.write_data[4]_reg/CLK)
+     - ``make skew-table``
+   * - Insertion delay of clk_smp and clk_link
+     - <= 2.7 ns in both modes
+     - clk_smp 2.642 ns in func, 2.645 ns in shift; clk_link 1.942 and 1.923 ns
+     - ``make skew-table``
+   * - Hold buffers
+     - < 8% of the standard-cell area
+     - 0.88% (425 cells and 11 other delay cells, 7,103 um2)
+     - ``make hold-share``
+   * - Idle power over full load, standard cells
+     - <= 15%
+     - 9.4% at 7.8125 ns (5.110 mW idle, 54.365 mW full load) and 9.7% at 8.333 ns (4.931, 51.098 mW), typical corner
+     - ``make power-ratio``
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.73% (8.7 mV) on the worse rail (VSS)
+     - sign-off
+   * - Pass cycles of a full frame at 64 pulses
+     - <= 8,700
+     - 8,202
+     - testbench
+   * - Reset order at the macro write ports
+     - margin >= 0 at every corner
+     - control store +0.716, +0.284 and +0.075 ns at the slow, typical and fast corners; FIFO halves +0.286 ns or more
+     - ``make reset-order``
+
+The sign-off runs' workload power is 63.08 mW at 7.8125 ns and
+59.31 mW at 8.333 ns (typical corner).
+
+13.3 Deliverables
+-----------------
+
+The views of section 3, built by ``make signoff`` from release 1.7's final
+database into build/spares/views and read back, with clk_smp at 7.8125 ns,
+and the spare-cell map build/spares/views/epd_decoder_spares.tsv
+(Integration Notes, section 17).
+
+13.4 Open Items
+---------------
+
+Every own check passes. Open:
+
+- The sign-off command's electrical item port_buffers on clk_scan, as in
+  release 1.6 (section 12.4); tried again in run R40, it still fails.
+  tb/pending holds it with a reason that starts with 'tool:', and ``make
+  port-buffers`` stands in and passes.
+- Each edit after routing adds about 100 diodes beside macro pins whose
+  diode legalization had pushed past the 30 um reach; 143 of 2,718 macro
+  inputs have their nearest diode 30.1 to 56.1 um away.
+- 952 of the 6,695 registers lie outside the spare plan's reach rule (796
+  in release 1.6), all 810 of the pointer root among them, whose tree has
+  no usable leaf left (Specification, section 12.3).
+- Setup at 7.8125 ns holds by +0.009 ns (+0.051 ns in release 1.6).
+- Mutants 8, 91, 102 and 106 survive the bench and are proved equivalent by
+  tests/mutants/prove.py on the current RTL (Own Checks, section 5).
+- The reset order is timed statically; no gate-level simulation with the
+  layout's delays sweeps the assertion across a write cycle.
+- The spare rehearsal was not run on release 1.7's layout.

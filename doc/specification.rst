@@ -767,6 +767,22 @@ east edge across the control channel. Clocks, resets, test_mode and the scan
 pins lie on the south edge. The clock pins enter at the west column channel,
 and the clk_smp trunk runs north in that channel.
 
+7.4 Antenna diodes at the macros
+--------------------------------
+
+The router's antenna check reads the SRAMs as abstracts and does not see
+their own wire and gates. Each signal input of a macro therefore has an
+sg13g2_antennanp beside its pin, just outside the 10 um halo, and each cell
+input that a macro output drives has one beside its cell, since the output
+driver joins its net only on Metal2. The routing stage places them before
+the first global route, and every later edit of the routed block gives a
+diode to a macro pin or driven cell that lacks one within reach (30 um of a
+macro pin, 15 um of a cell), such as a hold buffer put in front of a macro
+input. The nine macros have 2,718 connected signal inputs, 1,997 of them tied,
+and one diode serves the pins of a net that lie within reach of it, so the
+routing stage places 2,634 diodes at the macros and 294 at the cells that
+their outputs drive. Each diode adds about 1.1 fF (Liberty) to its net.
+
 
 8 Power
 =======

@@ -39,3 +39,6 @@ R34,cdebbd2 (records at cce4910),schedule stage moves far tree buffers: 8_schedu
 R35,745fcf6,clean make spare-layout (reproduction of R34),0.113,0.000,0.020,0,0,827101,flow final 8dd038c9e2ee1e6f and released b46c56440601537a equal to R34; stages in one invocation from an empty build folder; sign-off not run again
 R36,0999127 to 061d3ff,release 1.6: clk_scan without its port buffer + trunks end before the tap: 5_cts to 13_finish on R34's placement + records + make signoff twice,0.051,0.000,0.037,0,0,824890,SIGNOFF FAIL then OPEN (29 passed) at 128 and 120 MHz: electrical item port_buffers fails on clk_scan (tool: row in tb/pending); eleven own checks pass: insertion clk_smp 2.629 func and 2.633 shift (R34 2.696 and 2.844) skew 0.373/0.233 worst scheduled 0.098 hold 1.04% power 9.4%/9.7% reset order control store +0.802/+0.326/+0.097; spare reach 5899 of 6695; a first start without the trunk end put back was stopped in routing
 R37,7fc0fa9,clean make spare-layout (reproduction of R36),0.051,0.000,0.037,0,0,824890,flow final 1c52c120d53a9fab and released 62165306ae26174a equal to R36; stages in one invocation from an empty build folder (4460 s); sign-off not run again
+R38,be1c4af,clean make spare-layout (release 1.6 again) + make antenna-strict,0.051,0.000,0.037,0,0,824890,flow final 1c52c120d53a9fab and released 62165306ae26174a equal to R36; strict antenna deck on its GDS: FAIL 18 markers on 4 gates (u_result_fifo.u_fifo_lo.u_macro behind A_ADDR[8] at 235.3 and u_result_fifo.read_data[40]_reg at 200.3 against 200); sign-off not rerun
+R39,5081adc,release 1.7 first layout: macro diodes from 6_route to 13_finish + records,0.009,0.000,-0.016,0,0,839300,strict antenna deck PASS with no marker; sign-off records fail output_hold shift fast on ro_data[63] by 0.016 ns (5 of 74 outputs): the closing rounds picked the output budgets' reference pins on estimated wires
+R40,fe0387c to ea6f219,release 1.7: macro diodes + closing rounds read the constraints again after the SPEF: 8_close to 13_finish on R39 + records + make signoff,0.009,0.000,0.015,0,0,840534,SIGNOFF OPEN (29 passed) at 128 and 120 MHz: electrical item port_buffers on clk_scan still fails (tool: row kept); twelve own checks pass: antenna-strict no marker; insertion clk_smp 2.642 func 2.645 shift; skew 0.402/0.205; worst scheduled 0.083; hold 0.88%; power 9.4%/9.7%; IR 0.73%; reset order control store +0.716/+0.284/+0.075; 3693 diodes; spare reach 5743 of 6695

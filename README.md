@@ -15,109 +15,107 @@ for fixes in the metal layers alone.
 
 ![Routed layout](doc/layout.png)
 
-The routed block, 2332.80 x 1557.36 um, from run R36: the nine SRAM macros in
+The routed block, 2332.80 x 1557.36 um, from run R40: the nine SRAM macros in
 a 3x3 grid with the datapath channel between the middle and south rows and
 the control channel under the north row.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is a new layout of release 1.5's RTL. clk_scan drives the two
-test muxes without a port buffer, and each clock trunk ends in the buffer
-before its tap, where the tree builder's root buffer takes over. In shift
-mode clk_scan now reaches the clk_smp tree's latest pin at 2.633 ns at the
-slow corner (2.844 ns in release 1.5), within the specification's 2.7 ns,
-which holds in both modes; in func clk_smp's insertion is 2.629 ns. The
-skew-table check (`make skew-table`) judges its limits in both modes, and
-fails on release 1.5's database.
+Release 1.7 is a new layout of release 1.6's RTL with an antenna diode
+beside each SRAM input and beside each cell that an SRAM output drives.
+Release 1.6's GDS breaks the kit's antenna rule on four gates when the
+SRAMs' own metal and gates are counted and a diffusion protects a gate
+only from the metal that joins it: two inside u_result_fifo.u_fifo_lo's
+macro behind its input A_ADDR[8] at a cumulative ratio of 235.3 against
+200, and two of u_result_fifo.read_data[40]_reg, which an SRAM output
+drives, at 200.3. The sign-off command's antenna check does not see these,
+and a new own check (`make antenna-strict`, a stricter copy of the kit's
+antenna deck run on the whole GDS) fails on release 1.6's GDS and passes on
+release 1.7's with no marker. The closing rounds now read the constraints
+again on each extraction, since the output budgets' reference pins picked
+on estimated wires had hidden a hold miss of ro_data in shift mode on the
+first layout with the diodes.
 
-Release 1.6 is not signed off. `make signoff RUN_NAME=R36` in a clone of
-commit 061d3ff, with every stage built by `make spare-layout` at 0999127
-and runs/signoff.csv as committed at 8caf195, gave:
+Sign-off: `make signoff RUN_NAME=R40` at commit ea6f219 gave SIGNOFF OPEN in both
+configurations (29 checks passed; the electrical check's item port_buffers
+fails on clk_scan, as in release 1.6, and stays in tb/pending as a fault of
+the command), all twelve own checks passed, the views were built and read
+back, and the idle power ratio at 120 MHz passed. Release 1.7 is therefore
+not signed off.
 
-- **SIGNOFF OPEN** in both configurations, the 128 MHz one
-  (signoff/epd_decoder_128.toml) and the 120 MHz one
-  (signoff/epd_decoder.toml): 29 checks passed, and the electrical check
-  passed 18 of its 19 items. Its item port_buffers fails on clk_scan
-  ('1 ports meet logic with no buffer or pad between: clk_scan'). It lets
-  the clock ports of func meet logic with no buffer, as clk_smp and
-  clk_link do at the same test muxes, but holds clk_scan, the clock of
-  shift mode, to the rule of the data ports, and the port buffer that it
-  asks for is what took shift mode over the insertion limit: the kit's
-  fastest buffer takes 0.098 ns there at the slow corner (Liberty, 10 fF),
-  which would put clk_scan's insertion near 2.73 ns (an estimate). tb/pending
-  holds the item as a fault of the command ('tool:'), and `make
-  port-buffers` stands in and passes;
-- all eleven own checks passed on the released database, the idle power
-  ratio also at 120 MHz, and every hand-off view was built with clk_smp at
-  7.8125 ns and read back.
-
-Databases (SHA-256, first 16 digits): the flow's final.odb 1c52c120d53a9fab
-and the released build/spares/flow/final.odb 62165306ae26174a. R37, `make
-spare-layout` in a clean clone of 7fc0fa9 with an empty build folder,
-rebuilt both exactly; its sign-off was not run again.
-runs/r36_release_1_6.rst gives the run, doc/release_notes.rst, section 12,
-describes the release, and doc/integration.rst, section 16, what differs
+Databases (SHA-256, first 16 digits): the flow's final.odb cfe2919dd11c77c8
+and the released build/spares/flow/final.odb 4a1eb646fb7f5300.
+runs/r38_release_1_7.rst gives the runs, doc/release_notes.rst, section 13,
+describes the release, and doc/integration.rst, section 17, what differs
 for chip integration.
 
 ## Targets and results
 
-The figures come from run R36 (runs/r36_release_1_6.rst). runs/signoff.csv
+The figures come from run R40 (runs/r38_release_1_7.rst). runs/signoff.csv
 holds the recorded figures of both configurations. Every clock figure holds
 in func and in shift mode.
 
-| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.6 at 128 MHz (R36) | At 120 MHz (R36) | State |
+| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.7 at 128 MHz (R40) | At 120 MHz (R40) | State |
 |---|---|---|---|---|
 | clk_smp period | 7.8125 ns (grade), 8.333 ns | 7.8125 ns | 8.333 ns | met |
-| Setup slack, func and shift | >= 0 | +0.051 ns (func, slow corner, the reset tap's 2.0 ns bound) | +0.051 ns | met |
-| Hold slack, every mode and corner | >= 0 | +0.037 ns (func, at the slow and at the fast corner) | the same | met |
+| Setup slack, func and shift | >= 0 | +0.009 ns (func, u_ingest.configured_reg to u_assign.queue_words[235]_reg) | +0.021 ns (the reset tap's 2.0 ns bound) | met |
+| Hold slack, every mode and corner | >= 0 | +0.015 ns (ro_data[56] output hold, shift, fast corner) | the same | met |
 | Slew, capacitance, fanout | Liberty and SDC | no pin over (electrical check) | no pin over | met |
-| Port buffers | a buffer or pad at each port that switches | every port but clk_scan, which meets the test muxes as clk_smp and clk_link do | the same | open ('tool:', see above) |
-| Clock-pin slew at typical | <= 150 ps | 118.1 ps | 118.1 ps | met |
-| Skew outside the schedule | <= 0.6 ns | 0.373 ns clk_smp, 0.233 ns clk_link, both modes | the same tree | met |
-| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.098 ns (u_result_fifo.u_fifo_lo.u_macro/A_CLK) | the same tree | met |
-| Insertion delay clk_smp, clk_link | <= 2.7 ns | func 2.629 ns, 1.944 ns; shift (clk_scan) 2.633 ns, 1.945 ns | the same tree | met |
-| Hold buffers | < 8% of cell area | 1.04% (494 cells and 10 other delay cells, 8,216 um2 of 789,077 um2; the spares' 35,813 um2 counted apart) | the same layout | met |
-| Idle power over full load, standard cells | <= 15% | 9.4% (5.113 mW idle, 54.263 mW full load, typical corner) | 9.7% (4.934, 51.003 mW) | met |
-| Static IR drop per rail | <= 3% | 0.71% (8.5 mV), the worse rail | the same layout | met |
+| Port buffers | a buffer or pad at each port that switches | every port but clk_scan, which meets the test muxes as clk_smp and clk_link do | the same | open ('tool:', release 1.6's item) |
+| Antenna ratio with the SRAMs' metal and gates | <= 200 (up to 220 may stand) | no gate over 200 (`make antenna-strict`) | the same layout | met |
+| Clock-pin slew at typical | <= 150 ps | 112.5 ps | 112.5 ps | met |
+| Skew outside the schedule | <= 0.6 ns | 0.402 ns clk_smp, 0.205 ns clk_link, both modes | the same tree | met |
+| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.083 ns (u_bank0.write_data[4]_reg/CLK) | the same tree | met |
+| Insertion delay clk_smp, clk_link | <= 2.7 ns | func 2.642 ns, 1.942 ns; shift (clk_scan) 2.645 ns, 1.923 ns | the same tree | met |
+| Hold buffers | < 8% of cell area | 0.88% (425 cells and 11 other delay cells, 7,103 um2 of 806,782 um2; the spares' 33,751 um2 counted apart) | the same layout | met |
+| Idle power over full load, standard cells | <= 15% | 9.4% (5.110 mW idle, 54.365 mW full load, typical corner) | 9.7% (4.931, 51.098 mW) | met |
+| Static IR drop per rail | <= 3% | 0.73% (8.7 mV), VSS | the same layout | met |
 | Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80) | 8,202 | met |
 | Schedule depth | 48 to 96 | 80 | 80 | met |
 | Starting utilization | 53% | 53.0% (within 53.0 +- 1.0%) | | met |
 | Macro inputs unchanged in their hold time after a write edge when rst_smp_n asserts | 1.38 ns (kit's largest hold) | 0 changes (RTL, synthesized and layout netlists) | | met |
-| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.802, +0.326, +0.097 ns at slow, typical, fast; FIFO halves +0.312 ns or more | | met |
+| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.716, +0.284, +0.075 ns at slow, typical, fast; FIFO halves +0.286 ns or more | | met |
 
 The reset order margins count the registers' setup and hold times and the
 clock uncertainties of the constraints (0.3 ns together) against the
 design, so the smallest of them, the control store's at the fast corner, is
 a bound with that much in hand rather than a measured gap.
 
-The skew table of release 1.6 (doc/skew_table_1_6.rst, a copy of what
-`make signoff` wrote to build/spares/reports/skew_table.rst in R36) gives
+The skew table of release 1.7 (doc/skew_table_1_7.rst, a copy of what
+`make signoff` wrote to build/spares/reports/skew_table.rst in R40) gives
 every scheduled pin and both trees at the slow, typical and fast corners in
-func and shift. The skew tables of releases 1.0 to 1.5 stay in doc/ for
-those releases.
+func and shift. The skew tables of releases 1.0 to 1.6 stay in doc/.
 
 ## Closed and open
 
-Closed, release 1.6 (R36): every target of the specification holds in both
-modes, clk_smp's insertion in shift mode included. Both whole sign-off runs
-passed 29 checks (lock, design, size, bench, coverage, mutants, gate-level
-simulation of the synthesized and final netlists, structure, crossings,
-equivalence, RTL match, placement, macros, grid, routing, antennas,
-parasitics, corners, slack in both modes at every corner, clocks, sdc,
-constrained, exceptions, power, static IR drop, DRC with the kit's rules,
-LVS, goals and record), and 18 of the 19 items of the electrical check. The
-eleven own checks pass and the views read back.
+Closed, release 1.7 (R40): every target of the specification holds in both
+modes, and no gate of the GDS is over the antenna limit with the SRAMs'
+own metal and gates counted. Both whole sign-off runs passed 29 checks
+(lock, design, size, bench, coverage, mutants, gate-level simulation of the
+synthesized and final netlists, structure, crossings, equivalence, RTL
+match, placement, macros, grid, routing, antennas, parasitics, corners,
+slack in both modes at every corner, clocks, sdc, constrained, exceptions,
+power, static IR drop, DRC with the kit's rules, LVS, goals and record),
+and 18 of the 19 items of the electrical check. The twelve own checks pass
+and the views read back.
 
 Open:
 
 - The sign-off command's electrical item port_buffers on clk_scan, held in
-  tb/pending as a fault of the command (Release 1.6 above). Until the
-  command judges the clock of shift mode as it judges those of func, the
-  release is not signed off.
-- 796 of the 6,695 registers lie outside the spare plan's reach rule (648
-  in release 1.5): 669 of the pointer root, whose tree has one usable leaf
-  (101 of its 102 leaves were built to eight sinks), and 127 assignment,
-  frame, pulse, vote and clk_link registers (specification, section 12.3).
+  tb/pending as a fault of the command; tried again in R40, it still fails.
+  Until the command judges the clock of shift mode as it judges those of
+  func, the release is not signed off. `make port-buffers` stands in.
+- The sign-off command's antenna check does not see the SRAMs' own metal
+  and gates; `make antenna-strict` measures them (own check 12).
+- Each edit after routing adds about 100 diodes beside macro pins whose
+  diode legalization had pushed past the 30 um reach; in the released
+  layout 143 of 2,718 macro inputs have their nearest diode 30.1 to 56.1 um
+  away, and the stricter deck passes on the result.
+- 952 of the 6,695 registers lie outside the spare plan's reach rule (796
+  in release 1.6): all 810 of the pointer root, whose tree has no usable
+  leaf left, and 142 assignment, frame, pulse, vote, clk_smp-mux and
+  clk_link registers (specification, section 12.3).
+- Setup at 7.8125 ns holds by +0.009 ns (+0.051 ns in release 1.6).
 - Mutants 8, 91, 102 and 106 survive the bench (the write-side gate and
   three redundant conditions do not show at the ports); tests/mutants/prove.py
   proves each equivalent on the current RTL, mutants 8 and 102 with the
@@ -133,7 +131,7 @@ Open:
   0.050 ns when timed without a load, and meet it with the 50 fF of the
   block's constraints, as sign-off times them (doc/integration.rst, section
   6.3; release 1.0's figure).
-- The spare rehearsal was not run on release 1.6's layout.
+- The spare rehearsal was not run on releases 1.6 and 1.7.
 
 ## Earlier releases
 
@@ -151,17 +149,21 @@ r21_release_1_1.rst, r24_release_1_2.rst, r27_release_1_3.rst). Releases
 commits 263a50b and ed84a09 (runs/r29_release_1_4.rst,
 r32_release_1_5.rst). Every one of them misses clk_smp's insertion limit
 in shift mode (2.792 to 2.844 ns), which the skew table then judged in func
-only. doc/release_notes.rst describes every release.
+only. Release 1.6, the layout of release 1.7 without the macro diodes,
+builds with `make signoff` at commit be1c4af (runs/r36_release_1_6.rst);
+its sign-off read SIGNOFF OPEN on the port-buffer item of clk_scan, and
+its GDS fails `make antenna-strict` (run R38). doc/release_notes.rst
+describes every release.
 
 ## Design size
 
 Synthesis of the RTL (R32) gives 42,621 standard cells (31,968 without
 synthesis buffers and ties, as the sign-off size check counts them). The
-routed block of R36 holds 43,090 standard cells and macros besides
-fill before the spares, and 46,148 instances in the hand-off netlist
-with the 3,058 spare and tie cells, with 824,890 um2 of cell area
-(789,077 um2 without the spares). The locked cells limit of 64,000
-bounds the synthesized count.
+routed block of R40 holds 46,448 standard cells and macros besides fill
+before the spares (43,090 in R36; 3,693 of them are antenna diodes, 397 in
+R36), and 49,330 instances in the hand-off netlist with the 2,882 spare
+and tie cells, with 840,534 um2 of cell area (806,783 um2 without the
+spares). The locked cells limit of 64,000 bounds the synthesized count.
 
 ## Outline
 
@@ -223,7 +225,7 @@ limit in either mode, the schedule stage, and GDS. `make spare-layout`
 adds the spare plan (build/spares/plan), the spare stage with its
 extraction check, a closing round and GDS in build/spares/flow. `make
 signoff` builds all of it, then runs the 128 MHz configuration's whole
-sign-off with the eleven own checks and the views (build/spares/views, with
+sign-off with the twelve own checks and the views (build/spares/views, with
 the spare-cell map), beside it the 120 MHz configuration's whole sign-off,
 and then the idle power ratio at 120 MHz. Each stage reruns when the
 content of its inputs changes. `make release-own` runs the own checks
@@ -231,11 +233,12 @@ alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
 On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in 385 s at commit 7fc0fa9, which holds this release's code, configurations
-and records; the later commits change only documents and run records.
+in about 600 s at commit ea6f219, which holds this release's code,
+configurations and records; the later commits change only documents and
+run records.
 
-`make signoff` in R36's clone (every stage up to date) took 59 minutes:
-the two sign-off runs side by side (drc 29 and 33 minutes), the eleven own
-checks, the views and the power ratio at 120 MHz. R36's stages from the
-clock tree on took 64 minutes, and R37's stages from an empty build folder
-74 minutes.
+`make signoff RUN_NAME=R40` (every stage up to date) took 2 hours 5
+minutes, the two sign-off runs side by side with DRC about an hour in
+each, then the twelve own checks (the stricter antenna deck 16 minutes of
+them), the views and the power ratio at 120 MHz. R36's `make signoff` took
+59 minutes, and R37's stages from an empty build folder 74 minutes.

@@ -168,8 +168,9 @@ puts "root clock gates: [llength $gates]"
 # ----------------------------------------------------------------------------
 # func mode defines no clock on clk_scan, so buffer_ports gave that port a
 # size-1 buffer, which made both trees 0.13 ns later in shift than in func.
-# The port drives both test muxes directly, as clk_smp and clk_link drive
-# their own.
+# The port drives the clk_smp test mux directly, since that tree has only
+# 0.06 ns in hand under the insertion limit, and a buf_4 beside the clk_link
+# test mux drives that one, so that a buffer stands at the port.
 set scan_net [[$block findBTerm clk_scan] getNet]
 foreach iterm [input_loads $scan_net] {
   set buffer [$iterm getInst]
@@ -206,6 +207,14 @@ foreach port $clock_ports {
   set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   place_center $mux($port) $pin_x [expr {[um [$core yMin]] + 5.0}]
 }
+
+# Scan clock buffer of the clk_link mux, one row above it
+lassign [inst_center $mux(clk_link)] link_x link_y
+set scan_link_input [$mux(clk_link) findITerm A1]
+set scan_buffer [buffer_before $scan_link_input sg13g2_buf_4 \
+                   [list $link_x [expr {$link_y + 3.78}]] clk_scan_link]
+$scan_buffer setSourceType NETLIST
+puts "clk_scan drives [$mux(clk_smp) getName]/A1 and [$scan_buffer getName]"
 
 # ----------------------------------------------------------------------------
 # Root gates at the centre of their sinks
@@ -343,7 +352,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Left to itself the tree builder starts at the port and buffers the trunk
 # again, so the tap nets and the gated nets are named. Liberty's fanout limit
-# of 8 binds the clock pins too, so leaf clusters hold eight sinks at most.
+# of 8 binds the clock pins too. Leaf clusters hold seven sinks at most, so
+# that every leaf has room for a spare flop under that limit.
 # The tree nets get no double-spacing rule: on congested channels the global
 # router drops such rules one net per round of rip-up, which takes hours.
 set tree_nets {}
@@ -357,7 +367,7 @@ clock_tree_synthesis \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
-  -sink_clustering_size 8 \
+  -sink_clustering_size 7 \
   -distance_between_buffers 300 \
   -dont_use_dummy_load \
   -apply_ndr none \

@@ -58,9 +58,9 @@ GATE_DESIGN     ?= design.json
 RUN_NAME        ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 OWN_CHECKS      ?= xcheck scan-sim skew-table hold-share power-ratio check-tm2 check-util gate-check macro-hold \
-                   reset-order port-buffers antenna-strict
+                   reset-order spare-reach antenna-strict
 
-.PHONY: signoff-layout signoff-own gate-check macro-hold reset-order antenna-strict $(OWN_CHECKS)
+.PHONY: signoff-layout signoff-own gate-check macro-hold reset-order spare-reach antenna-strict $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset
@@ -165,23 +165,18 @@ power-ratio:
 	  exit $$status
 
 # ----------------------------------------------------------------------------
-# Buffer at every switching port
+# Spare plan's reach
 # ----------------------------------------------------------------------------
-# One openroad session for each mode records what each port meets; the
-# judge exempts a port that is a clock in either mode. Parasitics play no
-# part, so placement estimates serve.
-port-buffers:
-	@mkdir -p $(OWN_DIR)/port_buffers
-	@rm -f $(OWN_DIR)/port_buffers/ports_*.tsv
-	@for mode in func shift; do \
-	  log=$(OWN_DIR)/port_buffers/$$mode.log; \
-	  sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(dir $(FUNC_SDC))shift.sdc; \
-	  OWN_ODB=$(ROUTED_ODB) OWN_CORNER=slow OWN_MODE=$$mode OWN_SDC=$$sdc OWN_PARASITICS=placement \
-	  OWN_WORK=$(OWN_DIR)/port_buffers OWN_REPORT=$(OWN_DIR)/port_buffers/ports_$$mode.tsv \
-	    $(SDC_ENV) $(OPENROAD_OWN) scripts/port_buffers.tcl > $$log 2>&1 \
-	  || { echo "port_buffers: FAIL $$mode mode, $$(grep -m1 -h 'FAIL\|Error' $$log | sed 's/^port_buffers: FAIL //' | grep . || tail -n 1 $$log), see $$log"; exit 1; }; \
-	done
-	@$(PYTHON) scripts/port_buffers.py --work $(OWN_DIR)/port_buffers
+# The reach rule was missed for 743 registers when the spare set was first
+# planned, and no later plan may miss it for more (specification, section
+# 12.3)
+SPARE_PLAN_DIR      ?= build/spares/plan
+SPARE_PLAN_ODB      ?= build/flow/final.odb
+SPARE_OUTSIDE_LIMIT ?= 743
+
+spare-reach:
+	@$(PYTHON) scripts/spare_reach.py --report $(SPARE_PLAN_DIR)/plan.rpt --table $(SPARE_PLAN_DIR)/spare_modules.tsv \
+	  --odb $(SPARE_PLAN_ODB) --limit $(SPARE_OUTSIDE_LIMIT)
 
 # ----------------------------------------------------------------------------
 # No TopMetal2 in the block

@@ -194,7 +194,8 @@ frame sequence number  12      counts frame trailers          0
 =====================  ======  =============================  ==============
 
 The control store is an SRAM. Its contents are undefined after power-up and
-survive a reset, so it must be loaded before the first START. A CSTORE word
+survive a reset, so it must be loaded before the first START. A scan test
+leaves them undefined, so the program is loaded again after one. A CSTORE word
 that is held or not yet written when rst_smp_n falls is lost, so a load cut
 by a reset is sent again. Whatever the time of the assertion, the half that
 a CSTORE word writes is written whole or not at all, and no other word or

@@ -16,8 +16,8 @@ decks. Ten short scripts cover the targets of the specification that it does
 not measure and the three behaviours that the ports do not show (the FIFO
 write-side gate after an early release, the macro inputs around a reset,
 and the order in which a reset's assertion reaches the macro write ports).
-An eleventh stands in for one item of the command that cannot serve the
-design (port buffers, section 3.13), and a twelfth measures the antenna
+An eleventh holds the spare plan to the reach that the spare set was
+planned with (section 3.13), and a twelfth measures the antenna
 ratios that the command's antenna check does not see, those of the gates
 inside the SRAM macros and of gates whose protecting diffusion joins them
 only on a higher metal (section 3.14). Each one runs from make, prints one line that starts with its name
@@ -108,12 +108,12 @@ following table. Every limit is the specification's.
        register that feeds the port's address, data, mask or read enable
        before it has forced the inputs of the port's enable registers to 0,
        with setup, hold and clock uncertainty counted (section 3.12)
-   * - port-buffers
-     - scripts/port_buffers.tcl, scripts/port_buffers.py,
-       scripts/corner_load.tcl
-     - routed database, func and shift modes
-     - a port that is a clock in neither mode and is not held constant in
-       both meets any cell other than a buffer or an inverter (section 3.13)
+   * - spare-reach
+     - scripts/spare_reach.py, scripts/spare_reach.tsv
+     - spare plan report and module table, the database planned on
+     - the plan was made on another database, or more registers of any root
+       lie outside the reach rule than were listed for that root when the
+       spare set was first planned, or more than 743 in all (section 3.13)
    * - antenna-strict
      - scripts/antenna_strict.py
      - GDS, with the SRAM layouts
@@ -384,24 +384,28 @@ not checked. Forcing is tested one net at a time, which can only leave an
 enable's clear later than it is, never earlier.
 
 
-3.13 Port buffers
------------------
+3.13 Spare reach
+----------------
 
-The sign-off command's electrical check wants a buffer or pad at each port
-that switches, and lets the clock ports of the main mode (func) meet logic
-directly. clk_scan is the clock of shift mode, and it drives the two test
-muxes directly as clk_smp and clk_link do, so the command's item fails on
-it. The pending list holds that item with a reason that starts with
-'tool:', and this check stands in.
+Specification section 12.3 states the reach rule for every register, and
+the misses were listed when the spare set was first planned (run record
+R25): 743 registers in all, each root with its own count. A listed miss
+stands only at the figure it was listed with, so a later layout may leave
+no more registers of any root outside the rule than that root's listed
+count, and no more than 743 in all.
 
-scripts/port_buffers.tcl reads the routed database with the func and then
-the shift constraints, one openroad session each, and lists for every port
-whether it is a clock source, whether case analysis holds it constant, and
-each cell pin on its net, as a buffer (Liberty's buffer or inverter) or as
-logic. Cells without timing arcs (antenna diodes) are left out.
-scripts/port_buffers.py passes a port that is a clock in either mode, or
-that is constant in both, and otherwise wants every pin on its net to be a
-buffer.
+scripts/spare_reach.py reads the plan report (build/spares/plan/plan.rpt)
+and the module table written with it. The table's second line holds the
+hash of the database that the plan was made on, and it must equal the hash
+of the flow's final database (make variable SPARE_PLAN_ODB). The report's
+per-root lines of registers and registers covered must add up to its total
+line, every root in the report must have a listed count in
+scripts/spare_reach.tsv and every listed root must be in the report. The
+check prints each root with its registers outside the rule and its listed
+count, and fails on any root over its count or on more than their sum
+outside in all. tests/spare_reach/test_plans.sh (``make
+spare-reach-test``, a CI step) runs it on five plan reports with known
+verdicts.
 
 3.14 Antennas with the macros
 -----------------------------
@@ -573,12 +577,13 @@ following table.
        u_sequencer.address[4]_reg/D from 0.317 ns, margin -2.625 ns`` at
        the slow corner, -1.705 ns at typical and -1.216 ns at fast; its
        FIFO ports pass, by 0.030 and 0.089 ns at fast
-   * - port-buffers
-     - copy of release 1.6's released database (R36) in which the port
-       buffer of rst_smp_n (input2177) is removed and its loads joined to
-       the port
-     - ``port_buffers: FAIL 1 switching ports meet logic with no buffer,
-       first rst_smp_n meets _45502_/B``
+   * - spare-reach
+     - the plan of run R41 (tests/cases/spare_reach/r41.rpt, an excerpt of
+       its report), whose FIFO root has no usable leaf
+     - ``spare_reach: FAIL 276 of 6695 registers outside the reach rule (at
+       most 743, and no root over its listed figure; over: u_gate_assign 4
+       (listed 3), u_gate_fifo 92 (listed 0), u_gate_frame 65 (listed 8),
+       u_link_mux 4 (listed 2), u_smp_mux 13 (listed 0))``
    * - antenna-strict
      - release 1.6's GDS (run R38, a clean rebuild of R36's databases)
      - ``antenna_strict: FAIL 18 markers on 4 gates ... (8 over 220 or not

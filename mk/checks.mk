@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/epd_decoder.toml
 PYTHON         ?= python3
 OPENROAD_CHECK ?= openroad -exit -no_init -threads 4
 
-.PHONY: ci ci-signoff eco-close-test early check-floorplan power-sources model-test
+.PHONY: ci ci-signoff eco-close-test spare-reach-test early check-floorplan power-sources model-test
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need no layout
@@ -54,10 +54,16 @@ eco-close-test:
 	bash tests/eco_close/test_settled.sh
 
 # ----------------------------------------------------------------------------
+# Spare-reach check on plan reports with known verdicts
+# ----------------------------------------------------------------------------
+spare-reach-test:
+	PYTHON=$(PYTHON) bash tests/spare_reach/test_plans.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, and the tally is the last line
-CI_STEPS := ci-signoff ci-grade ci-flow early check-floorplan model-test eco-close-test
+CI_STEPS := ci-signoff ci-grade ci-flow early check-floorplan model-test eco-close-test spare-reach-test
 
 ci:
 	@passed=0; failed=0; \

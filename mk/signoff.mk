@@ -168,15 +168,15 @@ power-ratio:
 # Spare plan's reach
 # ----------------------------------------------------------------------------
 # The reach rule was missed for 743 registers when the spare set was first
-# planned, and no later plan may miss it for more (specification, section
-# 12.3)
-SPARE_PLAN_DIR      ?= build/spares/plan
-SPARE_PLAN_ODB      ?= build/flow/final.odb
-SPARE_OUTSIDE_LIMIT ?= 743
+# planned, and no later plan may miss it for more registers of any root than
+# were listed for that root then (specification, section 12.3)
+SPARE_PLAN_DIR    ?= build/spares/plan
+SPARE_PLAN_ODB    ?= build/flow/final.odb
+SPARE_REACH_TABLE ?= scripts/spare_reach.tsv
 
 spare-reach:
 	@$(PYTHON) scripts/spare_reach.py --report $(SPARE_PLAN_DIR)/plan.rpt --table $(SPARE_PLAN_DIR)/spare_modules.tsv \
-	  --odb $(SPARE_PLAN_ODB) --limit $(SPARE_OUTSIDE_LIMIT)
+	  --odb $(SPARE_PLAN_ODB) --limits $(SPARE_REACH_TABLE)
 
 # ----------------------------------------------------------------------------
 # No TopMetal2 in the block

@@ -20,10 +20,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="plan.rpt of the spare plan")
 parser.add_argument("--table", required=True, help="spare_modules.tsv written with the report")
 parser.add_argument("--odb", required=True, help="the database that the plan was made from")
-parser.add_argument("--limit", required=True, type=int, help="registers that may lie outside the rule")
+parser.add_argument("--limits", required=True, help="table of the registers of each root that may lie outside")
 args = parser.parse_args()
 
-for path in (args.report, args.table, args.odb):
+for path in (args.report, args.table, args.odb, args.limits):
     if not Path(path).is_file():
         fail(f"{path} does not exist")
 
@@ -60,10 +60,44 @@ if not roots:
 if sum(count for _, count, _ in roots) != total or sum(within for _, _, within in roots) != covered:
     fail(f"{args.report}: the roots' counts do not add up to {covered} of {total}")
 
-outside = total - covered
+# ----------------------------------------------------------------------------
+# Each root against its listed figure, and the total against their sum
+# ----------------------------------------------------------------------------
+limits = {}
+for line in Path(args.limits).read_text().splitlines():
+    if not line.strip() or line.startswith("#") or line.startswith("root\t"):
+        continue
+    fields = line.split("\t")
+    if len(fields) != 2 or not fields[1].isdigit():
+        fail(f"{args.limits}: unparsed line '{line}'")
+    limits[fields[0]] = int(fields[1])
+if not limits:
+    fail(f"{args.limits} lists no root")
+
+
+def short(root):
+    return root.replace("u_clocks.", "").replace(".u_cell", "")
+
+
+seen = {short(root) for root, _, _ in roots}
+for name in sorted(set(limits) - seen):
+    fail(f"{args.report} gives no count for the listed root {name}")
+misses = []
 for root, count, within in roots:
-    print(f"spare_reach: {root:36s} {count:5d} registers, {count - within:4d} outside")
-verdict = "PASS" if outside <= args.limit else "FAIL"
+    name = short(root)
+    if name not in limits:
+        fail(f"{args.report}: root {root} has no listed figure in {args.limits}")
+    outside = count - within
+    state = "within its listed figure" if outside <= limits[name] else "OVER its listed figure"
+    if outside > limits[name]:
+        misses.append(f"{name} {outside} (listed {limits[name]})")
+    print(f"spare_reach: {name:18s} {count:5d} registers, {outside:4d} outside, listed {limits[name]:4d}: {state}")
+outside = total - covered
+limit = sum(limits.values())
+if outside > limit:
+    misses.append(f"all {outside} (listed {limit})")
+verdict = "FAIL" if misses else "PASS"
+detail = f"; over: {', '.join(misses)}" if misses else ""
 print(f"spare_reach: {verdict} {outside} of {total} registers outside the reach rule "
-      f"(at most {args.limit}), plan of {args.odb} ({odb_hash})")
+      f"(at most {limit}, and no root over its listed figure{detail}), plan of {args.odb} ({odb_hash})")
 sys.exit(0 if verdict == "PASS" else 1)

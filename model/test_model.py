@@ -249,7 +249,9 @@ def test_assembler_rejects(text):
 
 def test_cases_are_current():
     depth = gen_cases.package_depth()
-    committed = sorted(path.name for path in gen_cases.CASES_DIR.iterdir() if path.is_dir())
+    # Testbench cases hold a stimulus; other checks keep their inputs beside them
+    committed = sorted(path.name for path in gen_cases.CASES_DIR.iterdir()
+                       if (path / "stimulus.hex").is_file())
     assert committed == sorted(gen_cases.CASES)
     for name in gen_cases.CASES:
         for file_name, text in gen_cases.case_files(name, depth).items():

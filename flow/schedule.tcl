@@ -205,10 +205,200 @@ dict for {clock pins} [register_arrivals slow] {
 puts "tree buffers far from their loads above late registers: [dict size $far_nodes]"
 
 # ----------------------------------------------------------------------------
+# Leaves among the latest
+# ----------------------------------------------------------------------------
+# A spare flop may hang only on a leaf that arrives at least 50 ps before
+# the latest register of its clock at the slow corner, and a register is
+# within the spare reach only if a module lies within 150 um of it and that
+# module's flop within 150 um of such a leaf of the register's own root
+# (specification, sections 12.2 and 12.3). A register whose root has no
+# such leaf within the reach of it is stranded: its leaves lie among the
+# latest, as a small root that holds the latest arrival does whole. The
+# balance cell nearest above each leaf of that root within the reach is
+# eased to the next faster cell of the set, while no register below it
+# then arrives earlier than the closing rounds' early floor, and the
+# arrivals are taken again, since the latest register moves. Arrivals here
+# are midway between early and late, so the 50 ps of the late arrival are
+# 48 ps here, and the guard leaves 30 ps for the later rounds.
+set spare_reach    150.0
+set spare_margin   0.048
+set spare_guard    0.03
+set spare_passes   4
+
+proc stranded_root {net} {
+  for {set seen 0} {$seen < 64} {incr seen} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|dlyb)_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc stranded_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaves that the spare plan can use, as the plan reads them: fewer than
+# eight loads, no tap, no macro and no scheduled register below
+proc spare_leaf_ok {net scheduled} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match clktap_* [$driver getName]] || [string match clkskew_* [$driver getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    if {[dict exists $scheduled [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]} {
+      return 0
+    }
+  }
+  expr {$loads < $::fanout_limit}
+}
+
+# {cells count}: the balance cells to ease, each with its clock, and the
+# number of stranded registers
+proc stranded_cells {scheduled} {
+  set block [ord::get_db_block]
+  set reach [dbu $::spare_reach]
+  set cells {}
+  set stranded 0
+  dict for {clock pins} [register_arrivals slow] {
+    set latest    [tcl::mathfunc::max {*}[dict values $pins]]
+    set threshold [expr {$latest - $::spare_margin - $::spare_guard}]
+    # Leaves of each root with their points and latest arrival
+    set leaves {}
+    set registers {}
+    dict for {name time} $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set key [$net getName]
+      if {![dict exists $leaves $key]} {
+        dict set leaves $key [dict create root [stranded_root $net] time $time \
+          points [list [stranded_center [$net getFirstOutput]]] ok [spare_leaf_ok $net $scheduled]]
+      }
+      dict set leaves $key time [expr {max([dict get $leaves $key time], $time)}]
+      dict set leaves $key points [concat [dict get $leaves $key points] [list [stranded_center $iterm]]]
+      lappend registers [list [dict get $leaves $key root] [stranded_center $iterm]]
+    }
+    set by_root {}
+    dict for {key leaf} $leaves {
+      dict lappend by_root [dict get $leaf root] $key
+    }
+    foreach entry $registers {
+      lassign $entry root point
+      lassign $point x y
+      set near {}
+      set served 0
+      foreach key [dict get $by_root $root] {
+        set within 0
+        foreach leaf_point [dict get $leaves $key points] {
+          if {abs([lindex $leaf_point 0] - $x) + abs([lindex $leaf_point 1] - $y) <= $reach} {
+            set within 1
+            break
+          }
+        }
+        if {!$within || ![dict get $leaves $key ok]} {
+          continue
+        }
+        if {[dict get $leaves $key time] <= $threshold} {
+          set served 1
+          break
+        }
+        lappend near $key
+      }
+      if {$served} {
+        continue
+      }
+      incr stranded
+      foreach key $near {
+        # The balance cell nearest above the leaf
+        set net [$block findNet $key]
+        for {set seen 0} {$seen < 64} {incr seen} {
+          set inst [[$net getFirstOutput] getInst]
+          if {[string match clkbal_* [$inst getName]]} {
+            dict set cells [$inst getName] $clock
+            break
+          }
+          if {![passes_clock $inst] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            break
+          }
+          set net [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    puts [format "%-8s latest %.3f ns, leaves after %.3f ns are among the latest" $clock $latest $threshold]
+  }
+  list $cells $stranded
+}
+
+# One step faster, kept when no register below then arrives before the
+# early floor of the closing rounds and no loop register hangs below
+proc ease_stranded {name clock scheduled} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set index [lsearch $::balance_cells $master]
+  if {$index <= 0} {
+    puts [format "%-22s %-22s kept, the fastest of the set" $name $master]
+    return 0
+  }
+  set below [registers_below $inst]
+  foreach pin $below {
+    if {[dict exists $scheduled $pin]} {
+      puts [format "%-22s %-22s kept, a scheduled register hangs below" $name $master]
+      return 0
+    }
+  }
+  set pins [dict get [register_arrivals slow] $clock]
+  set values  [dict values $pins]
+  set latest  [tcl::mathfunc::max {*}$values]
+  set floor   [expr {max($latest - $::early_spread + $::early_aim, [mean $values] - $::early_window)}]
+  replace_cell $name [lindex $::balance_cells [expr {$index - 1}]]
+  set earliest 1e9
+  foreach pin $below {
+    set earliest [expr {min($earliest, [pin_arrival [lindex [dict get $::register_limit $pin] 1] slow])}]
+  }
+  if {$earliest < $floor} {
+    replace_cell $name $master
+    puts [format "%-22s %-22s kept, %d registers would arrive at %.3f ns, before the floor %.3f ns" \
+      $name $master [llength $below] $earliest $floor]
+    return 0
+  }
+  puts [format "%-22s %-22s eased to %s, %d registers, earliest %.3f ns" $name $master \
+    [lindex $::balance_cells [expr {$index - 1}]] [llength $below] $earliest]
+  return 1
+}
+
+# registers_below finds the registers through ::register_limit
+late_balance_cells
+set scheduled_registers [loop_registers]
+lassign [stranded_cells $scheduled_registers] stranded_balance stranded_count
+puts "registers whose leaves lie among the latest: $stranded_count, balance cells above them: [dict size $stranded_balance]"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set rerouted 0
-if {[llength $late_pins] || [llength $late_registers] || [dict size $far_nodes]} {
+if {[llength $late_pins] || [llength $late_registers] || [dict size $far_nodes] || [dict size $stranded_balance]} {
   begin_edit
   foreach name [dict keys $far_nodes] {
     set inst [[ord::get_db_block] findInst $name]
@@ -225,6 +415,19 @@ if {[llength $late_pins] || [llength $late_registers] || [dict size $far_nodes]}
   clock_means
   foreach pin $late_registers {
     speed_loop_register $pin
+  }
+
+  # Leaves among the latest, again after each pass
+  for {set pass 1} {$pass <= $spare_passes && [dict size $stranded_balance]} {incr pass} {
+    set eased 0
+    dict for {name clock} $stranded_balance {
+      incr eased [ease_stranded $name $clock $scheduled_registers]
+    }
+    lassign [stranded_cells $scheduled_registers] stranded_balance stranded_count
+    puts "pass $pass: $eased balance cells eased, registers among the latest: $stranded_count"
+    if {!$eased} {
+      break
+    }
   }
   set rerouted [end_edit $stage]
 }

@@ -90,14 +90,9 @@ if {[dict size $weak] || [llength $slow_leaves] || [llength $late_cells] || [dic
   foreach entry $late_pins {
     hasten_late_pin {*}$entry
   }
-  # Only the drivers that the extraction puts over a limit are strengthened.
-  # repair_design here has no estimate of the routed wires, so it reads
-  # wire-load models, and it splits every net over the fanout limit counting
-  # the antenna diodes beside the macro pins, which the limit leaves aside.
-  # Each split net then gets diodes of its own, so each round split more nets
-  # in front of macro pins and left setup worse on the next extraction.
   if {[dict size $weak]} {
-    puts "drivers strengthened: [strengthen_drivers $weak]"
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    puts "drivers strengthened: [strengthen_drivers [limit_drivers]]"
   }
   if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin -verbose

@@ -746,8 +746,8 @@ A metal-only fix uses the spares as in section 13.
 
 Release 1.6 is a new layout of release 1.5's RTL (Release Notes, section
 12), built for the 128 MHz grade. Both sign-off runs pass every check but the
-port-buffer item on clk_scan, which is held open as a fault of the sign-off
-command, so release 1.6 is not signed off.
+electrical item port_buffers, which wants a buffer at the clk_scan port,
+where this layout has none, so release 1.6 is not signed off.
 ``make signoff`` builds its views from release 1.6's final database
 (build/spares/flow/final.odb) into build/spares/views, with the same steps
 and read-backs as section 2 and clk_smp at 7.8125 ns. Figures in this
@@ -787,7 +787,9 @@ A metal-only fix uses the spares as in section 13.
 
 Release 1.7 is a new layout of release 1.6's RTL (Release Notes, section
 13), built for the 128 MHz grade, with an antenna diode beside each SRAM
-input and beside each cell that an SRAM output drives. Both sign-off runs read SIGNOFF OPEN (29 checks passed; the electrical item port_buffers on clk_scan stays open as in release 1.6, as a fault of the command), so release 1.7 is not signed off.
+input and beside each cell that an SRAM output drives. Both sign-off runs read SIGNOFF OPEN (29 checks passed; the electrical item
+port_buffers fails on clk_scan, which has no buffer at the port, as in
+release 1.6), so release 1.7 is not signed off.
 ``make signoff`` builds its views from release 1.7's final database
 (build/spares/flow/final.odb) into build/spares/views, with the same steps
 and read-backs as section 2 and clk_smp at 7.8125 ns. Figures in this
@@ -823,3 +825,27 @@ What differs for chip integration:
   release 1.6.
 
 A metal-only fix uses the spares as in section 13.
+
+
+
+18 Layout R41, Not Released
+===========================
+
+Run R41 is the layout that the flow builds (Release Notes, section 14). Its
+sign-off read SIGNOFF PASS in both configurations, but the spare-reach
+check fails on its spare plan, so it is not released, and release 1.7's
+views (section 17) remain the last released ones. What differs from
+release 1.7 for chip integration, should R41 be taken:
+
+- clk_scan: the port drives the clk_smp test mux and an sg13g2_buf_4 beside
+  the clk_link test mux, so its pin capacitance and the shift-mode latency
+  of the clk_link tree in the timing views change: clk_link 2.116 ns in
+  shift against 2.005 ns in func at the slow corner; clk_smp 2.656 and
+  2.661 ns.
+- Clock tree: leaves of at most seven sinks; skew outside the schedule
+  0.501 ns on clk_smp and 0.221 ns on clk_link.
+- Netlist, Liberty and SPEF: new; cell area 848,941 um2.
+- Spare-cell map: the FIFO write side has no leaf that a spare flop may
+  use, so a metal-only fix that adds a register there has no spare flop
+  within the rule (Specification, section 12.3).
+- Function, constraints, pins, pin order and outline: those of release 1.7.

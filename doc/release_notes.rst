@@ -897,10 +897,9 @@ grade, with the spare modules placed on its finished layout. It brings
 clk_scan's arrival on the clk_smp tree in shift mode within the insertion
 limit, and every target of the specification holds in both modes (run R36).
 Both sign-off runs, at 7.8125 ns and at 8.333 ns, pass every check but one
-item of the electrical check, which wants a port buffer on clk_scan. That
-buffer is what made shift mode miss the insertion limit, and the item is
-held open as a fault of the sign-off command (section 12.4), so release 1.6
-is not signed off.
+item of the electrical check, which wants a buffer at the clk_scan port,
+where this layout has none (section 12.4), so release 1.6 is not signed
+off.
 
 12.1 Changes from 1.5
 ---------------------
@@ -1000,14 +999,11 @@ Every own check passes. Open:
 
 - The sign-off command's electrical item port_buffers fails on clk_scan
   ('1 ports meet logic with no buffer or pad between: clk_scan') in both
-  configurations. It lets the clock ports of func meet logic with no
-  buffer, as clk_smp and clk_link do at the same test muxes, but holds
-  clk_scan, the clock of shift mode, to the rule of the data ports. A port
-  buffer on clk_scan (0.130 ns in release 1.5; the kit's fastest buffer
-  takes 0.098 ns at the slow corner with 10 fF, Liberty figure) would take
-  clk_smp's insertion in shift over the limit again. tb/pending holds the item with
-  a reason that starts with 'tool:', and ``make port-buffers`` (Own
-  Checks, section 3.13) stands in and passes.
+  configurations: the port drives both test muxes directly. The item was
+  held in tb/pending as a fault of the command, with ``make port-buffers``
+  standing in; that reason was wrong, since the item wants a buffer at a
+  port that switches in any mode, and release 1.8 meets it with a buffer
+  that drives the clk_link test mux (section 14).
 - 796 of the 6,695 registers lie outside the spare plan's reach rule (648
   in release 1.5), 669 of them of the pointer root, whose tree has one
   usable leaf (Specification, section 12.3).
@@ -1030,7 +1026,10 @@ antenna rule on four gates once the macros' own metal and gates are counted
 and a diffusion protects only from the metal that joins it: two inside the
 FIFO macro behind its input A_ADDR[8], at a cumulative ratio of 235.3
 against 200, and two of a register that a macro output drives, at 200.3.
-Release 1.7's GDS has no such gate. Both sign-off runs read SIGNOFF OPEN (29 checks passed; the electrical item port_buffers on clk_scan stays open as in release 1.6, as a fault of the command), so release 1.7 is not signed off. Every own check passes.
+Release 1.7's GDS has no such gate. Both sign-off runs read SIGNOFF OPEN (29 checks passed; the electrical
+item port_buffers fails on clk_scan, which meets the two test muxes with no
+buffer at the port, as in release 1.6), so release 1.7 is not signed off.
+Every own check passes.
 
 13.1 Changes from 1.6
 ---------------------
@@ -1132,10 +1131,10 @@ and the spare-cell map build/spares/views/epd_decoder_spares.tsv
 
 Every own check passes. Open:
 
-- The sign-off command's electrical item port_buffers on clk_scan, as in
-  release 1.6 (section 12.4); tried again in run R40, it still fails.
-  tb/pending holds it with a reason that starts with 'tool:', and ``make
-  port-buffers`` stands in and passes.
+- The sign-off command's electrical item port_buffers fails on clk_scan,
+  whose port has no buffer, as in release 1.6 (section 12.4). tb/pending
+  held it with a reason that starts with 'tool:', wrongly, and ``make
+  port-buffers`` stood in and passed.
 - Each edit after routing adds about 100 diodes beside macro pins whose
   diode legalization had pushed past the 30 um reach; 143 of 2,718 macro
   inputs have their nearest diode 30.1 to 56.1 um away.
@@ -1148,3 +1147,88 @@ Every own check passes. Open:
 - The reset order is timed statically; no gate-level simulation with the
   layout's delays sweeps the assertion across a write cycle.
 - The spare rehearsal was not run on release 1.7's layout.
+
+
+
+14 Layout R41, Not Released
+===========================
+
+Run R41 is a new layout of release 1.7's RTL, and it is the layout that the
+flow builds. Its clock tree's leaves hold at most seven sinks, and a buffer
+at the clk_scan port drives the clk_link test mux. Both whole sign-off runs
+read SIGNOFF PASS (29 checks each; the electrical check passes all 19
+items), and the own checks of that time, the views and the power ratio at
+120 MHz passed. The spare-reach check was then made to hold each root to
+its listed figure, and it fails on R41's spare plan: none of the FIFO write
+side's 92 registers lies within the reach rule (Specification, section
+12.3). The layout is therefore not released. A schedule stage that eases
+the balance cells above such a root was tried in runs R42 to R45 and did
+not finish (section 14.4).
+
+14.1 Changes from 1.7
+---------------------
+
+- Flow (flow/cts.tcl): leaf clusters hold at most seven sinks, so that
+  every leaf has room for a spare flop under the fanout limit of 8 (484 of
+  release 1.7's leaves held eight).
+- Flow (flow/cts.tcl): clk_scan drives the clk_smp test mux directly and an
+  sg13g2_buf_4 one row above the clk_link test mux, which drives that mux's
+  test input, so that a buffer stands at the port (Specification, section
+  6.6). The electrical item port_buffers, which failed in releases 1.6 and
+  1.7, passes.
+- Own checks (scripts/spare_reach.py, scripts/spare_reach.tsv): ``make
+  spare-reach`` holds each root of the spare plan to the registers outside
+  the reach rule that were listed for it when the set was first planned,
+  and all of them to 743 (Own Checks, section 3.13). It replaces ``make
+  port-buffers``.
+- RTL, constraints, outline, pins, floorplan and power grid are those of
+  release 1.7.
+
+14.2 Targets
+------------
+
+Figures at the slow corner with the derates (run R41):
+
+- Setup: +0.141 ns at 7.8125 ns and +0.341 ns at 8.333 ns; hold +0.004 ns.
+- Insertion: clk_smp 2.656 ns in func and 2.661 ns in shift, clk_link
+  2.005 and 2.116 ns (limit 2.7 ns); skew outside the schedule 0.501 ns on
+  clk_smp and 0.221 ns on clk_link (limit 0.6 ns); worst scheduled pin
+  0.100 ns off its target (limit 0.15 ns).
+- Reset order at the control store: +0.500, +0.167 and +0.011 ns at the
+  slow, typical and fast corners.
+- Stricter antenna deck: 8 markers, all on the two inputs of one
+  sg13g2_buf_1 (place17185) at a ratio of 200.68, within the 220 that may
+  stand.
+- Cell area 848,941 um2 and wire length 2,486,070 um (sign-off records);
+  workload power 65.61 mW at 7.8125 ns and 61.68 mW at 8.333 ns.
+- Spare reach: 6,419 of 6,695 registers within the rule; over their
+  listed figures: u_gate_fifo 92 (0 listed), u_gate_frame 65 (8),
+  u_smp_mux 13 (0), u_gate_assign 4 (3), u_link_mux 4 (2).
+
+The hold-buffer share, idle power ratio, IR drop and clock-pin slew passed
+in R41's sign-off; their figures were not kept with the run record.
+
+14.3 Deliverables
+-----------------
+
+None released. ``make signoff`` builds the views of section 3 from R41's
+final database into build/spares/views.
+
+14.4 Open Items
+---------------
+
+- The FIFO write side has no usable spare leaf, and the frame root, the
+  clk_smp free mux, the clk_link mux and the assignment root lie over their
+  listed figures (Specification, section 12.3). A schedule stage that eases
+  the balance cell above the FIFO and frame leaves (runs R42 to R45) made
+  them usable, but its closing rounds did not settle: first the
+  design-wide driver repair broke setup, and with only the drivers over a
+  limit strengthened each round left new ones over the slew limit.
+- The stricter antenna deck finds 8 markers at 200.68, which stand under
+  220.
+- 130 of 2,718 macro inputs have their nearest diode 30.0 to 50.7 um away.
+- Mutants 8, 91, 102 and 106 survive the bench and are proved equivalent by
+  tests/mutants/prove.py on the current RTL (Own Checks, section 5).
+- The reset order is timed statically; no gate-level simulation with the
+  layout's delays sweeps the assertion across a write cycle.
+- The spare rehearsal was not run on this layout.

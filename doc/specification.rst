@@ -665,10 +665,14 @@ The limit of 2.7 ns leaves 0.4 ns for on-chip variation (5% of 2.3 ns is
 slow corner. The limits hold in both modes.
 
 In shift mode clk_scan reaches both trees through the multiplexers' test
-inputs. The port drives both multiplexers directly, without the port buffer
-that the flow gives the data inputs, so each tree is later in shift than in
-func only by the difference between the multiplexer's two input arcs (about
-0.02 ns at the slow corner). Each trunk ends in the buffer before its tap,
+inputs. The port drives the clk_smp multiplexer directly, since that tree
+has the least room under the insertion limit, so the clk_smp tree is later
+in shift than in func only by the difference between the multiplexer's two
+input arcs (about 0.02 ns at the slow corner). An sg13g2_buf_4 one row above
+the clk_link multiplexer drives that multiplexer's test input, so that a
+buffer stands at the port, and the clk_link tree is later in shift by that
+buffer and its wire: 2.116 ns in shift against 2.005 ns in func at the
+slow corner (run R41). Each trunk ends in the buffer before its tap,
 whose wire reaches the root buffers of the tree, so that no trunk buffer
 stands beside a root buffer.
 
@@ -968,6 +972,12 @@ slow corner, so that the flop's load cannot raise the latest arrival. The
 reset is then moved to the domain's reset net, and D and Q to the fix's
 logic.
 
+The tree stage builds leaves of at most seven sinks, so that every leaf
+has room for a spare flop under the fanout limit. A root whose leaves all
+arrive within the 50 ps of its clock's latest register, as a small root
+that holds the latest arrival does, has no leaf for a spare flop; in run
+R41 the FIFO write side is such a root (section 12.3).
+
 12.3 Reach and places
 ---------------------
 
@@ -993,32 +1003,40 @@ A net beside a new cell is routed afresh by the spare stage, and a long one
 can then break the antenna rule, which the stage may not mend with a diode.
 In the trials of run record R26 ten freed nets of 315 to 1,190 um did, and
 one of 297 um once longer nets were kept clear, but none shorter. So the
-1,683 nets longer than 250 um are kept clear like clock nets. The result is
-given in the following table.
+1,683 nets longer than 250 um are kept clear like clock nets. The plan of
+run R41, the layout that the flow builds, is given in the following table,
+with the registers outside the rule that were listed for each root when
+the set was first planned (run record R25).
 
-===================  =========  ===============  =============
-Root                 Registers  Usable leaves    Covered
-===================  =========  ===============  =============
-u_gate_assign        1112       94               1110
-u_gate_fifo          92         16               92
-u_gate_frame         467        69               463
-u_gate_pointer       810        1                141
-u_gate_pulse         1920       132              1875
-u_gate_sequencer     98         12               98
-u_gate_vote          1729       123              1658
-u_gate_window        25         4                25
-clk_link mux         241        2                236
-clk_smp free mux     201        21               201
-all                  6695       474              5899
-===================  =========  ===============  =============
+===================  =========  ===============  =========  ==============
+Root                 Registers  Usable leaves    Covered    Outside listed
+===================  =========  ===============  =========  ==============
+u_gate_assign        1112       193              1108       3
+u_gate_fifo          92         0                0          0
+u_gate_frame         467        77               402        8
+u_gate_pointer       810        150              767        136
+u_gate_pulse         1920       299              1872       572
+u_gate_sequencer     98         14               98         0
+u_gate_vote          1729       256              1722       22
+u_gate_window        25         4                25         0
+clk_link mux         241        34               237        2
+clk_smp free mux     201        37               188        0
+all                  6695       1064             6419       743
+===================  =========  ===============  =========  ==============
 
-The set has 139 modules, 3,058 cells (2,363 spares and 695 ties) with
-35,813 um2, 6.6% of the standard cells and 4.3% of their area. Of the 796
-registers outside the rule, 669 belong to the pointer root, 101 of whose
-102 leaves were built to eight sinks, so that one leaf serves it. The
-other 127 are assignment, frame, pulse, vote and clk_link registers, for
-which no place within reach of a usable leaf was found. Of the tree's
-1,064 leaves, 484 were built to eight sinks and have no room for a flop.
+Of the tree's 1,199 leaves, 1,064 are usable: none is refused for eight
+loads, 15 are schedule taps, 71 hold scheduled registers and 49 lie among
+the latest. 276 registers lie outside the rule, fewer than the 743 listed,
+but five roots are over their listed figures. All 16 leaves of the FIFO
+write side lie among the latest: the root holds clk_smp's latest register
+arrival (u_result_fifo.write_enable_reg), and its registers hang below one
+balance cell under the drive buffer that keeps the gate early for the FIFO
+macros' clock taps, so none of its 92 registers is covered. The frame
+root's tail leaves lie among the latest for the same reason (65 outside,
+8 listed). The clk_smp free mux (13 outside), the clk_link mux (4) and the
+assignment root (4) have all their leaves usable, and no place within
+reach of a usable leaf was found for those registers. The spare-reach
+check (``make spare-reach``) fails on this plan.
 
 12.4 Leakage and size of a fix
 ------------------------------

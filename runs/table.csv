@@ -42,3 +42,8 @@ R37,7fc0fa9,clean make spare-layout (reproduction of R36),0.051,0.000,0.037,0,0,
 R38,be1c4af,clean make spare-layout (release 1.6 again) + make antenna-strict,0.051,0.000,0.037,0,0,824890,flow final 1c52c120d53a9fab and released 62165306ae26174a equal to R36; strict antenna deck on its GDS: FAIL 18 markers on 4 gates (u_result_fifo.u_fifo_lo.u_macro behind A_ADDR[8] at 235.3 and u_result_fifo.read_data[40]_reg at 200.3 against 200); sign-off not rerun
 R39,5081adc,release 1.7 first layout: macro diodes from 6_route to 13_finish + records,0.009,0.000,-0.016,0,0,839300,strict antenna deck PASS with no marker; sign-off records fail output_hold shift fast on ro_data[63] by 0.016 ns (5 of 74 outputs): the closing rounds picked the output budgets' reference pins on estimated wires
 R40,fe0387c to ea6f219,release 1.7: macro diodes + closing rounds read the constraints again after the SPEF: 8_close to 13_finish on R39 + records + make signoff,0.009,0.000,0.015,0,0,840534,SIGNOFF OPEN (29 passed) at 128 and 120 MHz: electrical item port_buffers on clk_scan still fails (tool: row kept); twelve own checks pass: antenna-strict no marker; insertion clk_smp 2.642 func 2.645 shift; skew 0.402/0.205; worst scheduled 0.083; hold 0.88%; power 9.4%/9.7%; IR 0.73%; reset order control store +0.716/+0.284/+0.075; 3693 diodes; spare reach 5743 of 6695
+R41,6f3df93 to 99a86ec,seven-sink leaves + clk_scan buffer before the clk_link test mux: make spare-layout from an empty folder (twice) + records + make signoff,0.141,0.000,0.004,0,0,848941,SIGNOFF PASS (29 passed) at 128 and 120 MHz; electrical 19 of 19; own checks of 99a86ec pass; insertion clk_smp 2.656/2.661 clk_link 2.005/2.116; skew 0.501/0.221; worst scheduled 0.100; reset order control store +0.500/+0.167/+0.011; strict antenna 8 markers at 200.68; spare reach 6419 of 6695 with FIFO 0 of 92 (per-root check fails)
+R42,uncommitted,schedule stage eases balance cells above leaves among the latest (300 um reach),-0.559,,0.031,,,,stopped before closing round 3: round 2's design-wide repair_design inserted 40 buffers in 36 nets
+R43,uncommitted,the same with the 150 um reach,,,,,,,ended by the machine's stop in closing round 2
+R44,c9e3fd2,make eco from an empty folder + schedule stage of R43,-1.810,-9.884,0.013,,,,8_close equal to R41 (b435df7d05f2a08f); schedule stage's closing rounds stopped in round 4 (setup -0.604 then -1.810 ns after repair_design)
+R45,f878ab8,closing rounds strengthen only drivers over a limit: 8_close + 8_schedule on R44,0.134,0.000,-0.010,,,,8_close settled in 3 rounds (setup +0.157 flow's figure); 8_schedule failed: drivers over the slew limit in every round (1 2 3 1 3 11 14) after 8 rounds

@@ -15,12 +15,13 @@ MACROS       := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
                 RM_IHPSG13_2P_512x32_c2_bm_bist
 BACKEND      := $(SETTINGS) flow/corners.tcl flow/clocks.tcl
 
-.PHONY: cts route eco schedule finish
+.PHONY: cts route eco schedule ease finish
 
 cts:    $(FLOW_DIR)/5_cts.odb
 route:  $(FLOW_DIR)/6_route.odb
 eco:    $(FLOW_DIR)/8_close.odb
 schedule: $(FLOW_DIR)/8_schedule.odb
+ease:   $(FLOW_DIR)/8_ease.odb
 finish: $(FLOW_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -92,6 +93,36 @@ $(FLOW_DIR)/8_schedule.odb: $(FLOW_DIR)/8_close.odb FORCE
 	         flow/close.sh $(SCHEDULE_DIR)/8_schedule_edit.odb $@ $(CLOSE_ROUNDS)'
 
 # ----------------------------------------------------------------------------
+# Leaves among the latest, eased on the routed tree
+# ----------------------------------------------------------------------------
+# The balance cells above clock roots whose leaves all lie within 50 ps of
+# their clock's latest register get the next faster cell of the set, so
+# that a spare flop has a usable leaf within reach of every register
+# (flow/ease.tcl). The edit and its closing rounds (flow/eco_close.sh) keep
+# every cell of the schedule stage's database locked in place, so that a
+# round reroutes only the nets of the cells that it adds or eases. The
+# rounds do not hold the clock wires: the hold buffers that they add stand
+# wherever legalization finds room, and with every clock wire held the
+# router left Metal2 spacing violations beside them after 60 iterations
+# (run R47).
+EASE_DIR    := $(FLOW_DIR)/ease
+EASE_ROUNDS := 4
+
+$(FLOW_DIR)/8_ease.odb: $(FLOW_DIR)/8_schedule.odb FORCE
+	@$(STAGE) 8_ease $(FLOW_DIR) \
+	  --inputs $(ECO_INPUTS) flow/eco_frozen.tcl flow/grade_procs.tcl flow/ease.tcl flow/eco_close.tcl \
+	    flow/eco_close.sh flow/extract.tcl constraints/shift.sdc $< \
+	    $(FLOW_DIR)/8_schedule_slow.spef $(FLOW_DIR)/8_schedule_fast.spef \
+	  --vars "EASE_ROUNDS=$(EASE_ROUNDS)" \
+	  --outputs $@ $(FLOW_DIR)/8_ease_slow.spef $(FLOW_DIR)/8_ease_fast.spef \
+	  -- sh -c 'mkdir -p $(EASE_DIR) \
+	    && env INPUT_DB=$< OUTPUT_DB=$(EASE_DIR)/8_ease_edit.odb SPEF_PREFIX=$(FLOW_DIR)/8_schedule \
+	         ECO_START_CELLS=$(EASE_DIR)/start_cells.txt THREADS=$(ROUTE_THREADS) FLOW_DIR=$(EASE_DIR) \
+	         $(OPENROAD_ROUTE) flow/ease.tcl \
+	    && env THREADS=$(ROUTE_THREADS) FLOW_DIR=$(EASE_DIR) \
+	         flow/eco_close.sh $(EASE_DIR)/8_ease_edit.odb $@ $(EASE_ROUNDS) $(EASE_DIR)/start_cells.txt'
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # The SRAM layouts come from the kit, whose single-port cells differ from the
@@ -102,7 +133,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS  := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/8_schedule.odb FORCE
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/8_ease.odb FORCE
 	@$(STAGE) 8_finish $(FLOW_DIR) \
 	  --inputs $(BACKEND) flow/finish.tcl flow/stream.py flow/image.tcl $< $(SDC) \
 	  --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $@ $(FLOW_DIR)/final.png \

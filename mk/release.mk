@@ -73,10 +73,10 @@ $(SPARE_FLOW_DIR)/13_spares.odb: $(SPARE_TABLE) FORCE
 	@$(STAGE) 13_spares $(SPARE_FLOW_DIR) \
 	  --inputs $(SPARE_TCL) flow/spares.tcl flow/spares_check.sh flow/spare_mend.tcl flow/extract.tcl \
 	    scripts/spef_opens.py $(SPARE_TABLE) constraints/func.sdc $(FLOW_DIR)/final.odb \
-	    $(FLOW_DIR)/8_schedule_slow.spef $(FLOW_DIR)/8_schedule_fast.spef \
+	    $(FLOW_DIR)/8_ease_slow.spef $(FLOW_DIR)/8_ease_fast.spef \
 	  --vars "$(GRADE_SDC_VARS)" \
 	  --outputs $@ $(SPARE_FLOW_DIR)/start_cells.txt \
-	  -- env $(GRADE_SDC_VARS) INPUT_DB=$(FLOW_DIR)/final.odb OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/8_schedule \
+	  -- env $(GRADE_SDC_VARS) INPUT_DB=$(FLOW_DIR)/final.odb OUTPUT_DB=$@ SPEF_PREFIX=$(FLOW_DIR)/8_ease \
 	       SIGNOFF_MODE=func SDC=constraints/func.sdc ECO_START_CELLS=$(SPARE_FLOW_DIR)/start_cells.txt \
 	       SPARE_TABLE=$(SPARE_TABLE) FLOW_DIR=$(SPARE_FLOW_DIR) THREADS=$(ROUTE_THREADS) \
 	       $(OPENROAD_ROUTE) flow/spares.tcl

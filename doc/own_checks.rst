@@ -404,7 +404,7 @@ scripts/spare_reach.tsv and every listed root must be in the report. The
 check prints each root with its registers outside the rule and its listed
 count, and fails on any root over its count or on more than their sum
 outside in all. tests/spare_reach/test_plans.sh (``make
-spare-reach-test``, a CI step) runs it on five plan reports with known
+spare-reach-test``, a CI step) runs it on six plan reports with known
 verdicts.
 
 3.14 Antennas with the macros

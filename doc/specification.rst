@@ -975,8 +975,21 @@ logic.
 The tree stage builds leaves of at most seven sinks, so that every leaf
 has room for a spare flop under the fanout limit. A root whose leaves all
 arrive within the 50 ps of its clock's latest register, as a small root
-that holds the latest arrival does, has no leaf for a spare flop; in run
-R41 the FIFO write side is such a root (section 12.3).
+that holds the latest arrival does, has no leaf for a spare flop. The ease
+stage, after the schedule stage on the routed tree, therefore takes every
+register whose root has no usable leaf within 2R of it (section 12.3),
+since no module can then serve it, and eases the balance cell nearest
+above that root's leaves to the next faster cell of the balance set, while
+no register below falls more than 0.35 ns before the mean of its clock or
+0.45 ns before its latest register. Every other cell stays in place, and
+the closing rounds that follow add only hold buffers and diodes of their
+own. In run R47 the stage eased the FIFO write side's balance cell
+(sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd2_1): its 92 registers then
+arrive from 2.184 ns midway between early and late at the slow corner,
+against 2.620 to 2.655 ns before, and all 16 of its leaves are usable.
+The clk_link synchronizers' four registers hold their clock's latest
+arrival on a leaf of their own with no balance cell above it, and stay
+without a usable leaf.
 
 12.3 Reach and places
 ---------------------
@@ -1003,8 +1016,8 @@ A net beside a new cell is routed afresh by the spare stage, and a long one
 can then break the antenna rule, which the stage may not mend with a diode.
 In the trials of run record R26 ten freed nets of 315 to 1,190 um did, and
 one of 297 um once longer nets were kept clear, but none shorter. So the
-1,683 nets longer than 250 um are kept clear like clock nets. The plan of
-run R41, the layout that the flow builds, is given in the following table,
+1,686 nets longer than 250 um are kept clear like clock nets. The plan of
+run R47, the layout that the flow builds, is given in the following table,
 with the registers outside the rule that were listed for each root when
 the set was first planned (run record R25).
 
@@ -1012,31 +1025,41 @@ the set was first planned (run record R25).
 Root                 Registers  Usable leaves    Covered    Outside listed
 ===================  =========  ===============  =========  ==============
 u_gate_assign        1112       193              1108       3
-u_gate_fifo          92         0                0          0
-u_gate_frame         467        77               402        8
-u_gate_pointer       810        150              767        136
-u_gate_pulse         1920       299              1872       572
-u_gate_sequencer     98         14               98         0
-u_gate_vote          1729       256              1722       22
+u_gate_fifo          92         16               92         0
+u_gate_frame         467        66               401        8
+u_gate_pointer       810        146              767        136
+u_gate_pulse         1920       299              1873       572
+u_gate_sequencer     98         13               98         0
+u_gate_vote          1729       256              1723       22
 u_gate_window        25         4                25         0
 clk_link mux         241        34               237        2
 clk_smp free mux     201        37               188        0
-all                  6695       1064             6419       743
+all                  6695       1064             6512       743
 ===================  =========  ===============  =========  ==============
 
 Of the tree's 1,199 leaves, 1,064 are usable: none is refused for eight
 loads, 15 are schedule taps, 71 hold scheduled registers and 49 lie among
-the latest. 276 registers lie outside the rule, fewer than the 743 listed,
-but five roots are over their listed figures. All 16 leaves of the FIFO
-write side lie among the latest: the root holds clk_smp's latest register
-arrival (u_result_fifo.write_enable_reg), and its registers hang below one
-balance cell under the drive buffer that keeps the gate early for the FIFO
-macros' clock taps, so none of its 92 registers is covered. The frame
-root's tail leaves lie among the latest for the same reason (65 outside,
-8 listed). The clk_smp free mux (13 outside), the clk_link mux (4) and the
-assignment root (4) have all their leaves usable, and no place within
-reach of a usable leaf was found for those registers. The spare-reach
-check (``make spare-reach``) fails on this plan.
+the latest. 183 registers lie outside the rule, fewer than the 743 listed,
+but four roots are over their listed figures, and the spare-reach check
+(``make spare-reach``) fails on this plan. The FIFO write side, wholly
+outside the rule in run R41, is wholly covered. The other misses are of
+two kinds:
+
+- No place: a module's flop needs 35 free sites a micron clear of clock
+  wires and long nets, and none lies within 150 um of the ingest registers
+  in the rows under the south edge of the frame0 memory (x = 20 to 324 um,
+  y = 810 to 864 um), where the clock wires of several roots cross, nor of
+  the assignment root's record_bin registers between the frame0 and bank0
+  memories near (850, 850) um. 44 of the frame root's 66 misses, all 13
+  of the clk_smp free mux, all 4 of the assignment root and all 6 of the
+  vote root are of this kind; the frame root's other 22 have a place
+  within reach, which the greedy cover gave to earlier modules.
+- No leaf: the clk_link synchronizers' four registers hold the latest
+  arrival of clk_link, and the usable leaves of their root lie 547 um and
+  more from them.
+
+Easing a clock does not mend the first kind: those registers need free
+room that the placement keeps for the modules.
 
 12.4 Leakage and size of a fix
 ------------------------------

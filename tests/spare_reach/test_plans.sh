@@ -8,9 +8,11 @@
 # that database's hash, as the spare plan writes it. Cases: the per-root
 # figures listed when the spare set was first planned (must pass), the plan
 # of run R41, whose FIFO root has no register covered (must fail on that
-# root), one more register outside than listed in all (must fail), a report
-# without one root, and a table planned on another database (each must
-# fail with its message).
+# root), the plan of run R47, whose FIFO root is covered and whose frame,
+# clk_smp free mux, clk_link mux and assignment roots are over (must fail
+# on those), one more register outside than listed in all (must fail), a
+# report without one root, and a table planned on another database (each
+# must fail with its message).
 
 set -uo pipefail
 
@@ -45,6 +47,7 @@ expect() {
 
 expect listed pass "" "$cases/listed.rpt"
 expect r41 fail "u_gate_fifo 92 (listed 0)" "$cases/r41.rpt"
+expect r47 fail "over: u_gate_assign 4 (listed 3), u_gate_frame 66 (listed 8), u_link_mux 4 (listed 2), u_smp_mux 13 (listed 0))" "$cases/r47.rpt"
 
 # One more register outside than listed in all, on a root with room
 sed -e 's/\(u_gate_pulse.u_cell *registers  1920  covered  \)1348/\11347/' \
@@ -57,7 +60,7 @@ expect missing-root fail "no count for the listed root u_smp_mux" "$work/missing
 expect other-database fail "was planned on database 0123456789abcdef" "$cases/listed.rpt" "$work/other.tsv"
 
 if [[ $failures -gt 0 ]]; then
-  echo "spare_reach_test: FAIL $failures of 5 cases"
+  echo "spare_reach_test: FAIL $failures of 6 cases"
   exit 1
 fi
-echo "spare_reach_test: PASS 5 cases"
+echo "spare_reach_test: PASS 6 cases"

@@ -849,3 +849,23 @@ release 1.7 for chip integration, should R41 be taken:
   use, so a metal-only fix that adds a register there has no spare flop
   within the rule (Specification, section 12.3).
 - Function, constraints, pins, pin order and outline: those of release 1.7.
+
+
+19 Layout R47, Not Released
+===========================
+
+Run R47 is the layout that the flow builds at this commit (Release Notes,
+section 15). It is not released, and release 1.7's views (section 17)
+remain the last released ones. What differs from R41 (section 18) for
+chip integration, should R47 be taken:
+
+- Clock tree: the FIFO write side's registers arrive earlier, from
+  2.184 ns midway between early and late at the slow corner against
+  2.620 to 2.655 ns in R41, behind a faster balance cell; 7 hold buffers
+  more. The FIFO macros' clock pins move by under 1 ps at the slow
+  corner; skew outside the schedule is 0.491 ns on clk_smp and insertion
+  2.647 ns in func and 2.652 ns in shift (R41: 0.501, 2.656 and 2.661 ns).
+- Netlist, Liberty and SPEF: new.
+- Spare-cell map: a new plan of 135 modules; the FIFO write side has usable
+  leaves for a spare flop (Specification, section 12.3).
+- Function, constraints, pins, pin order and outline: those of R41.

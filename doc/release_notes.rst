@@ -1002,8 +1002,8 @@ Every own check passes. Open:
   configurations: the port drives both test muxes directly. The item was
   held in tb/pending as a fault of the command, with ``make port-buffers``
   standing in; that reason was wrong, since the item wants a buffer at a
-  port that switches in any mode, and release 1.8 meets it with a buffer
-  that drives the clk_link test mux (section 14).
+  port that switches in any mode, and layout R41 (section 14), which is
+  not released, meets it with a buffer that drives the clk_link test mux.
 - 796 of the 6,695 registers lie outside the spare plan's reach rule (648
   in release 1.5), 669 of them of the pointer root, whose tree has one
   usable leaf (Specification, section 12.3).
@@ -1206,7 +1206,13 @@ Figures at the slow corner with the derates (run R41):
   u_smp_mux 13 (0), u_gate_assign 4 (3), u_link_mux 4 (2).
 
 The hold-buffer share, idle power ratio, IR drop and clock-pin slew passed
-in R41's sign-off; their figures were not kept with the run record.
+in R41's sign-off; their figures were not kept with the run record. The
+own checks of commit b14936f, run on R46, a rebuild of R41 with equal
+databases, give a hold-buffer share of 0.97% (468 hold buffers and 15
+other delay cells, 7,864 um2 of 813,902 um2), an idle power ratio of 9.3%
+at 7.8125 ns (5.316 mW idle, 56.928 mW full load, typical corner) and
+53.0% starting utilization; the stricter antenna deck did not finish in
+that run.
 
 14.3 Deliverables
 -----------------
@@ -1223,10 +1229,104 @@ final database into build/spares/views.
   the balance cell above the FIFO and frame leaves (runs R42 to R45) made
   them usable, but its closing rounds did not settle: first the
   design-wide driver repair broke setup, and with only the drivers over a
-  limit strengthened each round left new ones over the slew limit.
+  limit strengthened each round left new ones over the slew limit. The
+  ease stage of layout R47 (section 15) makes the FIFO write side's leaves
+  usable with every other cell locked.
 - The stricter antenna deck finds 8 markers at 200.68, which stand under
   220.
 - 130 of 2,718 macro inputs have their nearest diode 30.0 to 50.7 um away.
+- Mutants 8, 91, 102 and 106 survive the bench and are proved equivalent by
+  tests/mutants/prove.py on the current RTL (Own Checks, section 5).
+- The reset order is timed statically; no gate-level simulation with the
+  layout's delays sweeps the assertion across a write cycle.
+- The spare rehearsal was not run on this layout.
+
+
+15 Layout R47, Not Released
+===========================
+
+Run R47 is the layout that the flow builds at this commit: R41's stages up
+to the schedule stage, whose databases it equals, then a new ease stage
+that makes the FIFO write side's clock leaves usable for a spare flop
+(Specification, section 12.2), the spare plan and the spare stage. The
+FIFO write side's 92 registers, wholly outside the spare reach rule in
+R41, are wholly covered. The spare-reach check still fails: the frame
+root, the clk_smp free mux and the assignment root have registers with no
+place for a module within reach, and the clk_link synchronizers no usable
+leaf (section 15.4). The layout is therefore not released.
+The 128 MHz configuration's whole sign-off reads SIGNOFF PASS (30 checks);
+the 120 MHz configuration's first whole run failed only on the record
+check, and its run on the renewed records had not finished at this
+commit.
+
+15.1 Changes from R41
+---------------------
+
+- Flow (flow/ease.tcl, mk/backend.mk): the ease stage takes every register
+  whose root has no usable leaf within 300 um (twice the reach R) and
+  eases the balance cell nearest above that root's leaves to the next
+  faster cell of the balance set, while no register below falls before
+  the closing rounds' early floor. The edit keeps every cell of the
+  schedule stage's database locked in place, an eased cell keeps its
+  origin, and its closing rounds (flow/eco_close.sh) add hold buffers and
+  diodes of their own; only their nets are routed again. In R47 it eased
+  the FIFO write side's balance cell (sg13g2_dlygate4sd3_1 to
+  sg13g2_dlygate4sd2_1) and added 7 hold buffers; setup +0.084 ns and
+  hold +0.005 ns at the flow's last extraction.
+- Flow (mk/release.mk): the finish and the spare stage read the ease
+  stage's database and extraction.
+- RTL, constraints, outline, pins, floorplan, power grid, clock tree
+  stage and clock schedule are those of R41.
+
+15.2 Targets
+------------
+
+Figures at the slow corner with the derates (run R47):
+
+- Setup and hold: setup +0.086 ns at 7.8125 ns and at 8.333 ns, on the
+  reset tap's 2.0 ns bound into u_result_fifo.write_enable_reg, whose
+  clock now arrives 0.44 ns earlier (R41: +0.141 and +0.341 ns); hold
+  +0.006 ns (shift, fast corner).
+- Insertion: clk_smp 2.647 ns in func and 2.652 ns in shift, clk_link
+  2.005 and 2.116 ns (limit 2.7 ns); skew outside the schedule 0.491 ns on
+  clk_smp and 0.221 ns on clk_link (limit 0.6 ns); worst scheduled pin
+  0.096 ns off its target (limit 0.15 ns).
+- Hold buffers: 0.98% of the standard-cell area (468 hold buffers and 22
+  other delay cells, 7,963 um2 of 815,346 um2).
+- Idle power over full load: 9.3% at 7.8125 ns (5.317 mW idle, 56.932 mW
+  full load, typical corner); at 8.333 ns not run at this commit.
+- Reset order at the control store: +0.500, +0.167 and +0.011 ns at the
+  slow, typical and fast corners; FIFO halves +0.204 ns or more.
+- Stricter antenna deck: 8 markers, all on the two inputs of one
+  sg13g2_buf_1 (place17185) at a ratio of 200.7, within the 220 that may
+  stand, as in R41.
+- Spare reach: 6,512 of 6,695 registers within the rule; the FIFO write
+  side 92 of 92; over their listed figures: u_gate_frame 66 (8 listed),
+  u_smp_mux 13 (0), u_gate_assign 4 (3), u_link_mux 4 (2).
+- Sign-off figures at 7.8125 ns: clock-pin slew 117.6 ps at typical,
+  static IR drop 0.58% (7.0 mV), workload power 65.61 mW, cell area
+  850,128 um2 with the spares, wire length 2,488,477 um.
+
+15.3 Deliverables
+-----------------
+
+None released. ``make signoff`` builds the views of section 3 from R47's
+final database into build/spares/views.
+
+15.4 Open Items
+---------------
+
+- Spare reach (Specification, section 12.3): 6,512 of 6,695 registers lie
+  within the rule, but four roots are over their listed figures: the frame
+  root 66 (8 listed), the clk_smp free mux 13 (0), the clk_link mux 4 (2)
+  and the assignment root 4 (3). The frame, free-mux and assignment misses
+  have no place for a module within reach in the rows under the frame0
+  memory and beside the bank0 memory, which needs room kept at placement;
+  the clk_link synchronizers hold their clock's latest arrival on a leaf
+  of their own with no balance cell above it.
+- Each edit after routing adds about 100 diodes beside macro pins whose
+  diodes legalization had pushed past the 30 um reach; the ease stage's
+  two edits added 127 and 107.
 - Mutants 8, 91, 102 and 106 survive the bench and are proved equivalent by
   tests/mutants/prove.py on the current RTL (Own Checks, section 5).
 - The reset order is timed statically; no gate-level simulation with the

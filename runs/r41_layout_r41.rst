@@ -118,6 +118,22 @@ Each edit reroutes every net that its legalization and macro diodes touch,
 limit. The code of R42 to R45 is commit f878ab8; commit e822635 takes it
 out, so that the flow builds R41's layout again.
 
+R46: own checks on R41's rebuild
+--------------------------------
+
+R46 is ``make spare-layout`` at b14936f on R44's stages, then ``make
+release-own``. Its flow and released databases equal R41's (b435df7d05f2a08f
+and bf99acddb59c5a20). The own checks gave: a hold-buffer share of 0.97%
+(468 hold buffers and 15 other delay cells, 7,864 um2 of 813,902 um2), an
+idle power ratio of 9.3% at 7.8125 ns (5.316 mW idle, 56.928 mW full load,
+typical corner), 53.0% starting utilization, the skew table as R41's, the
+reset order as R41's (FIFO halves +0.192 ns or more), and the spare-reach
+failure above. The run was ended before the stricter antenna deck
+finished.
+
+r41_final.png is the flow's final layout of the same stages rebuilt again
+in run R47 (build/flow/final.png, without the spare modules).
+
 Runs
 ----
 
@@ -135,6 +151,8 @@ make eco, make spare-layout   c9e3fd2    R44: stages to 8_close equal to R41; sc
                                          with R43's code stopped in closing round 4
 make spare-layout             f878ab8    R45: 8_close and 8_schedule; 8_schedule
                                          failed after 8 closing rounds
+make spare-layout, own        b14936f    R46: databases equal to R41's; own checks as
+                                         above, the stricter antenna deck not finished
 ============================  =========  ==================================================
 
 The spare-reach check on R41's plan (own check 11, case r41 of
@@ -149,5 +167,4 @@ Not run
 
 - The whole sign-off was not run again at e822635 or later; the flow there
   builds R41's databases, and R41's sign-off at 99a86ec stands for them.
-- No layout picture of R41 is committed.
 - The spare rehearsal was not run on R41.

@@ -15,107 +15,112 @@ for fixes in the metal layers alone.
 
 ![Routed layout](doc/layout.png)
 
-The routed block, 2332.80 x 1557.36 um, from run R40: the nine SRAM macros in
-a 3x3 grid with the datapath channel between the middle and south rows and
-the control channel under the north row.
+The routed block, 2332.80 x 1557.36 um, from run R47 with its spare
+modules: the nine SRAM macros in a 3x3 grid with the datapath channel
+between the middle and south rows and the control channel under the north
+row.
 
-## Release 1.7
+## Layout at this commit
 
-Release 1.7 is a new layout of release 1.6's RTL with an antenna diode
-beside each SRAM input and beside each cell that an SRAM output drives.
-Release 1.6's GDS breaks the kit's antenna rule on four gates when the
-SRAMs' own metal and gates are counted and a diffusion protects a gate
-only from the metal that joins it: two inside u_result_fifo.u_fifo_lo's
-macro behind its input A_ADDR[8] at a cumulative ratio of 235.3 against
-200, and two of u_result_fifo.read_data[40]_reg, which an SRAM output
-drives, at 200.3. The sign-off command's antenna check does not see these,
-and a new own check (`make antenna-strict`, a stricter copy of the kit's
-antenna deck run on the whole GDS) fails on release 1.6's GDS and passes on
-release 1.7's with no marker. The closing rounds now read the constraints
-again on each extraction, since the output budgets' reference pins picked
-on estimated wires had hidden a hold miss of ro_data in shift mode on the
-first layout with the diodes.
+This commit's flow builds layout R47 (runs/r47_ease_stage.rst): R41's
+stages up to the schedule stage, whose databases it equals, then the ease
+stage, which eases the balance cell above the FIFO write side's clock
+leaves so that a spare flop may hang on them, the spare plan, the spare
+stage and GDS. The FIFO write side's 92 registers, which R41's spare plan
+left wholly outside the reach rule, are wholly covered. R47 is not
+released: the spare-reach check still fails on four roots (below), and
+its sign-off is not complete. `make signoff RUN_NAME=R47` at commit
+c53dbf2 gave SIGNOFF PASS for the 128 MHz configuration (30 checks passed)
+and SIGNOFF FAIL for the 120 MHz configuration on the record check alone
+(29 passed): setup slack at 8.333 ns read +0.086 ns against the recorded
++0.341 ns of R41, since the worst path at both periods is now the reset
+tap's 2.0 ns bound into u_result_fifo.write_enable_reg, whose clock
+arrives 0.44 ns earlier. The records were renewed (runs/signoff.csv) and
+the 120 MHz configuration's whole run started again; it had not finished
+at this commit. The own-check figures below come from `make release-own`
+on the same databases (11 of 12 pass; spare-reach fails); the own checks,
+hand-off views and idle power ratio at 120 MHz that `make signoff` runs
+after the two sign-off runs had not finished at this commit.
 
-Sign-off: `make signoff RUN_NAME=R40` at commit ea6f219 gave SIGNOFF OPEN in both
-configurations (29 checks passed; the electrical check's item port_buffers
-fails on clk_scan, as in release 1.6, and stays in tb/pending as a fault of
-the command), all twelve own checks passed, the views were built and read
-back, and the idle power ratio at 120 MHz passed. Release 1.7 is therefore
-not signed off.
+Databases (SHA-256, first 16 digits): the flow's final.odb
+2c5346b9672faa4d and the released build/spares/flow/final.odb
+d179dc5eb6428db6. doc/release_notes.rst, section 15, describes the layout,
+and doc/integration.rst, section 19, what differs for chip integration.
 
-Databases (SHA-256, first 16 digits): the flow's final.odb cfe2919dd11c77c8
-and the released build/spares/flow/final.odb 4a1eb646fb7f5300.
-runs/r38_release_1_7.rst gives the runs, doc/release_notes.rst, section 13,
-describes the release, and doc/integration.rst, section 17, what differs
-for chip integration.
+The last layout whose sign-off finished is R41 (runs/r41_layout_r41.rst),
+built by commit 99a86ec: `make signoff` there read SIGNOFF PASS in both
+configurations (29 checks each, all 19 items of the electrical check), and
+its own checks, views and power ratio at 120 MHz passed, but it is not
+released, since its spare plan leaves the whole FIFO write side outside
+the reach rule (release notes, section 14). Release 1.7 (run R40, commit
+ea6f219) remains the last release, and it is not signed off: its sign-off
+read SIGNOFF OPEN on the electrical item port_buffers, since the clk_scan
+port met the two test muxes with no buffer, which R41 adds.
 
 ## Targets and results
 
-The figures come from run R40 (runs/r38_release_1_7.rst). runs/signoff.csv
-holds the recorded figures of both configurations. Every clock figure holds
-in func and in shift mode.
+The figures of R47 come from this commit's runs (runs/r47_ease_stage.rst),
+those of R41 from its run record (runs/r41_layout_r41.rst; the hold-buffer
+share and the power ratio from R46, a rebuild of R41 with equal
+databases). runs/signoff.csv holds the recorded figures of both
+configurations. Every clock figure holds in func and in shift mode.
 
-| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | Release 1.7 at 128 MHz (R40) | At 120 MHz (R40) | State |
+| Target (slow corner 1.08 V 125 C with OCV; hold also at fast) | Limit | R47, this commit | R41, commit 99a86ec | State at this commit |
 |---|---|---|---|---|
-| clk_smp period | 7.8125 ns (grade), 8.333 ns | 7.8125 ns | 8.333 ns | met |
-| Setup slack, func and shift | >= 0 | +0.009 ns (func, u_ingest.configured_reg to u_assign.queue_words[235]_reg) | +0.021 ns (the reset tap's 2.0 ns bound) | met |
-| Hold slack, every mode and corner | >= 0 | +0.015 ns (ro_data[56] output hold, shift, fast corner) | the same | met |
-| Slew, capacitance, fanout | Liberty and SDC | no pin over (electrical check) | no pin over | met |
-| Port buffers | a buffer or pad at each port that switches | every port but clk_scan, which meets the test muxes as clk_smp and clk_link do | the same | open ('tool:', release 1.6's item) |
-| Antenna ratio with the SRAMs' metal and gates | <= 200 (up to 220 may stand) | no gate over 200 (`make antenna-strict`) | the same layout | met |
-| Clock-pin slew at typical | <= 150 ps | 112.5 ps | 112.5 ps | met |
-| Skew outside the schedule | <= 0.6 ns | 0.402 ns clk_smp, 0.205 ns clk_link, both modes | the same tree | met |
-| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.083 ns (u_bank0.write_data[4]_reg/CLK) | the same tree | met |
-| Insertion delay clk_smp, clk_link | <= 2.7 ns | func 2.642 ns, 1.942 ns; shift (clk_scan) 2.645 ns, 1.923 ns | the same tree | met |
-| Hold buffers | < 8% of cell area | 0.88% (425 cells and 11 other delay cells, 7,103 um2 of 806,782 um2; the spares' 33,751 um2 counted apart) | the same layout | met |
-| Idle power over full load, standard cells | <= 15% | 9.4% (5.110 mW idle, 54.365 mW full load, typical corner) | 9.7% (4.931, 51.098 mW) | met |
-| Static IR drop per rail | <= 3% | 0.73% (8.7 mV), VSS | the same layout | met |
-| Pass cycles of a full frame, scaled to 64 pulses | <= 8,700 | 8,202 (10,253 at depth 80) | 8,202 | met |
-| Schedule depth | 48 to 96 | 80 | 80 | met |
-| Starting utilization | 53% | 53.0% (within 53.0 +- 1.0%) | | met |
-| Macro inputs unchanged in their hold time after a write edge when rst_smp_n asserts | 1.38 ns (kit's largest hold) | 0 changes (RTL, synthesized and layout netlists) | | met |
-| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.716, +0.284, +0.075 ns at slow, typical, fast; FIFO halves +0.286 ns or more | | met |
+| clk_smp period | 7.8125 ns (grade), 8.333 ns | both timed | both timed | met |
+| Setup slack, func and shift | >= 0 | +0.086 ns at 7.8125 ns and at 8.333 ns (func, the reset tap's 2.0 ns bound into u_result_fifo.write_enable_reg) | +0.141 ns at 7.8125 ns, +0.341 ns at 8.333 ns | met |
+| Hold slack, every mode and corner | >= 0 | +0.006 ns (shift, fast corner) | +0.004 ns | met |
+| Slew, capacitance, fanout; port buffers | Liberty and SDC; a buffer or pad at each port that switches | electrical check 19 of 19 items | electrical check 19 of 19 | met |
+| Antenna ratio with the SRAMs' metal and gates | <= 200 (up to 220 may stand) | 8 markers at 200.7 on the two inputs of one sg13g2_buf_1 (place17185), none over 220 (`make antenna-strict`) | 8 markers at 200.68 on the same buffer | met |
+| Skew outside the schedule | <= 0.6 ns | 0.491 ns clk_smp, 0.221 ns clk_link | 0.501, 0.221 ns | met |
+| Scheduled pins within 0.15 ns of target | <= 0.15 ns | worst 0.096 ns (u_bank0.write_data[7]_reg/CLK) | worst 0.100 ns | met |
+| Insertion delay clk_smp, clk_link | <= 2.7 ns | func 2.647 ns, 2.005 ns; shift 2.652 ns, 2.116 ns | func 2.656, 2.005 ns; shift 2.661, 2.116 ns | met |
+| Hold buffers | < 8% of cell area | 0.98% (468 hold buffers and 22 other delay cells, 7,963 um2 of 815,346 um2; the spares' 34,782 um2 counted apart) | 0.97% | met |
+| Idle power over full load, standard cells | <= 15% | 9.3% at 7.8125 ns (5.317 mW idle, 56.932 mW full load, typical corner); at 8.333 ns not run at this commit | 9.3% at 7.8125 ns | met |
+| Clock-pin slew at typical, static IR drop | <= 150 ps; <= 3% per rail | 117.6 ps; 0.58% (7.0 mV) | passed (figures not kept) | met |
+| Pass cycles of a full frame, scaled to 64 pulses; schedule depth | <= 8,700; 48 to 96 | 8,202 at depth 80 (bench) | the same RTL | met |
+| Starting utilization | 53% | 53.0% (within 53.0 +- 1.0%) | 53.0% | met |
+| Macro inputs unchanged in their hold time after a write edge when rst_smp_n asserts | 1.38 ns (kit's largest hold) | 0 changes (RTL, synthesized and layout netlists) | 0 changes | met |
+| Write enables cleared before any address, data or mask input of the same port changes, when rst_smp_n asserts | margin >= 0 at every corner | control store +0.500, +0.167, +0.011 ns at slow, typical, fast; FIFO halves +0.204 ns or more | control store +0.500, +0.167, +0.011 ns; FIFO halves +0.192 ns or more | met |
+| Spare reach: registers within R of a module whose flop is within R of a usable leaf of their root | each root at most its listed figure, 743 in all | 6,512 of 6,695; over: frame 66 (8), clk_smp free mux 13 (0), clk_link mux 4 (2), assignment 4 (3); FIFO write side 0 (0) | 6,419; over: FIFO 92 (0), frame 65, clk_smp free mux 13, clk_link mux 4, assignment 4 | not met |
 
 The reset order margins count the registers' setup and hold times and the
 clock uncertainties of the constraints (0.3 ns together) against the
-design, so the smallest of them, the control store's at the fast corner, is
-a bound with that much in hand rather than a measured gap.
-
-The skew table of release 1.7 (doc/skew_table_1_7.rst, a copy of what
-`make signoff` wrote to build/spares/reports/skew_table.rst in R40) gives
-every scheduled pin and both trees at the slow, typical and fast corners in
-func and shift. The skew tables of releases 1.0 to 1.6 stay in doc/.
+design, so each is a bound with that much in hand rather than a measured
+gap.
 
 ## Closed and open
 
-Closed, release 1.7 (R40): every target of the specification holds in both
-modes, and no gate of the GDS is over the antenna limit with the SRAMs'
-own metal and gates counted. Both whole sign-off runs passed 29 checks
-(lock, design, size, bench, coverage, mutants, gate-level simulation of the
-synthesized and final netlists, structure, crossings, equivalence, RTL
-match, placement, macros, grid, routing, antennas, parasitics, corners,
-slack in both modes at every corner, clocks, sdc, constrained, exceptions,
-power, static IR drop, DRC with the kit's rules, LVS, goals and record),
-and 18 of the 19 items of the electrical check. The twelve own checks pass
-and the views read back.
+Closed at this commit (R47): the FIFO write side's 92 registers, which R41
+left outside the spare reach rule, are within it, and the ease stage that
+does it settles in two closing rounds with every other cell locked.
+The 128 MHz configuration's whole sign-off passed (SIGNOFF PASS, 30
+checks, the electrical check's 19 items among them), and 11 of the 12 own
+checks pass; the stricter antenna deck finds no gate over 220 with the
+SRAMs' own metal and gates counted.
 
 Open:
 
-- The sign-off command's electrical item port_buffers on clk_scan, held in
-  tb/pending as a fault of the command; tried again in R40, it still fails.
-  Until the command judges the clock of shift mode as it judges those of
-  func, the release is not signed off. `make port-buffers` stands in.
-- The sign-off command's antenna check does not see the SRAMs' own metal
-  and gates; `make antenna-strict` measures them (own check 12).
+- Spare reach (specification, section 12.3): four roots stay over their
+  listed figures, so `make spare-reach` fails and R47 is not released. The
+  frame root (66 outside, 8 listed; 44 with no place within reach and 22
+  whose places the greedy cover gave to earlier modules), the clk_smp
+  free mux (13, 0 listed) and the assignment root (4, 3 listed) have
+  registers in the rows under the frame0 memory and beside the bank0
+  memory where no run of 35 free sites clear of clock wires and long nets
+  lies within 150 um: that needs room kept for the modules at placement,
+  which no edit of the routed layout gives. The clk_link mux's four
+  synchronizers (4, 2 listed) hold their clock's latest arrival on a leaf
+  of their own with no balance cell above it, and their root's usable
+  leaves lie 547 um and more away.
+- R47's sign-off at 120 MHz: its first whole run failed only on the record
+  check, whose figures were R41's; the whole run on the renewed records,
+  the hand-off views and the idle power ratio at 8.333 ns had not finished
+  at this commit.
 - Each edit after routing adds about 100 diodes beside macro pins whose
-  diode legalization had pushed past the 30 um reach; in the released
-  layout 143 of 2,718 macro inputs have their nearest diode 30.1 to 56.1 um
-  away, and the stricter deck passes on the result.
-- 952 of the 6,695 registers lie outside the spare plan's reach rule (796
-  in release 1.6): all 810 of the pointer root, whose tree has no usable
-  leaf left, and 142 assignment, frame, pulse, vote, clk_smp-mux and
-  clk_link registers (specification, section 12.3).
-- Setup at 7.8125 ns holds by +0.009 ns (+0.051 ns in release 1.6).
+  diodes legalization had pushed past the 30 um reach (the ease stage's
+  two edits added 127 and 107); R41's released layout had 130 of 2,718
+  macro inputs with their nearest diode 30.0 to 50.7 um away.
 - Mutants 8, 91, 102 and 106 survive the bench (the write-side gate and
   three redundant conditions do not show at the ports); tests/mutants/prove.py
   proves each equivalent on the current RTL, mutants 8 and 102 with the
@@ -124,14 +129,12 @@ Open:
 - The reset order check times the race statically from the constraints'
   setup and hold checks. No gate-level simulation with the layout's delays
   sweeps the assertion across a write cycle.
-- The closing rounds hasten a late scheduled pin only through a delay cell
-  of its own; the schedule stage after them covers a tap that hangs too low
-  in the tree.
 - In shift mode the ro_data outputs miss their hold budget by up to
   0.050 ns when timed without a load, and meet it with the 50 fF of the
   block's constraints, as sign-off times them (doc/integration.rst, section
   6.3; release 1.0's figure).
-- The spare rehearsal was not run on releases 1.6 and 1.7.
+- The spare rehearsal was not run on releases 1.6 and 1.7 nor on layouts
+  R41 and R47.
 
 ## Earlier releases
 
@@ -152,18 +155,20 @@ in shift mode (2.792 to 2.844 ns), which the skew table then judged in func
 only. Release 1.6, the layout of release 1.7 without the macro diodes,
 builds with `make signoff` at commit be1c4af (runs/r36_release_1_6.rst);
 its sign-off read SIGNOFF OPEN on the port-buffer item of clk_scan, and
-its GDS fails `make antenna-strict` (run R38). doc/release_notes.rst
-describes every release.
+its GDS fails `make antenna-strict` (run R38). Release 1.7 builds with
+`make signoff` at commit ea6f219 (runs/r38_release_1_7.rst), and layout
+R41 at commit 99a86ec (runs/r41_layout_r41.rst). doc/release_notes.rst
+describes every release and layout R41.
 
 ## Design size
 
 Synthesis of the RTL (R32) gives 42,621 standard cells (31,968 without
 synthesis buffers and ties, as the sign-off size check counts them). The
-routed block of R40 holds 46,448 standard cells and macros besides fill
-before the spares (43,090 in R36; 3,693 of them are antenna diodes, 397 in
-R36), and 49,330 instances in the hand-off netlist with the 2,882 spare
-and tie cells, with 840,534 um2 of cell area (806,783 um2 without the
-spares). The locked cells limit of 64,000 bounds the synthesized count.
+flow's routed block of R47 holds 46,844 standard cells and macros besides
+fill (3,756 of them antenna diodes; 46,590 and 3,509 in R41), with
+815,346 um2 of standard-cell area, and the spare stage adds 2,970 spare and
+tie cells (34,782 um2). The locked cells limit of 64,000 bounds the
+synthesized count.
 
 ## Outline
 
@@ -184,6 +189,7 @@ floorplan.
 | tests/mutants/ | equivalence proofs of surviving mutants and the busy lemma (`prove.py`) |
 | tests/ | benches of the own checks (scan, four-state, power, gate, macro hold) |
 | tests/eco_close/ | test of the closing rounds' stop on negative slack with nothing left to change |
+| tests/spare_reach/ | test of the spare-reach check on plan reports with known verdicts |
 | eco/ | release 1.1's patch, built at commit 697a704 |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD Tcl, one script a stage |
@@ -213,15 +219,16 @@ lock,design,bench,coverage,mutants`, `signoff run
 signoff/epd_decoder_128.toml --only lock,design` for the 128 MHz grade, the
 flow through global placement, `signoff run --early` on the placed
 database, the floorplan and scan target check, the model's tests, and the
-test of the closing rounds' stop on negative slack (tests/eco_close). The
-reset order check is not among them: at placement the tap is not yet
+test of the closing rounds' stop on negative slack (tests/eco_close) and
+the test of the spare-reach check (tests/spare_reach). The reset order
+check is not among them: at placement the tap is not yet
 buffered, since the flow repairs its bound after the clock tree.
 
 `make finish` builds the flow's layout in build/flow: synthesis, floorplan,
 power grid, placement with scan stitching, clock tree, routing with repair
 on global-route parasitics, one ECO round on the route's extraction,
 closing rounds that extract after every change until nothing is over a
-limit in either mode, the schedule stage, and GDS. `make spare-layout`
+limit in either mode, the schedule stage, the ease stage, and GDS. `make spare-layout`
 adds the spare plan (build/spares/plan), the spare stage with its
 extraction check, a closing round and GDS in build/spares/flow. `make
 signoff` builds all of it, then runs the 128 MHz configuration's whole
@@ -232,13 +239,15 @@ content of its inputs changes. `make release-own` runs the own checks
 alone, and `make spare-rehearsal` builds and checks a metal-only change
 with one spare module on a copy of the released database.
 
-On a clean clone with an empty HOME, `bash .ci/run` passed its seven steps
-in about 600 s at commit ea6f219, which holds this release's code,
-configurations and records; the later commits change only documents and
-run records.
+On a clean clone with an empty HOME, `bash .ci/run` passed its eight steps
+in about 660 s at commit 45c8dc9, which holds this layout's flow, checks
+and tests; the later commits change only documents, run records and the
+recorded figures.
 
-`make signoff RUN_NAME=R40` (every stage up to date) took 2 hours 5
-minutes, the two sign-off runs side by side with DRC about an hour in
-each, then the twelve own checks (the stricter antenna deck 16 minutes of
-them), the views and the power ratio at 120 MHz. R36's `make signoff` took
-59 minutes, and R37's stages from an empty build folder 74 minutes.
+On this machine R47's stages from an empty build folder took about 2 hours
+50 minutes (5_cts 26 minutes, 6_route 42, 7_eco 17, 8_close 39, 8_ease
+23, the spare plan, stage and finish about 15), about twice R41's. In
+`make signoff RUN_NAME=R47` the two whole sign-off runs took 69 and 75
+minutes side by side, DRC most of each. `make release-own`, run beside
+them, took about an hour, the stricter antenna deck 20 minutes of it on
+four threads.

@@ -1254,10 +1254,9 @@ R41, are wholly covered. The spare-reach check still fails: the frame
 root, the clk_smp free mux and the assignment root have registers with no
 place for a module within reach, and the clk_link synchronizers no usable
 leaf (section 15.4). The layout is therefore not released.
-The 128 MHz configuration's whole sign-off reads SIGNOFF PASS (30 checks);
-the 120 MHz configuration's first whole run failed only on the record
-check, and its run on the renewed records had not finished at this
-commit.
+Both whole sign-off runs read SIGNOFF PASS (30 checks each), the 120 MHz
+one on records renewed for R47 after a first run had failed only on the
+record check, and every own check but spare-reach passes.
 
 15.1 Changes from R41
 ---------------------
@@ -1294,7 +1293,7 @@ Figures at the slow corner with the derates (run R47):
 - Hold buffers: 0.98% of the standard-cell area (468 hold buffers and 22
   other delay cells, 7,963 um2 of 815,346 um2).
 - Idle power over full load: 9.3% at 7.8125 ns (5.317 mW idle, 56.932 mW
-  full load, typical corner); at 8.333 ns not run at this commit.
+  full load, typical corner) and 9.6% at 8.333 ns (5.131, 53.510 mW).
 - Reset order at the control store: +0.500, +0.167 and +0.011 ns at the
   slow, typical and fast corners; FIFO halves +0.204 ns or more.
 - Stricter antenna deck: 8 markers, all on the two inputs of one

@@ -7,8 +7,10 @@
 R47 Layout R47
 ==============
 
-R47 is ``make spare-layout`` of commit c53dbf2 from an empty build folder.
-Its stages up to the schedule stage equal R41's, and the new ease stage
+R47 is ``make eco`` from an empty build folder at b14936f, then ``make
+ease`` and ``make spare-layout`` with the flow of commit c53dbf2, whose
+stages up to the schedule stage have the same inputs. Those stages equal
+R41's, and the new ease stage
 (flow/ease.tcl) makes the FIFO write side's clock leaves usable for a
 spare flop with every other cell locked. The spare plan then covers the
 FIFO write side's 92 registers, but the spare-reach check still fails on
@@ -177,8 +179,20 @@ from the clock edge at the registers, and the FIFO write enable's clock
 now arrives 0.44 ns earlier. The records of both configurations were
 renewed with ``signoff run ... --only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals
---record`` (runs/signoff.csv), and the 120 MHz configuration's whole run
-was started again; it had not finished at this commit.
+--record`` (runs/signoff.csv, commit c7b79eb), and the 120 MHz
+configuration's whole run, started again on them, passed (DRC 4,160 s)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS epd_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+After the two runs, ``make signoff`` ran the own checks again (the same
+results as ``make release-own``: 11 of 12 pass, spare-reach fails), built
+and read back the hand-off views (LEF, GDS, netlists, six timing views
+with every port slack within 0.010 ns of flat timing), and passed the
+idle power ratio at 120 MHz::
+
+    power_ratio: PASS idle 5.131 mW, full load 53.510 mW of standard cells, idle at 9.6% of full load,
+      limit 15%
 
 Picture
 -------
@@ -198,8 +212,10 @@ make ease (reach 150 um)      none       clock wires held in the rounds; stopped
 make ease, make spare-layout  c53dbf2    R47
 make spare-reach              c53dbf2    FAIL, 183 outside, four roots over
 make signoff RUN_NAME=R47     c53dbf2    SIGNOFF PASS at 128 MHz (30 passed); SIGNOFF FAIL
-                                         at 120 MHz on the record check alone
+                                         at 120 MHz on the record check alone; own
+                                         checks 11 of 12; views read back; power
+                                         ratio at 120 MHz 9.6%
 make release-own              c53dbf2    11 of 12 own checks pass; spare-reach fails
 signoff --record (twice)      45c8dc9    records renewed
-signoff run (120 MHz)         45c8dc9    whole run on the renewed records: not finished at this commit
+signoff run (120 MHz)         45c8dc9    SIGNOFF PASS (30 passed) on the renewed records
 ============================  =========  ==================================================

@@ -48,4 +48,4 @@ R43,uncommitted,the same with the 150 um reach,,,,,,,ended by the machine's stop
 R44,c9e3fd2,make eco from an empty folder + schedule stage of R43,-1.810,-9.884,0.013,,,,8_close equal to R41 (b435df7d05f2a08f); schedule stage's closing rounds stopped in round 4 (setup -0.604 then -1.810 ns after repair_design)
 R45,f878ab8,closing rounds strengthen only drivers over a limit: 8_close + 8_schedule on R44,0.134,0.000,-0.010,,,,8_close settled in 3 rounds (setup +0.157 flow's figure); 8_schedule failed: drivers over the slew limit in every round (1 2 3 1 3 11 14) after 8 rounds
 R46,b14936f,make spare-layout on R44's stages + make release-own,,,,,,,databases equal to R41's; own checks: hold share 0.97%; power ratio 9.3%; utilization 53.0%; skew table and reset order as R41's; spare reach FAIL 276 outside; stricter antenna deck not finished
-R47,c53dbf2 to 45c8dc9,ease stage (balance cell above the FIFO write side's leaves; locked edit and closing rounds) on R41's stages: make eco + make spare-layout from an empty folder + make signoff + make release-own,0.086,0.000,0.006,0,0,850128,SIGNOFF PASS (30 passed) at 128 MHz; 120 MHz first run FAIL on record (setup 0.086 vs recorded 0.341: reset tap bound into the FIFO write enable) and records renewed; own checks 11 of 12 pass; spare reach FAIL 183 outside: FIFO 0 (was 92); over: frame 66 (8) smp mux 13 (0) link mux 4 (2) assign 4 (3); insertion clk_smp 2.647/2.652 clk_link 2.005/2.116; skew 0.491/0.221; worst scheduled 0.096; hold share 0.98%; power 9.3%; reset order control store +0.500/+0.167/+0.011 FIFO >= +0.204; strict antenna 8 markers at 200.7
+R47,c53dbf2 to 45c8dc9,ease stage (balance cell above the FIFO write side's leaves; locked edit and closing rounds) on R41's stages: make eco + make spare-layout from an empty folder + make signoff + make release-own,0.086,0.000,0.006,0,0,850128,SIGNOFF PASS (30 passed) at 128 and 120 MHz (120 MHz after a first run FAIL on record: setup 0.086 vs recorded 0.341 on the reset tap bound into the FIFO write enable; records renewed); views read back; power ratio 9.3%/9.6%; own checks 11 of 12 pass; spare reach FAIL 183 outside: FIFO 0 (was 92); over: frame 66 (8) smp mux 13 (0) link mux 4 (2) assign 4 (3); insertion clk_smp 2.647/2.652 clk_link 2.005/2.116; skew 0.491/0.221; worst scheduled 0.096; hold share 0.98%; reset order control store +0.500/+0.167/+0.011 FIFO >= +0.204; strict antenna 8 markers at 200.7
